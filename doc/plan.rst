@@ -1,0 +1,628 @@
+Plan
+====
+
+criccieth-fct is the receive analyzer of the AI-fabric test ASIC. It watches
+the packet descriptors of four 800GbE ports, works out when every message of a
+collective has arrived, and reports message and collective completion times.
+It is built in ASAP7 at 1.0625 GHz (941 ps) as one top level with four copies
+of one hardened slice, and it holds 15 SRAMs.
+
+Each port has its own slice. A slice takes one descriptor every two cycles,
+folds the packet into the intervals of its message slot and, when the message
+is fully covered, sends a 64-bit record west to the top. The top merges the
+four record streams into a table of 256 collectives, bins message and
+collective times into two histograms, raises a collective-done event for the
+traffic generator and exports every record to host DMA. Software arms
+collectives and reads the tables over APB.
+
+This page is the specification of the design. What is seen at the ports and
+registers, with every format and outcome, is given in the interface
+specification, and this page does not repeat it. The requirements stand above
+both.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - Top level
+     - ``fct_top``, configuration ``signoff/fct_top.toml``
+   * - Hardened partition
+     - ``fct_slice``, configuration ``signoff/fct_slice.toml``, instances
+       ``u_slice0`` to ``u_slice3`` from west to east
+   * - Locked limits
+     - ``signoff/fct_top.limits.toml``, ``signoff/fct_slice.limits.toml``
+   * - Core clock and reset
+     - ``clk`` (941 ps), ``rst_n``
+   * - APB clock and reset
+     - ``pclk`` (10 ns, asynchronous to ``clk``), ``presetn``
+   * - Modes
+     - ``func`` and ``shift``
+   * - Shared constants
+     - package ``fct_pkg``: ``INTERVALS`` = 8, ``QUEUE_DEPTH`` = 8,
+       ``SLICE_RECORD_FIFO_DEPTH`` = 4, ``TOP_RECORD_FIFO_DEPTH`` = 8,
+       ``EXPORT_FIFO_DEPTH`` = 8, lane widths 99 and 67, scan chains 2 + 2
+       per level, 10 in all
+   * - Testbench figures
+     - ``slice_rate_mps`` from the workload run, ``done_latency_cycles`` from
+       the latency run
+
+``INTERVALS`` drives the slice area more than anything else. It may be set
+once to a value from 4 to 8, nearest the cell estimates, from the first
+synthesis. The rate holds at any value, and fewer intervals only put more
+messages into overflow mode. The slice is one RTL module with no parameter
+override, so the four copies share one netlist, one abstract and one timing
+model.
+
+Slice
+-----
+
+Lane stations
+~~~~~~~~~~~~~
+
+A slice has four eastbound descriptor lanes and four westbound record lanes
+on its west edge, and three of each on its east edge. West lane j carries
+traffic for the slice j positions further east, so lane 0 is the slice's own.
+An eastbound station registers west lane j + 1 and drives it out on east lane
+j. A westbound station registers east lane j and drives it out on west lane
+j + 1, and the slice's own traffic leaves on west lane 0. The same netlist then
+works in every position. The top ties every lane input that has no source to
+0: west lane 3 of ``u_slice1`` to ``u_slice3`` (99 pins each) and the three
+east record lanes of ``u_slice3`` (3 x 67 pins), 498 pins in all. The east outputs of ``u_slice3``
+are left open.
+
+The eastbound lane is 99 bits (valid, 96 descriptor bits, clear, record
+credit) and the westbound lane 67 bits (valid, 64 record bits, clear done,
+descriptor credit). No ready signal crosses a station, because flow control is
+by credits (see Credits).
+
+Descriptor queue
+~~~~~~~~~~~~~~~~
+
+Lane 0 is registered at the west edge and enters an 8-entry queue, which is
+bypassed when empty. A queue entry holds a descriptor or a clear command. The
+queue depth covers the credit loop to the top, as derived under Budgets.
+
+Slot pipeline
+~~~~~~~~~~~~~
+
+The slot state sits in three single-port SRAMs at the slot's address: the two
+256x128 interval SRAMs (intervals 0 to 3 and 4 to 7, 256 bits) and the 256x64
+stamp SRAM. The pipeline reads on even edges and writes on odd edges of its
+own phase. An operation read at edge R is written back at R + 3, so one
+operation every two cycles never collides with another on the SRAM port.
+
+================  =========================================================
+Edge              Step
+================  =========================================================
+R                 read the slot (address from the queue head or the bypass)
+R + 1             merge stage 1: compare the packet with every interval
+R + 2             merge stage 2: new intervals, counts, completion known
+R + 3             write back, record to the lane 0 output register
+================  =========================================================
+
+The operation read at R + 2 gets SRAM data without the write at R + 3. When its
+slot matches, stage 1 takes the slot state from stage 2 of the operation
+ahead instead. That is the only bypass, because every older write has landed
+by R + 2. The slot compare is registered, so the bypass select is ready early
+in the read stage.
+
+Interval merge
+~~~~~~~~~~~~~~
+
+A slot holds up to ``INTERVALS`` sorted, disjoint, half-open intervals of
+16-bit granule offsets, packed from entry 0 with an empty marker after the
+last. Stage 1 compares the packet's start and end with both ends of every
+interval, and stage 2 coalesces every interval that the packet overlaps or
+touches, shifts the rest and checks completion. A packet that lies inside one
+interval is a duplicate.
+
+A packet that would need one interval too many puts the slot into overflow
+mode. Entries 0 to ``INTERVALS`` - 2 are kept, and the last entry becomes a
+count of granules outside them. Later packets inside a kept interval are
+duplicates, and every other packet adds its length to the count. The message
+completes when the kept lengths and the count reach the message length. The
+rule keeps a fully delivered message from staying open for ever, at the price
+of an early completion when a packet is counted twice, and the record's
+overflow count flags it.
+
+Stamp unit
+~~~~~~~~~~
+
+The stamp SRAM follows the same schedule and the same bypass. Its 64-bit word
+is the record: collective, first stamp, message time so far, duplicate count
+and overflow count. Times saturate at 0xFFFF, which means saturated, and counts
+at 15.
+
+Completion
+~~~~~~~~~~
+
+On full coverage stage 2 passes the stamp word to the lane 0 output register,
+through the 4-entry record FIFO when that is not empty, and the slot is written back complete, holding its collective. A later
+descriptor of the same collective on a complete slot is a late duplicate and
+makes no record. A descriptor of another collective starts a new message on
+any slot. A slot is reused by another collective only after the previous
+collective is done, and never within one collective. The top's armed check
+makes the first rule safe (see Ingress). The record FIFO sends a record
+westbound on lane 0 when the slice holds a record credit. When the FIFO is
+full the pipeline issues no further operation.
+
+SRAM walk
+~~~~~~~~~
+
+After reset the slice writes the empty state into all 256 addresses of its
+three SRAMs, one address a cycle. Only then does it return its 8 descriptor
+credits to the top. The stations forward traffic for other slices from the
+first cycle after reset.
+
+Collective clear
+~~~~~~~~~~~~~~~~
+
+A clear command for collective C arrives on lane 0 like a descriptor and
+takes a queue entry. When it reaches the queue head, the slice walks all 256
+slots through the slot pipeline. Each step reads a slot and writes it back
+empty if it holds C, open or complete. A step takes a pipeline turn when no
+descriptor is ready, and at least one turn in eight while descriptors wait, so
+a clear takes from 512 to 4,096 cycles. Descriptors after the clear go on
+being processed, and the bypass keeps them in order with the clear steps on
+the same slot. The slice then sends a one-cycle clear done on west lane 0. The
+clear done waits until every record that the slice made before it has been
+sent, so the top never sees it ahead of those records.
+
+Top
+---
+
+Ingress
+~~~~~~~
+
+Each port has an ingress register that drives the port's eastbound lane into
+``u_slice0``. It accepts a descriptor only while it holds a descriptor credit
+for its slice. ``descN_tready`` comes from a register and is ANDed with the
+synchronised reset, so it falls as soon as ``rst_n`` is asserted.
+
+The top keeps one armed bit per collective in 256 ``clk`` flops. The ingress
+looks up the collective on the port side of its register, so the check adds
+no latency. A descriptor whose collective is not armed is accepted, counted
+in the dropped-descriptor counter and not sent, and it uses no credit. This
+keeps late duplicates of a done collective out of the slots. The ingress also
+inserts the clear commands of an arm into the lane, each using a descriptor
+credit, and holds ``tready`` low in that cycle.
+
+Record FIFOs and arbiter
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The westbound lanes from ``u_slice0`` end in four record FIFOs of 8 entries,
+bypassed when empty. The arbiter reads them round robin and takes one record
+every two cycles, because each record is a read-modify-write of the
+collective table and of the message histogram. It gives APB a turn at least
+once every 16 cycles and never splits a record's read-modify-write. A record is
+taken only while the export FIFO has room for two beats. Each record taken
+returns one record credit to its slice on the eastbound lane.
+
+Collective table
+~~~~~~~~~~~~~~~~
+
+The collective table is a 256x128 single-port SRAM indexed by collective. An
+entry holds the expected and completed message counts, the first and last
+stamps, the armed bit and three flags. The first and last stamps are compared
+by signed 32-bit difference, so they work across the wrap of the stamp. When
+the completed count reaches the expected count, the top raises
+``done_valid``, bins the collective time, exports a collective beat after the
+message beat and disarms the entry, in the table and in the flop array.
+
+Histograms and done
+~~~~~~~~~~~~~~~~~~~
+
+The message and collective histograms are two 256x32 single-port SRAMs with a
+programmable shift each. The bin is min(time >> shift, 255), and the counts
+saturate. The done event is a one-cycle pulse from a register, with no ready.
+The top never sends more than one every two cycles, so the traffic generator
+only has to take one a cycle.
+
+Export
+~~~~~~
+
+The export FIFO holds 8 beats of 128 bits and drives ``exp_*`` as an
+AXI4-Stream source. When it is full, record processing stops, so credits stop
+and the ports hold ``tready`` low. Nothing is dropped.
+
+APB and the request handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB registers (ID, INDEX, ARG, DATA0 to DATA3 and COMMAND) are in the
+``pclk`` domain. The tables, histograms and the control registers are reached
+indirectly through COMMAND. A COMMAND write raises a four-phase request into
+``clk`` through a two-flop synchroniser and holds ``apb_pready`` low until the
+acknowledge returns through another. The core copies index, table, command,
+argument and data into ``clk`` registers when it sees the synchronised
+request, and serves only the copy, so a ``pclk`` reset during the request
+cannot turn it into an access to entry 0 with data 0.
+
+An arm clears the collective's armed bit, sends a clear command for it to
+every slice, waits for all four clear done pulses and for the records that
+preceded them, writes the entry and sets the armed bit. Re-arming a
+collective ID is therefore safe even when slots still hold its previous use.
+The top's walk, like the slices', writes all 256 addresses of its three SRAMs
+after reset, and commands fail until it ends.
+
+Credits
+-------
+
+Every credit counter resets to 0, and no side starts with credits that the
+other side has not sent.
+
+- The top holds one descriptor credit counter per slice. A slice returns 8
+  credits, one a cycle, after its walk and then one for each queue entry that
+  it frees, on bit 66 of its westbound lane.
+- A slice holds one record credit counter. The top returns 8 credits to each
+  slice after its own walk and then one for each record that it takes from
+  that slice's FIFO, on bit 98 of the eastbound lane.
+
+A clear command uses a descriptor credit. Clear done uses no credit, because
+at most one clear is outstanding.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 8 24 20
+
+   * - Instance
+     - Macro
+     - Level
+     - Use
+     - IR power
+   * - ``u_interval_ram0``, ``u_interval_ram1``
+     - ``fakeram_256x128``
+     - slice
+     - intervals 0-3 and 4-7
+     - 3 mW each
+   * - ``u_stamp_ram``
+     - ``fakeram_256x64``
+     - slice
+     - stamp words
+     - 2 mW
+   * - ``u_collective_ram``
+     - ``fakeram_256x128``
+     - top
+     - collective table
+     - 3 mW
+   * - ``u_message_histogram_ram``, ``u_collective_histogram_ram``
+     - ``fakeram7_256x32``
+     - top
+     - histograms
+     - 1 mW each
+
+That is 12 macros in the slices and 3 at the top, 37 mW of SRAM power in the
+IR analysis. Each macro sits behind a wrapper (``fct_sram_256x128``,
+``fct_sram_256x64``, ``fct_sram_256x32``), and the project's behavioural models
+are written from the macros' LEF and Liberty pins. The macros have no write
+mask and no output hold, so read data is used only in the cycle after the
+read. Their Liberty views are typical only, so every figure that rests on
+them is an estimate and takes a 10% derate.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` enters on the south edge of the top region. The top's tree drives its
+own flops, its three SRAMs and the four slice clock pins through the south
+corridor. ``pclk`` drives only the APB registers and its side of the
+handshake. The two clocks are asynchronous, and only the request, the
+acknowledge and the core status signals cross, each through ``fct_sync``.
+
+``rst_n`` and ``presetn`` each go through ``fct_reset_sync`` in their own
+domain (asserted asynchronously, released synchronously). Every other flop
+has a synchronous reset, so every one can be a scan flop. The slices get the
+synchronised ``clk`` reset through one register per slice in the corridor,
+the same number of stages for every slice, and each slice registers it once
+more on its ungated clock. A reset of either clock alone has the outcome given
+in the interface specification.
+
+=====  ===========  ===========  ============================================
+Mode   ``clk``      ``pclk``     Notes
+=====  ===========  ===========  ============================================
+func   941 ps       10 ns        ``scan_en`` = 0, clocks asynchronous
+shift  10 ns        10 ns        ``scan_en`` = 1, every gate forced open
+=====  ===========  ===========  ============================================
+
+Clock gating
+------------
+
+The idle limit of 15% of the workload's standard-cell power needs gating at
+the root of each slice's tree and at the top. The gates are
+``ICGx2_ASAP7_75t_R`` cells behind ``fct_clock_gate``, with ``SE`` on
+``scan_en``. Every enable takes the registered reset from a flop on the
+ungated clock, so a reset reaches every flop, and the walk starts from that
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Gate
+     - Clocks
+     - Enable (any of)
+   * - slice own logic
+     - lane 0 input register, queue, slot pipeline, record FIFO, credits,
+       walk, clear, lane 0 output registers
+     - registered reset, lane 0 valid or record credit in, queue not empty,
+       pipeline busy, record FIFO not empty, credits owed, walk busy, clear
+       busy, a lane 0 output register holding valid, credit or clear done
+   * - slice stations
+     - the six station registers
+     - registered reset, a valid, credit or clear bit on any incoming
+       station lane or in any station register
+   * - top
+     - record FIFOs, arbiter, table, histograms, export, done, arm sequence
+     - registered reset, a valid, credit or clear done bit on any westbound
+       lane, a record FIFO not empty, a record or APB turn in progress, a
+       pending request, arm busy, walk busy, credits owed, export FIFO not
+       empty, and every valid or credit output register behind the gate
+       holding a 1
+
+An output register with a valid or credit bit must be clocked once more to
+clear it, which is why it appears in its own gate's enable. Without that the
+register would repeat its bit while the gate is closed, and the other side
+would count false credits or take a descriptor twice. The ingress, the armed
+bits and the APB logic stay on the ungated clock.
+
+DFT
+---
+
+Scan is full: every flop except the synchroniser flops is on a chain, so no
+chain starts or ends on a synchroniser. Each slice has two chains on its own
+south pins, and the top has two, 10 in all. ``scan_in[2k+1:2k]`` and
+``scan_out[2k+1:2k]`` belong to ``u_slicek`` and bit pairs 9:8 to the top.
+The scan ports are on the south edge of the top region, and the chains to
+the slices run in the corridor. The chains are stitched in the layout.
+
+A chain holds about 3,000 flops or fewer. The count from the register
+structure, before synthesis, is about 2,600 flops per slice (stations 498,
+lane 0 registers 166, queue 776, pipeline stages 832, record FIFO 260) and
+about 4,500 at the top (record FIFOs 2,048, export FIFO 1,024, ingress 388,
+armed bits 256, the rest in the record pipeline and APB). That gives about
+1,300 and 2,250 flops a chain. The ``pclk`` flops close one of the top's
+chains behind a lockup latch.
+
+Floorplan
+---------
+
+The outline is a 3:1 strip between the MAC row and the host interface. From
+west to east it holds the top region, then ``u_slice0`` to ``u_slice3`` in a
+row, with plain channels of at most 12 um between them. A top-owned corridor
+of 12 um runs along the south edge under the slices and carries the clock,
+the slice resets, ``scan_en`` and the slice chains to the slices' south pins.
+
+Sizes
+~~~~~
+
+The SRAM areas come from the kit's LEF sizes.
+
+==================  ==============  ==========  ========  ============
+Macro               Size (um)       Area (um2)  Count     Total (um2)
+==================  ==============  ==========  ========  ============
+fakeram_256x128     16.72 x 84.0    1,404.5     2 + 1     4,213.4
+fakeram_256x64      16.72 x 42.0    702.2       1         702.2
+fakeram7_256x32     8.36 x 42.0     351.1       2         702.2
+==================  ==============  ==========  ========  ============
+
+A slice holds 3,511 um2 of SRAM and, at about 0.19 um2 a cell for this mix
+of flops and logic, 3,900 um2 for 21,000 cells. At 53% utilisation that needs
+(3,511 + 3,900) / 0.53 = 14,000 um2. The strip is 160 um high. Less the 12 um
+corridor, a slice is 148 um high and 14,000 / 148 = 95 um wide, which gives
+14,060 um2 and 52.7%. Four slices and four channels take 4 x 95 + 4 x 12 =
+428 um, so a 480 um strip leaves the top region 52 x 160 um = 8,320 um2. It
+holds 2,107 um2 of SRAM and about 2,660 um2 for 14,000 cells, about 57%, with
+the channels (7,100 um2) and the corridor (5,100 um2) free for repeaters and
+tie cells. The core is therefore about 160 x 480 um.
+
+These are first sizes from the cell estimates. The outline is fixed from the
+areas measured at RTL freeze and then joins the locked limits.
+
+Slice layout
+~~~~~~~~~~~~
+
+The interval SRAM 0 with the stamp SRAM below it forms a west column
+(84 + 42 um high), and the interval SRAM 1 an east column. Both columns have
+their pin edges facing each other across the merge datapath, because a merge
+needs all 256 interval bits at once. The stations stand near the west and
+east edges in bands of about 14 um. Across the slice that gives about
+14 + 16.7 + 33 + 16.7 + 14 = 95 um, with the datapath and the halos in the
+33 um between the columns.
+
+Halos must stay small, 2 um around each macro. A 10 um halo around the two
+columns would take 5,700 um2, more than half of the slice's 10,500 um2 left
+after the SRAMs, while 2 um takes about 1,000 um2. The cells then fill about
+41% of what remains.
+
+Pins
+~~~~
+
+Each slice has 664 lane pins on its west edge (4 x 99 in, 4 x 67 out) and 498
+on its east edge (3 x 99 out, 3 x 67 in), on M4 and M6, spread over the height
+of the edge at about 0.4 um on each layer. Outgoing lane j of one slice sits at the same height as incoming
+lane j of the next, so the channel wires run straight. Clock, reset,
+``scan_en`` and the four scan pins are on the south edge. The slice has no
+block pins at the die boundary.
+
+The top region takes the descriptor ports on its west edge (392 pins, beside
+the parser), ``done_*`` and ``exp_*`` on its north edge (195 pins) and APB,
+scan, clocks and resets on its south edge (106 pins). The north and south
+pins use the vertical layers M5 and M7, 0.5 um or more apart on each.
+
+The top region's three SRAMs stand in one column in the middle of the
+region. The collective table SRAM is in the north half, near the done and
+export pins, and the two histogram SRAMs sit side by side below it, back to
+back with their pins facing out. The ingress stands at the west edge and the
+record FIFOs and arbiter at the east edge, next to ``u_slice0``.
+
+Layers
+~~~~~~
+
+The slices route on M1 to M6 and have their supply pins on M6. The top routes
+on M1 to M7 in its region, the channels and the corridor, and uses M7 over the
+slices only for the via stacks down to the slice supply pins. M8 and M9 carry
+power only. ASAP7's M7 is vertical, and its rules cap a horizontal M7 shape at
+0.64 um, so an east-west bus cannot cross a slice on M7. The lanes therefore
+feed through the slices.
+
+Bus plan
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 36 10 22
+
+   * - Bus
+     - Width
+     - Route
+     - Stations
+     - Cycles
+   * - descriptor lane to ``u_slicek``
+     - 99
+     - ingress, then through slices 0 to k-1 on M4 and M6
+     - k
+     - k + 1 from the ingress register
+   * - record lane from ``u_slicek``
+     - 67
+     - back through slices k-1 to 0
+     - k
+     - k + 1 to the arbiter
+   * - ``done_*``
+     - 65
+     - top region to north pins
+     - none
+     - 1
+   * - ``exp_*``
+     - 130
+     - top region to north pins
+     - none
+     - 1
+   * - clock, reset, scan
+     - 7 a slice
+     - south corridor, repeaters in the corridor
+     - reset only
+     - 1 for the reset
+   * - tie-offs
+     - 498
+     - tie cells in the channels and corridor
+     - none
+     - 
+
+A station hop is a register, about 110 um of wire (a slice and a channel) and
+a register. Every slice port is registered on the slice side, so one slice
+port budget holds in all four positions.
+
+Budgets
+-------
+
+Timing is closed at SS (0.63 V, 100 C) with 5% OCV and 28 ps setup
+uncertainty, and hold at every corner with 8 ps. Placed timing at SS must be
+within about 5% of the period before routing. SLVT is at most 32% of the cells
+at each level, and LVT is used freely.
+
+Latency to collective-done
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the last descriptor of a collective entering ``desc3`` with nothing else
+in flight, the edges after its transfer are:
+
+========================================  ========  ========
+Step                                      Best      Worst
+========================================  ========  ========
+transfer into the ingress register        0         0
+stations in slices 0, 1 and 2             1 to 3    1 to 3
+lane 0 register in ``u_slice3``           4         4
+slot read R, queue bypassed               5         6
+merge stages 1 and 2                      6, 7      7, 8
+write-back, lane 0 output register        8         9
+stations in slices 2, 1 and 0             9 to 11   10 to 12
+collective table read, top's phase        12        14
+``done_valid`` register                   13        15
+========================================  ========  ========
+
+That is 13 to 15 cycles against the limit of 16, one cycle of margin. The
+armed check adds nothing, because it sits before the ingress register. Any
+register added to this path needs a new table.
+
+Record rate
+~~~~~~~~~~~
+
+The top takes one record every two cycles, 531.25 M records/s. Four ports at
+one descriptor every two cycles offer 4 x 531.25 = 2,125 M descriptors/s, so
+the ports keep their full rate while messages average 2,125 / 531.25 = 4
+packets or more. With APB taking its turn once every 16 cycles, records get
+seven turns in eight, 464.8 M/s, and the average must be 2,125 / 464.8 = 4.6,
+so five packets. Shorter messages are throttled through the credits without
+loss. One-packet messages on all four ports run at 0.5 x 7/8 / 4 = 0.11
+descriptors a cycle per port. The workload therefore uses messages of eight
+packets or more, and the short-message run measures the throttled rate.
+
+Queue depth and the credit loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For ``u_slice3`` a credit used at the ingress at edge 0 returns as follows:
+lane 0 register at 4, read at 5 or 6 (the queue entry is freed), credit
+register at 6 or 7, stations at 7 to 9 or 8 to 10, the top's counter at 10 or
+11 and ``tready`` at 11 or 12. A loop of 12 cycles at one descriptor every two
+cycles needs 6 credits in flight. The queue holds 8, which leaves 2 for the
+clear steps and the slice's read phase. The record loop from ``u_slice3`` is
+one cycle shorter, about 11 cycles, so at one record every two cycles the 8
+record credits also cover it, and the slice's 4-entry record FIFO absorbs the
+wait for the top's turn.
+
+IR drop
+~~~~~~~
+
+The drops of the two levels add, because a slice cell sees the top's drop at
+the slice's M6 supply pins plus the slice's own drop from its pins. The limit
+of 3% per rail is split 1% to the slice and 2% to the top, 7 mV and 14 mV at
+the nominal 0.7 V. The top has the larger share because its M8 and M9 grid
+carries the current of all four slices along the 480 um strip, while a slice
+drops only across its own 95 x 148 um. The four slices hold 32 mW of the 37 mW
+of SRAM power and most of the cells. The top's IR run therefore loads each
+slice at its M6 supply pins with the power of that slice's own run, instead
+of treating the slices as empty.
+
+SRAM read stage
+~~~~~~~~~~~~~~~
+
+The read stage runs from the SRAM clock to the stage-1 flops of the merge. The
+Liberty view gives a clock-to-output of 218 ps at the typical corner only, so
+we derate it by 10% to 240 ps, and the figures below are estimates.
+
+===========================================  ==========
+Item                                         ps
+===========================================  ==========
+period                                       941
+setup uncertainty                            -28
+SRAM clock to output, 218 + 10%              -240
+left for the bypass mux, compares, wire and  673
+the flop's setup, before 5% OCV
+the same after 5% OCV                        641
+===========================================  ==========
+
+The stage-1 logic is a bypass mux with an early select and two 16-bit
+compares per interval in parallel, well within that. The write and address
+side needs the Liberty setup of 50 ps, 55 ps derated, behind registered
+addresses and data. At the top, the record path from the ``u_slice0`` output
+register through the FIFO bypass and the arbiter mux to the collective table
+address crosses about 60 um and has the same 55 ps setup at its end.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. The testbench
+is written from the specification by someone other than the RTL's author and
+uses the reference model as its scoreboard. Its runs are the workload (one
+descriptor every two cycles on every port, back-to-back descriptors of one
+message, out of order, duplicates and overflows, then an idle window), latency,
+short, backpressure, resets, apb, overflow, duplicates, idle and init. Two
+Murphi models, one of the slot messages and one of the slot pipeline cycle
+by cycle, are run by ``make model``. The design review table lists which run
+covers each finding.
