@@ -198,7 +198,7 @@ back-to-back descriptors of one message.
 
 ``descN_tready`` is 0 while ``rst_n`` is low (it falls combinationally with
 ``rst_n``) and stays 0 after reset until the slice has initialised its memory
-and returned its credits to the top. It can also fall for one cycle when the
+and returned its credits to the top. It is also low for a few cycles while the
 top sends a clear command to the slice (see Arming).
 
 Armed check
@@ -334,8 +334,9 @@ A saturated record still moves the last stamp with time 0xFFFF, but the
 collective time is then reported as saturated. When completed reaches
 expected, the collective is done. In the same step the top raises
 ``done_valid``, bins the collective time in the collective histogram, exports
-a collective beat after the message beat, and clears the armed bit, so later
-descriptors and records of the collective are dropped and counted as strays.
+a collective beat after the message beat, and clears the armed bit. Later
+descriptors of the collective are then dropped and counted, and later records
+count as strays.
 The entry keeps its other fields and can be read until the next arm.
 
 Collective time is last stamp - first stamp (unsigned 32-bit), or 0xFFFFFFFF
@@ -367,9 +368,9 @@ We count latency from the rising edge at which the collective's last
 descriptor is transferred on its port to the rising edge that sets
 ``done_valid``. A bench that samples on rising edges sees ``done_valid`` high
 one edge later, so it must subtract that edge. The limit is 16 cycles from any
-port with no other traffic or APB access in flight. The design gives 13 to 15
-cycles from ``desc3`` (the farthest slice), depending on the read phases of
-the slice and the top, and fewer from the nearer ports.
+port with no other traffic or APB access in flight. The design gives 14 or 15
+cycles from ``desc3`` (the farthest slice), depending on the read phase of
+the slice, and fewer from the nearer ports.
 
 Histograms
 ----------
@@ -433,8 +434,8 @@ Rates
 The top processes one record every two cycles (531.25 M records/s), because
 each record is a read-modify-write of the collective table and of the message
 histogram. Four ports at full rate make one record every two cycles when the
-messages average four packets. With APB using its guaranteed turn of one in
-eight, the average must be five packets. Shorter messages throttle the ports
+messages average four packets. When APB commands take one turn in eight, the
+average must be five packets. Shorter messages throttle the ports
 through the credits, without loss.
 
 APB registers
@@ -458,7 +459,7 @@ Address  Register  Access  Contents
 0x014    DATA1     RW      entry image bits [63:32]
 0x018    DATA2     RW      entry image bits [95:64]
 0x01C    DATA3     RW      entry image bits [127:96]
-0x020    COMMAND   WO      [1:0] command; reads as 0
+0x020    COMMAND   WO      [1:0] command, higher bits ignored; reads as 0
 =======  ========  ======  ========================================================
 
 INDEX, ARG and DATA0 to DATA3 reset to 0 with ``presetn``.
@@ -527,8 +528,8 @@ An arm of collective C runs in four steps:
 1. The armed bit of C is cleared at the ingress and in the table, so from now
    on descriptors of C are dropped and records of C count as strays.
 2. A clear command for C is sent on every slice's lane behind any descriptors
-   that the port accepted before it. It uses a descriptor credit, so the port's
-   ``tready`` can be low for that cycle.
+   that the port accepted before it. It uses a descriptor credit, and the port's
+   ``tready`` is low until it has been sent.
 3. Every slice empties each of its slots that holds C (open or complete) and
    answers with a clear done. A slice sends clear done only after every record
    that it made before the clear has left it, and the top counts that clear

@@ -196,10 +196,16 @@ Record FIFOs and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The westbound lanes from ``u_slice0`` end in four record FIFOs of 8 entries,
-bypassed when empty. The arbiter reads them round robin and takes one record
-every two cycles, because each record is a read-modify-write of the
-collective table and of the message histogram. It gives APB a turn at least
-once every 16 cycles and never splits a record's read-modify-write. A record is
+bypassed when empty. The arbiter reads them round robin and takes at most one
+record every two cycles, because each record is a read-modify-write of the
+collective table and of the message histogram. A record issued at edge t
+reads its entry at t, reads its message bin at t + 1 and writes it at t + 2,
+and writes the entry back at t + 3. The done event is registered at t + 2, and
+the collective bin and the collective beat follow at t + 3 and t + 4. The next
+record can issue at t + 2, and it takes the entry from the write register when
+it names the same collective, as in the slice. A pending APB command stops new
+records and issues alone once the pipeline has drained, so APB waits for a
+few cycles only and never splits a record's read-modify-write. A record is
 taken only while the export FIFO has room for two beats. Each record taken
 returns one record credit to its slice on the eastbound lane.
 
@@ -542,12 +548,14 @@ slot read R, queue bypassed               5         6
 merge stages 1 and 2                      6, 7      7, 8
 write-back, lane 0 output register        8         9
 stations in slices 2, 1 and 0             9 to 11   10 to 12
-collective table read, top's phase        12        14
-``done_valid`` register                   13        15
+collective table read (record issue)      12        13
+``done_valid`` register                   14        15
 ========================================  ========  ========
 
-That is 13 to 15 cycles against the limit of 16, one cycle of margin. The
-armed check adds nothing, because it sits before the ingress register. Any
+That is 14 or 15 cycles against the limit of 16, depending on the slice's read
+phase. The top has no fixed phase, so a record from an idle top issues in the
+cycle after it leaves ``u_slice0``. The armed check adds nothing, because it
+sits before the ingress register. Any
 register added to this path needs a new table.
 
 Record rate
