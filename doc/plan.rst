@@ -142,14 +142,16 @@ Completion
 ~~~~~~~~~~
 
 On full coverage stage 2 passes the stamp word to the lane 0 output register,
-through the 4-entry record FIFO when that is not empty, and the slot is written back complete, holding its collective. A later
-descriptor of the same collective on a complete slot is a late duplicate and
-makes no record. A descriptor of another collective starts a new message on
-any slot. A slot is reused by another collective only after the previous
+through the 4-entry record FIFO when that is not empty, and the slot is
+written back complete, holding its collective. A later descriptor of the same
+collective on a complete slot is a late duplicate and makes no record. A
+descriptor of another collective starts a new message on any slot. Traffic
+must therefore reuse a slot for another collective only after the previous
 collective is done, and never within one collective. The top's armed check
-makes the first rule safe (see Ingress). The record FIFO sends a record
-westbound on lane 0 when the slice holds a record credit. When the FIFO is
-full the pipeline issues no further operation.
+keeps late duplicates of a done collective from reaching the slot (see
+Ingress). The record FIFO sends a record westbound on lane 0 when the slice
+holds a record credit. While the FIFO is full the pipeline starts no
+operation.
 
 SRAM walk
 ~~~~~~~~~
