@@ -10,6 +10,8 @@ package fct_pkg;
   localparam int SLICE_RECORD_FIFO_DEPTH = 4;
   localparam int TOP_RECORD_FIFO_DEPTH = 8;
   localparam int EXPORT_FIFO_DEPTH = 8;
+  localparam int TOP_RECORD_PTR_W = 3;
+  localparam int EXPORT_PTR_W = 3;
 
   // descriptor fields
   localparam int DESC_W = 96;
@@ -33,6 +35,12 @@ package fct_pkg;
   localparam int RL_DATA = 1;
   localparam int RL_CLEAR_DONE = 65;
   localparam int RL_CREDIT = 66;
+
+  // table commands inside the top
+  localparam logic [1:0] COMMAND_READ = 2'd0;
+  localparam logic [1:0] COMMAND_WRITE = 2'd1;
+  localparam logic [1:0] COMMAND_ARM = 2'd2;
+  localparam logic [1:0] COMMAND_DISARM = 2'd3;
 
   // scan
   localparam int SLICE_SCAN_CHAINS = 2;
