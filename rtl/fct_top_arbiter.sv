@@ -36,14 +36,12 @@ module fct_top_arbiter
   logic             any_head;
   logic             slot_free;
   logic             drained;
-  logic [2*LANES-1:0] doubled;
   logic [LANES-1:0] rotated;
   logic [3:0]       owed [LANES];
   logic [LANES-1:0] owing;
 
   // round robin from the slice after the last one served
-  assign doubled = {head_valid, head_valid} >> (last_slice + 2'd1);
-  assign rotated = doubled[LANES-1:0];
+  assign rotated = LANES'({head_valid, head_valid} >> (last_slice + 2'd1));
 
   always_comb begin
     pick = last_slice + 2'd1;
