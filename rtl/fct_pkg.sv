@@ -8,6 +8,7 @@ package fct_pkg;
   // queues and credits
   localparam int QUEUE_DEPTH = 8;
   localparam int SLICE_RECORD_FIFO_DEPTH = 4;
+  localparam int SLICE_RECORD_COUNT_W = $clog2(SLICE_RECORD_FIFO_DEPTH + 1);
   localparam int TOP_RECORD_FIFO_DEPTH = 8;
   localparam int EXPORT_FIFO_DEPTH = 8;
   localparam int TOP_RECORD_PTR_W = 3;
