@@ -1,0 +1,3 @@
+# fct_slice, functional mode
+set timing_mode func
+source [file join [file dirname [info script]] fct_slice.sdc]
