@@ -1,0 +1,120 @@
+# Layout stages of fct_slice and fct_top
+#
+# Each stage keeps a digest of what it reads (the previous stage's digest, its scripts and its
+# part of the level's config.mk) and runs again only when that digest changes, whatever the
+# files' dates. Databases and DEF of each stage land in build/<design>/.
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR ?= $(PROJECT_DIR)/build
+
+include $(PROJECT_DIR)/tools/flow.mk
+
+SLICE_DESIGN := fct_slice
+TOP_DESIGN := fct_top
+
+# stock flow steps of each stage
+FLOORPLAN_STEPS := do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+  do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+
+# Digest of a stage's inputs: $(1) files, $(2) section of config.mk, $(3) config.mk.
+# The digest file is rewritten only when its content changes.
+define write_digest
+	@mkdir -p $(@D)
+	@{ cd $(PROJECT_DIR) && sha256sum $(1:$(PROJECT_DIR)/%=%); \
+	  awk -v want='$(2)' 'BEGIN { part = "common" } /^# (floorplan|placement|clock tree|routing)$$/ { part = substr($$0, 3) } part == want' $(3); \
+	  echo '$(DIGEST_EXTRA)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Stages of one level: $(1) level (slice, top), $(2) design
+define level_stages
+$(1)_CONFIG := $(FLOW_DIR)/$(1)/config.mk
+$(1)_WORK := $(BUILD_DIR)/$(2)/work
+$(1)_RESULTS := $$($(1)_WORK)/results/asap7/$(2)/base
+$(1)_NETLIST ?= $(BUILD_DIR)/$(2)/synth/$(2).v
+$(1)_SDC ?= $(PROJECT_DIR)/constraints/$(2).sdc
+$(1)_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) \
+  SYNTH_NETLIST_FILES=$$($(1)_NETLIST) SDC_FILE=$$($(1)_SDC)
+
+# import
+$(BUILD_DIR)/$(2)/import.digest: $$($(1)_NETLIST) $$($(1)_SDC) FORCE
+	$$(call write_digest,$$($(1)_NETLIST) $$($(1)_SDC),common,$$($(1)_CONFIG))
+$(BUILD_DIR)/$(2)/import.odb: $(BUILD_DIR)/$(2)/import.digest
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_FLOW) do-1_synth
+	cp $$($(1)_RESULTS)/1_synth.odb $$@
+
+# floorplan
+$(BUILD_DIR)/$(2)/floorplan.digest: $(BUILD_DIR)/$(2)/import.digest FORCE
+	$$(call write_digest,$$< $$($(1)_FLOORPLAN_INPUTS),floorplan,$$($(1)_CONFIG))
+$(BUILD_DIR)/$(2)/floorplan.odb: $(BUILD_DIR)/$(2)/floorplan.digest $(BUILD_DIR)/$(2)/import.odb
+	$$($(1)_FLOW) $(FLOORPLAN_STEPS)
+	cp $$($(1)_RESULTS)/2_floorplan.odb $$@
+	$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/write_def.tcl RUN_LOG_NAME_STEM=2_def STAGE_DB=$$@
+
+# placement
+$(BUILD_DIR)/$(2)/place.digest: $(BUILD_DIR)/$(2)/floorplan.digest FORCE
+	$$(call write_digest,$$< $$($(1)_PLACE_INPUTS),placement,$$($(1)_CONFIG))
+$(BUILD_DIR)/$(2)/place.odb: $(BUILD_DIR)/$(2)/place.digest $(BUILD_DIR)/$(2)/floorplan.odb
+	$$($(1)_FLOW) $(PLACE_STEPS)
+	cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$@
+	$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/write_def.tcl RUN_LOG_NAME_STEM=3_def STAGE_DB=$$@
+	$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_report_dp \
+	  STAGE_RESULT=3_5_place_dp.odb REPORT=$(BUILD_DIR)/$(2)/place_dp
+	$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_report \
+	  STAGE_RESULT=3_6_place_repair_timing.odb REPORT=$(BUILD_DIR)/$(2)/place
+
+# picture and floorplan check of the placed level, in OpenROAD from the DEF
+$(BUILD_DIR)/$(2)/place.png: $(BUILD_DIR)/$(2)/place.odb
+	QT_QPA_PLATFORM=offscreen $$($(1)_FLOW) OPENROAD_EXE=$$(OPENROAD) run RUN_SCRIPT=$(FLOW_DIR)/picture.tcl \
+	  RUN_LOG_NAME_STEM=3_picture STAGE_DEF=$(BUILD_DIR)/$(2)/place.def IMAGE=$$@
+
+.PHONY: $(1)-import $(1)-floorplan $(1)-place $(1)-picture $(1)-check
+$(1)-import: $(BUILD_DIR)/$(2)/import.odb
+$(1)-floorplan: $(BUILD_DIR)/$(2)/floorplan.odb
+$(1)-place: $(BUILD_DIR)/$(2)/place.odb
+$(1)-picture: $(BUILD_DIR)/$(2)/place.png
+$(1)-check: $(BUILD_DIR)/$(2)/place.odb
+	$$($(1)_FLOW) OPENROAD_EXE=$$(OPENROAD) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=3_check STAGE_DEF=$(BUILD_DIR)/$(2)/place.def PROJECT_DIR=$(PROJECT_DIR)
+endef
+
+OPENROAD ?= openroad
+
+slice_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,slice/floorplan.tcl slice/pins.tcl slice/macros.tcl \
+  tapcell.tcl slice/pdn.tcl scan_swap.tcl)
+slice_PLACE_INPUTS = $(FLOW_DIR)/scan_stitch.tcl
+top_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,top/floorplan.tcl top/pins.tcl top/macros.tcl \
+  tapcell.tcl top/pdn.tcl scan_swap.tcl) $(BUILD_DIR)/$(SLICE_DESIGN)/abstract.digest
+top_PLACE_INPUTS = $(FLOW_DIR)/scan_stitch.tcl
+
+$(eval $(call level_stages,slice,$(SLICE_DESIGN)))
+$(eval $(call level_stages,top,$(TOP_DESIGN)))
+
+# The floorplan check must fail on each bad input of tests/cases, and for the planned reason.
+CHECK_CASES := slice_pin_north:pin.sides
+
+.PHONY: check-floorplan-cases
+check-floorplan-cases: $(BUILD_DIR)/$(SLICE_DESIGN)/place.odb
+	@mkdir -p $(BUILD_DIR)/$(SLICE_DESIGN)/cases
+	@for entry in $(CHECK_CASES); do \
+	  case=$${entry%%:*}; reason=$${entry#*:}; def=$(BUILD_DIR)/$(SLICE_DESIGN)/cases/$$case.def; \
+	  $(slice_FLOW) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/$$case.tcl \
+	    RUN_LOG_NAME_STEM=case_$$case STAGE_DEF=$(BUILD_DIR)/$(SLICE_DESIGN)/place.def CASE_DEF=$$def > /dev/null || exit 1; \
+	  if $(slice_FLOW) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
+	    RUN_LOG_NAME_STEM=check_$$case STAGE_DEF=$$def PROJECT_DIR=$(PROJECT_DIR) > $$def.log 2>&1; then \
+	    echo "$$case: the floorplan check passed a bad input"; exit 1; \
+	  elif grep -q "^FAIL $$reason" $$def.log; then \
+	    echo "$$case: failed as planned"; grep "^FAIL" $$def.log; \
+	  else \
+	    echo "$$case: failed for another reason"; grep "^FAIL" $$def.log; exit 1; \
+	  fi; \
+	done

@@ -1,0 +1,74 @@
+# fct_slice, the hardened port slice
+
+SLICE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(SLICE_DIR)/../..)
+MACRO_DIR = $(PLATFORM_DIR)/lef
+MACRO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+export PLATFORM = asap7
+export DESIGN_NAME = fct_slice
+export DESIGN_NICKNAME = fct_slice
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/fct_slice/synth/fct_slice.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/fct_slice.sdc
+
+# libraries
+# LVT comes first: it gives the flops, the clock buffers and the taps.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(MACRO_DIR)/fakeram_256x128.lef $(MACRO_DIR)/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIB_DIR)/fakeram_256x128.lib $(MACRO_LIB_DIR)/fakeram_256x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DFFHQx4 has no scan twin. The platform assigns this list after us, hence override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# floorplan
+export SLICE_CORE_HEIGHT = 148.0
+export UTILIZATION_TARGET = 53
+export SLICE_STRIP_WIDTH = 17.28
+export MACRO_PIN_HALO = 6.0
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+# intent, also held by the floorplan check: macro, orientation, side its pins face
+export MACRO_PLAN = *u_interval_ram0* MY east *u_stamp_ram* MY east *u_interval_ram1* R0 west
+export PIN_SIDES = desc_in* west rec_out* west desc_out* east rec_in* east clk south rst_n south scan_* south
+export UTILIZATION_ALLOWANCE = 5
+export SCAN_BALANCE = 1.05
+export PRE_FLOORPLAN_TCL = $(SLICE_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(SLICE_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(SLICE_DIR)/pdn.tcl
+export TAP_DISTANCE = 25
+
+# straps as width, spacing, pitch and offset in um; the pins keep clear of them
+export PDN_M5_STRAPS = 0.120 0.072 5.400 1.350
+export PDN_M6_STRAPS = 0.288 0.096 5.400 2.700
+export PDN_SRAM_M5_STRAPS = 0.120 0.072 2.160 0.600
+export RTL_DIR = $(PROJECT_DIR)/rtl
+export SCAN_WRAPPERS = fct_sync fct_reset_sync
+export SKIP_REPAIR_TIE_FANOUT = 0
+export REMOVE_ABC_BUFFERS = 0
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAIN_PORTS = 0 1
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_$(PRIMARY_VT_TAG)
+export TNS_END_PERCENT = 100
+
+# timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
