@@ -46,7 +46,7 @@ module fct_slice_slot_control
   // write-back stage
   input  logic                            complete,
   output logic                            record_push,
-  output logic                            clear_done,
+  output logic                            clear_push,
 
   output logic                            active
 );
@@ -59,6 +59,7 @@ module fct_slice_slot_control
   logic              room;
   logic              descriptor_ready;
   logic              clear_start;
+  logic              clear_last;
   logic              clear_step;
   logic              issue_descriptor;
   logic              issue;
@@ -101,7 +102,8 @@ module fct_slice_slot_control
 
   // issue
   assign clear_start = head_valid & head_clear & !clear_busy;
-  assign clear_step = read_turn & !walk_busy & clear_busy & (!descriptor_ready | (clear_wait == 3'd7));
+  assign clear_last = (clear_slot == SLOT_W'(SLOTS - 1));
+  assign clear_step = read_turn & !walk_busy & clear_busy & (!descriptor_ready | (clear_wait == 3'd7)) & (room | !clear_last);
   assign issue_descriptor = read_turn & !walk_busy & descriptor_ready & !clear_step;
   assign issue = issue_descriptor | clear_step;
   assign issue_slot = clear_step ? clear_slot : head_slot;
@@ -113,7 +115,7 @@ module fct_slice_slot_control
       clear_busy <= 1'b0;
     end else if (clear_start) begin
       clear_busy <= 1'b1;
-    end else if (clear_step && (clear_slot == SLOT_W'(SLOTS - 1))) begin
+    end else if (clear_step && clear_last) begin
       clear_busy <= 1'b0;
     end
   end
@@ -149,7 +151,7 @@ module fct_slice_slot_control
       op_message_length <= head_desc[63:48];
       op_stamp <= head_desc[95:64];
       read_clear <= clear_step;
-      read_last <= clear_step && (clear_slot == SLOT_W'(SLOTS - 1));
+      read_last <= clear_step && clear_last;
       read_slot <= issue_slot;
     end
   end
@@ -179,10 +181,8 @@ module fct_slice_slot_control
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid <= 1'b0;
-      clear_done <= 1'b0;
     end else begin
       write_valid <= merge_valid;
-      clear_done <= write_valid & write_last;
     end
   end
 
@@ -192,12 +192,13 @@ module fct_slice_slot_control
   end
 
   assign record_push = write_valid & complete;
+  assign clear_push = write_valid & write_last;
 
   // SRAM port, reads and write-backs fall on alternate edges
   assign ram_enable = walk_busy | write_valid | issue;
   assign ram_write = walk_busy | write_valid;
   assign ram_address = walk_busy ? walk_address : (write_valid ? write_slot : issue_slot);
 
-  assign active = read_valid | merge_valid | write_valid | clear_busy | clear_done;
+  assign active = read_valid | merge_valid | write_valid | clear_busy;
 
 endmodule
