@@ -40,12 +40,12 @@ $(1)_RESULTS := $$($(1)_WORK)/results/asap7/$(2)/base
 $(1)_NETLIST ?= $(BUILD_DIR)/$(2)/synth/$(2).v
 $(1)_SDC ?= $(PROJECT_DIR)/constraints/$(2).sdc
 $(1)_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) \
-  SYNTH_NETLIST_FILES=$$($(1)_NETLIST) SDC_FILE=$$($(1)_SDC)
+  SYNTH_NETLIST_FILES=$$($(1)_NETLIST) SDC_FILE=$$($(1)_SDC) $$($(1)_SETTINGS)
 
 # import
-$(BUILD_DIR)/$(2)/import.digest: $$($(1)_NETLIST) $$($(1)_SDC) FORCE
-	$$(call write_digest,$$($(1)_NETLIST) $$($(1)_SDC),common,$$($(1)_CONFIG))
-$(BUILD_DIR)/$(2)/import.odb: $(BUILD_DIR)/$(2)/import.digest
+$(BUILD_DIR)/$(2)/import.digest: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_IMPORT_INPUTS) FORCE
+	$$(call write_digest,$$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_IMPORT_INPUTS),common,$$($(1)_CONFIG))
+$(BUILD_DIR)/$(2)/import.odb: $(BUILD_DIR)/$(2)/import.digest $$($(1)_IMPORT_VIEWS)
 	mkdir -p $$($(1)_RESULTS)
 	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
 	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
@@ -89,11 +89,29 @@ endef
 
 OPENROAD ?= openroad
 
-slice_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,slice/floorplan.tcl slice/pins.tcl slice/macros.tcl \
+# Slice views for the top, each corner in a session of its own
+SLICE_VIEWS := $(BUILD_DIR)/$(SLICE_DESIGN)/abstract
+
+$(SLICE_VIEWS)/views.digest: $(BUILD_DIR)/$(SLICE_DESIGN)/place.digest FORCE
+	$(call write_digest,$< $(FLOW_DIR)/abstract.tcl,placement,$(slice_CONFIG))
+$(SLICE_VIEWS)/fct_slice.lef: $(SLICE_VIEWS)/views.digest $(BUILD_DIR)/$(SLICE_DESIGN)/place.odb
+	mkdir -p $(SLICE_VIEWS)
+	$(slice_FLOW) CORNERS=fast run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
+	  STAGE_DB=$(BUILD_DIR)/$(SLICE_DESIGN)/place.odb VIEW_DIR=$(SLICE_VIEWS)
+	$(slice_FLOW) CORNERS=slow run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
+	  STAGE_DB=$(BUILD_DIR)/$(SLICE_DESIGN)/place.odb VIEW_DIR=$(SLICE_VIEWS)
+
+.PHONY: slice-abstract
+slice-abstract: $(SLICE_VIEWS)/fct_slice.lef
+
+slice_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,slice/floorplan.tcl slice/pins.tcl pin_tracks.tcl slice/macros.tcl macro_rows.tcl \
   tapcell.tcl slice/pdn.tcl scan_swap.tcl)
 slice_PLACE_INPUTS = $(FLOW_DIR)/scan_stitch.tcl
-top_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,top/floorplan.tcl top/pins.tcl top/macros.tcl \
-  tapcell.tcl top/pdn.tcl scan_swap.tcl) $(BUILD_DIR)/$(SLICE_DESIGN)/abstract.digest
+top_IMPORT_INPUTS = $(SLICE_VIEWS)/views.digest
+top_IMPORT_VIEWS = $(SLICE_VIEWS)/fct_slice.lef
+top_SETTINGS = SLICE_VIEWS=$(SLICE_VIEWS)
+top_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,top/floorplan.tcl top/pins.tcl pin_tracks.tcl top/macros.tcl macro_rows.tcl \
+  tapcell.tcl top/pdn.tcl scan_swap.tcl)
 top_PLACE_INPUTS = $(FLOW_DIR)/scan_stitch.tcl
 
 $(eval $(call level_stages,slice,$(SLICE_DESIGN)))

@@ -45,9 +45,10 @@ puts $out [format "hold_wns_ps       %.1f" [sta::worst_slack -min]]
 puts $out [format "hold_tns_ps       %.1f" [sta::total_negative_slack -min]]
 close $out
 
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -fields {fanout cap slew} -digits 1 > $::env(REPORT).paths
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(REPORT).paths
+set paths $::env(REPORT).paths
+report_checks -path_delay max -group_path_count 30 -sort_by_slack -format end -digits 1 > $paths
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end -digits 1 >> $paths
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout cap slew} -digits 1 >> $paths
 set in [open $report]
 puts [read $in]
 close $in

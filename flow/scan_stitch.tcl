@@ -246,8 +246,9 @@ proc buffer_level { sinks group_size master prefix } {
   return $inputs
 }
 
-# Sinks of scan_en, through the buffers that timing repair may have put on it already.
-# Those buffers are removed, and the tree is built anew by location.
+# Sinks of scan_en (scan flops, clock gates and the slices' scan_en pins), through the buffers
+# that timing repair may have put on it already. Those buffers are removed, and the tree is
+# built anew by location.
 set scan_enable [port_net scan_en]
 set frontier [list $scan_enable 0]
 set sinks {}
@@ -263,7 +264,7 @@ while { [llength $frontier] > 0 } {
     if { [string match BUF* $master_name] || [string match INV* $master_name] } {
       lappend old_buffers $inst
       lappend frontier [[$inst findITerm Y] getNet] [expr { $inversions + [string match INV* $master_name] }]
-    } elseif { [[$iterm getMTerm] getName] eq "SE" && $inversions % 2 == 0 } {
+    } elseif { [[$iterm getMTerm] getName] in {SE scan_en} && $inversions % 2 == 0 } {
       lappend sinks $iterm
     } else {
       utl::error FLW 941 "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName], which is no scan enable."

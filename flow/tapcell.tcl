@@ -9,12 +9,31 @@ tapcell \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) \
   -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 
-# A row piece too short for a tap must not exist.
+# Every row piece must hold a tap, endcaps included.
 set block [ord::get_db_block]
+set tapped [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) } {
+    lassign [$inst getLocation] x y
+    dict lappend tapped $y $x
+  }
+}
+set bare 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set length [expr { ([$box xMax] - [$box xMin]) / double([$block getDbUnitsPerMicron]) }]
-  if { $length < 14.0 } {
-    utl::warn FLW 920 "Row [$row getName] is [format %.2f $length] um long."
+  set found 0
+  if { [dict exists $tapped [$box yMin]] } {
+    foreach x [dict get $tapped [$box yMin]] {
+      if { $x >= [$box xMin] && $x < [$box xMax] } {
+        set found 1
+        break
+      }
+    }
   }
+  if { !$found } {
+    incr bare
+  }
+}
+if { $bare > 0 } {
+  utl::error FLW 920 "$bare row pieces hold no tap."
 }

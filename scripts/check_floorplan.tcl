@@ -106,8 +106,8 @@ if { [info exists ::env(UTILIZATION_TARGET)] } {
 
 # Macros
 # Each is inside the core, overlaps no other, has its planned orientation, and its pins on
-# the planned side. No cell but a tap stands within the pin halo of its pin edge, nor within
-# the row halo of its other edges.
+# the planned side. No cell but a tap stands within the pin halo of an SRAM's pin edge, nor
+# within the row halo of a macro's other edges.
 proc pin_side { inst } {
   set box [$inst getBBox]
   set sum_x 0.0
@@ -178,6 +178,9 @@ if { [info exists ::env(MACRO_PIN_HALO)] } {
   foreach inst $macros {
     set box [$inst getBBox]
     set side [pin_side $inst]
+    if { ![string match [setting MACRO_PIN_HALO_MASTERS] [[$inst getMaster] getName]] } {
+      set side none
+    }
     foreach edge { west south east north } {
       set width($edge) [expr { $edge eq $side ? $pin_halo : $row_halo }]
     }

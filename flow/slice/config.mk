@@ -1,6 +1,7 @@
 # fct_slice, the hardened port slice
 
 SLICE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export FLOW_DIR := $(abspath $(SLICE_DIR)/..)
 PROJECT_DIR := $(abspath $(SLICE_DIR)/../..)
 MACRO_DIR = $(PLATFORM_DIR)/lef
 MACRO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -26,10 +27,19 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # DFFHQx4 has no scan twin. The platform assigns this list after us, hence override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
+# timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+
+# layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
 # floorplan
 export SLICE_CORE_HEIGHT = 148.0
 export UTILIZATION_TARGET = 53
 export SLICE_STRIP_WIDTH = 17.28
+export MACRO_PIN_HALO_MASTERS = fakeram*
 export MACRO_PIN_HALO = 6.0
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
@@ -37,7 +47,6 @@ export MACRO_ROWS_HALO_Y = 2.0
 export MACRO_PLAN = *u_interval_ram0* MY east *u_stamp_ram* MY east *u_interval_ram1* R0 west
 export PIN_SIDES = desc_in* west rec_out* west desc_out* east rec_in* east clk south rst_n south scan_* south
 export UTILIZATION_ALLOWANCE = 5
-export SCAN_BALANCE = 1.05
 export PRE_FLOORPLAN_TCL = $(SLICE_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(SLICE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
@@ -63,12 +72,5 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAIN_PORTS = 0 1
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SCAN_BALANCE = 1.05
 export TNS_END_PERCENT = 100
-
-# timing repair
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
-
-# routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6

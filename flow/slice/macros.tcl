@@ -57,34 +57,7 @@ foreach { inst x y turn } $placements {
 }
 
 # Pin halos
-# The SRAM pins escape on M4 into the channel, so the rows end a wider halo short of the pin
-# edges. The rows are cut here, and the taps then cut them round every macro by the row halo.
-# (An instance halo can't serve: it is kept in the master's frame with left below right.)
-proc cut_rows_across { x_low y_low x_high y_high } {
-  set block [ord::get_db_block]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if { [$box yMax] <= $y_low || [$box yMin] >= $y_high || [$box xMax] <= $x_low || [$box xMin] >= $x_high } {
-      continue
-    }
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    set name [$row getName]
-    set row_orientation [$row getOrient]
-    lassign [$row getOrigin] origin_x origin_y
-    set west_sites [expr { ($x_low - $origin_x) / $site_width }]
-    set east_x [expr { $origin_x + (($x_high - $origin_x + $site_width - 1) / $site_width) * $site_width }]
-    set east_sites [expr { ([$box xMax] - $east_x) / $site_width }]
-    odb::dbRow_destroy $row
-    if { $west_sites > 0 } {
-      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $row_orientation HORIZONTAL $west_sites $site_width
-    }
-    if { $east_sites > 0 } {
-      odb::dbRow_create $block ${name}_east $site $east_x $origin_y $row_orientation HORIZONTAL $east_sites $site_width
-    }
-  }
-}
-
+source $::env(FLOW_DIR)/macro_rows.tcl
 set row_halo [expr { round($::env(MACRO_ROWS_HALO_Y) * $dbu) }]
 set west_edge [expr { $west_x + $interval_width }]
 cut_rows_across $west_edge [expr { $stamp_y - $row_halo }] [expr { $west_edge + $pin_halo }] [$core yMax]

@@ -1,0 +1,84 @@
+# fct_top, the top region and the four slices
+
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export FLOW_DIR := $(abspath $(TOP_DIR)/..)
+PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+MACRO_DIR = $(PLATFORM_DIR)/lef
+MACRO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/fct_slice/abstract
+
+export PLATFORM = asap7
+export DESIGN_NAME = fct_top
+export DESIGN_NICKNAME = fct_top
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/fct_top/synth/fct_top.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/fct_top.sdc
+
+# libraries
+# LVT comes first: it gives the flops, the clock buffers and the taps.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(MACRO_DIR)/fakeram_256x128.lef $(MACRO_DIR)/fakeram7_256x32.lef $(SLICE_VIEWS)/fct_slice.lef
+export ADDITIONAL_LIBS = $(MACRO_LIB_DIR)/fakeram_256x128.lib $(MACRO_LIB_DIR)/fakeram7_256x32.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/fct_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/fct_slice_fast.lib
+
+# DFFHQx4 has no scan twin. The platform assigns this list after us, hence override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+
+# layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# floorplan
+export TOP_UTILIZATION = 57
+export CHANNEL_MAX = 12.0
+export CORRIDOR_HEIGHT = 12.0
+export MACRO_PIN_HALO_MASTERS = fakeram*
+export MACRO_PIN_HALO = 3.5
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+# intent, also held by the floorplan check: macro, orientation, side its pins face
+export MACRO_PLAN = u_slice0 R0 west u_slice1 R0 west u_slice2 R0 west u_slice3 R0 west \
+  *u_collective_ram* MY east *u_message_histogram_ram* R0 west *u_collective_histogram_ram* MY east
+export PIN_SIDES = desc* west done_* north exp_* north apb_* south scan_* south clk south rst_n south \
+  pclk south presetn south
+export CHANNEL_ROW = u_slice*
+export CHANNEL_WEST_GAP = 12.0
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export TAP_DISTANCE = 25
+
+# straps as width, spacing, pitch and offset in um; the pins keep clear of them
+export PDN_M5_STRAPS = 0.120 0.072 5.400 1.350
+export PDN_M6_STRAPS = 0.288 0.096 5.400 2.700
+export PDN_M7_STRAPS = 0.544 0.224 10.800 2.000
+export PDN_M8_STRAPS = 1.600 1.000 21.600 4.000
+export PDN_M9_STRAPS = 1.600 1.000 21.600 6.000
+export PDN_SRAM_M5_STRAPS = 0.120 0.072 2.160 0.600
+export RTL_DIR = $(PROJECT_DIR)/rtl
+export SCAN_WRAPPERS = fct_sync fct_reset_sync
+
+# placement
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAIN_PORTS = 8 9
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SCAN_BALANCE = 1.05
+export TNS_END_PERCENT = 100
+
+# routing
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
