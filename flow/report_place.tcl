@@ -43,6 +43,11 @@ puts $out [format "setup_wns_ps      %.1f" [sta::worst_slack -max]]
 puts $out [format "setup_tns_ps      %.1f" [sta::total_negative_slack -max]]
 puts $out [format "hold_wns_ps       %.1f" [sta::worst_slack -min]]
 puts $out [format "hold_tns_ps       %.1f" [sta::total_negative_slack -min]]
+
+# Congestion, from a trial global route of the placed cells
+source $::env(FASTROUTE_TCL)
+puts $out "routable          [check_routability -allow_congestion -report_file $::env(REPORT).congestion.rpt]"
+global_route -allow_congestion -verbose
 close $out
 
 set paths $::env(REPORT).paths

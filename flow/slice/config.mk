@@ -36,15 +36,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # floorplan
-export SLICE_CORE_HEIGHT = 148.0
+# 128 um keeps the top a 3:1 strip with the measured areas of both levels.
+export SLICE_CORE_HEIGHT = 128.0
 export UTILIZATION_TARGET = 53
-export SLICE_STRIP_WIDTH = 17.28
 export MACRO_PIN_HALO_MASTERS = fakeram*
 export MACRO_PIN_HALO = 6.0
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 # intent, also held by the floorplan check: macro, orientation, side its pins face
-export MACRO_PLAN = *u_interval_ram0* MY east *u_stamp_ram* MY east *u_interval_ram1* R0 west
+export MACRO_PLAN = *u_interval_ram0* MY east *u_interval_ram1* R0 west *u_stamp_ram* R270 north
 export PIN_SIDES = desc_in* west rec_out* west desc_out* east rec_in* east clk south rst_n south scan_* south
 export UTILIZATION_ALLOWANCE = 5
 export PRE_FLOORPLAN_TCL = $(SLICE_DIR)/floorplan.tcl

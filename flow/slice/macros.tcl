@@ -1,4 +1,5 @@
-# Slice SRAMs: interval pair around the merge datapath, stamp SRAM below interval 0
+# Slice SRAMs: the interval pair facing each other across the merge datapath, the stamp SRAM
+# below the datapath facing north
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,26 +31,30 @@ set stamp [find_macro *u_stamp_ram*]
 
 set interval_width [[$interval0 getMaster] getWidth]
 set interval_height [[$interval0 getMaster] getHeight]
-set stamp_height [[$stamp getMaster] getHeight]
-set strip [expr { round($::env(SLICE_STRIP_WIDTH) * $dbu) }]
+set stamp_length [[$stamp getMaster] getHeight]
 set pin_halo [expr { round($::env(MACRO_PIN_HALO) * $dbu) }]
+set row_halo [expr { round($::env(MACRO_ROWS_HALO_Y) * $dbu) }]
 
-# Both interval SRAMs sit flush with the north edge, on the site and row grid.
-# Interval 0 and the stamp SRAM are mirrored so that their pins face east, into the channel.
-set top_y [expr { [$core yMin] + (([$core yMax] - [$core yMin] - $interval_height) / $row_height) * $row_height }]
-set west_x [expr { [$core xMin] + ($strip / $site_width) * $site_width }]
-set east_x [expr { [$core xMin] + (([$core xMax] - $strip - $interval_width - [$core xMin]) / $site_width) * $site_width }]
-set stamp_y [expr { $top_y - $stamp_height }]
-
+# The interval SRAMs stand flush with the north edge and with the west and east edges, where
+# rows beside them would be too narrow to use. Interval 0 is mirrored so that both pin edges
+# face the channel between them. The lanes cross them on M6.
+set top_y [expr { [$core yMin] + (([$core dy] - $interval_height) / $row_height) * $row_height }]
+set west_x [$core xMin]
+set east_x [expr { [$core xMin] + (([$core dx] - $interval_width) / $site_width) * $site_width }]
 set channel [expr { $east_x - $west_x - $interval_width - 2 * $pin_halo }]
 if { $channel < 10 * $dbu } {
   utl::error FLW 911 "The merge channel between the interval SRAMs is [expr { $channel / double($dbu) }] um wide."
 }
 
+# The stamp SRAM lies turned, flush with the south edge under the channel, its pins facing
+# north to the datapath.
+set stamp_x [expr { [$core xMin] + (([$core dx] - $stamp_length) / 2 / $site_width) * $site_width }]
+set stamp_y [$core yMin]
+
 set placements [list \
   $interval0 $west_x $top_y [dict get $orientation *u_interval_ram0*] \
-  $stamp $west_x $stamp_y [dict get $orientation *u_stamp_ram*] \
-  $interval1 $east_x $top_y [dict get $orientation *u_interval_ram1*]]
+  $interval1 $east_x $top_y [dict get $orientation *u_interval_ram1*] \
+  $stamp $stamp_x $stamp_y [dict get $orientation *u_stamp_ram*]]
 foreach { inst x y turn } $placements {
   place_macro -macro_name [$inst getName] -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
     -orientation $turn -exact
@@ -58,14 +63,16 @@ foreach { inst x y turn } $placements {
 
 # Pin halos
 source $::env(FLOW_DIR)/macro_rows.tcl
-set row_halo [expr { round($::env(MACRO_ROWS_HALO_Y) * $dbu) }]
 set west_edge [expr { $west_x + $interval_width }]
-cut_rows_across $west_edge [expr { $stamp_y - $row_halo }] [expr { $west_edge + $pin_halo }] [$core yMax]
+cut_rows_across $west_edge [expr { $top_y - $row_halo }] [expr { $west_edge + $pin_halo }] [$core yMax]
 cut_rows_across [expr { $east_x - $pin_halo }] [expr { $top_y - $row_halo }] $east_x [$core yMax]
+set stamp_box [$stamp getBBox]
+cut_rows_across [expr { [$stamp_box xMin] - $row_halo }] [$stamp_box yMax] \
+  [expr { [$stamp_box xMax] + $row_halo }] [expr { [$stamp_box yMax] + $pin_halo }]
 
-foreach inst [list $interval0 $stamp $interval1] {
+foreach inst [list $interval0 $interval1 $stamp] {
   set box [$inst getBBox]
-  puts [format "%-32s %-3s at %8.3f %8.3f to %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+  puts [format "%-32s %-4s at %8.3f %8.3f to %8.3f %8.3f" [$inst getName] [$inst getOrient] \
     [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] \
     [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]]
 }

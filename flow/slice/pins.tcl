@@ -3,10 +3,11 @@
 source $::env(FLOW_DIR)/pin_tracks.tcl
 
 set block [ord::get_db_block]
+set db [ord::get_db]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_ly [expr { [$die yMin] / double($dbu) }]
 set core_lx [expr { [$core xMin] / double($dbu) }]
 set core_ly [expr { [$core yMin] / double($dbu) }]
 set core_ux [expr { [$core xMax] / double($dbu) }]
@@ -17,43 +18,77 @@ set desc_width [expr { [llength [get_ports desc_in*]] - [llength [get_ports desc
 set record_width [expr { [llength [get_ports rec_out*]] - [llength [get_ports rec_in*]] }]
 set lanes [expr { [llength [get_ports desc_in*]] / $desc_width }]
 
+# Places on the lane edges
+# The interval SRAMs stand at both edges below the north edge, so there the pins take M6 alone,
+# every third track. Below them M4 joins, every fourth track. No place touches an M6 strap.
+set interval_height [expr { [[$db findMaster fakeram_256x128] getHeight] / double($dbu) }]
+set m4_top [expr { $core_uy - $interval_height - $::env(MACRO_ROWS_HALO_Y) }]
+set places {}
+foreach { layer step } { M6 3 M4 4 } {
+  set coordinates [[$block findTrackGrid [$tech findLayer $layer]] getGridY]
+  for { set index 0 } { $index < [llength $coordinates] } { incr index $step } {
+    set y [expr { [lindex $coordinates $index] / double($dbu) }]
+    if { $y < $core_ly + 1.0 || $y > $core_uy - 1.0 || [on_strap $layer $core_ly $y] } {
+      continue
+    }
+    if { $layer eq "M4" && $y > $m4_top } {
+      continue
+    }
+    lappend places [list $y $layer]
+  }
+}
+set places [lsort -real -decreasing -index 0 $places]
+
 # Lanes
-# Each west lane takes a band of places, descriptor bits first, lane 0 at the north. East
-# lane j takes the places of west lane j+1, so a station's input and output share a height
-# and layer, and the channel wires between slices run straight.
+# Each west lane takes a band of slots, descriptor bits first, lane 0 at the north. East lane j
+# takes the slots of west lane j+1, so a station's input and output share a height and layer,
+# and the channel wires between slices run straight. The slots are spread evenly over the places.
 set west_ports {}
 set east_ports {}
 for { set lane 0 } { $lane < $lanes } { incr lane } {
   foreach { west_bus east_bus width } [list desc_in desc_out $desc_width rec_out rec_in $record_width] {
     for { set bit 0 } { $bit < $width } { incr bit } {
       lappend west_ports "$west_bus\[[expr { $lane * $width + $bit }]\]"
-      if { $lane > 0 } {
-        lappend east_ports "$east_bus\[[expr { ($lane - 1) * $width + $bit }]\]"
-      }
+      lappend east_ports [expr { $lane > 0 ? "$east_bus\[[expr { ($lane - 1) * $width + $bit }]\]" : "" }]
     }
   }
 }
-set pitch [expr { ($core_uy - $core_ly - 2.0) / [llength $west_ports] }]
-place_edge [lreverse $west_ports] west [expr { $core_ly + 1.0 }] [expr { $core_uy - 1.0 }] {M4 M6}
-place_edge [lreverse $east_ports] east [expr { $core_ly + 1.0 }] \
-  [expr { $core_ly + 1.0 + [llength $east_ports] * $pitch }] {M4 M6}
+set slots [llength $west_ports]
+if { [llength $places] < $slots } {
+  utl::error FLW 903 "The lane edges have [llength $places] places for $slots pins."
+}
+set pin_length 0.5
+set west_x [expr { [$die xMin] / double($dbu) + $pin_length / 2 }]
+set east_x [expr { [$die xMax] / double($dbu) - $pin_length / 2 }]
+for { set slot 0 } { $slot < $slots } { incr slot } {
+  lassign [lindex $places [expr { $slot * [llength $places] / $slots }]] y layer
+  set size [list $pin_length [expr { [[$tech findLayer $layer] getWidth] / double($dbu) }]]
+  place_pin -pin_name [lindex $west_ports $slot] -layer $layer -location [list $west_x $y] -pin_size $size
+  if { [lindex $east_ports $slot] ne "" } {
+    place_pin -pin_name [lindex $east_ports $slot] -layer $layer -location [list $east_x $y] -pin_size $size
+  }
+}
 
 # South pins
-# Chain k starts and ends in its own share of the width, and the clock enters at the middle.
-set chains [llength [get_ports scan_in*]]
-set core_width [expr { $core_ux - $core_lx }]
-set south_pins [list rst_n 0.5 -2.0 clk 0.5 0.0 scan_en 0.5 2.0]
-for { set chain 0 } { $chain < $chains } { incr chain } {
-  set share [expr { ($chain + 0.5) / $chains }]
-  lappend south_pins "scan_in\[$chain\]" $share -1.0 "scan_out\[$chain\]" $share 1.0
-}
-foreach { name share shift } $south_pins {
-  set x [expr { $core_lx + $share * $core_width + $shift }]
+# The stamp SRAM takes the middle of the south edge. Chain 0 enters west of it and chain 1 east
+# of it, and the clock, reset and scan enable enter on the west side.
+set stamp_length [expr { [[$db findMaster fakeram_256x64] getHeight] / double($dbu) }]
+set west_end [expr { ($core_lx + $core_ux - $stamp_length) / 2 - $::env(MACRO_ROWS_HALO_X) - 1.0 }]
+set east_start [expr { ($core_lx + $core_ux + $stamp_length) / 2 + $::env(MACRO_ROWS_HALO_X) + 1.0 }]
+set south_pins [list \
+  "scan_in\[0\]" [expr { $west_end - 8.0 }] \
+  "scan_out\[0\]" [expr { $west_end - 6.0 }] \
+  rst_n [expr { $west_end - 4.0 }] \
+  clk [expr { $west_end - 2.0 }] \
+  scan_en $west_end \
+  "scan_in\[1\]" $east_start \
+  "scan_out\[1\]" [expr { $east_start + 2.0 }]]
+foreach { name x } $south_pins {
   while { [on_strap M5 $core_lx $x] } {
-    set x [expr { $x + 0.2 }]
+    set x [expr { $x - 0.2 }]
   }
-  place_pin -pin_name $name -layer M5 -location [list [nearest_track M5 x $x] [expr { $die_ly + 0.25 }]] \
-    -pin_size {0.024 0.5}
+  place_pin -pin_name $name -layer M5 -location [list [nearest_track M5 x $x] [expr { [$die yMin] / double($dbu) + $pin_length / 2 }]] \
+    -pin_size [list 0.024 $pin_length]
 }
 
 # Every port must have a place by now.
