@@ -149,8 +149,10 @@ foreach { pattern orientation side } [setting MACRO_PLAN] {
     lappend planned $inst
     result [expr { [$inst getOrient] eq $orientation }] "macro $pattern" \
       "orientation [$inst getOrient], planned $orientation"
-    set actual [pin_side $inst]
-    result [expr { $actual eq $side }] "macro $pattern" "pins face $actual, planned $side"
+    if { $side ne "-" } {
+      set actual [pin_side $inst]
+      result [expr { $actual eq $side }] "macro $pattern" "pins face $actual, planned $side"
+    }
   }
 }
 result [expr { [llength $planned] == [llength $macros] }] macros \
@@ -255,7 +257,8 @@ result [expr { $misplaced == 0 }] "pin sides" "$misplaced pins off their planned
 result [expr { $unplanned == 0 }] "pin plan" "$unplanned ports have no planned edge"
 result [expr { $high_pins == 0 }] "pin layers" "$high_pins pins above $top_layer"
 
-# Straight lanes: outgoing lane j sits at the height and on the layer of incoming lane j+1.
+# Straight lanes: east lane j sits at the height and on the layer of west lane j, which the
+# next slice's east lane j feeds.
 if { [$block findBTerm {desc_out[0]}] ne "NULL" } {
   set crooked 0
   foreach { west_bus east_bus } { desc_in desc_out rec_out rec_in } {
@@ -263,14 +266,9 @@ if { [$block findBTerm {desc_out[0]}] ne "NULL" } {
     while { [$block findBTerm "$east_bus\[$east_bits\]"] ne "NULL" } {
       incr east_bits
     }
-    set west_bits 0
-    while { [$block findBTerm "$west_bus\[$west_bits\]"] ne "NULL" } {
-      incr west_bits
-    }
-    set lane_width [expr { $west_bits - $east_bits }]
     for { set bit 0 } { $bit < $east_bits } { incr bit } {
       set east_box [[lindex [[$block findBTerm "$east_bus\[$bit\]"] getBPins] 0] getBBox]
-      set west_pin [lindex [[$block findBTerm "$west_bus\[[expr { $bit + $lane_width }]\]"] getBPins] 0]
+      set west_pin [lindex [[$block findBTerm "$west_bus\[$bit\]"] getBPins] 0]
       set west_box [$west_pin getBBox]
       set east_layer [[lindex [[lindex [[$block findBTerm "$east_bus\[$bit\]"] getBPins] 0] getBoxes] 0] getTechLayer]
       set west_layer [[lindex [$west_pin getBoxes] 0] getTechLayer]
@@ -279,7 +277,28 @@ if { [$block findBTerm {desc_out[0]}] ne "NULL" } {
       }
     }
   }
-  result [expr { $crooked == 0 }] lanes "$crooked east lane pins off the height or layer of their west lane"
+  result [expr { $crooked == 0 }] lanes "$crooked east lane pins off the height or layer of the west lane of the same number"
+}
+
+# Straight channels: a net from one partition's pin to another's joins pins at one height.
+set crossings 0
+set crooked 0
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] && ![string match fakeram* [[[$iterm getInst] getMaster] getName]] } {
+      lappend pins $iterm
+    }
+  }
+  if { [llength $pins] == 2 && [llength [$net getITerms]] == 2 } {
+    incr crossings
+    if { [[[lindex $pins 0] getBBox] yMin] != [[[lindex $pins 1] getBBox] yMin] } {
+      incr crooked
+    }
+  }
+}
+if { $crossings > 0 } {
+  result [expr { $crooked == 0 }] channels "$crooked of $crossings nets between partitions join pins at different heights"
 }
 
 # Supply pins and wires

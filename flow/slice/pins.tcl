@@ -40,16 +40,18 @@ foreach { layer step } { M6 3 M4 4 } {
 set places [lsort -real -decreasing -index 0 $places]
 
 # Lanes
-# Each west lane takes a band of slots, descriptor bits first, lane 0 at the north. East lane j
-# takes the slots of west lane j+1, so a station's input and output share a height and layer,
-# and the channel wires between slices run straight. The slots are spread evenly over the places.
+# Each west lane takes a band of slots, descriptor bits first, lane 0 at the north. The top
+# joins east lane j of one slice to west lane j of the next, so east lane j takes the slots of
+# west lane j and the channel wires run straight. West lane 3 has no east partner, and a
+# station carries each lane's bits one band north on their way across. The slots are spread
+# evenly over the places.
 set west_ports {}
 set east_ports {}
 for { set lane 0 } { $lane < $lanes } { incr lane } {
   foreach { west_bus east_bus width } [list desc_in desc_out $desc_width rec_out rec_in $record_width] {
     for { set bit 0 } { $bit < $width } { incr bit } {
       lappend west_ports "$west_bus\[[expr { $lane * $width + $bit }]\]"
-      lappend east_ports [expr { $lane > 0 ? "$east_bus\[[expr { ($lane - 1) * $width + $bit }]\]" : "" }]
+      lappend east_ports [expr { $lane < $lanes - 1 ? "$east_bus\[[expr { $lane * $width + $bit }]\]" : "" }]
     }
   }
 }

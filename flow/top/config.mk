@@ -44,8 +44,9 @@ export MACRO_PIN_HALO_MASTERS = fakeram*
 export MACRO_PIN_HALO = 3.5
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
-# intent, also held by the floorplan check: macro, orientation, side its pins face
-export MACRO_PLAN = u_slice0 R0 west u_slice1 R0 west u_slice2 R0 west u_slice3 R0 west \
+# intent, also held by the floorplan check: macro, orientation, side its pins face (- for
+# the slices, whose lanes face both ways)
+export MACRO_PLAN = u_slice0 R0 - u_slice1 R0 - u_slice2 R0 - u_slice3 R0 - \
   *u_collective_ram* MY east *u_message_histogram_ram* R0 west *u_collective_histogram_ram* MY east
 export PIN_SIDES = desc* west done_* north exp_* north apb_* south scan_* south clk south rst_n south \
   pclk south presetn south
