@@ -1,0 +1,87 @@
+{
+  "top": "fct_slice",
+  "files": [
+    "rtl/fct_pkg.sv",
+    "rtl/fct_clock_gate.sv",
+    "rtl/fct_slice.sv",
+    "rtl/fct_slice_credits.sv",
+    "rtl/fct_slice_merge.sv",
+    "rtl/fct_slice_queue.sv",
+    "rtl/fct_slice_record_fifo.sv",
+    "rtl/fct_slice_slot_control.sv",
+    "rtl/fct_slice_stamp.sv",
+    "rtl/fct_slice_station.sv",
+    "rtl/fct_slice_walk.sv",
+    "rtl/fct_sram_256x128.sv",
+    "rtl/fct_sram_256x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "fct_tb",
+    "files": [
+      "rtl/fct_reset_sync.sv",
+      "rtl/fct_sram_256x32.sv",
+      "rtl/fct_sync.sv",
+      "rtl/fct_top.sv",
+      "rtl/fct_top_apb.sv",
+      "rtl/fct_top_arbiter.sv",
+      "rtl/fct_top_export.sv",
+      "rtl/fct_top_ingress.sv",
+      "rtl/fct_top_record_fifo.sv",
+      "rtl/fct_top_request.sv",
+      "rtl/fct_top_table.sv",
+      "tb/fct_ref_pkg.sv",
+      "tb/fct_stimulus_pkg.sv",
+      "tb/fct_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=short",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=apb",
+      "+test=overflow",
+      "+test=duplicates",
+      "+test=idle",
+      "+test=init"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/fct_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/fct_slice.func.sdc",
+      "constraints/fct_slice.shift.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,216 @@
+// Descriptor traffic for fct_tb: messages, port streams and offers
+package fct_stimulus_pkg;
+
+  import fct_pkg::INTERVALS;
+  import fct_ref_pkg::*;
+
+  typedef struct {
+    bit [95:0] word;
+    longint    not_before;
+  } offer_t;
+
+  localparam int ORDER_FORWARD = 0;
+  localparam int ORDER_REVERSE = 1;
+  localparam int ORDER_SHUFFLED = 2;
+  localparam int ORDER_EVENS_FIRST = 3;
+
+  typedef struct {
+    bit        write;
+    bit [11:0] address;
+    bit [31:0] value;
+    int        limit;
+    bit        release_reset;
+  } apb_request_t;
+
+  // APB requests in the order the bench issues them
+  class fct_apb_queue;
+    apb_request_t requests [$];
+    int           posted = 0;
+
+    function int post(bit write, bit [11:0] address, bit [31:0] value, int limit, bit release_reset);
+      apb_request_t request;
+      request.write = write;
+      request.address = address;
+      request.value = value;
+      request.limit = limit;
+      request.release_reset = release_reset;
+      requests.push_back(request);
+      posted++;
+      return posted;
+    endfunction
+  endclass
+
+  class fct_stimulus;
+    // random numbers that do not depend on the simulator's seed
+    int unsigned random_state = 32'h2545_F491;
+
+    offer_t      offers [PORTS][$];
+    bit [31:0]   port_stamp [PORTS];
+    descriptor_t built [$];
+    descriptor_t stream [PORTS][$];
+    int          expected_messages [COLLECTIVES];
+    int          overflow_messages = 0;
+
+    function new();
+      foreach (port_stamp[p])
+        port_stamp[p] = 32'h0000_1000;
+    endfunction
+
+    function int unsigned next_random();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 17;
+      random_state ^= random_state << 5;
+      return random_state;
+    endfunction
+
+    function int pick(int range);
+      return int'(next_random() % range);
+    endfunction
+
+    function descriptor_t packet(int slot, int c, int offset, int length, int message_length);
+      descriptor_t d;
+      d.slot = slot[7:0];
+      d.collective = c[7:0];
+      d.offset = offset[15:0];
+      d.length = length[15:0];
+      d.message_length = message_length[15:0];
+      d.stamp = 0;
+      return d;
+    endfunction
+
+    function bit pending();
+      foreach (offers[p])
+        if (offers[p].size() > 0)
+          return 1;
+      return 0;
+    endfunction
+
+    function int offered();
+      int count = 0;
+      foreach (offers[p])
+        count += offers[p].size();
+      return count;
+    endfunction
+
+    // stamps of one port never decrease
+    function void offer(int p, descriptor_t d, longint not_before = 0, int gap = 1);
+      port_stamp[p] += gap;
+      d.stamp = port_stamp[p];
+      offer_stamped(p, d, not_before);
+    endfunction
+
+    function void offer_stamped(int p, descriptor_t d, longint not_before = 0);
+      offer_t o;
+      o.word = pack_descriptor(d);
+      o.not_before = not_before;
+      offers[p].push_back(o);
+      port_stamp[p] = d.stamp;
+    endfunction
+
+    function void offer_built(int p, int gap = 1);
+      foreach (built[i])
+        offer(p, built[i], 0, gap);
+    endfunction
+
+    // One message as descriptors in send order. Packets are contiguous from
+    // granule 0. Copies are duplicates placed after their original and before
+    // the completing packet.
+    function void build_message(int slot, int c, int packets, int max_length, int order, int copies = 0);
+      int offsets [$];
+      int lengths [$];
+      int order_list [$];
+      int position = 0;
+      built.delete();
+      for (int i = 0; i < packets; i++) begin
+        lengths.push_back(1 + pick(max_length));
+        offsets.push_back(position);
+        position += lengths[i];
+      end
+      case (order)
+        ORDER_FORWARD:
+          for (int i = 0; i < packets; i++)
+            order_list.push_back(i);
+        ORDER_REVERSE:
+          for (int i = packets - 1; i >= 0; i--)
+            order_list.push_back(i);
+        ORDER_EVENS_FIRST: begin
+          for (int i = 0; i < packets; i += 2)
+            order_list.push_back(i);
+          for (int i = 1; i < packets; i += 2)
+            order_list.push_back(i);
+        end
+        default: begin
+          for (int i = 0; i < packets; i++)
+            order_list.push_back(i);
+          for (int i = packets - 1; i > 0; i--) begin
+            int j = pick(i + 1);
+            int keep = order_list[i];
+            order_list[i] = order_list[j];
+            order_list[j] = keep;
+          end
+        end
+      endcase
+      foreach (order_list[k])
+        built.push_back(packet(slot, c, offsets[order_list[k]], lengths[order_list[k]], position));
+      repeat (copies) begin
+        int from = pick(built.size() - 1);
+        int to = from + 1 + pick(built.size() - 1 - from);
+        built.insert(to, built[from]);
+      end
+    endfunction
+
+    // Sustained stream of one port: three messages open at once, taken in
+    // bursts of one to three descriptors, with late duplicates of finished
+    // messages whose collective still has an open message on this port.
+    function void plan_stream(int p, int target, int first_collective, int collectives);
+      descriptor_t lane [3][$];
+      bit [7:0]    lane_collective [3];
+      descriptor_t finished [$];
+      int          next_slot = 0;
+      stream[p].delete();
+      forever begin
+        bit any = 0;
+        int l;
+        for (int k = 0; k < 3; k++)
+          if (lane[k].size() == 0 && stream[p].size() < target && next_slot < SLOTS) begin
+            int c = first_collective + pick(collectives);
+            if (pick(6) == 0) begin
+              build_message(next_slot, c, 2 * INTERVALS + 2 + pick(3), 4, ORDER_EVENS_FIRST);
+              overflow_messages++;
+            end else
+              build_message(next_slot, c, 8 + pick(7), 6, pick(3), pick(3));
+            next_slot++;
+            lane[k] = built;
+            lane_collective[k] = c[7:0];
+            expected_messages[c]++;
+          end
+        for (int k = 0; k < 3; k++)
+          if (lane[k].size() > 0)
+            any = 1;
+        if (!any)
+          break;
+
+        if (finished.size() > 0 && pick(12) == 0) begin
+          descriptor_t late = finished[pick(finished.size())];
+          for (int k = 0; k < 3; k++)
+            if (lane[k].size() > 0 && lane_collective[k] == late.collective) begin
+              stream[p].push_back(late);
+              break;
+            end
+        end
+
+        do
+          l = pick(3);
+        while (lane[l].size() == 0);
+        repeat (1 + pick(3))
+          if (lane[l].size() > 0) begin
+            descriptor_t d = lane[l].pop_front();
+            stream[p].push_back(d);
+            if (lane[l].size() == 0)
+              finished.push_back(d);
+          end
+      end
+    endfunction
+  endclass
+
+endpackage
