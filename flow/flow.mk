@@ -104,6 +104,11 @@ $(SLICE_VIEWS)/fct_slice.lef: $(SLICE_VIEWS)/views.digest $(BUILD_DIR)/$(SLICE_D
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_VIEWS)/fct_slice.lef
 
+# static drop of the placed slice's grid
+.PHONY: slice-ir
+slice-ir: $(BUILD_DIR)/$(SLICE_DESIGN)/place.odb
+	$(slice_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/slice/ir.tcl RUN_LOG_NAME_STEM=3_ir
+
 slice_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,slice/floorplan.tcl slice/pins.tcl pin_tracks.tcl slice/macros.tcl macro_rows.tcl \
   tapcell.tcl slice/pdn.tcl scan_swap.tcl)
 slice_PLACE_INPUTS = $(FLOW_DIR)/scan_stitch.tcl

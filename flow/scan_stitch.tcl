@@ -261,13 +261,13 @@ while { [llength $frontier] > 0 } {
     }
     set inst [$iterm getInst]
     set master_name [[$inst getMaster] getName]
-    if { [string match BUF* $master_name] || [string match INV* $master_name] } {
+    if { [regexp {^(BUF|HB|INV|CKINV)} $master_name] } {
       lappend old_buffers $inst
-      lappend frontier [[$inst findITerm Y] getNet] [expr { $inversions + [string match INV* $master_name] }]
+      lappend frontier [[$inst findITerm Y] getNet] [expr { $inversions + [string match *INV* $master_name] }]
     } elseif { [[$iterm getMTerm] getName] in {SE scan_en} && $inversions % 2 == 0 } {
       lappend sinks $iterm
     } else {
-      utl::error FLW 941 "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName], which is no scan enable."
+      utl::error FLW 941 "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName] ($master_name), which is no scan enable."
     }
   }
 }

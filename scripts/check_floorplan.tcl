@@ -376,10 +376,10 @@ proc next_links { net } {
         if { $inversions % 2 == 0 } {
           lappend found $inst
         }
-      } elseif { [regexp {^(BUF|HB|INV|DLL)} $master] && $pin in {A D} && $inversions < 4 } {
+      } elseif { [regexp {^(BUF|HB|INV|CKINV|DLL)} $master] && $pin in {A D} && $inversions < 4 } {
         set output [expr { [$inst findITerm Y] ne "NULL" ? [$inst findITerm Y] : [$inst findITerm Q] }]
         if { [$output getNet] ne "NULL" } {
-          lappend frontier [$output getNet] [expr { $inversions + [string match INV* $master] }]
+          lappend frontier [$output getNet] [expr { $inversions + [string match *INV* $master] }]
         }
       }
     }
@@ -398,7 +398,7 @@ proc reaches_port { net name } {
     }
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } {
+      if { [$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] } {
         set output [[$inst findITerm Y] getNet]
         if { $output ne "NULL" } {
           lappend frontier $output

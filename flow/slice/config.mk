@@ -44,7 +44,7 @@ export MACRO_PIN_HALO = 6.0
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 # intent, also held by the floorplan check: macro, orientation, side its pins face
-export MACRO_PLAN = *u_interval_ram0* MY east *u_interval_ram1* R0 west *u_stamp_ram* R270 north
+export MACRO_PLAN = *u_interval_ram0* MY east *u_interval_ram1* R0 west *u_stamp_ram* R0 west
 export PIN_SIDES = desc_in* west rec_out* west desc_out* east rec_in* east clk south rst_n south scan_* south
 export UTILIZATION_ALLOWANCE = 5
 export PRE_FLOORPLAN_TCL = $(SLICE_DIR)/floorplan.tcl

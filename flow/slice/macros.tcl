@@ -1,5 +1,5 @@
 # Slice SRAMs: the interval pair facing each other across the merge datapath, the stamp SRAM
-# below the datapath facing north
+# below the datapath
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,7 +31,7 @@ set stamp [find_macro *u_stamp_ram*]
 
 set interval_width [[$interval0 getMaster] getWidth]
 set interval_height [[$interval0 getMaster] getHeight]
-set stamp_length [[$stamp getMaster] getHeight]
+set stamp_width [[$stamp getMaster] getWidth]
 set pin_halo [expr { round($::env(MACRO_PIN_HALO) * $dbu) }]
 set row_halo [expr { round($::env(MACRO_ROWS_HALO_Y) * $dbu) }]
 
@@ -46,9 +46,10 @@ if { $channel < 10 * $dbu } {
   utl::error FLW 911 "The merge channel between the interval SRAMs is [expr { $channel / double($dbu) }] um wide."
 }
 
-# The stamp SRAM lies turned, flush with the south edge under the channel, its pins facing
-# north to the datapath.
-set stamp_x [expr { [$core xMin] + (([$core dx] - $stamp_length) / 2 / $site_width) * $site_width }]
+# The stamp SRAM stands flush with the south edge under the channel, its pins facing west to
+# the stamp unit and the record path, which leave on west lane 0 at the south. Turned, its M4
+# supply pins would run parallel to the M5 straps and stay unjoined.
+set stamp_x [expr { [$core xMin] + (([$core dx] - $stamp_width) / 2 / $site_width) * $site_width }]
 set stamp_y [$core yMin]
 
 set placements [list \
@@ -66,9 +67,8 @@ source $::env(FLOW_DIR)/macro_rows.tcl
 set west_edge [expr { $west_x + $interval_width }]
 cut_rows_across $west_edge [expr { $top_y - $row_halo }] [expr { $west_edge + $pin_halo }] [$core yMax]
 cut_rows_across [expr { $east_x - $pin_halo }] [expr { $top_y - $row_halo }] $east_x [$core yMax]
-set stamp_box [$stamp getBBox]
-cut_rows_across [expr { [$stamp_box xMin] - $row_halo }] [$stamp_box yMax] \
-  [expr { [$stamp_box xMax] + $row_halo }] [expr { [$stamp_box yMax] + $pin_halo }]
+cut_rows_across [expr { $stamp_x - $pin_halo }] $stamp_y $stamp_x \
+  [expr { $stamp_y + [[$stamp getMaster] getHeight] + $row_halo }]
 
 foreach inst [list $interval0 $interval1 $stamp] {
   set box [$inst getBBox]

@@ -40,14 +40,15 @@ foreach { layer step } { M6 3 M4 4 } {
 set places [lsort -real -decreasing -index 0 $places]
 
 # Lanes
-# Each west lane takes a band of slots, descriptor bits first, lane 0 at the north. The top
-# joins east lane j of one slice to west lane j of the next, so east lane j takes the slots of
-# west lane j and the channel wires run straight. West lane 3 has no east partner, and a
-# station carries each lane's bits one band north on their way across. The slots are spread
-# evenly over the places.
+# Each west lane takes a band of slots, descriptor bits first, from lane 3 at the north to the
+# slice's own lane 0 at the south, beside the stamp unit and the record path. The top joins east
+# lane j of one slice to west lane j of the next, so east lane j takes the slots of west lane j
+# and the channel wires run straight. West lane 3 has no east partner, and a station carries
+# each lane's bits one band south on their way across. The slots are spread evenly over the
+# places.
 set west_ports {}
 set east_ports {}
-for { set lane 0 } { $lane < $lanes } { incr lane } {
+for { set lane [expr { $lanes - 1 }] } { $lane >= 0 } { incr lane -1 } {
   foreach { west_bus east_bus width } [list desc_in desc_out $desc_width rec_out rec_in $record_width] {
     for { set bit 0 } { $bit < $width } { incr bit } {
       lappend west_ports "$west_bus\[[expr { $lane * $width + $bit }]\]"
@@ -74,9 +75,9 @@ for { set slot 0 } { $slot < $slots } { incr slot } {
 # South pins
 # The stamp SRAM takes the middle of the south edge. Chain 0 enters west of it and chain 1 east
 # of it, and the clock, reset and scan enable enter on the west side.
-set stamp_length [expr { [[$db findMaster fakeram_256x64] getHeight] / double($dbu) }]
-set west_end [expr { ($core_lx + $core_ux - $stamp_length) / 2 - $::env(MACRO_ROWS_HALO_X) - 1.0 }]
-set east_start [expr { ($core_lx + $core_ux + $stamp_length) / 2 + $::env(MACRO_ROWS_HALO_X) + 1.0 }]
+set stamp_width [expr { [[$db findMaster fakeram_256x64] getWidth] / double($dbu) }]
+set west_end [expr { ($core_lx + $core_ux - $stamp_width) / 2 - $::env(MACRO_PIN_HALO) - 1.0 }]
+set east_start [expr { ($core_lx + $core_ux + $stamp_width) / 2 + $::env(MACRO_ROWS_HALO_X) + 1.0 }]
 set south_pins [list \
   "scan_in\[0\]" [expr { $west_end - 8.0 }] \
   "scan_out\[0\]" [expr { $west_end - 6.0 }] \
