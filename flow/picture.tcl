@@ -7,6 +7,7 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(STAGE_DEF)
 
 # The supply straps would hide the cells.
-save_image -width 1200 \
+set width [expr { [info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200 }]
+save_image -width $width \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE)
