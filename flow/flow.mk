@@ -123,16 +123,19 @@ $(eval $(call level_stages,slice,$(SLICE_DESIGN)))
 $(eval $(call level_stages,top,$(TOP_DESIGN)))
 
 # The floorplan check must fail on each bad input of tests/cases, and for the planned reason.
-CHECK_CASES := slice_pin_north:pin.sides
+# An entry names the level, the case and the start of the line that must fail.
+CHECK_CASES := slice:slice_pin_north:pin.sides top:top_wide_channel:channel.u_slice3
 
 .PHONY: check-floorplan-cases
-check-floorplan-cases: $(BUILD_DIR)/$(SLICE_DESIGN)/place.odb
-	@mkdir -p $(BUILD_DIR)/$(SLICE_DESIGN)/cases
+check-floorplan-cases: $(BUILD_DIR)/$(SLICE_DESIGN)/place.odb $(BUILD_DIR)/$(TOP_DESIGN)/place.odb
 	@for entry in $(CHECK_CASES); do \
-	  case=$${entry%%:*}; reason=$${entry#*:}; def=$(BUILD_DIR)/$(SLICE_DESIGN)/cases/$$case.def; \
-	  $(slice_FLOW) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/$$case.tcl \
-	    RUN_LOG_NAME_STEM=case_$$case STAGE_DEF=$(BUILD_DIR)/$(SLICE_DESIGN)/place.def CASE_DEF=$$def > /dev/null || exit 1; \
-	  if $(slice_FLOW) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
+	  level=$${entry%%:*}; rest=$${entry#*:}; case=$${rest%%:*}; reason=$${rest#*:}; \
+	  design=$$([ $$level = slice ] && echo $(SLICE_DESIGN) || echo $(TOP_DESIGN)); \
+	  flow=$$([ $$level = slice ] && echo '$(slice_FLOW)' || echo '$(top_FLOW)'); \
+	  mkdir -p $(BUILD_DIR)/$$design/cases; def=$(BUILD_DIR)/$$design/cases/$$case.def; \
+	  $$flow OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/$$case.tcl \
+	    RUN_LOG_NAME_STEM=case_$$case STAGE_DEF=$(BUILD_DIR)/$$design/place.def CASE_DEF=$$def > /dev/null || exit 1; \
+	  if $$flow OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
 	    RUN_LOG_NAME_STEM=check_$$case STAGE_DEF=$$def PROJECT_DIR=$(PROJECT_DIR) > $$def.log 2>&1; then \
 	    echo "$$case: the floorplan check passed a bad input"; exit 1; \
 	  elif grep -q "^FAIL $$reason" $$def.log; then \
