@@ -468,6 +468,28 @@ package fct_ref_pkg;
         fail($sformatf("collective %0d re-armed while its done event is still due", c));
     endfunction
 
+    // Records of c that wait when its arm starts are served as strays: they
+    // leave the expected beats and the message histogram.
+    function int make_strays(bit [7:0] c);
+      int count = 0;
+      bit [63:0] kept [$];
+      bit [63:0] record;
+      foreach (pending_records[p]) begin
+        kept.delete();
+        for (int i = 0; i < pending_records[p].size(); i++) begin
+          record = pending_records[p][i];
+          if (record[7:0] == c) begin
+            count++;
+            message_bins[bin_of({16'h0, record[55:40]}, message_shift, record[55:40] == 16'hFFFF)]--;
+          end else
+            kept.push_back(record);
+        end
+        pending_records[p] = kept;
+      end
+      strays += count;
+      return count;
+    endfunction
+
     // table write through APB: the served view takes the image
     function void write_entry(bit [7:0] c, bit [127:0] image);
       entry_t e = unpack_entry(image);
@@ -567,7 +589,7 @@ package fct_ref_pkg;
 
     function void report_outstanding();
       foreach (pending_records[p])
-        foreach (pending_records[p][i])
+        foreach (pending_records[p, i])
           fail($sformatf("slice %0d never exported %s", p, describe_record(pending_records[p][i])));
       foreach (pending_done[c])
         fail($sformatf("no done event for collective %0d (expected %016h)", c, pending_done[c]));

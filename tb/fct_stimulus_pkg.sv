@@ -107,9 +107,9 @@ package fct_stimulus_pkg;
       port_stamp[p] = d.stamp;
     endfunction
 
-    function void offer_built(int p, int gap = 1);
+    function void offer_built(int p, int gap = 1, longint not_before = 0);
       foreach (built[i])
-        offer(p, built[i], 0, gap);
+        offer(p, built[i], not_before, gap);
     endfunction
 
     // One message as descriptors in send order. Packets are contiguous from
@@ -161,54 +161,76 @@ package fct_stimulus_pkg;
 
     // Sustained stream of one port: three messages open at once, taken in
     // bursts of one to three descriptors, with late duplicates of finished
-    // messages whose collective still has an open message on this port.
+    // messages whose collective still has an open message on this port. The
+    // messages lie one after another in pool, and each lane walks one of them.
     function void plan_stream(int p, int target, int first_collective, int collectives);
-      descriptor_t lane [3][$];
-      bit [7:0]    lane_collective [3];
+      descriptor_t pool [$];
       descriptor_t finished [$];
-      int          next_slot = 0;
+      int          message_start [$];
+      int          message_size [$];
+      int          lane_message [3];
+      int          lane_next [3];
+      int          next_slot;
+      int          c;
+      int          l;
+      bit          any;
+      descriptor_t d;
       stream[p].delete();
+      next_slot = 0;
+      for (int k = 0; k < 3; k++) begin
+        lane_message[k] = -1;
+        lane_next[k] = 0;
+      end
       forever begin
-        bit any = 0;
-        int l;
+        for (int k = 0; k < 3; k++) begin
+          if (lane_message[k] >= 0 && lane_next[k] < message_size[lane_message[k]])
+            continue;
+          lane_message[k] = -1;
+          if (stream[p].size() >= target || next_slot >= SLOTS)
+            continue;
+          c = first_collective + pick(collectives);
+          if (pick(6) == 0) begin
+            build_message(next_slot, c, 2 * INTERVALS + 2 + pick(3), 4, ORDER_EVENS_FIRST);
+            overflow_messages++;
+          end else
+            build_message(next_slot, c, 8 + pick(7), 6, pick(3), pick(3));
+          next_slot++;
+          expected_messages[c]++;
+          message_start.push_back(pool.size());
+          message_size.push_back(built.size());
+          foreach (built[i])
+            pool.push_back(built[i]);
+          lane_message[k] = message_start.size() - 1;
+          lane_next[k] = 0;
+        end
+        any = 0;
         for (int k = 0; k < 3; k++)
-          if (lane[k].size() == 0 && stream[p].size() < target && next_slot < SLOTS) begin
-            int c = first_collective + pick(collectives);
-            if (pick(6) == 0) begin
-              build_message(next_slot, c, 2 * INTERVALS + 2 + pick(3), 4, ORDER_EVENS_FIRST);
-              overflow_messages++;
-            end else
-              build_message(next_slot, c, 8 + pick(7), 6, pick(3), pick(3));
-            next_slot++;
-            lane[k] = built;
-            lane_collective[k] = c[7:0];
-            expected_messages[c]++;
-          end
-        for (int k = 0; k < 3; k++)
-          if (lane[k].size() > 0)
+          if (lane_message[k] >= 0)
             any = 1;
         if (!any)
           break;
 
         if (finished.size() > 0 && pick(12) == 0) begin
-          descriptor_t late = finished[pick(finished.size())];
+          d = finished[pick(finished.size())];
           for (int k = 0; k < 3; k++)
-            if (lane[k].size() > 0 && lane_collective[k] == late.collective) begin
-              stream[p].push_back(late);
+            if (lane_message[k] >= 0 && pool[message_start[lane_message[k]]].collective == d.collective) begin
+              stream[p].push_back(d);
               break;
             end
         end
 
         do
           l = pick(3);
-        while (lane[l].size() == 0);
-        repeat (1 + pick(3))
-          if (lane[l].size() > 0) begin
-            descriptor_t d = lane[l].pop_front();
-            stream[p].push_back(d);
-            if (lane[l].size() == 0)
-              finished.push_back(d);
-          end
+        while (lane_message[l] < 0);
+        for (int burst = 1 + pick(3); burst > 0; burst--) begin
+          if (lane_next[l] >= message_size[lane_message[l]])
+            break;
+          d = pool[message_start[lane_message[l]] + lane_next[l]];
+          lane_next[l]++;
+          stream[p].push_back(d);
+          if (lane_next[l] == message_size[lane_message[l]])
+            finished.push_back(d);
+        end
       end
     endfunction
   endclass

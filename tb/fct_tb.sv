@@ -4,7 +4,12 @@ module fct_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  import fct_pkg::*;
+  import fct_pkg::INTERVALS;
+  import fct_pkg::QUEUE_DEPTH;
+  import fct_pkg::SLICE_RECORD_FIFO_DEPTH;
+  import fct_pkg::TOP_RECORD_FIFO_DEPTH;
+  import fct_pkg::EXPORT_FIFO_DEPTH;
+  import fct_pkg::SCAN_CHAINS;
   import fct_ref_pkg::*;
   import fct_stimulus_pkg::*;
 
@@ -296,10 +301,10 @@ module fct_tb;
              beats, done_events, model.errors);
     if (model.errors == 0) begin
       $display("BENCH PASS");
-      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed in run %s", model.errors, test);
     end
-    $display("BENCH FAIL");
-    $error("%0d checks failed in run %s", model.errors, test);
     $finish;
   endtask
 
@@ -569,7 +574,7 @@ module fct_tb;
   // rate over a window in descriptors per microsecond at the bench clock
   function automatic real window_rate(int p, longint from_cycle, longint to_cycle);
     int count = 0;
-    foreach (accept_cycles[p][i])
+    for (int i = 0; i < accept_cycles[p].size(); i++)
       if (accept_cycles[p][i] >= from_cycle && accept_cycles[p][i] < to_cycle)
         count++;
     return count * 1000.0 / ((to_cycle - from_cycle) * period_ns);
@@ -599,7 +604,7 @@ module fct_tb;
     start = cycle + 4;
     log_accepts = 1;
     for (int p = 0; p < PORTS; p++) begin
-      foreach (stimulus.stream[p][i]) begin
+      for (int i = 0; i < stimulus.stream[p].size(); i++) begin
         descriptor_t d = stimulus.stream[p][i];
         d.stamp = 32'h0001_0000 + 32'(2 * i + p);
         stimulus.offer_stamped(p, d, start + 2 * i);
@@ -1026,9 +1031,9 @@ module fct_tb;
     for (int i = 0; i < 12; i++)
       for (int p = 0; p < PORTS; p++) begin
         stimulus.build_message(20 + i, WATCHED, 2, 3, ORDER_SHUFFLED);
-        stimulus.offer_built(p, 3);
+        stimulus.offer_built(p, 3, cycle + 200 * i + 50 * p);
         stimulus.build_message(40 + i, OTHER, 1, 3, ORDER_FORWARD);
-        stimulus.offer_built(p, 3);
+        stimulus.offer_built(p, 3, cycle + 200 * i + 50 * p);
       end
     begin
       int reads = 0;
@@ -1067,7 +1072,7 @@ module fct_tb;
     for (int i = 0; i < 10; i++)
       for (int p = 0; p < PORTS; p++) begin
         stimulus.build_message(60 + i, OVERWRITTEN, 2, 3, ORDER_FORWARD);
-        stimulus.offer_built(p, 4);
+        stimulus.offer_built(p, 4, cycle + 100 * i + 25 * p);
       end
     wait_cycles(60);
     begin
@@ -1124,8 +1129,7 @@ module fct_tb;
       stimulus.offer(3, stimulus.packet(i, STRAY, 0, 1, 1));
     wait_cycles(200);
     begin
-      bit [63:0] kept [$];
-      int strays = 0;
+      int strays;
       fork
         begin
           set_index(TABLE_COLLECTIVE, STRAY);
@@ -1139,13 +1143,7 @@ module fct_tb;
           sink_mode = SINK_READY;
         end
       join
-      foreach (model.pending_records[3][i])
-        if (model.pending_records[3][i][7:0] == STRAY)
-          strays++;
-        else
-          kept.push_back(model.pending_records[3][i]);
-      model.pending_records[3] = kept;
-      model.strays += strays;
+      strays = model.make_strays(STRAY);
       model.arm(STRAY, 8);
       $display("apb: %0d records became strays", strays);
       if (strays != 4)
