@@ -173,6 +173,9 @@ package fct_stimulus_pkg;
       int          next_slot;
       int          c;
       int          l;
+      int          packets;
+      int          order;
+      int          copies;
       bit          any;
       descriptor_t d;
       stream[p].delete();
@@ -188,12 +191,18 @@ package fct_stimulus_pkg;
           lane_message[k] = -1;
           if (stream[p].size() >= target || next_slot >= SLOTS)
             continue;
+          // one pick a statement, so that every simulator draws the same stream
           c = first_collective + pick(collectives);
           if (pick(6) == 0) begin
-            build_message(next_slot, c, 2 * INTERVALS + 2 + pick(3), 4, ORDER_EVENS_FIRST);
+            packets = 2 * INTERVALS + 2 + pick(3);
+            build_message(next_slot, c, packets, 4, ORDER_EVENS_FIRST);
             overflow_messages++;
-          end else
-            build_message(next_slot, c, 8 + pick(7), 6, pick(3), pick(3));
+          end else begin
+            packets = 8 + pick(7);
+            order = pick(3);
+            copies = pick(3);
+            build_message(next_slot, c, packets, 6, order, copies);
+          end
           next_slot++;
           expected_messages[c]++;
           message_start.push_back(pool.size());
