@@ -30,9 +30,20 @@ proc on_strap { layer origin value } {
   return [expr { $phase < 2 * $width + $spacing + 2 * $clearance }]
 }
 
+# True where a layer is closed along the edge: each entry of closed is a layer and a stretch.
+proc closed_at { closed layer value } {
+  foreach { closed_layer low high } $closed {
+    if { $closed_layer eq $layer && $value >= $low && $value <= $high } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Spreads ports evenly from start to end along one die edge, alternating between two layers.
-# A place on a strap moves to the other layer, or along the edge when both are taken.
-proc place_edge { ports edge start end layers } {
+# A place on a strap or a closed stretch moves to the other layer, or along the edge when both
+# are taken.
+proc place_edge { ports edge start end layers { closed {} } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -42,20 +53,28 @@ proc place_edge { ports edge start end layers } {
   set axis [expr { $vertical ? "x" : "y" }]
   set origin [expr { ($vertical ? [$core xMin] : [$core yMin]) / double($dbu) }]
   set pitch [expr { ($end - $start) / [llength $ports] }]
+  set taken [dict create]
   set index 0
   foreach port $ports {
     set position [expr { $start + ($index + 0.5) * $pitch }]
     set layer [lindex $layers [expr { $index % 2 }]]
     set shift 0.0
-    while { [on_strap $layer $origin [expr { $position + $shift }]] } {
+    while { [on_strap $layer $origin [expr { $position + $shift }]]
+            || [closed_at $closed $layer [expr { $position + $shift }]] } {
       set other [lindex $layers [expr { 1 - $index % 2 }]]
-      if { ![on_strap $other $origin [expr { $position + $shift }]] } {
+      if { ![on_strap $other $origin [expr { $position + $shift }]]
+           && ![closed_at $closed $other [expr { $position + $shift }]] } {
         set layer $other
         break
       }
       set shift [expr { $shift + 0.1 }]
     }
+    # A track that another pin of the edge took already passes to the next one.
     set position [nearest_track $layer $axis [expr { $position + $shift }]]
+    while { [dict exists $taken $layer,$position] } {
+      set position [nearest_track $layer $axis [expr { $position + [[[ord::get_db_tech] findLayer $layer] getPitch] / double($dbu) }]]
+    }
+    dict set taken $layer,$position 1
     set thickness [expr { [[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu) }]
     switch $edge {
       west { set location [list [expr { [$die xMin] / double($dbu) + $length / 2 }] $position] }

@@ -254,6 +254,56 @@ foreach bterm [$block getBTerms] {
   }
 }
 result [expr { $misplaced == 0 }] "pin sides" "$misplaced pins off their planned edge$example"
+
+# No signal pin's track, drawn across the die in its layer's direction, touches a supply strap
+# of that layer or comes within 40 nm of one.
+set straps [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box getTechLayer] ne "NULL" } {
+          dict lappend straps [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+}
+set touching 0
+set example ""
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if { ![dict exists $straps $layer] } {
+        continue
+      }
+      set pin_x_low [$box xMin]
+      set pin_x_high [$box xMax]
+      set pin_y_low [$box yMin]
+      set pin_y_high [$box yMax]
+      if { [[$box getTechLayer] getDirection] eq "HORIZONTAL" } {
+        set pin_x_low [$die xMin]
+        set pin_x_high [$die xMax]
+      } else {
+        set pin_y_low [$die yMin]
+        set pin_y_high [$die yMax]
+      }
+      foreach strap [dict get $straps $layer] {
+        lassign $strap x_low y_low x_high y_high
+        if { $pin_x_low < $x_high + 40 && $x_low - 40 < $pin_x_high && $pin_y_low < $y_high + 40 && $y_low - 40 < $pin_y_high } {
+          incr touching
+          set example " ([$bterm getName] on $layer)"
+          break
+        }
+      }
+    }
+  }
+}
+result [expr { $touching == 0 }] "pins and straps" "$touching pins touch a supply strap$example"
 result [expr { $unplanned == 0 }] "pin plan" "$unplanned ports have no planned edge"
 result [expr { $high_pins == 0 }] "pin layers" "$high_pins pins above $top_layer"
 

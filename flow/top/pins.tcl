@@ -23,6 +23,12 @@ set channel [expr { floor($::env(CHANNEL_MAX) / $site_width) * $site_width }]
 set region_width [expr { [$core dx] / double($dbu) - $slices * ($channel + $slice_width) - $channel }]
 set region_ux [expr { $core_lx + $region_width }]
 
+# The SRAM column in the middle of the region has M5 straps of its own, which would stand in
+# the tracks of M5 pins on the north and south edges, so those take M7 there.
+set table_width [expr { [[[ord::get_db] findMaster fakeram_256x128] getWidth] / double($dbu) }]
+set column_x [expr { ($core_lx + $region_ux - $table_width) / 2 }]
+set closed [list M5 [expr { $column_x - 2.0 }] [expr { $column_x + $table_width + 2.0 }]]
+
 proc bus_ports { names } {
   set ports {}
   foreach name $names {
@@ -42,7 +48,7 @@ place_edge [lreverse $west_ports] west [expr { $core_ly + 1.0 }] [expr { $core_u
 
 # Collective-done and export
 set north_ports [list done_valid {*}[bus_ports done_data*] exp_tvalid {*}[bus_ports exp_tdata*] exp_tready]
-place_edge $north_ports north [expr { $core_lx + 0.5 }] [expr { $region_ux - 0.5 }] {M5 M7}
+place_edge $north_ports north [expr { $core_lx + 0.5 }] [expr { $region_ux - 0.5 }] {M5 M7} $closed
 
 # APB at the west, then clocks and resets, then scan towards the corridor at the east
 set south_ports [list apb_psel apb_penable apb_pwrite {*}[bus_ports apb_paddr*] {*}[bus_ports apb_pwdata*] \
@@ -51,7 +57,7 @@ foreach chain [lsort -dictionary [bus_ports scan_in*]] {
   regexp {\[(\d+)\]} $chain -> index
   lappend south_ports "scan_in\[$index\]" "scan_out\[$index\]"
 }
-place_edge $south_ports south [expr { $core_lx + 0.5 }] [expr { $region_ux - 0.5 }] {M5 M7}
+place_edge $south_ports south [expr { $core_lx + 0.5 }] [expr { $region_ux - 0.5 }] {M5 M7} $closed
 
 foreach bterm [$block getBTerms] {
   set status [$bterm getFirstPinPlacementStatus]
