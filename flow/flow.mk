@@ -44,7 +44,7 @@ $(1)_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) \
 
 # import
 $(BUILD_DIR)/$(2)/import.digest: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_IMPORT_INPUTS) FORCE
-	$$(call write_digest,$$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_IMPORT_INPUTS),common,$$($(1)_CONFIG))
+	$$(call write_digest,$$($(1)_NETLIST) $$($(1)_SDC) $(PROJECT_DIR)/tools/flow.mk $$($(1)_IMPORT_INPUTS),common,$$($(1)_CONFIG))
 $(BUILD_DIR)/$(2)/import.odb: $(BUILD_DIR)/$(2)/import.digest $$($(1)_IMPORT_VIEWS)
 	mkdir -p $$($(1)_RESULTS)
 	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
