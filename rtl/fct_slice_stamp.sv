@@ -14,7 +14,6 @@ module fct_slice_stamp
   // merge stage
   input  logic                action_new,
   input  logic                action_merge,
-  input  logic                action_empty,
   input  logic                duplicate,
   input  logic                overflow_added,
 
@@ -71,8 +70,6 @@ module fct_slice_stamp
       write_word <= new_word;
     end else if (action_merge) begin
       write_word <= merged_word;
-    end else if (action_empty) begin
-      write_word <= '0;
     end else begin
       write_word <= merge_old;
     end
