@@ -109,6 +109,8 @@ module fct_top_table
   logic [127:0]        update_entry;
   logic                done_valid_q;
   logic [63:0]         done_data_q;
+  logic [15:0]         done_expected_q;
+  logic [31:0]         done_first_q;
   logic                collective_step;
   logic [7:0]          collective_bin_q;
 
@@ -247,6 +249,8 @@ module fct_top_table
   always_ff @(posedge clk) begin
     if (entry_valid & entry_armed & close) begin
       done_data_q <= {new_completed, collective_time, 5'd0, new_duplicate, new_overflow, new_saturated, entry_record[7:0]};
+      done_expected_q <= old_expected;
+      done_first_q <= new_first;
     end
   end
 
@@ -429,7 +433,7 @@ module fct_top_table
   // export beats, the collective beat right after its message beat
   assign push_valid = table_write | collective_step;
   assign push_collective = collective_step;
-  assign push_payload = collective_step ? {update_entry[15:0], update_entry[63:32], done_data_q} : {46'd0, update_slice, update_record};
+  assign push_payload = collective_step ? {done_expected_q, done_first_q, done_data_q} : {46'd0, update_slice, update_record};
 
   always_comb begin
     export_release = 2'd0;
