@@ -32,16 +32,18 @@ $$(EQ_DIR_$(1))/inputs.sha256: FORCE
 	$$(call content_stamp,$$@,$$(EQ_INPUTS_$(1)),$$(EQ_SETTINGS_$(1)))
 
 $$(EQ_DIR_$(1))/equivalent: $$(EQ_DIR_$(1))/inputs.sha256
-	@rm -rf $$@ $$(EQ_DIR_$(1))/in $$(EQ_DIR_$(1))/report.json
-	@mkdir -p $$(EQ_DIR_$(1))/in
 	@echo "proving $$(EQ_NETLIST_$(1)) against the RTL of $(1)"
-	@$(GATESYN) ref --top $(1) $$(addprefix --lib ,$$(EQ_LIBERTY)) $$(addprefix --blackbox ,$$(SYNTH_BLACKBOX_$(1))) \
+	@exec 9> $$(EQ_DIR_$(1))/.lock; flock 9; \
+	rm -rf $$@ $$(EQ_DIR_$(1))/in $$(EQ_DIR_$(1))/report.json; \
+	mkdir -p $$(EQ_DIR_$(1))/in; \
+	$(GATESYN) ref --top $(1) $$(addprefix --lib ,$$(EQ_LIBERTY)) $$(addprefix --blackbox ,$$(SYNTH_BLACKBOX_$(1))) \
 	  $$(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) --findings $$(EQ_DIR_$(1))/in/ref.findings \
 	  -o $$(EQ_DIR_$(1))/in/ref.v $$(SYNTH_RTL) > $$(EQ_DIR_$(1))/ref.log 2>&1 \
-	  || { tail -n 20 $$(EQ_DIR_$(1))/ref.log; exit 1; }
-	@python3 tools/eqcheck_drop_ports.py $$(EQ_NETLIST_$(1)) $$(EQ_DIR_$(1))/in/net.v $(1) $(EQ_REMOVED_PORTS)
-	@test -d $$(EQ_STAGES_$(1)) && cp -r $$(EQ_STAGES_$(1)) $$(EQ_DIR_$(1))/in/stages || mkdir $$(EQ_DIR_$(1))/in/stages
-	@{ echo "input_paths:"; \
+	  || { tail -n 20 $$(EQ_DIR_$(1))/ref.log; exit 1; }; \
+	python3 tools/eqcheck_drop_ports.py $$(EQ_NETLIST_$(1)) $$(EQ_DIR_$(1))/in/net.v $(1) $(EQ_REMOVED_PORTS) || exit 1; \
+	if [ -d $$(EQ_STAGES_$(1)) ]; then cp -r $$(EQ_STAGES_$(1)) $$(EQ_DIR_$(1))/in/stages; \
+	else mkdir $$(EQ_DIR_$(1))/in/stages; fi; \
+	{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	   echo "verilog_design1_top: '$(1)'"; \
@@ -59,11 +61,10 @@ $$(EQ_DIR_$(1))/equivalent: $$(EQ_DIR_$(1))/inputs.sha256
 	   echo "threads: $(TOOL_THREADS)"; \
 	   echo "report_json: report.json"; \
 	   echo "log_file: eqcheck.log"; \
-	 } > $$(EQ_DIR_$(1))/job.yaml
-	@cd `readlink -f $$(EQ_DIR_$(1))` && $(EQCHECK) --config job.yaml > verdict.txt 2>&1; \
-	  status=$$$$?; grep -h 'Verdict' verdict.txt || tail -n 20 verdict.txt; \
-	  test $$$$status -eq 0
-	@touch $$@
+	 } > $$(EQ_DIR_$(1))/job.yaml; \
+	cd `readlink -f $$(EQ_DIR_$(1))` && $(EQCHECK) --config job.yaml > verdict.txt 2>&1; \
+	status=$$$$?; grep -a -h 'Verdict' verdict.txt || tail -n 20 verdict.txt; \
+	test $$$$status -eq 0 && touch equivalent
 
 .PHONY: eqcheck-$(1)
 eqcheck-$(1): $$(EQ_DIR_$(1))/equivalent

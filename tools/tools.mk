@@ -66,16 +66,18 @@ SYNTH_SETTINGS_$(1) = $$(shell $(GATESYN) --version) threads=$(TOOL_THREADS) don
 $$(SYNTH_DIR_$(1))/inputs.sha256: FORCE
 	$$(call content_stamp,$$@,$$(SYNTH_INPUTS_$(1)),$$(SYNTH_SETTINGS_$(1)))
 
+# The lock keeps two builds in one tree from writing the same folder at once.
 $$(SYNTH_DIR_$(1))/$(1).v: $$(SYNTH_DIR_$(1))/inputs.sha256
-	@rm -rf $$@ $$(SYNTH_DIR_$(1))/stages
 	@echo "synthesizing $(1) into $$@"
-	@SYNTH_TOP=$(1) SYNTH_OUT=$$(SYNTH_DIR_$(1)) SYNTH_THREADS=$(TOOL_THREADS) \
+	@exec 9> $$(SYNTH_DIR_$(1))/.lock; flock 9; \
+	rm -rf $$@ $$(SYNTH_DIR_$(1))/stages; \
+	SYNTH_TOP=$(1) SYNTH_OUT=$$(SYNTH_DIR_$(1)) SYNTH_THREADS=$(TOOL_THREADS) \
 	SYNTH_LIBERTY="$$(SYNTH_LIBERTY)" SYNTH_MACRO_LIBERTY="$$(SYNTH_MACRO_LIBERTY) $$(SYNTH_EXTRA_LIBERTY_$(1))" \
 	SYNTH_LEF="$$(SYNTH_LEF)" SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" SYNTH_BLACKBOX="$$(SYNTH_BLACKBOX_$(1))" \
 	SYNTH_RTL="$$(SYNTH_RTL)" SYNTH_SDC=$$(SYNTH_SDC_$(1)) \
 	$(GATESYN) tools/synth.tcl > $$(SYNTH_DIR_$(1))/$(1).log 2>&1 \
 	  || { tail -n 30 $$(SYNTH_DIR_$(1))/$(1).log; exit 1; }
-	@grep -h 'FLOW-040' $$(SYNTH_DIR_$(1))/$(1).log
+	@grep -a -h 'FLOW-040' $$(SYNTH_DIR_$(1))/$(1).log
 	@cat $$(SYNTH_DIR_$(1))/$(1).summary.txt
 
 .PHONY: synth-$(1)
