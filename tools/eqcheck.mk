@@ -28,7 +28,7 @@ EQ_INPUTS_$(1) = $$(SYNTH_RTL) $$(EQ_NETLIST_$(1)) tools/eqcheck_drop_ports.py $
 EQ_SETTINGS_$(1) = $$(shell $(GATESYN) --version) $$(shell $(EQCHECK) --version) clocks=$$(EQ_CLOCKS_$(1)) \
   blackbox=$$(SYNTH_BLACKBOX_$(1)) budget=$(EQ_BUDGET_S) stages=$$(EQ_STAGES_$(1))
 
-$$(EQ_DIR_$(1))/inputs.sha256: FORCE
+$$(EQ_DIR_$(1))/inputs.sha256: $$(EQ_NETLIST_$(1)) FORCE
 	$$(call content_stamp,$$@,$$(EQ_INPUTS_$(1)),$$(EQ_SETTINGS_$(1)))
 
 $$(EQ_DIR_$(1))/equivalent: $$(EQ_DIR_$(1))/inputs.sha256
