@@ -9,8 +9,8 @@ standard-cell area without taps. A dash marks a check that was not run.
 ======================  ==========  ======  ========  =====  ========  ===  ========  ======
 Run                     Stage       WNS     TNS       Hold   Overflow  DRC  Area um2  Cells
 ======================  ==========  ======  ========  =====  ========  ===  ========  ======
-2026-12-22-slice-place  placement   +41.6   0         +1.9   7         --   1,900.1   12,117
-2026-12-22-top-place    placement   -253.1  -7,442.1  +5.6   10        --   3,505.3   24,705
+2026-12-22-slice-place  placement   +40.6   0         +2.2   2         --   1,893.8   12,150
+2026-12-22-top-place    placement   -252.6  -7,508.6  +5.6   21        --   3,506.0   24,617
 synth_trial (slice)     synthesis   -28.1   -95.0     --     --        --   1,609.0   10,247
 synth_trial (top)       synthesis   -218.2  -6,699.9  --     --        --   2,769.2   19,298
 ======================  ==========  ======  ========  =====  ========  ===  ========  ======

@@ -382,8 +382,9 @@ result [expr { [[$tech findLayer [setting MAX_ROUTING_LAYER]] getRoutingLevel] <
   "routing layers" "the flow routes up to $::env(MAX_ROUTING_LAYER), the limit is $top_layer"
 
 # Channels and corridor at the top
-# Macros in the named row stand west to east. The gaps between neighbours and from the
-# top region's edge, and the corridor under them, are each at most CHANNEL_MAX.
+# Macros in the named row stand west to east. The gaps between neighbours and after the last
+# one, and the corridor under each, are at most CHANNEL_MAX. The top region west of the row has
+# no edge of its own, so the first channel is not measured.
 if { [info exists ::env(CHANNEL_MAX)] } {
   set limit [expr { round($::env(CHANNEL_MAX) * [$block getDbUnitsPerMicron]) }]
   set row {}
@@ -393,15 +394,19 @@ if { [info exists ::env(CHANNEL_MAX)] } {
     }
   }
   set row [lsort -integer -index 1 $row]
-  set previous_edge [expr { [lindex $row 0 1] - round([setting CHANNEL_WEST_GAP] * [$block getDbUnitsPerMicron]) }]
+  set previous_edge ""
   foreach item $row {
     set box [[lindex $item 0] getBBox]
-    set gap [expr { [$box xMin] - $previous_edge }]
-    result [expr { $gap <= $limit }] "channel [[lindex $item 0] getName]" [format "%.2f um to its west neighbour" [um $gap]]
+    if { $previous_edge ne "" } {
+      set gap [expr { [$box xMin] - $previous_edge }]
+      result [expr { $gap <= $limit }] "channel [[lindex $item 0] getName]" [format "%.2f um to its west neighbour" [um $gap]]
+    }
     set corridor [expr { [$box yMin] - [$core yMin] }]
     result [expr { $corridor <= $limit }] "corridor [[lindex $item 0] getName]" [format "%.2f um below it" [um $corridor]]
     set previous_edge [$box xMax]
   }
+  set gap [expr { [$core xMax] - $previous_edge }]
+  result [expr { $gap <= $limit }] "channel east" [format "%.2f um from the last macro to the core's edge" [um $gap]]
 }
 
 # Scan chains

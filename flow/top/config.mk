@@ -51,7 +51,6 @@ export MACRO_PLAN = u_slice0 R0 - u_slice1 R0 - u_slice2 R0 - u_slice3 R0 - \
 export PIN_SIDES = desc* west done_* north exp_* north apb_* south scan_* south clk south rst_n south \
   pclk south presetn south
 export CHANNEL_ROW = u_slice*
-export CHANNEL_WEST_GAP = 12.0
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
