@@ -7,6 +7,3 @@ PNR_THREADS := 8
 # the stock flow's make, with laypnr in place of openroad
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
-
-# a Tcl script in a session of its own; laypnr writes databases that OpenROAD can't read
-PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit
