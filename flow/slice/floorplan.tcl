@@ -27,10 +27,6 @@ set row_height [expr { [$site getHeight] / double($dbu) }]
 set core_height [expr { round($::env(SLICE_CORE_HEIGHT) / $row_height) * $row_height }]
 set core_area [expr { ($cell_area + $macro_area) / ($::env(UTILIZATION_TARGET) / 100.0) }]
 set core_width [expr { ceil($core_area / $core_height / $site_width) * $site_width }]
-if { [info exists ::env(SLICE_CORE_WIDTH)] } {
-  puts "Slice core width held at $::env(SLICE_CORE_WIDTH) um in place of [format %.2f $core_width] um"
-  set core_width [expr { ceil($::env(SLICE_CORE_WIDTH) / $site_width) * $site_width }]
-}
 
 # margin for the pins and the endcaps
 set margin_x [expr { 20 * $site_width }]
