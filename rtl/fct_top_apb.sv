@@ -47,7 +47,6 @@ module fct_top_apb (
   logic   ack_sync;
   logic   busy_sync;
   logic   ready_sync;
-  logic   error;
 
   fct_sync u_ack_sync (
     .clk      (pclk),
@@ -68,6 +67,7 @@ module fct_top_apb (
   );
 
   // address decode
+  logic setup;
   logic access;
   logic is_id;
   logic is_index;
@@ -75,11 +75,16 @@ module fct_top_apb (
   logic is_data;
   logic is_command;
   logic mapped;
-  logic command_write;
+  logic command_access;
   logic refuse;
   logic launch;
   logic write;
+  logic ready_q;
+  logic start;
+  logic error_q;
+  logic [31:0] read_value;
 
+  assign setup = psel & ~penable;
   assign access = psel & penable;
   assign is_id = paddr == 12'h000;
   assign is_index = paddr == 12'h004;
@@ -89,25 +94,51 @@ module fct_top_apb (
   assign mapped = is_id | is_index | is_arg | is_data | is_command;
 
   // a bad code or a core in reset ends the command at once
-  assign command_write = access & pwrite & is_command;
-  assign refuse = command_write & ((pwdata[1:0] == 2'd0) | ~ready_sync) & ((state == IDLE) | (state == DRAIN));
-  assign launch = command_write & ~refuse & (state == IDLE);
+  assign command_access = access & pwrite & is_command & ~ready_q;
+  assign refuse = command_access & ((pwdata[1:0] == 2'd0) | ~ready_sync) & ((state == IDLE) | (state == DRAIN));
+  assign launch = command_access & ~refuse & (state == IDLE);
 
-  always_comb begin
-    pready = 1'b1;
-    pslverr = access & ~mapped;
-    if (command_write) begin
-      pready = refuse | (state == RESPOND);
-      pslverr = refuse | ((state == RESPOND) & error);
+  // a transfer whose setup phase fell in reset starts in its access phase
+  assign start = setup | (access & ~ready_q & ~(pwrite & is_command));
+
+  // The port budgets leave no time for a path from an APB input to an APB
+  // output, so pready, pslverr and prdata come from registers loaded in the
+  // setup phase, or when a command ends.
+  always_ff @(posedge pclk) begin
+    if (!reset_n) begin
+      ready_q <= 1'b0;
+      error_q <= 1'b0;
+    end else if (start) begin
+      ready_q <= ~(pwrite & is_command);
+      error_q <= ~mapped;
+    end else if (access & ready_q) begin
+      ready_q <= 1'b0;
+      error_q <= 1'b0;
+    end else if (refuse) begin
+      ready_q <= 1'b1;
+      error_q <= 1'b1;
+    end else if ((state == WAIT) & ack_sync) begin
+      ready_q <= 1'b1;
+      error_q <= response_error;
+    end else if ((state == WAIT) & ~ready_sync) begin
+      ready_q <= 1'b1;
+      error_q <= 1'b1;
     end
-    pready = pready & reset_n;
   end
+
+  always_ff @(posedge pclk) begin
+    if (start) begin
+      prdata <= read_value;
+    end
+  end
+
+  assign pready = ready_q & reset_n;
+  assign pslverr = error_q;
 
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
       state <= DRAIN;
       request <= 1'b0;
-      error <= 1'b0;
       code <= 2'd0;
     end else begin
       case (state)
@@ -122,11 +153,9 @@ module fct_top_apb (
           if (ack_sync) begin
             state <= RESPOND;
             request <= 1'b0;
-            error <= response_error;
           end else if (!ready_sync) begin
             state <= RESPOND;
             request <= 1'b0;
-            error <= 1'b1;
           end
         end
         RESPOND: begin
@@ -142,7 +171,7 @@ module fct_top_apb (
   end
 
   // registers
-  assign write = access & pwrite & pready;
+  assign write = access & pwrite & ready_q;
 
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
@@ -166,15 +195,15 @@ module fct_top_apb (
   end
 
   always_comb begin
-    prdata = 32'd0;
+    read_value = 32'd0;
     if (is_id) begin
-      prdata = ID;
+      read_value = ID;
     end else if (is_index) begin
-      prdata = {22'd0, index};
+      read_value = {22'd0, index};
     end else if (is_arg) begin
-      prdata = {16'd0, arg};
+      read_value = {16'd0, arg};
     end else if (is_data) begin
-      prdata = data[paddr[3:2]*32 +: 32];
+      read_value = data[paddr[3:2]*32 +: 32];
     end
   end
 
