@@ -111,7 +111,9 @@ dict for { domain flops } $domains {
 # Chains
 # The main clock's flops are shared out by x in equal parts. Any other domain closes the
 # first chain behind a lockup latch on the main clock, which holds its last bit through the
-# high phase.
+# high phase. Each scan flop's QN drives the next SI, and a scan flop stores the inverse of SI,
+# so a bit leaves a chain of n flops inverted n times. scan_chains.txt lists each chain in
+# order for the shift test.
 set chain_ports $::env(SCAN_CHAIN_PORTS)
 set chain_count [llength $chain_ports]
 set main_domain ""
