@@ -588,8 +588,8 @@ package fct_ref_pkg;
     endfunction
 
     function void report_outstanding();
-      foreach (pending_records[p])
-        foreach (pending_records[p, i])
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < pending_records[p].size(); i++)
           fail($sformatf("slice %0d never exported %s", p, describe_record(pending_records[p][i])));
       foreach (pending_done[c])
         fail($sformatf("no done event for collective %0d (expected %016h)", c, pending_done[c]));

@@ -19,6 +19,14 @@ module fct_tb;
   localparam int COMMAND_LIMIT = 16;
   localparam int ARM_LIMIT = 1000;
 
+  // One-packet records behind a blocked export fill, for each port, its queue,
+  // its slice's record FIFO and its FIFO at the top, and all ports share the
+  // export FIFO, which takes a record only while two beats are free.
+  localparam int BLOCKED_PORT_FILL = QUEUE_DEPTH + SLICE_RECORD_FIFO_DEPTH + TOP_RECORD_FIFO_DEPTH
+                                     + EXPORT_FIFO_DEPTH - 1;
+  localparam int BLOCKED_FILL = PORTS * (QUEUE_DEPTH + SLICE_RECORD_FIFO_DEPTH + TOP_RECORD_FIFO_DEPTH)
+                                + EXPORT_FIFO_DEPTH - 1;
+
   real   period_ns = 0.941;
   string test = "workload";
 
@@ -1348,12 +1356,9 @@ module fct_tb;
     sink_mode = SINK_READY;
     wait_quiet(4000, "second fill");
     $display("idle: port 3 took %0d and %0d descriptors behind a blocked export", first_fill, second_fill);
-    if (first_fill != second_fill)
-      fail($sformatf("port 3 took %0d descriptors behind a blocked export, then %0d", first_fill, second_fill));
-    if (first_fill < QUEUE_DEPTH + SLICE_RECORD_FIFO_DEPTH + TOP_RECORD_FIFO_DEPTH)
-      fail($sformatf("port 3 took only %0d descriptors behind a blocked export", first_fill));
-    if (first_fill > QUEUE_DEPTH + SLICE_RECORD_FIFO_DEPTH + TOP_RECORD_FIFO_DEPTH + EXPORT_FIFO_DEPTH + 8)
-      fail($sformatf("port 3 took %0d descriptors behind a blocked export, more than its buffers hold", first_fill));
+    if (first_fill != BLOCKED_PORT_FILL || second_fill != BLOCKED_PORT_FILL)
+      fail($sformatf("port 3 took %0d, then %0d descriptors behind a blocked export, expected %0d",
+                     first_fill, second_fill, BLOCKED_PORT_FILL));
   endtask
 
   task automatic run_init();
@@ -1412,8 +1417,9 @@ module fct_tb;
       wait_quiet(6000, "filled ports");
     end
     $display("init: %0d and %0d descriptors taken behind a blocked export", total_first, total_second);
-    if (total_first != total_second)
-      fail($sformatf("ports took %0d descriptors behind a blocked export, then %0d", total_first, total_second));
+    if (total_first != BLOCKED_FILL || total_second != BLOCKED_FILL)
+      fail($sformatf("ports took %0d, then %0d descriptors behind a blocked export, expected %0d",
+                     total_first, total_second, BLOCKED_FILL));
   endtask
 
 endmodule
