@@ -299,4 +299,6 @@ foreach sink $sinks {
     $sink connect $scan_enable
   }
 }
+# the new buffers take their supplies from the block's connection rules
+global_connect
 puts "Scan: scan_en drives $buffers buffers in $level levels"
