@@ -499,6 +499,11 @@ package fct_ref_pkg;
       served_history[c].push_back(pack_entry(e));
     endfunction
 
+    function void count_bin(ref int unsigned bin);
+      if (bin != 32'hFFFF_FFFF)
+        bin++;
+    endfunction
+
     // ingress: one accepted descriptor of port p
     function void accept(int p, bit [95:0] word);
       descriptor_t d = unpack_descriptor(word);
@@ -520,9 +525,9 @@ package fct_ref_pkg;
           fail($sformatf("collective %0d done twice", c));
         pending_done[c] = done_word(c, predicted[c]);
         armed[c] = 0;
-        collective_bins[bin_of(collective_time(predicted[c]), collective_shift, predicted[c].saturated)]++;
+        count_bin(collective_bins[bin_of(collective_time(predicted[c]), collective_shift, predicted[c].saturated)]);
       end
-      message_bins[bin_of({16'h0, record[55:40]}, message_shift, record[55:40] == 16'hFFFF)]++;
+      count_bin(message_bins[bin_of({16'h0, record[55:40]}, message_shift, record[55:40] == 16'hFFFF)]);
     endfunction
 
     function void done_event(bit [63:0] word);

@@ -655,6 +655,7 @@ module fct_tb;
     $display("FIGURE idle_end_ns %0.1f", cycle * period_ns);
     for (int c = FIRST_COLLECTIVE; c < FIRST_COLLECTIVE + COLLECTIVES_USED; c++)
       check_entry(TABLE_COLLECTIVE, c);
+    check_histograms();
   endtask
 
   task automatic run_latency();
@@ -1011,6 +1012,18 @@ module fct_tb;
     check_entry(TABLE_COLLECTIVE_BINS, 9);
     write_entry(TABLE_COLLECTIVE, 200, {28'hFFF_FFFF, 100'h0_1234_5678_9ABC_DEF0_0000_0000});
     check_entry(TABLE_COLLECTIVE, 200);
+
+    // bins saturate
+    write_entry(TABLE_MESSAGE_BINS, 0, 32'hFFFF_FFFE);
+    write_entry(TABLE_COLLECTIVE_BINS, 0, 32'hFFFF_FFFF);
+    arm(OTHER, 2);
+    stimulus.offer(0, stimulus.packet(1, OTHER, 0, 1, 1));
+    stimulus.offer(1, stimulus.packet(1, OTHER, 0, 1, 1));
+    wait_quiet(1000, "saturating bins");
+    check_entry(TABLE_MESSAGE_BINS, 0, "saturated");
+    check_entry(TABLE_COLLECTIVE_BINS, 0, "saturated");
+    write_entry(TABLE_MESSAGE_BINS, 0, 0);
+    write_entry(TABLE_COLLECTIVE_BINS, 0, 0);
 
     // re-arm with the slots still holding the previous use
     arm(REUSED, 3);
