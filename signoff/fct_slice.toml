@@ -1,6 +1,83 @@
+# fct_slice: the hardened port slice
 include = "signoff/fct_slice.limits.toml"
 design = "designs/fct_slice.json"
 
+[files]
+synth = "build/fct_slice/synth/fct_slice.v"
+def = "build/fct_slice/final.def"
+gds = "build/fct_slice/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fct_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fct_slice.shift.sdc"]
+
+# Port budgets of the slice. It has no pins at the die edge, so these are the
+# project's own; constraints/fct_slice.sdc derives them so that one budget holds
+# in all four positions.
+[[timing.port]]
+name = "desc_in*"
+input_ns = [0.0, 0.44]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_in*"
+input_ns = [0.0, 0.44]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "desc_out*"
+output_ns = [-0.02, 0.66]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_out*"
+output_ns = [-0.02, 0.66]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.44]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.3]
+output_ns = [0.0, 5.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# memories
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.sv"]
@@ -9,7 +86,7 @@ model = ["macros/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
-# the top's histograms, met only in the bench around the slice
+# the top's histograms, met only in the testbench around the slice
 [[macro]]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]

@@ -1,6 +1,119 @@
+# fct_top: the top region with four fct_slice partitions
 include = "signoff/fct_top.limits.toml"
 design = "design.json"
+patience = 3
 
+[files]
+synth = "build/fct_top/synth/fct_top.v"
+def = "build/fct_top/final.def"
+gds = "build/fct_top/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fct_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fct_top.shift.sdc"]
+
+# The locked budgets name the functional ports in func and the scan ports in
+# shift. The constraints keep the same budgets in the other mode, and give the
+# scan ports 150 ps in func so that the corridor to u_slice3 fits the slice's
+# own 440 ps.
+[[timing.port]]
+name = "desc*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "exp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "done_*"
+modes = ["shift"]
+output_ns = [0.0, 0.510]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "both resets are asserted asynchronously and released through a two-flop reset synchroniser in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request"]
+reason = "the APB request enters the core through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.code", "u_apb.index", "u_apb.arg", "u_apb.data"]
+reason = "the request's command and data are held stable while the request is up, and the core copies them only after it sees the synchronised request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_request.ack", "u_request.busy", "u_request.ready"]
+reason = "the core's acknowledge and status return to pclk through two-flop synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_request.response", "u_request.response_error"]
+reason = "the response is held from before the acknowledge until the request falls, and the APB side loads it on the synchronised acknowledge"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# memories
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.sv"]
@@ -16,3 +129,6 @@ model = ["macros/fakeram7_256x32.sv"]
 # hardened slice, simulated as its RTL
 [[macro]]
 name = "fct_slice"
+lef = "build/fct_slice/views/fct_slice.lef"
+gds = "build/fct_slice/final.gds"
+lib = { slow = "build/fct_slice/views/fct_slice_SS.lib", typical = "build/fct_slice/views/fct_slice_TT.lib", fast = "build/fct_slice/views/fct_slice_FF.lib" }
