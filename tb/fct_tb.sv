@@ -1210,6 +1210,15 @@ module fct_tb;
     wait_quiet(2000, "early completion in overflow mode");
     c++;
 
+    // the granule count of overflow mode passes 16 bits
+    arm(c, 1);
+    for (int i = 0; i <= INTERVALS; i++)
+      stimulus.offer(2, stimulus.packet(7, c, 4 * i, 2, 65535));
+    stimulus.offer(2, stimulus.packet(7, c, 100, 40000, 65535));
+    stimulus.offer(2, stimulus.packet(7, c, 100, 40000, 65535));
+    wait_quiet(2000, "granule count past 16 bits");
+    c++;
+
     // message time beyond 16 bits
     arm(c, 2);
     stimulus.offer(2, stimulus.packet(4, c, 0, 4, 12));
