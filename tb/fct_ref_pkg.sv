@@ -407,8 +407,6 @@ package fct_ref_pkg;
     bit [127:0] served_history[COLLECTIVES][$];
     bit [63:0] served_records[COLLECTIVES][$];
     bit [127:0] pending_collective_beat[$];
-    int        records_served;
-    int        beats_seen;
 
     int unsigned message_bins[BINS];
     int unsigned collective_bins[BINS];
@@ -416,8 +414,6 @@ package fct_ref_pkg;
     bit [4:0]  collective_shift;
     int unsigned dropped;
     int unsigned strays;
-    int unsigned records_made[PORTS];
-    int unsigned done_seen;
 
     function new();
       foreach (slice[p])
@@ -518,7 +514,6 @@ package fct_ref_pkg;
       if (!slice[p].process(d, record))
         return;
 
-      records_made[p]++;
       pending_records[p].push_back(record);
       if (apply_record(predicted[c], record)) begin
         if (pending_done.exists(c))
@@ -532,7 +527,6 @@ package fct_ref_pkg;
 
     function void done_event(bit [63:0] word);
       int c = word[7:0];
-      done_seen++;
       if (!pending_done.exists(c)) begin
         fail($sformatf("done event %016h for collective %0d that is not due", word, c));
         return;
@@ -543,7 +537,6 @@ package fct_ref_pkg;
     endfunction
 
     function void export_beat(bit [127:0] beat);
-      beats_seen++;
       if (pending_collective_beat.size() > 0) begin
         bit [127:0] expected = pending_collective_beat.pop_front();
         if (beat !== expected)
@@ -572,7 +565,6 @@ package fct_ref_pkg;
         return;
       end
       void'(pending_records[p].pop_front());
-      records_served++;
       served_records[c].push_back(record);
       if (!served[c].armed) begin
         fail($sformatf("slice %0d exported %s of a collective that is not armed", p, describe_record(record)));

@@ -126,13 +126,10 @@ module fct_tb;
   longint     accepted [PORTS];
   longint     accept_cycles [PORTS][$];
   bit         log_accepts = 0;
-  longint     last_accept_cycle = 0;
-  longint     last_beat_cycle = 0;
   sink_mode_e sink_mode = SINK_READY;
   int         sink_allowance = 0;
   longint     beats = 0;
   longint     done_events = 0;
-  bit [7:0]   done_log [$];
 
   int     reset_edges = 0;
   longint since_release = 0;
@@ -196,7 +193,6 @@ module fct_tb;
       beat_taken = exp_tvalid && exp_tready;
       if (beat_taken) begin
         beats++;
-        last_beat_cycle = cycle;
         model.export_beat(exp_tdata);
         if (sink_allowance > 0)
           sink_allowance--;
@@ -251,7 +247,6 @@ module fct_tb;
     bit [7:0] c = desc_data[p][15:8];
     bit due_before;
     accepted[p]++;
-    last_accept_cycle = cycle;
     if (log_accepts)
       accept_cycles[p].push_back(cycle);
     due_before = model.pending_done.exists(c);
@@ -265,7 +260,6 @@ module fct_tb;
   function automatic void take_done();
     int c = done_data[7:0];
     done_events++;
-    done_log.push_back(done_data[7:0]);
     if (model.pending_done.exists(c)) begin
       latency[c] = int'(cycle - due_cycle[c] - 1);
       if (latency[c] > worst_latency)
@@ -757,7 +751,6 @@ module fct_tb;
     int filler_slot [PORTS];
     int filler_count = 0;
     bit [7:0] closer = 80;
-    int plan = 0;
     foreach (filler_slot[p])
       filler_slot[p] = 0;
 
