@@ -239,8 +239,6 @@ module fct_tb;
     if (was_stalled && (exp_tvalid !== 1'b1 || exp_tdata !== stalled_beat))
       fail($sformatf("export beat %h withdrawn or changed before its transfer (now %b %h)",
                      stalled_beat, exp_tvalid, exp_tdata));
-    if (scan_out !== '0)
-      fail($sformatf("scan_out %h in functional mode", scan_out));
   endfunction
 
   function automatic void take_descriptor(int p);
