@@ -18,13 +18,16 @@ FLOORPLAN_STEPS := do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapc
   do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
   do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+CTS_STEPS := do-4_1_cts do-4_cts
+ROUTE_STEPS := do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+FINAL_STEPS := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Digest of a stage's inputs: $(1) files, $(2) section of config.mk, $(3) config.mk.
 # The digest file is rewritten only when its content changes.
 define write_digest
 	@mkdir -p $(@D)
 	@{ cd $(PROJECT_DIR) && sha256sum $(1:$(PROJECT_DIR)/%=%); \
-	  awk -v want='$(2)' 'BEGIN { part = "common" } /^# (floorplan|placement|clock tree|routing)$$/ { part = substr($$0, 3) } part == want' $(3); \
+	  awk -v want='$(2)' 'BEGIN { part = "common" } /^# (floorplan|placement|clock tree|routing|final)$$/ { part = substr($$0, 3) } part == want' $(3); \
 	  echo '$(DIGEST_EXTRA)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F) changed"; fi
 endef
@@ -40,7 +43,7 @@ $(1)_RESULTS := $$($(1)_WORK)/results/asap7/$(2)/base
 $(1)_NETLIST ?= $(BUILD_DIR)/$(2)/synth/$(2).v
 $(1)_SDC ?= $(PROJECT_DIR)/constraints/$(2).sdc
 $(1)_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) \
-  SYNTH_NETLIST_FILES=$$($(1)_NETLIST) SDC_FILE=$$($(1)_SDC) $$($(1)_SETTINGS)
+  SYNTH_NETLIST_FILES=$$($(1)_NETLIST) SDC_FILE=$$($(1)_SDC) CONSTRAINTS_SDC=$$($(1)_SDC) $$($(1)_SETTINGS)
 
 # import
 $(BUILD_DIR)/$(2)/import.digest: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_IMPORT_INPUTS) FORCE
@@ -72,16 +75,52 @@ $(BUILD_DIR)/$(2)/place.odb: $(BUILD_DIR)/$(2)/place.digest $(BUILD_DIR)/$(2)/fl
 	$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_report \
 	  STAGE_RESULT=3_6_place_repair_timing.odb REPORT=$(BUILD_DIR)/$(2)/place
 
+# clock tree and the timing repair after it
+$(BUILD_DIR)/$(2)/cts.digest: $(BUILD_DIR)/$(2)/place.digest FORCE
+	$$(call write_digest,$$< $$($(1)_CTS_INPUTS),clock tree,$$($(1)_CONFIG))
+$(BUILD_DIR)/$(2)/cts.odb: $(BUILD_DIR)/$(2)/cts.digest $(BUILD_DIR)/$(2)/place.odb
+	cp $(BUILD_DIR)/$(2)/place.odb $$($(1)_RESULTS)/3_place.odb
+	$$($(1)_FLOW) $(CTS_STEPS)
+	cp $$($(1)_RESULTS)/4_cts.odb $$@
+	$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/write_def.tcl RUN_LOG_NAME_STEM=4_def STAGE_DB=$$@
+
+# global and detailed route, antenna repair and fill cells
+$(BUILD_DIR)/$(2)/route.digest: $(BUILD_DIR)/$(2)/cts.digest FORCE
+	$$(call write_digest,$$< $$($(1)_ROUTE_INPUTS),routing,$$($(1)_CONFIG))
+$(BUILD_DIR)/$(2)/route.odb: $(BUILD_DIR)/$(2)/route.digest $(BUILD_DIR)/$(2)/cts.odb
+	$$($(1)_FLOW) $(ROUTE_STEPS)
+	cp $$($(1)_RESULTS)/5_route.odb $$@
+	$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/write_def.tcl RUN_LOG_NAME_STEM=5_def STAGE_DB=$$@
+
+# final database, extraction, GDS and the routed figures
+$(BUILD_DIR)/$(2)/final.digest: $(BUILD_DIR)/$(2)/route.digest FORCE
+	$$(call write_digest,$$< $$($(1)_FINAL_INPUTS),final,$$($(1)_CONFIG))
+$(BUILD_DIR)/$(2)/final.odb: $(BUILD_DIR)/$(2)/final.digest $(BUILD_DIR)/$(2)/route.odb
+	$$($(1)_FLOW) $(FINAL_STEPS)
+	cp $$($(1)_RESULTS)/6_final.def $(BUILD_DIR)/$(2)/final.def
+	cp $$($(1)_RESULTS)/6_final.gds $(BUILD_DIR)/$(2)/final.gds
+	cp $$($(1)_RESULTS)/6_final.odb $$@
+	$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_route.tcl RUN_LOG_NAME_STEM=6_report_route \
+	  REPORT=$(BUILD_DIR)/$(2)/final
+
 # picture and floorplan check of the placed level, in OpenROAD from the DEF
 $(BUILD_DIR)/$(2)/place.png: $(BUILD_DIR)/$(2)/place.odb
 	QT_QPA_PLATFORM=offscreen $$($(1)_FLOW) OPENROAD_EXE=$$(OPENROAD) run RUN_SCRIPT=$(FLOW_DIR)/picture.tcl \
 	  RUN_LOG_NAME_STEM=3_picture STAGE_DEF=$(BUILD_DIR)/$(2)/place.def IMAGE=$$@
+$(BUILD_DIR)/$(2)/final.png: $(BUILD_DIR)/$(2)/final.odb
+	QT_QPA_PLATFORM=offscreen $$($(1)_FLOW) OPENROAD_EXE=$$(OPENROAD) run RUN_SCRIPT=$(FLOW_DIR)/picture.tcl \
+	  RUN_LOG_NAME_STEM=6_picture STAGE_DEF=$(BUILD_DIR)/$(2)/final.def IMAGE=$$@ IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH)
 
-.PHONY: $(1)-import $(1)-floorplan $(1)-place $(1)-picture $(1)-check
+.PHONY: $(1)-import $(1)-floorplan $(1)-place $(1)-picture $(1)-check $(1)-cts $(1)-route $(1)-final \
+  $(1)-final-picture
 $(1)-import: $(BUILD_DIR)/$(2)/import.odb
 $(1)-floorplan: $(BUILD_DIR)/$(2)/floorplan.odb
 $(1)-place: $(BUILD_DIR)/$(2)/place.odb
 $(1)-picture: $(BUILD_DIR)/$(2)/place.png
+$(1)-cts: $(BUILD_DIR)/$(2)/cts.odb
+$(1)-route: $(BUILD_DIR)/$(2)/route.odb
+$(1)-final: $(BUILD_DIR)/$(2)/final.odb
+$(1)-final-picture: $(BUILD_DIR)/$(2)/final.png
 $(1)-check: $(BUILD_DIR)/$(2)/place.odb
 	$$($(1)_FLOW) OPENROAD_EXE=$$(OPENROAD) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=3_check STAGE_DEF=$(BUILD_DIR)/$(2)/place.def PROJECT_DIR=$(PROJECT_DIR)
@@ -89,35 +128,46 @@ endef
 
 OPENROAD ?= openroad
 
-# Slice views for the top, each corner in a session of its own
-SLICE_VIEWS := $(BUILD_DIR)/$(SLICE_DESIGN)/abstract
+# Slice views for the top from the routed slice: a timing model of each corner, each written in
+# a session of its own, the LEF abstract and the GDS
+SLICE_VIEWS := $(BUILD_DIR)/$(SLICE_DESIGN)/views
+SLICE_VIEW_CORNERS := slow typ fast
 
-$(SLICE_VIEWS)/views.digest: $(BUILD_DIR)/$(SLICE_DESIGN)/place.digest FORCE
-	$(call write_digest,$< $(FLOW_DIR)/abstract.tcl,placement,$(slice_CONFIG))
-$(SLICE_VIEWS)/fct_slice.lef: $(SLICE_VIEWS)/views.digest $(BUILD_DIR)/$(SLICE_DESIGN)/place.odb
+$(SLICE_VIEWS)/views.digest: $(BUILD_DIR)/$(SLICE_DESIGN)/final.digest FORCE
+	$(call write_digest,$< $(FLOW_DIR)/abstract.tcl,final,$(slice_CONFIG))
+$(SLICE_VIEWS)/fct_slice.lef: $(SLICE_VIEWS)/views.digest $(BUILD_DIR)/$(SLICE_DESIGN)/final.odb
 	mkdir -p $(SLICE_VIEWS)
-	$(slice_FLOW) CORNERS=fast run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
-	  STAGE_DB=$(BUILD_DIR)/$(SLICE_DESIGN)/place.odb VIEW_DIR=$(SLICE_VIEWS)
-	$(slice_FLOW) CORNERS=slow run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
-	  STAGE_DB=$(BUILD_DIR)/$(SLICE_DESIGN)/place.odb VIEW_DIR=$(SLICE_VIEWS)
+	for corner in $(SLICE_VIEW_CORNERS); do \
+	  $(slice_FLOW) CORNERS=$$corner run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    STAGE_DB=$(BUILD_DIR)/$(SLICE_DESIGN)/final.odb VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
+	done
+	cp $(BUILD_DIR)/$(SLICE_DESIGN)/final.gds $(SLICE_VIEWS)/fct_slice.gds
 
-.PHONY: slice-abstract
-slice-abstract: $(SLICE_VIEWS)/fct_slice.lef
+.PHONY: slice-views
+slice-views: $(SLICE_VIEWS)/fct_slice.lef
 
 # static drop of the placed slice's grid
 .PHONY: slice-ir
 slice-ir: $(BUILD_DIR)/$(SLICE_DESIGN)/place.odb
 	$(slice_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/slice/ir.tcl RUN_LOG_NAME_STEM=3_ir
 
-slice_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,slice/floorplan.tcl slice/pins.tcl pin_tracks.tcl slice/macros.tcl macro_rows.tcl \
+slice_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,slice/floorplan.tcl slice/pins.tcl pin_tracks.tcl slice/macros.tcl macro_rows.tcl macro_tracks.tcl \
   tapcell.tcl slice/pdn.tcl scan_swap.tcl)
 slice_PLACE_INPUTS = $(FLOW_DIR)/scan_stitch.tcl
+slice_CTS_INPUTS = $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl)
+slice_ROUTE_INPUTS = $(FLOW_DIR)/global_route_pre.tcl
+slice_FINAL_INPUTS = $(FLOW_DIR)/report_route.tcl
+slice_IMAGE_WIDTH = 400
 top_IMPORT_INPUTS = $(SLICE_VIEWS)/views.digest
 top_IMPORT_VIEWS = $(SLICE_VIEWS)/fct_slice.lef
 top_SETTINGS = SLICE_VIEWS=$(SLICE_VIEWS)
-top_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,top/floorplan.tcl top/pins.tcl pin_tracks.tcl top/macros.tcl macro_rows.tcl \
+top_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,top/floorplan.tcl top/pins.tcl pin_tracks.tcl top/macros.tcl macro_rows.tcl macro_tracks.tcl \
   tapcell.tcl top/pdn.tcl scan_swap.tcl)
 top_PLACE_INPUTS = $(FLOW_DIR)/scan_stitch.tcl
+top_CTS_INPUTS = $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl)
+top_ROUTE_INPUTS = $(FLOW_DIR)/global_route_pre.tcl
+top_FINAL_INPUTS = $(FLOW_DIR)/report_route.tcl $(FLOW_DIR)/top/layer_rc.tcl
+top_IMAGE_WIDTH = 1200
 
 $(eval $(call level_stages,slice,$(SLICE_DESIGN)))
 $(eval $(call level_stages,top,$(TOP_DESIGN)))

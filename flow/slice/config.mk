@@ -23,6 +23,8 @@ export ADDITIONAL_LIBS = $(MACRO_LIB_DIR)/fakeram_256x128.lib $(MACRO_LIB_DIR)/f
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# the typical corner serves only the slice's timing view for the top
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # DFFHQx4 has no scan twin. The platform assigns this list after us, hence override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
@@ -74,3 +76,22 @@ export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_BALANCE = 1.05
 export TNS_END_PERCENT = 100
+
+# clock tree
+# The tree is built of BUFx12 and estimated on M5, where it is routed. The SRAM clock pins are
+# taken off the tree while it is built and hung on its leaves after, and the SDC is read again
+# once the tree stands, so that the port budgets count from the registers' mean arrival.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CTS_ARGS = -buf_list $(CTS_BUF_LIST) $(CTS_TOOL_ARGS)
+export CLOCK_WIRE_LAYER = M5
+export SRAM_MASTERS = fakeram*
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+
+# routing
+# The lanes cross the slice on M6, which holds no cell pins.
+export GRT_LAYER_ADJUSTMENTS = M6 0.15
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
+export SKIP_REPORT_METRICS = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -38,7 +38,10 @@ set row_halo [expr { round($::env(MACRO_ROWS_HALO_Y) * $dbu) }]
 # The interval SRAMs stand flush with the north edge and with the west and east edges, where
 # rows beside them would be too narrow to use. Interval 0 is mirrored so that both pin edges
 # face the channel between them. The lanes cross them on M6.
-set top_y [expr { [$core yMin] + (([$core dy] - $interval_height) / $row_height) * $row_height }]
+# The SRAM pins are on M4, so each SRAM stands on the M4 track pitch.
+source $::env(FLOW_DIR)/macro_tracks.tcl
+set pin_step [track_step y M4]
+set top_y [snap_down [expr { [$core yMax] - $interval_height }] $pin_step]
 set west_x [$core xMin]
 set east_x [expr { [$core xMin] + (([$core dx] - $interval_width) / $site_width) * $site_width }]
 set channel [expr { $east_x - $west_x - $interval_width - 2 * $pin_halo }]
@@ -50,7 +53,7 @@ if { $channel < 10 * $dbu } {
 # the stamp unit and the record path, which leave on west lane 0 at the south. Turned, its M4
 # supply pins would run parallel to the M5 straps and stay unjoined.
 set stamp_x [expr { [$core xMin] + (([$core dx] - $stamp_width) / 2 / $site_width) * $site_width }]
-set stamp_y [$core yMin]
+set stamp_y [snap_up [$core yMin] $pin_step]
 
 set placements [list \
   $interval0 $west_x $top_y [dict get $orientation *u_interval_ram0*] \

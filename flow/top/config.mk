@@ -5,7 +5,7 @@ export FLOW_DIR := $(abspath $(TOP_DIR)/..)
 PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
 MACRO_DIR = $(PLATFORM_DIR)/lef
 MACRO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-SLICE_VIEWS ?= $(PROJECT_DIR)/build/fct_slice/abstract
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/fct_slice/views
 
 export PLATFORM = asap7
 export DESIGN_NAME = fct_top
@@ -80,5 +80,26 @@ export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_BALANCE = 1.05
 export TNS_END_PERCENT = 100
 
+# clock tree
+# As in the slice: a BUFx12 tree estimated on M5, the SRAM clock pins hung on its leaves after
+# it is built, and the SDC read again before repair. The slices' clock pins stay on the tree,
+# which allows for the insertion delay that their timing views give.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CTS_ARGS = -buf_list $(CTS_BUF_LIST) $(CTS_TOOL_ARGS)
+export CLOCK_WIRE_LAYER = M5
+export SRAM_MASTERS = fakeram*
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+
 # routing
+# M6 holds no cell pins here either: it carries the region's long wires and the channels.
+export GRT_LAYER_ADJUSTMENTS = M6 0.15
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
+export SKIP_REPORT_METRICS = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
+
+# final
+# The top's GDS takes in the routed slice's cells and wires.
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/fct_slice.gds

@@ -42,13 +42,22 @@ foreach inst [$block getInsts] {
     incr slice_count
   }
 }
+#
+# The slice pins lie on the slice's own M4, M5 and M6 tracks, so every slice origin stands on
+# a common multiple of those pitches. The step from slice to slice is rounded down to it, which
+# keeps each channel within its limit.
+source $::env(FLOW_DIR)/macro_tracks.tcl
 set slice_width [[[find_macro u_slice0] getMaster] getWidth]
-set x [expr { [$core xMax] - $channel - $slice_count * ($slice_width + $channel) + $channel }]
+set x_step [track_step x M5]
+set y_step [track_step y {M4 M6}]
+set pitch [snap_down [expr { $slice_width + $channel }] $x_step]
+set x [snap_up [expr { [$core xMax] - $channel - ($slice_count - 1) * $pitch - $slice_width }] $x_step]
+set slice_y [snap_down [expr { [$core yMin] + $corridor }] $y_step]
 set region_ux [expr { $x - $channel }]
 for { set index 0 } { $index < $slice_count } { incr index } {
   set slice [find_macro u_slice$index]
-  place_at $slice $x [expr { [$core yMin] + $corridor }] [dict get $orientation u_slice$index]
-  set x [expr { $x + $slice_width + $channel }]
+  place_at $slice $x $slice_y [dict get $orientation u_slice$index]
+  set x [expr { $x + $pitch }]
 }
 
 # Top SRAMs
@@ -65,8 +74,9 @@ set histogram_height [[$message getMaster] getHeight]
 set row_halo [expr { round($::env(MACRO_ROWS_HALO_Y) * $dbu) }]
 
 set column_x [expr { [$core xMin] + (([$core xMin] + $region_ux) / 2 - [$core xMin] - $table_width / 2) / $site_width * $site_width }]
-set table_y [expr { [$core yMin] + ([$core dy] - $table_height) / $row_height * $row_height }]
-set histogram_y [expr { $table_y - 2 * $row_halo - $histogram_height }]
+set pin_step [track_step y M4]
+set table_y [snap_down [expr { [$core yMax] - $table_height }] $pin_step]
+set histogram_y [snap_down [expr { $table_y - 2 * $row_halo - $histogram_height }] $pin_step]
 place_at $table $column_x $table_y [dict get $orientation *u_collective_ram*]
 place_at $message $column_x $histogram_y [dict get $orientation *u_message_histogram_ram*]
 place_at $collective [expr { $column_x + $histogram_width }] $histogram_y [dict get $orientation *u_collective_histogram_ram*]
