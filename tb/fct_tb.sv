@@ -923,6 +923,39 @@ module fct_tb;
                image === new_image ? "written" : "unchanged");
     end
 
+    // Presetn while an arm is served, then a command at once. The command
+    // waits for the core to finish the arm, and the arm lands whole or not at all.
+    begin
+      bit aborted;
+      bit [7:0] target = BACKGROUND + 4;
+      set_index(TABLE_COLLECTIVE, target);
+      apb_write(ADDR_ARG, 3);
+      fork
+        apb_transfer(1, ADDR_COMMAND, COMMAND_ARM, word, error, aborted, ARM_LIMIT);
+        begin
+          repeat (6) @(posedge pclk);
+          presetn <= 0;
+        end
+      join
+      if (!aborted)
+        fail("arm finished before presetn fell");
+      repeat (7) @(posedge pclk);
+      apb_write(ADDR_INDEX, {22'h0, 2'd0, target}, 1);
+      command(COMMAND_READ, error, ARM_LIMIT);
+      if (error)
+        fail("first read after presetn during an arm failed");
+      for (int i = 0; i < 4; i++) begin
+        apb_transfer(0, ADDR_DATA0 + 12'(4 * i), 0, word, error, aborted);
+        image[32*i +: 32] = word;
+      end
+      model.apb.load(image);
+      if (image === pack_entry(armed_entry(3)))
+        model.arm(target, 3);
+      else if (image !== pack_entry(model.served[target]))
+        fail($sformatf("entry %0d after presetn during its arm: %032h", target, image));
+      $display("resets: arm cut by presetn %s", image[96] ? "landed" : "did not land");
+    end
+
     // clk reset while an arm waits
     arm(BACKGROUND + 2, 1);
     set_index(TABLE_COLLECTIVE, BACKGROUND + 3);
@@ -997,6 +1030,10 @@ module fct_tb;
     write_entry(TABLE_CONTROL, 0, 32'hFFFF_FFFF);
     check_entry(TABLE_CONTROL, 0);
     write_entry(TABLE_CONTROL, 0, {19'h0, 5'd1, 3'h0, 5'd0});
+    write_entry(TABLE_CONTROL, 2, 0);
+    check_entry(TABLE_CONTROL, 1, "after writes of the other control entries");
+    write_entry(TABLE_CONTROL, 1, 0);
+    check_entry(TABLE_CONTROL, 1, "cleared");
     write_entry(TABLE_MESSAGE_BINS, 7, 128'hFFFF_FFFF_FFFF_FFFF_FFFF_FFFF_0000_0123);
     check_entry(TABLE_MESSAGE_BINS, 7);
     write_entry(TABLE_COLLECTIVE_BINS, 9, 128'h0000_0456);
@@ -1163,6 +1200,10 @@ module fct_tb;
     end
     wait_quiet(4000, "strays");
     check_entry(TABLE_CONTROL, 2, "stray records");
+    write_entry(TABLE_CONTROL, 1, 0);
+    check_entry(TABLE_CONTROL, 2, "after a write of the dropped count");
+    write_entry(TABLE_CONTROL, 2, 0);
+    check_entry(TABLE_CONTROL, 2, "cleared");
     check_entry(TABLE_COLLECTIVE, STRAY, "after the re-arm");
     check_histograms();
   endtask
