@@ -131,4 +131,4 @@ model = ["macros/fakeram7_256x32.sv"]
 name = "fct_slice"
 lef = "build/fct_slice/views/fct_slice.lef"
 gds = "build/fct_slice/final.gds"
-lib = { slow = "build/fct_slice/views/fct_slice_SS.lib", typical = "build/fct_slice/views/fct_slice_TT.lib", fast = "build/fct_slice/views/fct_slice_FF.lib" }
+lib = { slow = "build/fct_slice/views/fct_slice_slow.lib", typical = "build/fct_slice/views/fct_slice_typ.lib", fast = "build/fct_slice/views/fct_slice_fast.lib" }
