@@ -186,7 +186,12 @@ module fct_top_apb (
         arg <= pwdata[15:0];
       end
       if (write & is_data) begin
-        data[paddr[3:2]*32 +: 32] <= pwdata;
+        case (paddr[3:2])
+          2'd0: data[31:0] <= pwdata;
+          2'd1: data[63:32] <= pwdata;
+          2'd2: data[95:64] <= pwdata;
+          default: data[127:96] <= pwdata;
+        endcase
       end
       if ((state == WAIT) & ack_sync & (code == CODE_READ) & ~response_error) begin
         data <= response;
@@ -203,7 +208,12 @@ module fct_top_apb (
     end else if (is_arg) begin
       read_value = {16'd0, arg};
     end else if (is_data) begin
-      read_value = data[paddr[3:2]*32 +: 32];
+      case (paddr[3:2])
+        2'd0: read_value = data[31:0];
+        2'd1: read_value = data[63:32];
+        2'd2: read_value = data[95:64];
+        default: read_value = data[127:96];
+      endcase
     end
   end
 
