@@ -176,10 +176,14 @@ $(eval $(call level_stages,top,$(TOP_DESIGN)))
 # An entry names the level, the case and the start of the line that must fail.
 CHECK_CASES := slice:slice_pin_north:pin.sides top:top_wide_channel:channel.u_slice3
 
+# CHECK_LEVELS narrows the cases to some levels. The top's placement needs the routed slice.
+CHECK_LEVELS ?= slice top
+
 .PHONY: check-floorplan-cases
-check-floorplan-cases: $(BUILD_DIR)/$(SLICE_DESIGN)/place.odb $(BUILD_DIR)/$(TOP_DESIGN)/place.odb
+check-floorplan-cases: $(foreach level,$(CHECK_LEVELS),$(BUILD_DIR)/fct_$(level)/place.odb)
 	@for entry in $(CHECK_CASES); do \
 	  level=$${entry%%:*}; rest=$${entry#*:}; case=$${rest%%:*}; reason=$${rest#*:}; \
+	  case " $(CHECK_LEVELS) " in *" $$level "*) ;; *) continue ;; esac; \
 	  design=$$([ $$level = slice ] && echo $(SLICE_DESIGN) || echo $(TOP_DESIGN)); \
 	  flow=$$([ $$level = slice ] && echo '$(slice_FLOW)' || echo '$(top_FLOW)'); \
 	  mkdir -p $(BUILD_DIR)/$$design/cases; def=$(BUILD_DIR)/$$design/cases/$$case.def; \

@@ -189,11 +189,22 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     }
   }
 
-  # The output port leaves its tie cell for the last flop's output.
+  # The output port leaves its tie cell for the last flop's output, through a buffer of its
+  # own beside the pin, because a port that switches must not be driven by logic directly.
   set scan_out [$block findBTerm "scan_out\[$port\]"]
   set tie_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUTPUT_BUFFER)] "scan_out_buffer_$port"]
+  [$buffer findITerm A] connect $previous
+  set output [odb::dbNet_create $block "scan_out_buffer_${port}_y"]
+  [$buffer findITerm Y] connect $output
+  $scan_out connect $output
+  set core [$block getCoreArea]
+  lassign [centre $scan_out] x y
+  $buffer setLocation [expr { min(max($x, [$core xMin]), [$core xMax]) }] [expr { min(max($y, [$core yMin]), [$core yMax]) }]
+  $buffer setPlacementStatus PLACED
+  # Timing repair removes buffers that it finds useless, this one too unless kept.
+  $buffer setDoNotTouch 1
   if { $tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 } {
     set loads 0
     foreach iterm [$tie_net getITerms] {
