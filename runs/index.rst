@@ -3,14 +3,17 @@ Runs
 
 Each run that decided something has a record of the same name beside this table. WNS, TNS
 and hold are at the stage reached, in ps, hold at the worst corner. Overflow is that of a
-trial global route of the placed design after its rounds, in tracks. Area is the
+trial global route of the placed design after its rounds, in tracks, and for a routed run
+that of the flow's global route after its repairs. DRC counts the router's markers. Area is the
 standard-cell area without taps. A dash marks a check that was not run.
 
 ======================  ==========  ======  ========  =====  ========  ===  ========  ======
 Run                     Stage       WNS     TNS       Hold   Overflow  DRC  Area um2  Cells
 ======================  ==========  ======  ========  =====  ========  ===  ========  ======
 2026-12-22-slice-place  placement   +40.6   0         +2.2   2         --   1,893.8   12,150
+2026-12-22-slice-route  routed      +23.8   0         +8.8   0         0    2,039.1   13,599
 2026-12-22-top-place    placement   -252.6  -7,508.6  +5.6   21        --   3,506.0   24,617
+2026-12-22-top-route    routed      +25.8   0         +13.0  0         0    4,508.6   34,904
 synth_trial (slice)     synthesis   -28.1   -95.0     --     --        --   1,609.0   10,247
 synth_trial (top)       synthesis   -218.2  -6,699.9  --     --        --   2,769.2   19,298
 ======================  ==========  ======  ========  =====  ========  ===  ========  ======
