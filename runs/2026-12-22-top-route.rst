@@ -5,7 +5,8 @@ The top was taken from its netlist to a routed database and GDS with
 ``make -f flow/flow.mk top-final top-final-picture`` on eight threads. The netlist is the
 synthesis of the RTL at commit ``c52ac13``, which drives ``apb_prdata``, ``apb_pready`` and
 ``apb_pslverr`` from registers, with ``fct_slice`` as a black box (19,491 cells, 4,781
-flops). The four slices are macros from the views of the routed slice in the slice record of
+flops). Synthesis of the RTL at ``037701e``, which rewrites the APB word select, gave the same
+netlist byte for byte. The four slices are macros from the views of the routed slice in the slice record of
 the same day: its LEF abstract, and timing models for SS and FF, each written in a session of
 its own. Those views replaced the abstract and models of the placed slice, so the top's flow
 started again from its import.
