@@ -5,9 +5,11 @@ The plan was reviewed against the requirements before design work started, by
 working concrete cases through it by hand, and then corrected. The findings are
 R1 to R11. A second reading of the corrected plan found S1 to S5, and the fix
 for S2 widened the lanes, which was reviewed in the same way (C1). Nothing was
-simulated for either review. The last column names the testbench run
-(``+test=...``) or the check that covers each finding, and their results are
-kept under runs/.
+simulated for either review. C2 records the slice floorplan as built, which
+the first placements changed. Its cases come from the run records and the
+floorplan check, not from a separate reading. The last column names the
+testbench run (``+test=...``) or the check that covers each finding, and their
+results are kept under runs/.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +169,21 @@ kept under runs/.
        counts it after processing them. Pins (664 west, 498 east) and the
        latency table were rechecked and hold.
      - ``+test=apb``, CI floorplan check
+   * - C2
+     - Change: the slice is sized from its synthesized area (10,247 cells) to
+       75.49 x 127.98 um instead of 95 x 148 um. Case found: the planned
+       layout, two SRAM columns with their halos and two 14 um station
+       strips, needs 89 um across. While placing it, the stamp SRAM turned by
+       270 degrees left its M4 supply pins unjoined (drop 2.71% and 3.93%
+       against 1%), the router found no access to SRAM pins that fell between
+       M4 tracks, and lane pins set for a straight feed-through left all 153
+       direct channel nets at the top crooked.
+     - serious
+     - The interval SRAMs stand flush with the north, west and east edges,
+       mirrored so that both pin edges face a 30 um merge channel, and the
+       stamp SRAM stands upright and flush south. The lanes cross the SRAMs
+       on M6, east lane j has the height of west lane j, and SRAM and slice
+       origins sit on their pin layers' tracks. Pin counts (664 west, 498
+       east) and the latency table are unchanged.
+     - CI floorplan check, runs ``2026-12-22-slice-place``,
+       ``2026-12-22-slice-route`` and ``2026-12-22-top-route``

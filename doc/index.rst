@@ -8,8 +8,15 @@ It is built in ASAP7 at 1.0625 GHz as a top level with four copies of one
 hardened port slice.
 
 - `Plan <plan.rst>`_ is the specification: the slice and top pipelines,
-  credits, memories, clocking, DFT, floorplan, bus plan and budgets.
+  credits, memories, clocking, DFT, floorplan as built, bus plan and budgets.
 - `Interface <interface.rst>`_ gives everything seen at the ports and
   registers, fully enough to write a self-checking testbench from it.
 - `Design review <design_review.rst>`_ lists the faults found in the plan
   before design work, with their fixes and the tests that cover them.
+- `Protocol models <models.rst>`_ describes the Murphi models of the slot
+  protocol and the rules that they added to the plan.
+- `Bus plan <bus_plan.rst>`_ lists every long bus with its width, stations,
+  layers and route, and the cycles measured in the testbench and the routed
+  top.
+- `Integration notes <integration.rst>`_ give the hand-off views, pins,
+  clocks, port budgets, scan chains and supplies for chip integration.

@@ -150,8 +150,14 @@ must therefore reuse a slot for another collective only after the previous
 collective is done, and never within one collective. The top's armed check
 keeps late duplicates of a done collective from reaching the slot (see
 Ingress). The record FIFO sends a record westbound on lane 0 when the slice
-holds a record credit. While the FIFO is full the pipeline starts no
-operation.
+holds a record credit.
+
+Nothing may be dropped at the record FIFO, so room is reserved at issue. A
+descriptor issues only while the FIFO's entries plus the operation still in
+the merge stage leave a free entry. A test of "FIFO not full" at issue is not
+enough: with one record waiting and no credits, two completing descriptors
+issued at R and R + 2 both pass it, and the second finds the FIFO full at
+R + 5 (the slot pipeline model found this).
 
 SRAM walk
 ~~~~~~~~~
@@ -170,10 +176,19 @@ slots through the slot pipeline. Each step reads a slot and writes it back
 empty if it holds C, open or complete. A step takes a pipeline turn when no
 descriptor is ready, and at least one turn in eight while descriptors wait, so
 a clear takes from 512 to 4,096 cycles. Descriptors after the clear go on
-being processed, and the bypass keeps them in order with the clear steps on
-the same slot. The slice then sends a one-cycle clear done on west lane 0. The
-clear done waits until every record that the slice made before it has been
-sent, so the top never sees it ahead of those records.
+being processed. The bypass serves clear steps exactly as it serves
+descriptors, in both directions, with the slot number as its only key.
+Without it, a descriptor of another collective issued at R on a slot that
+holds C is erased by the clear step of that slot issued at R + 2, which reads
+the SRAM before the write at R + 3.
+
+The slice then sends a one-cycle clear done on west lane 0. Clear done goes
+through the record FIFO behind every record that the slice made before it, so
+the top never sees it ahead of those records and never counts an old record
+toward a new arm. It takes no entry that an operation in flight has reserved:
+the last clear step issues only with room, and a pending clear done counts
+against the room for the next issue. Both rules come from the slot models
+(see the protocol models).
 
 Top
 ---
@@ -249,6 +264,12 @@ acknowledge returns through another. The core copies index, table, command,
 argument and data into ``clk`` registers when it sees the synchronised
 request, and serves only the copy, so a ``pclk`` reset during the request
 cannot turn it into an access to entry 0 with data 0.
+
+``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from registers loaded
+in the setup phase or when a command ends. The APB budgets of 5 ns in and 5 ns
+out fill the whole 10 ns period, so no path may run from an APB input straight
+to an APB output. Trial synthesis and the first top placement failed by
+about 250 ps on such paths before this change.
 
 An arm clears the collective's armed bit, sends a clear command for it to
 every slice, waits for all four clear done pulses and for the records that
@@ -397,17 +418,37 @@ armed bits 256, the rest in the record pipeline and APB). That gives about
 1,300 and 2,250 flops a chain. The ``pclk`` flops close one of the top's
 chains behind a lockup latch.
 
+As built, each slice chain holds 1,411 flops, and the top's chains 8 and 9
+hold 2,384 and 2,385 (the flow's chain lists of runs
+``2026-12-22-slice-route`` and ``2026-12-22-top-route``, confirmed by tracing
+the routed DEFs). The 160 ``pclk`` flops and the lockup latch are on chain 8.
+Every scan flop stores the inverse of ``SI``, so a chain inverts a shifted bit
+once per flop and once per inverter on it. The integration notes give the
+polarity of each chain.
+
 Floorplan
 ---------
 
 The outline is a 3:1 strip between the MAC row and the host interface. From
 west to east it holds the top region, then ``u_slice0`` to ``u_slice3`` in a
-row, with plain channels of at most 12 um between them. A top-owned corridor
-of 12 um runs along the south edge under the slices and carries the clock,
-the slice resets, ``scan_en`` and the slice chains to the slices' south pins.
+row, with plain channels of at most 12 um between them and one more channel
+east of ``u_slice3``. A top-owned corridor runs along the south edge under the
+slices and carries the clock, the slice resets, ``scan_en`` and the slice
+chains to the slices' south pins. The figures below are those of the routed
+databases of runs ``2026-12-22-slice-route`` and ``2026-12-22-top-route``.
 
 Sizes
 ~~~~~
+
+The first sizes came from the cell estimates: 21,000 cells a slice and 14,000
+at the top, about 0.19 um2 a cell, which gave slices of 95 x 148 um and a core
+of about 160 x 480 um. Synthesis at ``INTERVALS`` = 8 (``runs/synth_trial``)
+gave 10,247 cells and 1,609.0 um2 for the slice and 19,298 cells and
+2,769.2 um2 for the top. 8 is the largest value allowed and the one nearest the
+estimate, so the slice is about half the planned size and stays so. The top is
+1.4 times its estimate, because every register bit with a hold costs a flop,
+an inverter and a multiplexer in this library, and the top holds 4,700 flops.
+The outline was therefore set from the measured areas, not from the estimates.
 
 The SRAM areas come from the kit's LEF sizes.
 
@@ -419,68 +460,114 @@ fakeram_256x64      16.72 x 42.0    702.2       1         702.2
 fakeram7_256x32     8.36 x 42.0     351.1       2         702.2
 ==================  ==============  ==========  ========  ============
 
-A slice holds 3,511 um2 of SRAM and, at about 0.19 um2 a cell for this mix
-of flops and logic, 3,900 um2 for 21,000 cells. At 53% utilisation that needs
-(3,511 + 3,900) / 0.53 = 14,000 um2. The strip is 160 um high. Less the 12 um
-corridor, a slice is 148 um high and 14,000 / 148 = 95 um wide, which gives
-14,060 um2 and 52.7%. Four slices and four channels take 4 x 95 + 4 x 12 =
-428 um, so a 480 um strip leaves the top region 52 x 160 um = 8,320 um2. It
-holds 2,107 um2 of SRAM and about 2,660 um2 for 14,000 cells, about 57%, with
-the channels (7,100 um2) and the corridor (5,100 um2) free for repeaters and
-tie cells. The core is therefore about 160 x 480 um.
+The slice takes (1,609.0 + 3,511.2) / 0.53 = 9,661 um2. Its height is the
+strip's less the corridor, 128 um, which is 127.98 um on the row grid, so its
+core is 9,661 / 127.98 = 75.49 um wide and 75.49 x 127.98 um at 53.0%. With
+the margins for pins and end caps the slice is 77.65 x 130.14 um. The height
+was chosen so that the whole block stays a 3:1 strip once the top region takes
+its own measured area at 57%.
 
-These are first sizes from the cell estimates. The outline is fixed from the
-areas measured at RTL freeze and then joins the locked limits.
+The top's core is 142.02 um high (the slice and an 11.88 um corridor on the
+row grid). The top region takes its synthesized cells and SRAMs at 57%, which
+gives 60.86 um, and after the slices are set on the track grid (below) it is
+60.95 um wide. Four slices, three channels between them, one before
+``u_slice0`` and one after ``u_slice3`` make a core of 431.41 x 142.02 um
+(die 433.57 x 144.18 um), a 3.04:1 strip.
+
+=======================================  ==============  =================
+Item                                     Plan            Routed
+=======================================  ==============  =================
+cells a slice (synthesized)              21,000          10,247
+cells of the top (synthesized)           14,000          19,298
+slice core                               95 x 148 um     75.49 x 127.98 um
+top core                                 480 x 160 um    431.41 x 142.02 um
+top region width                         52 um           60.95 um
+channels between slices                  12 um           11.964 um
+channel between region and ``u_slice0``  12 um           11.988 um
+channel east of ``u_slice3``             none            11.970 um
+corridor under the slices                12 um           11.784 um
+=======================================  ==============  =================
+
+Every slice stands on a common multiple of its M4, M5 and M6 pitches, so that
+its lane pins fall on the top's tracks. The slice origins are x = 74.016 +
+89.616k um and y = 12.864 um. The step from slice to slice was rounded down,
+which makes the channels 11.964 um instead of 11.988 um, and the slices stand
+0.096 um lower than the 11.88 um corridor of the row grid.
 
 Slice layout
 ~~~~~~~~~~~~
 
-The interval SRAM 0 with the stamp SRAM below it forms a west column
-(84 + 42 um high), and the interval SRAM 1 an east column. Both columns have
-their pin edges facing each other across the merge datapath, because a merge
-needs all 256 interval bits at once. The stations stand near the west and
-east edges in bands of about 14 um. Across the slice that gives about
-14 + 16.7 + 33 + 16.7 + 14 = 95 um, with the datapath and the halos in the
-33 um between the columns.
+At 75.5 um the first layout, a west column of interval SRAM 0 over the stamp
+SRAM, interval SRAM 1 in an east column and station strips of 14 um at both
+edges, does not fit: the two columns, their halos and the strips need 89 um.
+The slice is therefore laid out as follows.
 
-Halos must stay small, 2 um around each macro. A 10 um halo around the two
-columns would take 5,700 um2, more than half of the slice's 10,500 um2 left
-after the SRAMs, while 2 um takes about 1,000 um2. The cells then fill about
-41% of what remains.
+- The two interval SRAMs stand flush with the north edge, ``u_interval_ram0``
+  flush with the west edge and mirrored (``MY``), ``u_interval_ram1`` flush
+  with the east edge (``R0``). Both pin edges face a merge channel of 30.0 um
+  between their pin halos, because a merge needs all 256 interval bits.
+- The stamp SRAM stands upright (``R0``) and flush with the south edge under
+  the merge channel, with its pins facing west to the stamp unit and the
+  record path, which leave on west lane 0. Turned by 270 degrees, its M4
+  supply pins ran parallel to the M5 straps and stayed unjoined.
+- Rows end 6 um short of every SRAM pin edge and 2 um short of the other
+  SRAM edges.
+- Every SRAM origin is snapped to the M4 pitch, because the router found no
+  access to pins that fell between two M4 tracks.
+- The stations are not in strips. The placer spreads them along their lanes,
+  and the merge datapath fills the channel between the interval SRAMs.
 
 Pins
 ~~~~
 
 Each slice has 664 lane pins on its west edge (4 x 99 in, 4 x 67 out) and 498
-on its east edge (3 x 99 out, 3 x 67 in), on M4 and M6, spread over the height
-of the edge at about 0.4 um on each layer. Outgoing lane j of one slice sits at the same height as incoming
-lane j of the next, so the channel wires run straight. Clock, reset,
-``scan_en`` and the four scan pins are on the south edge. The slice has no
-block pins at the die boundary.
+on its east edge (3 x 99 out, 3 x 67 in). The lanes cross the slice on M6,
+also over the interval SRAMs, so beside those SRAMs the pins use M6 alone on
+every third track, and below them M4 joins on every fourth track. The lanes
+stand in bands from lane 3 at the north to the slice's own lane 0 at the
+south. East lane j has the height and layer of west lane j, because the top
+joins east lane j of one slice to west lane j of the next, and all 1,494
+channel links run straight. Clock, reset, ``scan_en`` and the four scan pins
+are on the south edge on M5, chain 0 west of the stamp SRAM and chain 1 east
+of it. The bus plan gives the pin bands.
 
-The top region takes the descriptor ports on its west edge (392 pins, beside
-the parser), ``done_*`` and ``exp_*`` on its north edge (195 pins) and APB,
-scan, clocks and resets on its south edge (106 pins). The north and south
-pins use the vertical layers M5 and M7, 0.5 um or more apart on each.
+The top region takes the descriptor ports on its west edge (392 pins on M4 and
+M6, ``desc0`` at the north), ``done_*`` and ``exp_*`` on its north edge (195
+pins) and APB, scan, clocks and resets on its south edge (106 pins). The north
+and south pins use M5 and M7, 0.5 um or more apart, and M7 alone above the
+SRAM column, whose own M5 straps stand in the M5 tracks.
 
-The top region's three SRAMs stand in one column in the middle of the
-region. The collective table SRAM is in the north half, near the done and
-export pins, and the two histogram SRAMs sit side by side below it, back to
-back with their pins facing out. The ingress stands at the west edge and the
-record FIFOs and arbiter at the east edge, next to ``u_slice0``.
+The top region's three SRAMs stand in one column in the middle of the region.
+The collective table SRAM is flush with the north edge, near the done and
+export pins, mirrored so that its pins face east to the record path. The two
+histogram SRAMs sit side by side below it, back to back with their pins facing
+out. The pin halo is 3.5 um at the top. A 6 um halo, as in the slice, was
+tried and left more overflow over the table SRAM.
+
+The ingress stands at the west edge and the record path at the east edge of
+the region, next to ``u_slice0``. In the routed top the corridor holds more
+than the clock, reset and scan nets: 3,392 cells of the top, among them 440
+flops of the record FIFOs of ``u_slice1`` to ``u_slice3``, and the four slice
+reset registers. The tie cells for the unsourced lane inputs all stand in the
+channels, one per pin.
 
 Layers
 ~~~~~~
 
-The slices route on M1 to M6 and have their supply pins on M6. The top routes
-on M1 to M7 in its region, the channels and the corridor, and uses M7 over the
+The slices route on M2 to M6 and have their supply pins on M6. The top routes
+on M2 to M7 in its region, the channels and the corridor, and uses M7 over the
 slices only for the via stacks down to the slice supply pins. M8 and M9 carry
-power only. ASAP7's M7 is vertical, and its rules cap a horizontal M7 shape at
-0.64 um, so an east-west bus cannot cross a slice on M7. The lanes therefore
-feed through the slices.
+power only, and the M9 straps are the block's supply pins. ASAP7's M7 is
+vertical, and its rules cap a horizontal M7 shape at 0.64 um, so an east-west
+bus cannot cross a slice on M7. The lanes therefore feed through the slices.
+Both levels keep 15% of M6 for the router's reserve instead of the stock 25%,
+because M6 holds no cell pins and carries the lanes.
 
 Bus plan
 --------
+
+The bus plan lists every long bus with its width, stations, layers, route and
+the cycles measured in the testbench and in the routed top. In short:
 
 .. list-table::
    :header-rows: 1
@@ -493,14 +580,14 @@ Bus plan
      - Cycles
    * - descriptor lane to ``u_slicek``
      - 99
-     - ingress, then through slices 0 to k-1 on M4 and M6
+     - ingress, then through slices 0 to k-1 on M6 and M4
      - k
      - k + 1 from the ingress register
    * - record lane from ``u_slicek``
      - 67
      - back through slices k-1 to 0
      - k
-     - k + 1 to the arbiter
+     - k + 1 to the table read
    * - ``done_*``
      - 65
      - top region to north pins
@@ -513,18 +600,19 @@ Bus plan
      - 1
    * - clock, reset, scan
      - 7 a slice
-     - south corridor, repeaters in the corridor
+     - south corridor, buffers in the corridor
      - reset only
      - 1 for the reset
    * - tie-offs
      - 498
-     - tie cells in the channels and corridor
+     - one tie cell per pin in the channels
      - none
      - 
 
-A station hop is a register, about 110 um of wire (a slice and a channel) and
-a register. Every slice port is registered on the slice side, so one slice
-port budget holds in all four positions.
+A station hop is a register, at most about 90 um of wire (the slice pitch is
+89.6 um) and a register. Every slice port is registered on the slice side, so one slice
+port budget holds in all four positions. In the routed top every channel link
+is 11.4 to 16.9 um long and holds no register.
 
 Budgets
 -------
@@ -557,8 +645,10 @@ collective table read (record issue)      12        13
 That is 14 or 15 cycles against the limit of 16, depending on the slice's read
 phase. The top has no fixed phase, so a record from an idle top issues in the
 cycle after it leaves ``u_slice0``. The armed check adds nothing, because it
-sits before the ingress register. Any
-register added to this path needs a new table.
+sits before the ingress register. The testbench's latency run measures 14 and
+15 cycles from ``desc3`` and reports 15 (``done_latency_cycles``), and each
+port nearer the top is two cycles shorter. The bus plan gives the table with
+the RTL's register names. Any register added to this path needs a new table.
 
 Record rate
 ~~~~~~~~~~~
@@ -572,6 +662,11 @@ so five packets. Shorter messages are throttled through the credits without
 loss. One-packet messages on all four ports run at 0.5 x 7/8 / 4 = 0.11
 descriptors a cycle per port. The workload therefore uses messages of eight
 packets or more, and the short-message run measures the throttled rate.
+
+The testbench measures 531.35 M descriptors/s for the slowest slice in the
+workload run (``slice_rate_mps``). With one-packet messages the short run
+gives 132.20 to 133.05 M/s a port and 530.50 M/s in all, which is the table's
+one record every two cycles.
 
 Queue depth and the credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -593,8 +688,8 @@ The drops of the two levels add, because a slice cell sees the top's drop at
 the slice's M6 supply pins plus the slice's own drop from its pins. The limit
 of 3% per rail is split 1% to the slice and 2% to the top, 7 mV and 14 mV at
 the nominal 0.7 V. The top has the larger share because its M8 and M9 grid
-carries the current of all four slices along the 480 um strip, while a slice
-drops only across its own 95 x 148 um. The four slices hold 32 mW of the 37 mW
+carries the current of all four slices along the 431 um strip, while a slice
+drops only across its own 75.5 x 128 um. The four slices hold 32 mW of the 37 mW
 of SRAM power and most of the cells. The top's IR run therefore loads each
 slice at its M6 supply pins with the power of that slice's own run, instead
 of treating the slices as empty.
