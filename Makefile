@@ -26,6 +26,7 @@ help:
 	@echo "make synth-fct_slice  synthesis of one level (also synth-fct_top)"
 	@echo "make slice-place      slice through placement (also top-place)"
 	@echo "make ci               the landing checks"
+	@echo "make handoff          the hand-off views of both levels into build/handoff"
 	@echo "make signoff          every level from a clean checkout to GDS, then sign-off"
 
 # Landing checks
@@ -101,3 +102,28 @@ signoff-slice: slice-final
 
 signoff-top: top-final
 	$(SIGNOFF) run signoff/fct_top.toml -j $(SIGNOFF_CORES)
+
+# Hand-off views
+#
+# GDS of the top (with the slices merged) and of the slice, the slice's
+# abstract and timing views, the final netlists and parasitics of both levels,
+# and the constraints by mode.
+HANDOFF := $(BUILD)/handoff
+SLICE_FINAL_DIR := $(BUILD)/fct_slice/work/results/asap7/fct_slice/base
+TOP_FINAL_DIR := $(BUILD)/fct_top/work/results/asap7/fct_top/base
+
+.PHONY: handoff
+handoff: slice-final slice-views top-final
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/fct_slice $(HANDOFF)/fct_top
+	cp $(BUILD)/fct_slice/final.gds $(BUILD)/fct_slice/final.def $(HANDOFF)/fct_slice/
+	cp $(SLICE_FINAL_DIR)/6_final.v $(HANDOFF)/fct_slice/fct_slice.v
+	cp $(SLICE_FINAL_DIR)/6_final.spef $(HANDOFF)/fct_slice/fct_slice.spef
+	cp $(BUILD)/fct_slice/views/fct_slice.lef $(BUILD)/fct_slice/views/fct_slice_*.lib $(HANDOFF)/fct_slice/
+	cp constraints/fct_slice.sdc constraints/fct_slice.*.sdc $(HANDOFF)/fct_slice/
+	cp $(BUILD)/fct_top/final.gds $(BUILD)/fct_top/final.def $(HANDOFF)/fct_top/
+	cp $(TOP_FINAL_DIR)/6_final.v $(HANDOFF)/fct_top/fct_top.v
+	cp $(TOP_FINAL_DIR)/6_final.spef $(HANDOFF)/fct_top/fct_top.spef
+	cp constraints/fct_top.sdc constraints/fct_top.*.sdc $(HANDOFF)/fct_top/
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF)"
