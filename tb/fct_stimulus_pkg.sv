@@ -159,6 +159,110 @@ package fct_stimulus_pkg;
       end
     endfunction
 
+    function void shuffle(ref int list [$]);
+      for (int i = list.size() - 1; i > 0; i--) begin
+        int j = pick(i + 1);
+        int keep = list[i];
+        list[i] = list[j];
+        list[j] = keep;
+      end
+    endfunction
+
+    // One message of islands spread over the granule range, in send order.
+    // The islands come first, then a copy inside the highest one, then one
+    // packet that bridges islands first to first + bridged - 1, or lies alone
+    // in the gap below island first when bridged is 0. The packets that fill
+    // the gaps left come last, in random order. A gap between two spans that
+    // is wider than 128 granules is filled in two pieces with a 64-granule
+    // upper one, so that an interval whose start moved down by a few hundred
+    // granules turns that piece into a duplicate. The lowest and the highest
+    // gap are filled whole, which keeps every piece touching a span and the
+    // slot out of overflow mode. With a message length of 65535 the last
+    // piece is clipped.
+    function void build_islands(int slot, int c, int base, int spacing, int width, int islands,
+                                int first, int bridged, bit start_inside, int message_length);
+      int span_start [$];
+      int span_end [$];
+      int piece_start [$];
+      int piece_end [$];
+      int order_list [$];
+      int low;
+      int high;
+      int position;
+      int gap_end;
+      built.delete();
+
+      // islands
+      for (int i = 0; i < islands; i++)
+        order_list.push_back(i);
+      case (pick(3))
+        0: order_list.reverse();
+        1: shuffle(order_list);
+        default: ;
+      endcase
+      foreach (order_list[k])
+        built.push_back(packet(slot, c, base + order_list[k] * spacing, width, message_length));
+      if (islands == INTERVALS)
+        built.push_back(packet(slot, c, base + (islands - 1) * spacing + 1, 1, message_length));
+
+      // bridge
+      if (bridged == 0) begin
+        low = (first == 0) ? 1 : base + (first - 1) * spacing + width + 1;
+        high = base + first * spacing - 1;
+      end else begin
+        low = base + first * spacing + (start_inside ? 1 : -1);
+        high = base + (first + bridged - 1) * spacing + width + (start_inside ? 1 : -1);
+      end
+      built.push_back(packet(slot, c, low, high - low, message_length));
+
+      // covered spans, sorted and coalesced
+      for (int i = 0; i < islands; i++) begin
+        int s = base + i * spacing;
+        if (s + width < low || s > high) begin
+          span_start.push_back(s);
+          span_end.push_back(s + width);
+        end else begin
+          if (s < low)
+            low = s;
+          if (s + width > high)
+            high = s + width;
+        end
+      end
+      position = 0;
+      while (position < span_start.size() && span_start[position] < low)
+        position++;
+      span_start.insert(position, low);
+      span_end.insert(position, high);
+
+      // gap fills
+      position = 0;
+      for (int i = 0; i <= span_start.size(); i++) begin
+        gap_end = (i < span_start.size()) ? span_start[i] : message_length;
+        if (gap_end - position > 128 && i > 0 && i < span_start.size()) begin
+          piece_start.push_back(position);
+          piece_end.push_back(gap_end - 64);
+          piece_start.push_back(gap_end - 64);
+          piece_end.push_back(gap_end);
+        end else if (gap_end > position) begin
+          piece_start.push_back(position);
+          piece_end.push_back(gap_end);
+        end
+        if (i < span_start.size())
+          position = span_end[i];
+      end
+      order_list.delete();
+      foreach (piece_start[k])
+        order_list.push_back(k);
+      shuffle(order_list);
+      foreach (order_list[k]) begin
+        int p = order_list[k];
+        int length = piece_end[p] - piece_start[p];
+        if (message_length == 65535 && piece_end[p] == 65535)
+          length = 65535;
+        built.push_back(packet(slot, c, piece_start[p], length, message_length));
+      end
+    endfunction
+
     // Sustained stream of one port: three messages open at once, taken in
     // bursts of one to three descriptors, with late duplicates of finished
     // messages whose collective still has an open message on this port. The

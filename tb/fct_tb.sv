@@ -1289,6 +1289,7 @@ module fct_tb;
     localparam bit [7:0] C = 122;
     localparam bit [7:0] D = 123;
     localparam bit [7:0] E = 124;
+    localparam bit [7:0] ISLANDS = 125;
 
     power_up();
     clear_counters();
@@ -1340,7 +1341,40 @@ module fct_tb;
     stimulus.build_message(3, E, 10, 3, ORDER_SHUFFLED, 6);
     stimulus.offer_built(2);
     wait_quiet(2000, "duplicates");
-    for (int k = A; k <= E; k++)
+
+    // Islands across the granule range, one packet bridging 0 to INTERVALS of
+    // them at every position, then the gaps filled. The second layout puts
+    // the islands above 16384 and clips the last packet at 65535.
+    begin
+      int bases [2] = '{'h0100, 'h4100};
+      int lengths [2] = '{'h7800, 65535};
+      int slot [PORTS] = '{default: 32};
+      int port = 0;
+      for (int layout = 0; layout < 2; layout++) begin
+        int messages = 0;
+        for (int bridged = 0; bridged <= INTERVALS; bridged++)
+          messages += (bridged == 0) ? INTERVALS - 1 : 2 * (INTERVALS - bridged + 1);
+        arm(ISLANDS + layout, messages);
+      end
+      for (int layout = 0; layout < 2; layout++)
+        for (int bridged = 0; bridged <= INTERVALS; bridged++) begin
+          int islands = (bridged == 0) ? INTERVALS - 1 : INTERVALS;
+          int positions = (bridged == 0) ? INTERVALS - 1 : INTERVALS - bridged + 1;
+          for (int starts_inside = 0; starts_inside < 2; starts_inside++)
+            for (int lowest = 0; lowest < positions; lowest++)
+              if (bridged > 0 || starts_inside == 0) begin
+                stimulus.build_islands(slot[port], ISLANDS + layout, bases[layout], 'h1000, 'h400,
+                                       islands, lowest, bridged, starts_inside, lengths[layout]);
+                stimulus.offer_built(port);
+                slot[port]++;
+                port = (port + 1) % PORTS;
+              end
+        end
+    end
+    wait_quiet(8000, "islands");
+    if (model.served[ISLANDS].overflow_seen || model.served[ISLANDS + 1].overflow_seen)
+      fail("an island message went into overflow mode, so the bridges were not tested");
+    for (int k = A; k <= ISLANDS + 1; k++)
       check_entry(TABLE_COLLECTIVE, k);
   endtask
 
