@@ -987,6 +987,9 @@ module fct_tb;
     localparam bit [7:0] OVERWRITTEN = 102;
     localparam bit [7:0] OTHER = 103;
     localparam bit [7:0] STRAY = 104;
+    localparam bit [7:0] REARMED = 105;
+    localparam bit [7:0] TRAFFIC = 106;
+    localparam int REARM_TRAFFIC = 6000;
     bit [11:0] unmapped [6] = '{12'h00C, 12'h024, 12'h002, 12'h005, 12'h100, 12'hFFC};
     bit [31:0] word;
     bit [127:0] image;
@@ -1073,6 +1076,48 @@ module fct_tb;
     stimulus.offer(1, stimulus.packet(9, REUSED, 0, 4, 12));
     wait_quiet(2000, "second use");
     check_entry(TABLE_COLLECTIVE, REUSED, "after the second use");
+
+    // Re-arm while port 0 takes descriptors at the full rate. The clear must
+    // still get its turns between them to meet the arm's time limit, and it
+    // must empty the open slots of the collective with descriptors waiting.
+    begin
+      descriptor_t traffic [$];
+      int messages = 0;
+      longint start;
+      longint arm_start;
+      arm(REARMED, SLOTS / 8);
+      for (int s = 5; s < SLOTS; s += 8)
+        stimulus.offer(0, stimulus.packet(s, REARMED, 4, 4, 12));
+      wait_quiet(2000, "open messages before the re-arm");
+      for (int s = 0; s < SLOTS && traffic.size() < REARM_TRAFFIC; s++)
+        if (s % 8 != 5) begin
+          stimulus.build_message(s, TRAFFIC, 24 + stimulus.pick(8), 6, stimulus.pick(3));
+          foreach (stimulus.built[i])
+            traffic.push_back(stimulus.built[i]);
+          messages++;
+        end
+      arm(TRAFFIC, messages);
+      @(posedge clk);
+      start = cycle + 4;
+      foreach (traffic[i])
+        stimulus.offer(0, traffic[i], start + 2 * i);
+      wait_cycles(200);
+      arm_start = cycle;
+      arm(REARMED, SLOTS / 8);
+      $display("apb: re-arm with port 0 at the full rate took %0d cycles, %0d descriptors still offered",
+               cycle - arm_start, stimulus.offers[0].size());
+      if (stimulus.offers[0].size() == 0)
+        fail("the traffic on port 0 ended before the re-arm did");
+      for (int s = 5; s < SLOTS; s += 8) begin
+        stimulus.offer(0, stimulus.packet(s, REARMED, 0, 4, 12));
+        stimulus.offer(0, stimulus.packet(s, REARMED, 8, 4, 12));
+        stimulus.offer(0, stimulus.packet(s, REARMED, 4, 4, 12));
+      end
+      wait_quiet(20000, "traffic around the re-arm");
+      check_entry(TABLE_COLLECTIVE, REARMED, "after the re-arm under traffic");
+      check_entry(TABLE_COLLECTIVE, TRAFFIC, "after the re-arm under traffic");
+      check_entry(TABLE_CONTROL, 2, "after the re-arm under traffic");
+    end
 
     // reads of one entry while its records arrive from every port
     arm(WATCHED, 4 * 12);
