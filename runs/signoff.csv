@@ -1,0 +1,21 @@
+name,figure,value
+fct_slice,bench_done_latency_cycles,15
+fct_slice,bench_idle_end_ns,10537.3
+fct_slice,bench_idle_start_ns,9125.8
+fct_slice,bench_short_rate_mps,132.2
+fct_slice,bench_short_total_rate_mps,530.5
+fct_slice,bench_slice_rate_mps,531.35
+fct_slice,bench_workload_end_ns,9043
+fct_slice,bench_workload_start_ns,5659.2
+fct_slice,cell_area_um2,2039.14
+fct_slice,core_area_um2,9661.47
+fct_slice,die_area_um2,10105.6
+fct_slice,excepted_endpoints,0
+fct_slice,exceptions,2
+fct_slice,hold_slack_ns,0.010356
+fct_slice,period_ns,0.941
+fct_slice,power_mw,14.9264
+fct_slice,setup_slack_ns,0.031621
+fct_slice,synth_cells,10247
+fct_slice,timed_endpoints,13126
+fct_slice,wire_length_um,145601
