@@ -16,7 +16,6 @@ include tb/bench.mk
 include tools/sim.mk
 include model/model.mk
 -include scripts/checks.mk
--include tools/four_state.mk
 
 .PHONY: help
 help:
