@@ -168,8 +168,9 @@ Bits       Field               Meaning
 =========  ==================  ================================================
 
 The packet covers granules [offset, end) with end = offset + length, computed
-in 17 bits and clipped to 65535. A message is complete when its packets cover
-[0, message length).
+in 17 bits and clipped to 65535. Its span is end - offset, which is the length
+unless the clip cut it (a packet at offset 65535 has an empty span). A message
+is complete when its packets cover [0, message length).
 
 The source must keep to these rules, and the bench generates traffic within
 them:
@@ -243,15 +244,15 @@ time 0, both counts 0 and the one interval [offset, end).
 A merge coalesces the packet with every interval that it overlaps or touches.
 For example, intervals [0,4) and [8,12) with packet [4,8) become one interval
 [0,12), and packet [12,14) extends [8,12) to [8,14). A packet that lies wholly
-inside one interval, or that has length 0, is a duplicate. It adds 1 to the
+inside one interval, or whose span is empty, is a duplicate. It adds 1 to the
 duplicate count and leaves the intervals unchanged.
 
 A packet that would need ``INTERVALS`` + 1 intervals puts the slot in overflow
 mode. Intervals 0 to ``INTERVALS`` - 2 are kept as they are, and the last entry
 becomes a count of granules outside the kept intervals. The count starts at the
-length of the old last interval plus the packet's length, and the overflow
-count becomes 1. In overflow mode a packet wholly inside a kept interval, or of
-length 0, is a duplicate. Any other packet adds its whole length to the granule
+length of the old last interval plus the packet's span, and the overflow count
+becomes 1. In overflow mode a packet wholly inside a kept interval, or with an
+empty span, is a duplicate. Any other packet adds its whole span to the granule
 count and 1 to the overflow count, even where it overlaps a kept interval or
 granules already counted. The kept intervals never change again.
 

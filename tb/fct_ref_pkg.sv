@@ -134,17 +134,18 @@ package fct_ref_pkg;
       int s = d.slot;
       int low = d.offset;
       int high = packet_end;
+      int span = packet_end - int'(d.offset);
       int merged_start[$];
       int merged_end[$];
       bit placed = 0;
 
-      if (d.length == 0 || inside_interval(s, d.offset, packet_end)) begin
+      if (span == 0 || inside_interval(s, d.offset, packet_end)) begin
         duplicates[s] = count_up(duplicates[s]);
         return;
       end
 
       if (overflow_mode[s]) begin
-        granule_count[s] += d.length;
+        granule_count[s] += span;
         overflows[s] = count_up(overflows[s]);
         return;
       end
@@ -176,7 +177,7 @@ package fct_ref_pkg;
 
       if (merged_start.size() > INTERVALS) begin
         overflow_mode[s] = 1;
-        granule_count[s] = interval_end[s][INTERVALS-1] - interval_start[s][INTERVALS-1] + d.length;
+        granule_count[s] = interval_end[s][INTERVALS-1] - interval_start[s][INTERVALS-1] + span;
         intervals_used[s] = INTERVALS - 1;
         overflows[s] = 1;
         return;

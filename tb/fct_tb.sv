@@ -1296,6 +1296,21 @@ module fct_tb;
     wait_quiet(2000, "granule count past 16 bits");
     c++;
 
+    // a packet clipped at 65535 adds only its span to the granule count, so
+    // the message needs one more packet than its length fields would give
+    arm(c, 1);
+    begin
+      int kept = 2 * (INTERVALS - 1);
+      int first_bulk = 65535 - (kept + 4 + 10000);
+      for (int i = 0; i <= INTERVALS; i++)
+        stimulus.offer(2, stimulus.packet(9, c, 4 * i, 2, 65535));
+      stimulus.offer(2, stimulus.packet(9, c, 60000, 10000, 65535));
+      stimulus.offer(2, stimulus.packet(9, c, 100, first_bulk, 65535));
+      stimulus.offer(2, stimulus.packet(9, c, 200, 10000 - 5535, 65535));
+    end
+    wait_quiet(2000, "clipped span in overflow mode");
+    c++;
+
     // message time beyond 16 bits
     arm(c, 2);
     stimulus.offer(2, stimulus.packet(4, c, 0, 4, 12));
