@@ -10,6 +10,8 @@ standard-cell area without taps. A dash marks a check that was not run.
 ======================  ==========  ======  ========  =====  ========  ===  ========  ======
 Run                     Stage       WNS     TNS       Hold   Overflow  DRC  Area um2  Cells
 ======================  ==========  ======  ========  =====  ========  ===  ========  ======
+2026-12-22-own-checks   placement   +45.5   0         +8.4   --        --   --        --
+2026-12-22-own-checks   routed      +36.6   0         +13.7  --        --   --        --
 2026-12-22-slice-place  placement   +40.6   0         +2.2   2         --   1,893.8   12,150
 2026-12-22-slice-route  routed      +23.8   0         +8.8   0         0    2,039.1   13,599
 2026-12-22-top-place    placement   -252.6  -7,508.6  +5.6   21        --   3,506.0   24,617
