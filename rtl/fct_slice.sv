@@ -117,6 +117,14 @@ module fct_slice
   assign rec_out[RL_CLEAR_DONE] = clear_done;
   assign rec_out[RL_CREDIT] = descriptor_credit;
 
+  // A closed own gate would hold a lane 0 valid, clear done or credit for good,
+  // and the top would take it again in every cycle.
+  always_ff @(posedge clk) begin
+    if (!reset && !scan_en) begin
+      assert (own_enable || !(record_valid || clear_done || descriptor_credit));
+    end
+  end
+
   fct_slice_walk u_walk (
     .clk     (own_clk),
     .reset   (reset),

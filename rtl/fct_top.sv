@@ -145,6 +145,14 @@ module fct_top
     .gated_clk (gated_clk)
   );
 
+  // done_valid and exp_tvalid come from registers behind the gate, so it must
+  // be open while either is up, or the event or beat would repeat.
+  always_ff @(posedge clk) begin
+    if (!reset && !scan_en) begin
+      assert (gate_enable || !(done_valid || exp_tvalid));
+    end
+  end
+
   // record FIFOs
   logic [LANES-1:0]          head_valid;
   logic [LANES*RECORD_W-1:0] head_records;
