@@ -103,8 +103,29 @@ reason = "the core's acknowledge and status return to pclk through two-flop sync
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_request.response", "u_request.response_error"]
+from = ["u_request.command_data", "u_request.response_error"]
 reason = "the response is held from before the acknowledge until the request falls, and the APB side loads it on the synchronised acknowledge"
+
+# The stitch ends one of the top's chains on the APB flops behind the lockup
+# latch, so scan_out[8] is driven from pclk. The port carries data only in shift
+# mode, where the tester runs both clocks.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_apb.*"]
+to = ["scan_out"]
+reason = "scan_out has no function in the functional mode; in shift mode both clocks come from the tester at 10 ns"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the clk flops to the pclk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["exp_tdata[112]", "exp_tdata[113]", "exp_tdata[114]", "exp_tdata[115]", "exp_tdata[116]", "exp_tdata[117]", "exp_tdata[118]", "exp_tdata[119]", "exp_tdata[120]", "exp_tdata[121]", "exp_tdata[122]", "exp_tdata[123]", "exp_tdata[124]", "exp_tdata[125]", "exp_tdata[126]"]
+reason = "bits 126 to 112 of every export beat are zero by the interface specification"
 
 # scan
 [[inserted]]
