@@ -25,8 +25,8 @@ proc need { name } {
 
 # Limits
 # The channel, SLVT and utilization targets are the specification's. The slice's utilization
-# may exceed its target by the flow's allowance for timing repair and the tree, both read from
-# the slice's flow settings. The skew limits are the ones that the slice's port budgets were
+# is held to its target itself; the flow's allowance for timing repair and the tree is only
+# printed beside it. The skew limits are the ones that the slice's port budgets were
 # derived with (constraints/fct_slice.sdc), and the port registers keep within 5% of the
 # period of the mean, as at each level.
 set stage [need CHECK_STAGE]
@@ -113,10 +113,10 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
-set utilization_limit [expr { $utilization_target_pct + $utilization_allowance_pct }]
+set utilization_limit $utilization_target_pct
 result [expr { $utilization <= $utilization_limit }] "utilization fct_slice" [format \
-  "%.2f%% (%.0f um2 of cells and taps, %.0f um2 of SRAM, core %.0f um2), target %.0f%%, limit %.0f%%" \
-  $utilization $cell_area $macro_area $core_area $utilization_target_pct $utilization_limit]
+  "%.2f%% (%.0f um2 of cells and taps, %.0f um2 of SRAM, core %.0f um2), target %.0f%%, limit %.0f%%, flow allowance %.0f points" \
+  $utilization $cell_area $macro_area $core_area $utilization_target_pct $utilization_limit $utilization_allowance_pct]
 slvt_share fct_slice $block
 
 # Top
