@@ -150,7 +150,11 @@ results are kept under runs/.
      - The own west lane 0 valid, credit and clear done registers are in the
        enable, and every valid or credit output register behind the top's
        gate is in the top's enable.
-     - ``+test=idle``
+     - Assertions in ``fct_slice`` and ``fct_top`` that no valid, clear
+       done or credit output is up while its gate's enable is low, checked
+       in every run. ``+test=idle`` alone does not catch the credit term
+       left out of the enable, because other enable terms are high in
+       those cycles.
    * - S5
      - A ``pclk`` reset while an APB request waits for the arbiter could make
        the core serve index 0 with data 0.
