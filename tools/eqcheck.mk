@@ -71,3 +71,8 @@ eqcheck-$(1): $$(EQ_DIR_$(1))/equivalent
 endef
 
 $(foreach level,fct_slice fct_top,$(eval $(call eqcheck_level,$(level))))
+
+# the names the rest of the project uses
+.PHONY: equivalence-fct_slice equivalence-fct_top
+equivalence-fct_slice: eqcheck-fct_slice
+equivalence-fct_top: eqcheck-fct_top

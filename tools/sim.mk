@@ -37,3 +37,7 @@ bench-poppy: $(POPPY_DIR)/files.f
 	exit $$failed
 
 .PHONY: bench-poppy
+
+# the name the rest of the project uses
+.PHONY: bench-four-state
+bench-four-state: bench-poppy
