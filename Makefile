@@ -20,13 +20,14 @@ include model/model.mk
 .PHONY: help
 help:
 	@echo "make bench            testbench runs in Verilator"
-	@echo "make bench-poppy      the same runs in the four-state simulator"
+	@echo "make bench-four-state  the same runs in the four-state simulator"
 	@echo "make model            Murphi models of the slot protocol (outside CI)"
 	@echo "make synth-fct_slice  synthesis of one level (also synth-fct_top)"
 	@echo "make slice-place      slice through placement (also top-place)"
 	@echo "make ci               the landing checks"
 	@echo "make handoff          the hand-off views of both levels into build/handoff"
-	@echo "make signoff          every level from a clean checkout to GDS, then sign-off"
+	@echo "make checks           the project's own checks on the routed levels"
+	@echo "make signoff          every level from a clean checkout to GDS, sign-off, then the checks"
 
 # Landing checks
 #
@@ -58,7 +59,7 @@ ci-flow: slice-place
 	$(MAKE) --no-print-directory slice-flow-checks check-flow-cases
 
 ci-equivalence: slice-flow-checks
-	$(MAKE) --no-print-directory eqcheck-fct_slice EQ_NETLIST_fct_slice=$(CI_SLICE_NETLIST)
+	$(MAKE) --no-print-directory equivalence-fct_slice EQ_NETLIST_fct_slice=$(CI_SLICE_NETLIST)
 
 ci-early: slice-place $(top_NETLIST)
 	$(SIGNOFF) run signoff/fct_slice.toml --early $(CI_SLICE_PLACED) -j $(SIGNOFF_CORES) --out $(CI_DIR)/fct_slice.early
@@ -92,9 +93,11 @@ check-flow-cases: slice-place
 # Sign-off
 #
 # Every level from synthesis to GDS, then one whole sign-off run a level, the
-# slice first because the top's run reads the slice's report.
+# slice first because the top's run reads the slice's report, then the
+# project's own checks on the routed levels.
 .PHONY: signoff signoff-slice signoff-top
 signoff: signoff-slice signoff-top
+	$(MAKE) --no-print-directory checks
 
 signoff-slice: slice-final
 	$(SIGNOFF) run signoff/fct_slice.toml -j $(SIGNOFF_CORES)
