@@ -97,7 +97,7 @@ check-flow-cases: slice-place
 # project's own checks on the routed levels.
 .PHONY: signoff signoff-slice signoff-top
 signoff: signoff-slice signoff-top
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory -k checks
 
 signoff-slice: slice-final
 	$(SIGNOFF) run signoff/fct_slice.toml -j $(SIGNOFF_CORES)
