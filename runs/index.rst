@@ -12,6 +12,8 @@ Run                     Stage       WNS     TNS       Hold   Overflow  DRC  Area
 ======================  ==========  ======  ========  =====  ========  ===  ========  ======
 2026-12-22-own-checks   placement   +45.5   0         +8.4   --        --   --        --
 2026-12-22-own-checks   routed      +36.6   0         +13.7  --        --   --        --
+2026-12-22-signoff      slice GDS   +31.6   0         +10.4  0         0    2,039.1   13,599
+2026-12-22-signoff      top GDS     +32.9   0         +13.4  0         0    4,508.6   34,904
 2026-12-22-slice-place  placement   +40.6   0         +2.2   2         --   1,893.8   12,150
 2026-12-22-slice-route  routed      +23.8   0         +8.8   0         0    2,039.1   13,599
 2026-12-22-top-place    placement   -252.6  -7,508.6  +5.6   21        --   3,506.0   24,617
