@@ -42,6 +42,11 @@ register (``u_request.command_data``). ``scan_out[8]`` is driven from a ``pclk``
 because the stitch ends chain 8 on the APB registers; the port carries data only in shift
 mode, so the functional-mode crossing is listed as ``other`` with that reason.
 
+The second whole run, on the RTL at ``e47c145`` with the slice's passing run beside it,
+gave::
+
+  SIGNOFF PASS fct_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 =========================  ============  ============
 Figure                     fct_slice     fct_top
 =========================  ============  ============

@@ -19,3 +19,24 @@ fct_slice,setup_slack_ns,0.031621
 fct_slice,synth_cells,10247
 fct_slice,timed_endpoints,13126
 fct_slice,wire_length_um,145601
+fct_top,bench_done_latency_cycles,15
+fct_top,bench_idle_end_ns,10537.3
+fct_top,bench_idle_start_ns,9125.8
+fct_top,bench_short_rate_mps,132.2
+fct_top,bench_short_total_rate_mps,530.5
+fct_top,bench_slice_rate_mps,531.35
+fct_top,bench_workload_end_ns,9043
+fct_top,bench_workload_start_ns,5659.2
+fct_top,cell_area_um2,4508.62
+fct_top,core_area_um2,61268.3
+fct_top,die_area_um2,62511.5
+fct_top,excepted_endpoints,1180
+fct_top,exceptions,10
+fct_top,hold_slack_ns,0.013422
+fct_top,max_delays_ns,10.941
+fct_top,period_ns,0.941
+fct_top,power_mw,69.2688
+fct_top,setup_slack_ns,0.032933
+fct_top,synth_cells,19491
+fct_top,timed_endpoints,23754
+fct_top,wire_length_um,328213
