@@ -77,3 +77,7 @@ min = 531
 [[goal]]
 figure = "bench_done_latency_cycles"   # farthest slice, no contention
 max = 16
+
+[[goal]]
+figure = "die_area_um2"          # 3:1 strip with each slice at 53% utilization, frozen RTL
+max = 68500
