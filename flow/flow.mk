@@ -174,7 +174,8 @@ $(eval $(call level_stages,top,$(TOP_DESIGN)))
 
 # The floorplan check must fail on each bad input of tests/cases, and for the planned reason.
 # An entry names the level, the case and the start of the line that must fail.
-CHECK_CASES := slice:slice_pin_north:pin.sides top:top_wide_channel:channel.u_slice3
+CHECK_CASES := slice:slice_pin_north:pin.sides slice:slice_flops_upsized:utilization \
+  top:top_wide_channel:channel.u_slice3
 
 # CHECK_LEVELS narrows the cases to some levels. The top's placement needs the routed slice.
 CHECK_LEVELS ?= slice top

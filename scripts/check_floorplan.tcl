@@ -95,10 +95,17 @@ set tap_pct [expr { 100.0 * $tap_area / $core_area }]
 set total_pct [expr { $logic_pct + $scan_pct + $tap_pct }]
 result [expr { $unplaced == 0 }] placed "$unplaced instances unplaced"
 if { [info exists ::env(UTILIZATION_TARGET)] } {
-  set limit [expr { $::env(UTILIZATION_TARGET) + $scan_pct + $tap_pct + [setting UTILIZATION_ALLOWANCE] }]
-  result [expr { $total_pct <= $limit }] utilization [format \
-    "%.1f%% = %.1f%% cells and macros + %.1f%% scan + %.1f%% taps, limit %.1f%% (target %s%% + scan + taps + %s points for repair)" \
-    $total_pct $logic_pct $scan_pct $tap_pct $limit $::env(UTILIZATION_TARGET) $::env(UTILIZATION_ALLOWANCE)]
+  # The placed cells grow by UTILIZATION_ROUTE_GROWTH percent up to routing (clock tree, hold
+  # buffers and repair), as measured from a placed to a routed slice. The placed slice fails
+  # when that growth would take the routed slice over the target.
+  set growth [setting UTILIZATION_ROUTE_GROWTH]
+  set routed_pct [expr { 100.0 * ($cell_area * (1.0 + $growth / 100.0) + $macro_area + $tap_area) / $core_area }]
+  set target_area [expr { $::env(UTILIZATION_TARGET) / 100.0 * $core_area }]
+  set limit [expr { 100.0 * (($target_area - $macro_area - $tap_area) / (1.0 + $growth / 100.0)
+                             + $macro_area + $tap_area) / $core_area }]
+  result [expr { $routed_pct <= $::env(UTILIZATION_TARGET) }] utilization [format \
+    "%.1f%% placed (%.1f%% cells and macros + %.1f%% scan + %.1f%% taps), limit %.1f%%; %.1f%% expected routed with %s%% cell growth, target %s%%" \
+    $total_pct $logic_pct $scan_pct $tap_pct $limit $routed_pct $growth $::env(UTILIZATION_TARGET)]
 } else {
   puts [format "INFO utilization: %.1f%% = %.1f%% cells and macros + %.1f%% scan + %.1f%% taps" \
     $total_pct $logic_pct $scan_pct $tap_pct]

@@ -123,8 +123,7 @@ check-flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).log
 # Targets that sign-off does not measure, from the databases and the flat timing
 TARGETS_DIR := $(CHECKS_DIR)/targets
 slice_setting = $(shell awk '$$1 == "export" && $$2 == "$(1)" { print $$4 }' $(PROJECT_DIR)/flow/slice/config.mk)
-TARGET_SETTINGS = UTILIZATION_TARGET=$(call slice_setting,UTILIZATION_TARGET) \
-  UTILIZATION_ALLOWANCE=$(call slice_setting,UTILIZATION_ALLOWANCE)
+TARGET_SETTINGS = UTILIZATION_TARGET=$(call slice_setting,UTILIZATION_TARGET)
 FLAT_FIGURES = $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).figures)
 
 check-targets: $(CHECK_VIEWS) $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).log)
@@ -215,7 +214,8 @@ check-flat-timing-case: $(CHECK_VIEWS)
 	  | grep -v '^Warning 1212' > $(CASES_DIR)/flat.log || true
 	$(call expect_failure,spef_scaled,$(CASES_DIR)/flat.log,FAIL setup func ss)
 
-# Every slice cell in SLVT: the slice's SLVT share must fail.
+# Every slice cell in SLVT: the slice's SLVT share must fail. The top's die 10% wider: its
+# aspect must fail.
 check-targets-case: $(CHECK_VIEWS) $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).log)
 	@mkdir -p $(CASES_DIR)
 	@sed -f $(PROJECT_DIR)/tests/cases/slice_all_slvt.sed $(SLICE_DEF) > $(CASES_DIR)/fct_slice.slvt.def
@@ -224,6 +224,12 @@ check-targets-case: $(CHECK_VIEWS) $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR
 	  timeout 900 $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECKS_MK_DIR)/measure_targets.tcl \
 	  > $(CASES_DIR)/targets.log 2>&1 || true
 	$(call expect_failure,slice_all_slvt,$(CASES_DIR)/targets.log,FAIL slvt fct_slice)
+	@awk -f $(PROJECT_DIR)/tests/cases/top_die_wide.awk $(TOP_DEF) > $(CASES_DIR)/fct_top.wide.def
+	@cd $(PROJECT_DIR) && CHECK_LEFS="$(CHECK_CELL_LEFS)" SLICE_LEF=$(SLICE_LEF) SLICE_DEF=$(SLICE_DEF) \
+	  TOP_DEF=$(CASES_DIR)/fct_top.wide.def CHECK_STAGE=$(check_stage) FLAT_FIGURES="$(FLAT_FIGURES)" $(TARGET_SETTINGS) \
+	  timeout 900 $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECKS_MK_DIR)/measure_targets.tcl \
+	  > $(CASES_DIR)/targets_wide.log 2>&1 || true
+	$(call expect_failure,top_die_wide,$(CASES_DIR)/targets_wide.log,FAIL aspect fct_top)
 
 # The idle window moved onto the sustained one: the ratio must come out near 100% and fail.
 check-idle-ratio-case: $(CHECK_VIEWS) $(PIN_SAIF) $(ACTIVITY_DIR)/windows.txt

@@ -24,9 +24,8 @@ proc need { name } {
 }
 
 # Limits
-# The channel, SLVT and utilization targets are the specification's. The slice's utilization
-# is held to its target itself; the flow's allowance for timing repair and the tree is only
-# printed beside it. The skew limits are the ones that the slice's port budgets were
+# The channel, SLVT, utilization and aspect targets are the specification's. The slice's
+# utilization is held to its target itself. The strip's aspect is 3:1 within 2.95 to 3.05. The skew limits are the ones that the slice's port budgets were
 # derived with (constraints/fct_slice.sdc), and the port registers keep within 5% of the
 # period of the mean, as at each level.
 set stage [need CHECK_STAGE]
@@ -34,7 +33,8 @@ set period_ps 941.0
 set channel_limit_um 12.0
 set slvt_limit_pct 32.0
 set utilization_target_pct [need UTILIZATION_TARGET]
-set utilization_allowance_pct [need UTILIZATION_ALLOWANCE]
+set aspect_low 2.95
+set aspect_high 3.05
 set slice_skew_limit_ps 40.0
 set port_spread_limit_ps [expr { 0.05 * $period_ps }]
 
@@ -115,14 +115,20 @@ set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
 set utilization_limit $utilization_target_pct
 result [expr { $utilization <= $utilization_limit }] "utilization fct_slice" [format \
-  "%.2f%% (%.0f um2 of cells and taps, %.0f um2 of SRAM, core %.0f um2), target %.0f%%, limit %.0f%%, flow allowance %.0f points" \
-  $utilization $cell_area $macro_area $core_area $utilization_target_pct $utilization_limit $utilization_allowance_pct]
+  "%.2f%% (%.0f um2 of cells and taps, %.0f um2 of SRAM, core %.0f um2), limit %.0f%%" \
+  $utilization $cell_area $macro_area $core_area $utilization_limit]
 slvt_share fct_slice $block
 
 # Top
 set block [load_level [need TOP_DEF]]
 set core [$block getCoreArea]
 slvt_share fct_top $block
+
+# Aspect of the top's die
+set die [$block getDieArea]
+set aspect [expr { double([$die dx]) / [$die dy] }]
+result [expr { $aspect >= $aspect_low && $aspect <= $aspect_high }] "aspect fct_top" [format \
+  "%.3f (die %.3f x %.3f um), limits %.2f to %.2f" $aspect [um [$die dx]] [um [$die dy]] $aspect_low $aspect_high]
 
 # Channels and corridor
 # The slices stand west to east. A channel is the gap between neighbours, and after the last one

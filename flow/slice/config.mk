@@ -38,9 +38,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # floorplan
-# 128 um keeps the top a 3:1 strip with the measured areas of both levels.
-export SLICE_CORE_HEIGHT = 128.0
+# The core is sized from the routed slice's content (doc/plan.rst, "Outline"): the
+# synthesized cells grow by 26.7% to routing (2,039.1 um2 routed for 1,609.0 synthesized) and
+# taps take 0.45% of the core. The sizing aims 0.5 points under the 53% target, for the spread
+# of hold and timing repair from run to run. 134.46 um (498 rows) keeps the top a 3:1 strip.
+export SLICE_CORE_HEIGHT = 134.46
 export UTILIZATION_TARGET = 53
+export UTILIZATION_SIZING = 52.5
+export SLICE_CELL_GROWTH = 26.7
+export SLICE_TAP_SHARE = 0.45
 export MACRO_PIN_HALO_MASTERS = fakeram*
 export MACRO_PIN_HALO = 6.0
 export MACRO_ROWS_HALO_X = 2.0
@@ -48,7 +54,10 @@ export MACRO_ROWS_HALO_Y = 2.0
 # intent, also held by the floorplan check: macro, orientation, side its pins face
 export MACRO_PLAN = *u_interval_ram0* MY east *u_interval_ram1* R0 west *u_stamp_ram* R0 west
 export PIN_SIDES = desc_in* west rec_out* west desc_out* east rec_in* east clk south rst_n south scan_* south
-export UTILIZATION_ALLOWANCE = 5
+# The floorplan check expects the placed cells to grow by this much to routing (1,891.1 um2
+# placed, 2,039.1 um2 routed in the slice record of 2026-12-22), and fails a placed slice that
+# would then route above the target.
+export UTILIZATION_ROUTE_GROWTH = 7.8
 export PRE_FLOORPLAN_TCL = $(SLICE_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(SLICE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl

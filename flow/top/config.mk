@@ -37,7 +37,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # floorplan
-export TOP_UTILIZATION = 57
+# The strip's aspect sets the region's width (doc/plan.rst, "Outline"). At 57% of its
+# synthesized cells and SRAMs the region overflowed over the table SRAM; the outline stops
+# when the region would hold more than 53%.
+export TOP_ASPECT = 3.0
+export TOP_REGION_UTILIZATION_MAX = 53
 export CHANNEL_MAX = 12.0
 export CORRIDOR_HEIGHT = 12.0
 export MACRO_PIN_HALO_MASTERS = fakeram*
