@@ -95,9 +95,14 @@ check-flow-cases: slice-place
 # Every level from synthesis to GDS, then one whole sign-off run a level, the
 # slice first because the top's run reads the slice's report, then the
 # project's own checks on the routed levels.
+# Every step runs even when an earlier one fails, so that one run shows every miss.
 .PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top
-	$(MAKE) --no-print-directory -k checks
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 signoff-slice: slice-final
 	$(SIGNOFF) run signoff/fct_slice.toml -j $(SIGNOFF_CORES)

@@ -1,5 +1,5 @@
-# After the clock tree: SRAM clock pins on the register tree, then timing repair against the
-# constraints as they read with the tree built
+# After the clock tree: SRAM clock pins on the register tree, scan chains in leaf order, then
+# timing repair against the constraints as they read with the tree built
 
 set block [ord::get_db_block]
 
@@ -71,6 +71,8 @@ foreach { name net_name } $::sram_clock_pins {
   puts [format "Clock tree: %s on %s, %.1f um from its driver" $name [$best getName] \
     [expr { max($best_distance, 0) / double([$block getDbUnitsPerMicron]) }]]
 }
+
+source $::env(FLOW_DIR)/scan_order.tcl
 
 # Constraints with the tree built
 # The port budgets count from the registers' mean clock arrival, which exists only now.
