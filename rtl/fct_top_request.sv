@@ -157,15 +157,19 @@ module fct_top_request
       ack <= 1'b0;
       busy <= 1'b0;
       ready <= 1'b0;
-      response_error <= 1'b0;
     end else begin
       state <= state_next;
       ack <= state_next == ACK;
       busy <= (state_next != HOLD) && (state_next != IDLE);
       ready <= state_next != HOLD;
-      if (finish) begin
-        response_error <= finish_error;
-      end
+    end
+  end
+
+  // The pclk side can still see an acknowledge for two of its cycles after a reset here, so
+  // the result that goes with it is kept through the reset.
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      response_error <= finish_error;
     end
   end
 
