@@ -89,6 +89,16 @@ cut_rows_across [$table_box xMax] [expr { $histogram_y - $row_halo }] [expr { [$
 cut_rows_across [expr { $column_x - $pin_halo }] [expr { $histogram_y - $row_halo }] $column_x \
   [expr { $histogram_y + $histogram_height + $row_halo }]
 
+# Corridor beyond u_slice0
+# The placer spread the region's register arrays (record FIFO entries) along the whole
+# corridor, up to 250 um from the arbiter. A soft blockage keeps global placement out of the
+# corridor east of u_slice0's channel, and the tree, repair and legalisation may still use it.
+set corridor_west [expr { [[[find_macro u_slice1] getBBox] xMin] - $channel }]
+set corridor_block [odb::dbBlockage_create $block $corridor_west [$core yMin] [$core xMax] $slice_y]
+$corridor_block setSoft
+puts [format "Corridor: placement blocked from x = %.3f um east, under %.3f um" \
+  [expr { $corridor_west / double($dbu) }] [expr { $slice_y / double($dbu) }]]
+
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set box [$inst getBBox]
