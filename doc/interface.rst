@@ -577,6 +577,7 @@ A reset of ``clk`` alone (``rst_n`` low, ``presetn`` high):
 - The APB registers keep their values. Accesses to them still complete with
   zero wait states. A COMMAND that is waiting or issued during the reset or
   before the top's walk ends completes with ``apb_pslverr`` = 1 and no effect.
+  One that the core had already finished completes with its own result.
 
 A reset of ``pclk`` alone (``presetn`` low, ``rst_n`` high):
 
@@ -667,31 +668,220 @@ FIFO is full.
 Where requests meet
 -------------------
 
+Requests that meet on one slot, entry, bin, counter, lane or FIFO are served
+one at a time. The tables below give the outcome of each meeting, or say that
+the order is free, and name the bench runs (``+test=NAME``) whose traffic or
+commands make the meeting happen. Where no run does, the table says so.
+
+Slices
+~~~~~~
+
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 45 25
 
    * - Meeting
      - Outcome
-   * - two descriptors on one slot
-     - processed in port order, each as if alone
-   * - clear and descriptor on one slot
-     - descriptors accepted before the arm go first, and the others give the
-       same result in either order
-   * - records of several slices on one entry
-     - served one at a time in free order; counts, stamps and flags do not
-       depend on the order, and the closing record is the last one served
-   * - records on one histogram bin
-     - every increment is counted
-   * - command and record on one entry or bin
-     - served whole in order, see Commands
-   * - shift write and records
-     - applies to records served after the write
-   * - counter clear and a count in one cycle
-     - the counter holds that cycle's count
+     - Bench run
+   * - two descriptors on one slot, the second read while the first is
+       still in the merge stages
+     - Both are processed in port order, each as if alone. The second takes
+       the slot state from the first one's merge stage instead of the SRAM.
+       A read and a write-back never fall on one edge, because the
+       write-back lands three edges after its read, on the other phase.
+     - ``workload``, ``latency``, ``resets``, ``apb``, ``overflow``,
+       ``duplicates``
+   * - a clear step and a descriptor on one slot
+     - Descriptors accepted before the arm go first. A descriptor of another
+       collective gives the same result before or after the clear step.
+     - ``apb``
+   * - a clear step and waiting descriptors for one pipeline turn
+     - The clear step takes the turn when no descriptor is ready, and at
+       least one turn in eight while descriptors wait. Descriptors queued
+       behind the clear command are processed during its walk.
+     - ``apb``
+   * - a clear step right behind a descriptor that completes the same slot
+     - The descriptor completes first and its record leaves ahead of the
+       clear done. The clear step then finds the slot complete and empties
+       it if it holds the cleared collective.
+     - no bench run exercises this
+   * - clear done and records that the slice made before it
+     - Clear done leaves the slice behind those records, and the top
+       releases it only after it has taken them. Records of the cleared
+       collective among them therefore count as strays and never toward the
+       new arm.
+     - no bench run exercises this
+
+Ingress and counters
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Meeting
+     - Outcome
+     - Bench run
    * - drops on several ports in one cycle
-     - all counted
+     - The dropped-descriptor counter adds all of them.
+     - ``init``
+   * - a counter clear and a count in one cycle
+     - The dropped-descriptor counter holds that cycle's count after the
+       clear. The stray-record counter never counts in the cycle of a clear,
+       because a command runs only on a drained record pipeline.
+     - no bench run exercises this
+   * - a descriptor transferred at the edge where its collective's armed bit
+       changes (arm, disarm, table write or done)
+     - The descriptor is checked against the bit as it was before that edge.
+     - no bench run exercises this
+   * - a clear command and descriptors on one port
+     - The port holds ``tready`` low while the clear waits. The clear enters
+       the lane behind every descriptor already accepted and uses a
+       descriptor credit. No descriptor is lost.
+     - ``apb``
+
+Record path
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Meeting
+     - Outcome
+     - Bench run
+   * - records of several slices waiting in one cycle, also of one
+       collective
+     - One record is taken, round robin from the slice after the last one
+       served, and the others wait in their FIFOs. The order between slices
+       is free. Counts, stamps and flags do not depend on it, and the
+       closing record is the last one served.
+     - ``workload``, ``short``, ``backpressure``, ``resets``,
+       ``duplicates``, ``init``
+   * - a record reading its entry while the record ahead still writes it
+     - The record takes the entry from the write register. A table read and
+       a write-back never fall on one edge, because no record issues one or
+       three edges after another.
+     - every run
+   * - records on one message bin
+     - Each increment is written one edge before the next record reads its
+       bin, so every increment is counted.
+     - every run
+   * - done collectives on one collective bin
+     - Done events are at least two cycles apart, and each increment is
+       written before the next done collective reads its bin. Every
+       increment is counted.
+     - ``apb``
+   * - a record of a collective taken after the record that made it done
+     - The record is a stray. The armed bit is cleared at the edge that
+       raises ``done_valid``, before the next record looks it up.
+     - no bench run exercises this
    * - message beats of several slices
-     - free order, and in record order for each slice
-   * - collective beat
-     - right after its closing message beat
+     - Free order between slices, and record order for each slice.
+     - every run
+   * - a collective beat and message beats
+     - The collective beat directly follows the message beat of the closing
+       record.
+     - every run except ``init``, which closes no collective
+   * - records in flight and a full export FIFO
+     - Room for two beats is booked when a record is taken, so a record in
+       the table pipeline always finds room. New records wait while fewer
+       than two beats are free.
+     - ``backpressure``, ``idle``, ``init``
+
+Commands against records
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pending command stops new records at once and issues alone once the records
+ahead of it have left the pipeline. By then every record taken before it has
+written the collective table and both histograms, and every record taken after
+it sees its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Meeting
+     - Outcome
+     - Bench run
+   * - a read of a collective entry while its records arrive
+     - The read returns the entry as it stands after every record served
+       before it.
+     - ``apb``
+   * - a write of a collective entry while its records arrive
+     - The write replaces the entry, and records served after it update the
+       new contents.
+     - ``apb``
+   * - a read or write of a histogram bin while records or done collectives
+       increment it
+     - Served whole in order, as for the collective table. A write is
+       followed by the increments served after it.
+     - no bench run exercises this
+   * - a shift write while records are in flight
+     - Records served before the write, their collective bins included, use
+       the old shifts. Records served after it use the new ones.
+     - no bench run exercises this
+
+Arm against traffic
+~~~~~~~~~~~~~~~~~~~
+
+The steps are those given under Arming, for collective C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Meeting
+     - Outcome
+     - Bench run
+   * - records of C waiting at the top or in a slice when the arm starts
+     - They count as strays. Records that the top took before step 1 count
+       toward the previous arm.
+     - ``apb``
+   * - descriptors of C at a port while the arm runs
+     - They are dropped and counted until step 4.
+     - no bench run exercises this
+   * - slots that hold C, open or complete, when the clear reaches them
+     - They are emptied, so later packets of C start new messages.
+     - ``apb``
+   * - traffic of other collectives during the arm
+     - Descriptors are accepted and processed, and their records are served
+       while the slices clear.
+     - ``apb``
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Meeting
+     - Outcome
+     - Bench run
+   * - ``rst_n`` alone while descriptors, records and beats are in flight
+     - ``descN_tready`` falls with ``rst_n``, everything in flight is lost
+       and the ``clk`` state is cleared, as given under Resets. The APB
+       registers keep their values.
+     - ``resets``, ``init``
+   * - an APB access while the ``clk`` domain is in reset or in its memory
+       walk
+     - Register accesses complete normally with zero wait states. A COMMAND
+       completes with ``apb_pslverr`` = 1 and no effect, also one that was
+       already waiting when ``rst_n`` fell.
+     - ``resets`` (an INDEX write in the reset, a read command in the walk
+       and an arm cut by the reset)
+   * - ``rst_n`` falling within two ``pclk`` cycles after the core finished a
+       COMMAND
+     - The COMMAND completes with its own result, because the result register
+       keeps its value through the reset. Its effect on the table is then
+       cleared by the reset like every other entry.
+     - no bench run exercises this
+   * - ``presetn`` alone while traffic flows
+     - Analysis, export and done events go on unchanged.
+     - ``resets``
+   * - ``presetn`` while a COMMAND waits
+     - The command takes effect whole or not at all and is never served
+       twice. The next COMMAND waits until the ``clk`` side is idle.
+     - ``resets`` (a write cut at eight points of the handshake and an arm
+       cut by ``presetn``)
