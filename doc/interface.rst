@@ -526,21 +526,27 @@ Arming
 
 An arm of collective C runs in four steps:
 
-1. The armed bit of C is cleared at the ingress and in the table, so from now
-   on descriptors of C are dropped and records of C count as strays.
+1. The armed bit of C is cleared in the armed register that the ingress and
+   the record path read, so from now on descriptors of C are dropped and
+   records of C count as strays. The table entry's own armed bit is left
+   as it is until step 4 rewrites the entry, which no access can see because
+   the arm holds the bus until then.
 2. A clear command for C is sent on every slice's lane behind any descriptors
    that the port accepted before it. It uses a descriptor credit, and the port's
    ``tready`` is low until it has been sent.
 3. Every slice empties each of its slots that holds C (open or complete) and
    answers with a clear done. A slice sends clear done only after every record
    that it made before the clear has left it, and the top counts that clear
-   done only after it has processed those records.
+   done only after it has taken those records from its record FIFO. The entry
+   is written in step 4 only once those records have left the table
+   pipeline.
 4. When all four have answered, the entry is written with expected = ARG[15:0],
    everything else 0, and armed = 1, and the armed bit is set at the ingress.
    The COMMAND transfer then completes.
 
 Descriptors accepted before step 1 are processed by their slices before the
-clear reaches their slots, and their records, if any, count as strays. Records
+clear reaches their slots. Their records count toward the previous arm if the
+top took them before step 1, and as strays otherwise. Records
 of C that reach the top after step 4 can therefore only come from descriptors
 accepted after step 4. Arming an armed collective re-arms it, and the counts
 start again. Descriptors of other collectives are processed normally

@@ -263,7 +263,11 @@ indirectly through COMMAND. A COMMAND write raises a four-phase request into
 acknowledge returns through another. The core copies index, table, command,
 argument and data into ``clk`` registers when it sees the synchronised
 request, and serves only the copy, so a ``pclk`` reset during the request
-cannot turn it into an access to entry 0 with data 0.
+cannot turn it into an access to entry 0 with data 0. This rests on the
+clock ratio. The core takes its copy within a few ``clk`` cycles of the
+synchronised request, long before the next ``pclk`` edge at the specified
+1.0625 GHz and 100 MHz. A core that copied only after the APB registers had
+been reset would serve code 0 as an arm of entry 0 with expected count 0.
 
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from registers loaded
 in the setup phase or when a command ends. The APB budgets of 5 ns in and 5 ns
@@ -731,3 +735,115 @@ short, backpressure, resets, apb, overflow, duplicates, idle and init. Two
 Murphi models, one of the slot messages and one of the slot pipeline cycle
 by cycle, are run by ``make model``. The design review table lists which run
 covers each finding.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The sign-off mutants check (``signoff run signoff/LEVEL.toml --only
+lock,design,bench,mutants``) left these survivors on the testbench as it was
+at commit ``b85061f``. Numbers are the check's mutant numbers at its default
+seed. Three now fail the ``apb`` run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 34 28
+
+   * - Mutant
+     - Place and change
+     - Effect
+     - Caught by
+   * - slice 25
+     - ``fct_slice_slot_control.sv:123``, ``clear_slot[2]`` inverted at the
+       flop output
+     - The hold path toggles the bit, so a clear that starts between two
+       read turns, as it does right behind a descriptor, walks from slot 4
+       and never empties slots 0 to 3.
+     - ``apb``: the re-arm under traffic on port 0 also has open messages on
+       slots 0 to 3.
+   * - top 99
+     - ``fct_top_record_fifo.sv:69``, FIFO 3, bit 2 of the count-down of
+       ``marker_ahead`` stuck at 1
+     - A clear done that arrives behind waiting records never counts, and
+       the arm hangs.
+     - ``apb``: the stray records are held a second time, for 1,500 cycles,
+       so slice 3's clear done arrives behind them.
+   * - top 108
+     - ``fct_slice_slot_control.sv:195``, ``u_slice3``, ``write_valid``
+       stuck at 1 in ``clear_push``
+     - Slice 3 repeats clear done until its next issue, so the next arm
+       counts it before slice 3 has cleared.
+     - ``apb``: a re-arm with slice 3 idle since the previous arm and port 3
+       streaming, then packets on slots 250 to 253 at once.
+
+The others cannot be caught by a test derived from the specification. Two
+change no output, and the rest move outputs only where the specification
+leaves the timing free:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Place and change
+     - Reason
+   * - slice 10
+     - ``fct_sram_256x64.sv:10``, stamp SRAM ``wdata[54]`` stuck at 1
+     - Bit 54 is time bit 14 of the stored word, and no output reads it. A
+       record is pushed only with ``complete``, which needs ``action_new``
+       (time 0) or ``action_merge`` (time taken from ``op_stamp`` and the
+       first stamp, with only bits 39:0 of the old word). The stored time
+       reaches ``write_word`` only when neither action is set, and then it
+       is only written back or forwarded. It shows on ``rec_out`` only in a
+       clear done beat, with valid 0, and ``fct_top_record_fifo`` does not
+       read it then.
+   * - top 17
+     - ``fct_top.sv:139``, ``fifo_busy != '0`` stuck at 1 in
+       ``gate_enable``
+     - The top's gate stays open. The top has no fixed phase. While every
+       other enable term is low, each register behind the gate reloads its
+       own value or loads data that is read only behind a valid bit that is
+       0. Outputs matched the unmutated design in every cycle of all ten
+       runs. Only idle power changes.
+   * - slice 101
+     - ``fct_slice_slot_control.sv:123``, ``clear_wait[2]`` inverted at the
+       flop output
+     - Steps and issues fall only on read turns, so the toggling hold gives
+       the unmutated count at every read turn. The only exception is the
+       first forced step after a clear that starts on an odd edge with
+       descriptors waiting, which comes after 3 descriptor issues instead
+       of 7. That is still at least one step in eight turns. Outputs matched
+       in every cycle of all ten runs.
+   * - slice 100
+     - ``fct_slice_slot_control.sv:132``, bit 0 of ``clear_wait + 1``
+       stuck at 1
+     - The count runs 0, 1, 3, 5, 7, so a clear takes one turn in five
+       instead of one in eight while descriptors wait. The arm is faster
+       and the port slower during a clear. The interface asks for at least
+       one step in every eight turns and gives no descriptor share.
+   * - slice 4, slice 102, top 20
+     - ``fct_slice_record_fifo.sv:88``, ``!empty`` stuck at 1 in
+       ``active``; ``fct_slice_queue.sv:81``, ``active`` stuck at 1;
+       ``fct_clock_gate.sv:9``, ``u_slice3`` own gate ``ENA`` stuck at 1
+     - The slice's own gate never closes. Apart from data registers that
+       are read only behind a valid bit, every register holds as before
+       except ``read_turn``, so the read phase that a descriptor from idle
+       meets changes, and records, done events and ``tready`` move by a
+       cycle (for example 14 instead of 15 cycles from ``desc3``). Contents
+       and the order within each slice are unchanged. The specification
+       allows either phase ("14 or 15 cycles ... depending on the slice's
+       read phase") and leaves the order between slices free. Idle power,
+       which the bench cannot see, rises.
+   * - top 3
+     - ``fct_top_apb.sv:123``, ``state[1]`` inverted in ``state == WAIT``
+       for ``error_q``
+     - The branch becomes ``state == DRAIN``. A COMMAND cut by a ``clk``
+       reset ends two ``pclk`` cycles later, still with ``apb_pslverr`` = 1.
+       After ``presetn`` rises while ``clk`` is in reset or walking,
+       ``apb_pready`` and ``apb_pslverr`` stand at 1 with ``apb_psel`` low
+       until the next setup phase. The interface gives no time limit for a
+       COMMAND cut by a reset, and reads ``apb_pslverr`` only in an access
+       phase.
+
+Pinning these would mean testing the RTL's own cycle counts. That needs a
+decision in the specification first: the descriptor share during a clear, the
+slice's read phase from idle, and the time for a COMMAND cut by a reset.
