@@ -7,7 +7,8 @@ R1 to R11. A second reading of the corrected plan found S1 to S5, and the fix
 for S2 widened the lanes, which was reviewed in the same way (C1). Nothing was
 simulated for either review. C2 records the slice floorplan as built, which
 the first placements changed. Its cases come from the run records and the
-floorplan check, not from a separate reading. The last column names the
+floorplan check, not from a separate reading. C3 is an RTL change made after
+the freeze, found by reading the RTL against the interface. The last column names the
 testbench run (``+test=...``) or the check that covers each finding, and their
 results are kept under runs/.
 
@@ -191,3 +192,17 @@ results are kept under runs/.
        east) and the latency table are unchanged.
      - CI floorplan check, runs ``2026-12-22-slice-place``,
        ``2026-12-22-slice-route`` and ``2026-12-22-top-route``
+   * - C3
+     - Change after the RTL freeze. Case found by reading the request
+       handshake against the interface's reset rules: the ``pclk`` side can
+       still see the core's acknowledge for two ``pclk`` cycles after
+       ``rst_n`` has cleared it, and took the command's result from a register
+       that the reset had also cleared, so a refused COMMAND (an arm with
+       expected count 0, or a bad histogram index) could end with
+       ``apb_pslverr`` = 0.
+     - minor
+     - The result register has no reset and is written only when a command
+       finishes, so it keeps the finished command's result through the
+       reset. Synthesis of the top gave 19,549 cells.
+     - no bench run places a reset in that window; the interface's reset
+       table says so
