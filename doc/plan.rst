@@ -412,7 +412,11 @@ chain starts or ends on a synchroniser. Each slice has two chains on its own
 south pins, and the top has two, 10 in all. ``scan_in[2k+1:2k]`` and
 ``scan_out[2k+1:2k]`` belong to ``u_slicek`` and bit pairs 9:8 to the top.
 The scan ports are on the south edge of the top region, and the chains to
-the slices run in the corridor. The chains are stitched in the layout.
+the slices run in the corridor. The chains are stitched in the layout, by
+location after global placement, and once the clock tree stands each chain
+is walked again leaf by leaf, nearest flop first. A link between flops on one
+leaf needs no hold buffer, and the slice's chains went from 637 and 601 leaf
+changes to 43 each, with about half the scan wire.
 
 A chain holds about 3,000 flops or fewer. The count from the register
 structure, before synthesis, is about 2,600 flops per slice (stations 498,
@@ -423,9 +427,8 @@ armed bits 256, the rest in the record pipeline and APB). That gives about
 chains behind a lockup latch.
 
 As built, each slice chain holds 1,411 flops, and the top's chains 8 and 9
-hold 2,384 and 2,385 (the flow's chain lists of runs
-``2026-12-22-slice-route`` and ``2026-12-22-top-route``, confirmed by tracing
-the routed DEFs). The 160 ``pclk`` flops and the lockup latch are on chain 8.
+hold 2,384 and 2,385 (the flow's chain lists of the closure record
+``2026-12-22-closure``). The 160 ``pclk`` flops and the lockup latch are on chain 8.
 Every scan flop stores the inverse of ``SI``, so a chain inverts a shifted bit
 once per flop and once per inverter on it. The integration notes give the
 polarity of each chain.
@@ -439,7 +442,7 @@ row, with plain channels of at most 12 um between them and one more channel
 east of ``u_slice3``. A top-owned corridor runs along the south edge under the
 slices and carries the clock, the slice resets, ``scan_en`` and the slice
 chains to the slices' south pins. The figures below are those of the routed
-databases of runs ``2026-12-22-slice-route`` and ``2026-12-22-top-route``.
+databases of the closure record ``2026-12-22-closure``.
 
 Sizes
 ~~~~~
@@ -464,51 +467,82 @@ fakeram_256x64      16.72 x 42.0    702.2       1         702.2
 fakeram7_256x32     8.36 x 42.0     351.1       2         702.2
 ==================  ==============  ==========  ========  ============
 
-The slice takes (1,609.0 + 3,511.2) / 0.53 = 9,661 um2. Its height is the
-strip's less the corridor, 128 um, which is 127.98 um on the row grid, so its
-core is 9,661 / 127.98 = 75.49 um wide and 75.49 x 127.98 um at 53.0%. With
-the margins for pins and end caps the slice is 77.65 x 130.14 um. The height
-was chosen so that the whole block stays a 3:1 strip once the top region takes
-its own measured area at 57%.
+The first routed slice (run ``2026-12-22-slice-route``) was sized at 53% of
+its synthesized cells and SRAMs and came out at 57.9%, because scan flops, the
+clock tree, 1,094 hold buffers and timing repair grew its cells from 1,609.0 to
+2,039.1 um2 (26.7%), and taps took another 0.45% of the core. The slice is
+therefore sized from what it holds when routed. With a sizing aim of 52.5%,
+half a point under the target to leave room for run-to-run differences in
+repair, the core is
 
-The top's core is 142.02 um high (the slice and an 11.88 um corridor on the
-row grid). The top region takes its synthesized cells and SRAMs at 57%, which
-gives 60.86 um, and after the slices are set on the track grid (below) it is
-60.95 um wide. Four slices, three channels between them, one before
-``u_slice0`` and one after ``u_slice3`` make a core of 431.41 x 142.02 um
-(die 433.57 x 144.18 um), a 3.04:1 strip.
+  (1,609.0 x 1.267 + 3,511.2) / (0.525 - 0.0045) = 10,663 um2.
+
+The height then follows from the strip. The top's die is three times as wide
+as it is high, and it holds the region, four slices and five channels of
+11.988 um across, and a slice with the 11.88 um corridor up its height. A
+slice core of 134.46 um (498 rows) gives a slice die of 81.486 x 136.62 um,
+a top core of 148.5 um and a top die of 3 x 150.66 = 451.98 um, which leaves
+the region 63.88 um. The region then holds its synthesized cells and SRAMs
+(4,922 um2) at 51.9%, against 57% in the first outline, where global routing
+overflowed over the table SRAM in two of three runs. A taller slice would
+widen the region but the top's die grows as the square of its height, and at
+135.5 um it passes the 68,500 um2 goal. The core is 10,663 / 134.46 = 79.33 um
+wide on the site grid.
+
+The top's own flow sets the region's width from the aspect. The slices stand
+on the track grid as below, which leaves the region 63.972 um wide and the
+top's core 449.766 x 148.5 um (die 451.926 x 150.66 um, aspect 3.000).
+
+The figures of the routed databases below are from the runs of the closure
+record ``2026-12-22-closure``.
 
 =======================================  ==============  =================
 Item                                     Plan            Routed
 =======================================  ==============  =================
 cells a slice (synthesized)              21,000          10,247
-cells of the top (synthesized)           14,000          19,298
-slice core                               95 x 148 um     75.49 x 127.98 um
-top core                                 480 x 160 um    431.41 x 142.02 um
-top region width                         52 um           60.95 um
-channels between slices                  12 um           11.964 um
+cells of the top (synthesized)           14,000          19,549
+slice core                               95 x 148 um     79.326 x 134.46 um
+slice utilization, routed                53%             52.2%
+top core                                 480 x 160 um    449.766 x 148.5 um
+top die and aspect                       3:1             451.926 x 150.66 um, 3.000
+top region width                         52 um           63.972 um
+channels between slices                  12 um           11.970 um
 channel between region and ``u_slice0``  12 um           11.988 um
-channel east of ``u_slice3``             none            11.970 um
+channel east of ``u_slice3``             none            11.952 um
 corridor under the slices                12 um           11.784 um
 =======================================  ==============  =================
 
 Every slice stands on a common multiple of its M4, M5 and M6 pitches, so that
-its lane pins fall on the top's tracks. The slice origins are x = 74.016 +
-89.616k um and y = 12.864 um. The step from slice to slice was rounded down,
-which makes the channels 11.964 um instead of 11.988 um, and the slices stand
+its lane pins fall on the top's tracks. The slice origins are x = 77.040 +
+93.456k um and y = 12.864 um. The step from slice to slice was rounded down,
+which makes the channels 11.970 um instead of 11.988 um, and the slices stand
 0.096 um lower than the 11.88 um corridor of the row grid.
+
+The floorplan check holds the placed slice to the same content. From placement
+to routing the slice's cells grew by 7.8% (1,891.1 to 2,039.1 um2 in the first
+routed run), so a placed slice fails when its cells, grown by 7.8%, with the
+SRAMs and taps would exceed 53% of the core. In the closure runs the placed
+slice stood at 51.1% against a placed limit of 51.6%.
+
+The corridor east of ``u_slice0``'s channel carries a soft placement blockage.
+Without it the placer spread about 3,100 of the top's cells along the whole
+corridor, among them 357 record FIFO flops up to 250 um from the arbiter. With
+it the corridor beyond ``u_slice0`` holds only tree, repair and reset cells,
+and the corridor under ``u_slice0`` serves as the region's overflow (see the
+bus plan).
 
 Slice layout
 ~~~~~~~~~~~~
 
-At 75.5 um the first layout, a west column of interval SRAM 0 over the stamp
-SRAM, interval SRAM 1 in an east column and station strips of 14 um at both
-edges, does not fit: the two columns, their halos and the strips need 89 um.
-The slice is therefore laid out as follows.
+At 75.5 um, the width of the first outline, the planned layout (a west column
+of interval SRAM 0 over the stamp SRAM, interval SRAM 1 in an east column and
+station strips of 14 um at both edges) did not fit, because the two columns,
+their halos and the strips need 89 um. The slice is therefore laid out as
+follows, and keeps that layout at 79.3 um.
 
 - The two interval SRAMs stand flush with the north edge, ``u_interval_ram0``
   flush with the west edge and mirrored (``MY``), ``u_interval_ram1`` flush
-  with the east edge (``R0``). Both pin edges face a merge channel of 30.0 um
+  with the east edge (``R0``). Both pin edges face a merge channel of 33.9 um
   between their pin halos, because a merge needs all 256 interval bits.
 - The stamp SRAM stands upright (``R0``) and flush with the south edge under
   the merge channel, with its pins facing west to the stamp unit and the
