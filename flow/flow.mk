@@ -199,3 +199,9 @@ check-floorplan-cases: $(foreach level,$(CHECK_LEVELS),$(BUILD_DIR)/fct_$(level)
 	    echo "$$case: failed for another reason"; grep "^FAIL" $$def.log; exit 1; \
 	  fi; \
 	done
+
+# Record FIFO placement and the FIFO to arbiter paths of the routed top, for the bus plan
+.PHONY: top-record-report
+top-record-report: $(BUILD_DIR)/$(TOP_DESIGN)/final.odb
+	$(top_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_records.tcl RUN_LOG_NAME_STEM=6_report_records \
+	  REPORT=$(BUILD_DIR)/$(TOP_DESIGN)/records
