@@ -716,7 +716,9 @@ Slices
        releases it only after it has taken them. Records of the cleared
        collective among them therefore count as strays and never toward the
        new arm.
-     - no bench run exercises this
+     - ``apb``, which holds the export while slice 3's clear done waits
+       behind records in the top's FIFO (the slice's own ordering is
+       exercised by no run)
 
 Ingress and counters
 ~~~~~~~~~~~~~~~~~~~~

@@ -989,7 +989,10 @@ module fct_tb;
     localparam bit [7:0] STRAY = 104;
     localparam bit [7:0] REARMED = 105;
     localparam bit [7:0] TRAFFIC = 106;
+    localparam bit [7:0] LEFT_OPEN = 107;
+    localparam bit [7:0] STREAM = 108;
     localparam int REARM_TRAFFIC = 6000;
+    localparam int STRAY_HOLD [2] = '{400, 1500};
     bit [11:0] unmapped [6] = '{12'h00C, 12'h024, 12'h002, 12'h005, 12'h100, 12'hFFC};
     bit [31:0] word;
     bit [127:0] image;
@@ -1079,18 +1082,24 @@ module fct_tb;
 
     // Re-arm while port 0 takes descriptors at the full rate. The clear must
     // still get its turns between them to meet the arm's time limit, and it
-    // must empty the open slots of the collective with descriptors waiting.
+    // must empty the open slots of the collective with descriptors waiting,
+    // the first slots of the walk among them: the clear reaches the head of
+    // the queue behind a descriptor.
     begin
       descriptor_t traffic [$];
+      int rearmed_slots [$];
       int messages = 0;
       longint start;
       longint arm_start;
-      arm(REARMED, SLOTS / 8);
-      for (int s = 5; s < SLOTS; s += 8)
-        stimulus.offer(0, stimulus.packet(s, REARMED, 4, 4, 12));
+      for (int s = 0; s < SLOTS; s++)
+        if (s < 4 || s % 8 == 5)
+          rearmed_slots.push_back(s);
+      arm(REARMED, rearmed_slots.size());
+      foreach (rearmed_slots[k])
+        stimulus.offer(0, stimulus.packet(rearmed_slots[k], REARMED, 4, 4, 12));
       wait_quiet(2000, "open messages before the re-arm");
       for (int s = 0; s < SLOTS && traffic.size() < REARM_TRAFFIC; s++)
-        if (s % 8 != 5) begin
+        if (!(s inside {rearmed_slots})) begin
           stimulus.build_message(s, TRAFFIC, 24 + stimulus.pick(8), 6, stimulus.pick(3));
           foreach (stimulus.built[i])
             traffic.push_back(stimulus.built[i]);
@@ -1103,15 +1112,15 @@ module fct_tb;
         stimulus.offer(0, traffic[i], start + 2 * i);
       wait_cycles(200);
       arm_start = cycle;
-      arm(REARMED, SLOTS / 8);
+      arm(REARMED, rearmed_slots.size());
       $display("apb: re-arm with port 0 at the full rate took %0d cycles, %0d descriptors still offered",
                cycle - arm_start, stimulus.offers[0].size());
       if (stimulus.offers[0].size() == 0)
         fail("the traffic on port 0 ended before the re-arm did");
-      for (int s = 5; s < SLOTS; s += 8) begin
-        stimulus.offer(0, stimulus.packet(s, REARMED, 0, 4, 12));
-        stimulus.offer(0, stimulus.packet(s, REARMED, 8, 4, 12));
-        stimulus.offer(0, stimulus.packet(s, REARMED, 4, 4, 12));
+      foreach (rearmed_slots[k]) begin
+        stimulus.offer(0, stimulus.packet(rearmed_slots[k], REARMED, 0, 4, 12));
+        stimulus.offer(0, stimulus.packet(rearmed_slots[k], REARMED, 8, 4, 12));
+        stimulus.offer(0, stimulus.packet(rearmed_slots[k], REARMED, 4, 4, 12));
       end
       wait_quiet(20000, "traffic around the re-arm");
       check_entry(TABLE_COLLECTIVE, REARMED, "after the re-arm under traffic");
@@ -1210,46 +1219,93 @@ module fct_tb;
       model.write_entry(OVERWRITTEN, image);
     end
 
-    // records of a collective re-armed while they wait count as strays
-    clear_counters();
-    arm(STRAY, 8);
-    arm(OTHER + 10, 200);
-    sink_mode = SINK_BLOCKED;
-    for (int i = 0; i < 12; i++) begin
-      stimulus.offer(2, stimulus.packet(i, OTHER + 10, 0, 1, 1));
+    // Records of a collective re-armed while they wait count as strays. The
+    // export is let go once before the slices' clear dones reach the top and
+    // once long after, when slice 3's clear done arrives behind its own
+    // records still waiting in the top's record FIFO and must wait for them.
+    foreach (STRAY_HOLD[round]) begin
+      clear_counters();
+      arm(STRAY, 8);
+      arm(OTHER + 10, 200);
+      sink_mode = SINK_BLOCKED;
+      for (int i = 0; i < 12; i++) begin
+        stimulus.offer(2, stimulus.packet(i, OTHER + 10, 0, 1, 1));
+      end
+      wait_cycles(200);
+      for (int i = 0; i < 4; i++)
+        stimulus.offer(3, stimulus.packet(i, STRAY, 0, 1, 1));
+      wait_cycles(200);
+      begin
+        int strays;
+        fork
+          begin
+            set_index(TABLE_COLLECTIVE, STRAY);
+            apb_write(ADDR_ARG, 8);
+            command(COMMAND_ARM, error, 4 * ARM_LIMIT);
+            if (error)
+              fail("re-arm with records waiting failed");
+          end
+          begin
+            wait_cycles(STRAY_HOLD[round]);
+            sink_mode = SINK_READY;
+          end
+        join
+        strays = model.make_strays(STRAY);
+        model.arm(STRAY, 8);
+        $display("apb: %0d records became strays, export let go after %0d cycles", strays, STRAY_HOLD[round]);
+        if (strays != 4)
+          fail($sformatf("expected 4 waiting records of collective %0d, the model holds %0d", STRAY, strays));
+      end
+      wait_quiet(4000, "strays");
+      check_entry(TABLE_CONTROL, 2, "stray records");
+      write_entry(TABLE_CONTROL, 1, 0);
+      check_entry(TABLE_CONTROL, 2, "after a write of the dropped count");
+      write_entry(TABLE_CONTROL, 2, 0);
+      check_entry(TABLE_CONTROL, 2, "cleared");
     end
-    wait_cycles(200);
-    for (int i = 0; i < 4; i++)
-      stimulus.offer(3, stimulus.packet(i, STRAY, 0, 1, 1));
-    wait_cycles(200);
-    begin
-      int strays;
-      fork
-        begin
-          set_index(TABLE_COLLECTIVE, STRAY);
-          apb_write(ADDR_ARG, 8);
-          command(COMMAND_ARM, error, 4 * ARM_LIMIT);
-          if (error)
-            fail("re-arm with records waiting failed");
-        end
-        begin
-          wait_cycles(400);
-          sink_mode = SINK_READY;
-        end
-      join
-      strays = model.make_strays(STRAY);
-      model.arm(STRAY, 8);
-      $display("apb: %0d records became strays", strays);
-      if (strays != 4)
-        fail($sformatf("expected 4 waiting records of collective %0d, the model holds %0d", STRAY, strays));
-    end
-    wait_quiet(4000, "strays");
-    check_entry(TABLE_CONTROL, 2, "stray records");
-    write_entry(TABLE_CONTROL, 1, 0);
-    check_entry(TABLE_CONTROL, 2, "after a write of the dropped count");
-    write_entry(TABLE_CONTROL, 2, 0);
-    check_entry(TABLE_CONTROL, 2, "cleared");
     check_entry(TABLE_COLLECTIVE, STRAY, "after the re-arm");
+
+    // Re-arm while port 3 streams, with u_slice3 idle since the previous arm
+    // and the stream starting just after the command. The arm completes only
+    // when every slice has emptied its slots of the collective, so the
+    // messages left open on slots that slice 3's walk reaches last are gone,
+    // and the packets sent right after the arm start new messages.
+    begin
+      descriptor_t traffic [$];
+      int messages = 0;
+      longint start;
+      arm(LEFT_OPEN, 4);
+      for (int s = 250; s < 254; s++)
+        stimulus.offer(3, stimulus.packet(s, LEFT_OPEN, 4, 4, 12));
+      wait_quiet(2000, "open messages on port 3");
+      for (int s = 0; s < 200; s++) begin
+        stimulus.build_message(s, STREAM, 5, 6, stimulus.pick(3));
+        foreach (stimulus.built[i])
+          traffic.push_back(stimulus.built[i]);
+        messages++;
+      end
+      arm(STREAM, messages);
+      set_index(TABLE_COLLECTIVE, LEFT_OPEN);
+      apb_write(ADDR_ARG, 4);
+      start = cycle + 60;
+      foreach (traffic[i])
+        stimulus.offer(3, traffic[i], start + 2 * i);
+      command(COMMAND_ARM, error, ARM_LIMIT);
+      if (error)
+        fail("re-arm with port 3 streaming failed");
+      else
+        model.arm(LEFT_OPEN, 4);
+      $display("apb: re-arm with port 3 streaming took %0d cycles, %0d descriptors still offered",
+               cycle - start + 60, stimulus.offers[3].size());
+      for (int s = 250; s < 254; s++) begin
+        stimulus.offer(3, stimulus.packet(s, LEFT_OPEN, 0, 4, 12));
+        stimulus.offer(3, stimulus.packet(s, LEFT_OPEN, 8, 4, 12));
+        stimulus.offer(3, stimulus.packet(s, LEFT_OPEN, 4, 4, 12));
+      end
+      wait_quiet(8000, "traffic around the re-arm on port 3");
+      check_entry(TABLE_COLLECTIVE, LEFT_OPEN, "after the re-arm with port 3 streaming");
+      check_entry(TABLE_COLLECTIVE, STREAM, "after the re-arm with port 3 streaming");
+    end
     check_histograms();
   endtask
 
