@@ -10,19 +10,27 @@ and the same slice netlist serves all four positions. Clock, reset and scan
 reach the slices from the south corridor, and collective-done and export leave
 the top region's north edge.
 
-Figures below come from three sources:
+The figures come from three sources:
 
 - Cycles from the testbench: the latency run of ``make bench`` on the RTL and
   testbench as of commit ``037701e``.
-- The layout of the top: ``build/fct_top/final.def`` of run
-  ``2026-12-22-top-route`` (final run, 34,904 cells, setup +25.8 ps at SS).
-  Nets, cells and pins were read from that DEF by a scratch script, and the
-  slice pins from the slice abstract ``build/fct_slice/views/fct_slice.lef``
-  of run ``2026-12-22-slice-route`` in an OpenROAD session. The scripts are
-  not kept in the repository.
-- Timing of the routed top with the slice's timing views, from
-  ``build/fct_top/final.paths`` of the same run. Flat timing across both
-  levels was not run, so no hop has a flat slack.
+- The layout of the routed top of the closure record ``2026-12-22-closure``,
+  measured by ``make top-bus-report``. Its script reads the routed database of
+  the top, with the slice abstract as the top sees it, and writes
+  ``build/fct_top/buses.txt``. It stops with an error where a figure cannot be
+  found, for example an unrouted net or a link that passes anything other than
+  a buffer.
+- The record FIFOs of the same database, from ``make top-record-report``
+  (``build/fct_top/records.txt``), timed at SS on the extracted parasitics
+  with the slice's timing views.
+
+A wire length is the sum of the centre lines of a net's routed segments, on
+every layer. Vias add no length and are counted on their own. The length of a
+link runs from pin to pin and includes every net between its buffers.
+
+In this layout the slices stand at x = 77.040 + 93.456k um and y = 12.864 um,
+each 81.486 x 136.62 um. The top die is 451.926 x 150.66 um, and the top region
+ends at x = 65.052 um.
 
 Summary
 -------
@@ -39,30 +47,30 @@ Summary
      - Layout, measured
    * - descriptor lane to ``u_slicek``
      - 99
-     - ingress, then through ``u_slice0`` to ``u_slicek-1``; M6 and M4
+     - ingress, then through ``u_slice0`` to ``u_slicek-1``; M4 and M6
        across the slices, M4, M6 and M2 in the channels
      - k
      - k + 1 from the ingress register to the lane 0 register of
        ``u_slicek``
-     - channel links 11.4 to 16.9 um, no register in any channel
+     - channel links 11.49 to 20.30 um, no register in any channel
    * - record lane from ``u_slicek``
      - 67
      - back through ``u_slicek-1`` to ``u_slice0``, then the record FIFO
      - k
      - k + 1 from the lane 0 output register to the table read
-     - channel links 12.0 to 14.1 um, no register in any channel
+     - channel links 12.00 to 18.44 um, no register in any channel
    * - ``done_valid``, ``done_data``
      - 65
      - table register to north pins of the top region, M5 and M7
      - none
      - 1, register to pin, inside the measured done latency
-     - pin nets 1.2 to 5.7 um
+     - pin nets 1.14 to 6.72 um
    * - ``exp_*``
      - 130
      - export FIFO to north pins, M5 and M7
      - none
      - 1, register to pin, from the RTL (not counted by the testbench)
-     - pin nets 1.1 to 17.2 um
+     - pin nets 1.12 to 24.84 um
    * - clock, reset, ``scan_en``, scan
      - 7 a slice
      - south corridor to the slices' south pins (M5)
@@ -101,11 +109,12 @@ the slice's own.
 Slice lane pins
 ~~~~~~~~~~~~~~~
 
-The pins stand in bands from lane 3 at the north to lane 0 at the south,
-each band with its descriptor bits above its record bits. East lane j has the
-height and layer of west lane j, so all 1,494 channel links of the top run
-straight across. The y figures are in the slice's frame. The slice stands at
-y = 12.864 um in the top.
+The pins stand in bands from lane 3 at the north to lane 0 at the south. The
+descriptor band of a lane is above its record band. East lane j has the height
+and layer of west lane j, and the report finds both ends of all 1,494 channel
+links at one height on one layer, so every link runs straight across. The y
+figures are pin centres in the slice's frame. The slice stands at y = 12.864
+um in the top.
 
 .. list-table::
    :header-rows: 1
@@ -117,102 +126,136 @@ y = 12.864 um in the top.
      - y (um)
    * - 3
      - 99 on M6, west only
-     - 102.54 to 127.70
+     - 106.00 to 134.42
      - 67 on M6, west only
-     - 84.30 to 102.35
+     - 87.38 to 105.81
    * - 2
      - 99 on M6
-     - 58.96 to 84.11
-     - 63 on M6, 4 on M4
-     - 42.26 to 58.58
+     - 59.54 to 87.18
+     - 49 on M6, 18 on M4
+     - 45.14 to 59.15
    * - 1
-     - 47 on M6, 52 on M4
-     - 30.16 to 42.06
-     - 32 on M6, 35 on M4
-     - 22.28 to 29.97
-   * - 0
      - 44 on M6, 55 on M4
-     - 10.38 to 22.10
+     - 32.65 to 44.94
      - 30 on M6, 37 on M4
-     - 2.13 to 10.19
+     - 23.63 to 32.46
+   * - 0
+     - 45 on M6, 54 on M4
+     - 10.96 to 23.63
+     - 30 on M6, 37 on M4
+     - 2.13 to 10.77
 
-West pins sit at x = 0.25 um and east pins at x = 77.40 um. The west edge
-holds 664 pins and the east edge 498. Over the interval SRAMs only M6 is
-free, so lanes 2 and 3 use M6 alone (every third track). Below the SRAMs M4
-joins on every fourth track.
+West pins have their centres at x = 0.250 um and east pins at x = 81.236 um.
+The west edge holds 664 pins and the east edge 498. Beside the interval SRAMs
+only M6 is free, so lane 3 and the descriptor band of lane 2 use M6 alone
+(every third track). From the record band of lane 2 down, M4 joins on every
+fourth track.
 
 Channel links
 ~~~~~~~~~~~~~
 
 Each channel between two slices holds 297 descriptor links and 201 record
-links. The lengths are the routed wire per bit, buffers included.
+links. The wire is the routed length per bit from pin to pin, and the via
+column gives the fewest and most vias on one bit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 6 24 18 22
+   :widths: 27 6 25 8 14 20
 
    * - Link
      - Bits
      - Wire (um)
+     - Vias
      - Buffers
      - Layers
    * - ``u_slice0`` to ``u_slice1``, descriptors
      - 297
-     - 11.43 to 13.61 (median 11.84)
-     - 295 on 213 bits
-     - M6 39%, M4 37%, M2 23%
+     - 11.60 to 20.30 (median 12.74)
+     - 0 to 14
+     - 292 on 203 bits
+     - M4 39%, M6 30%, M2 18%, M3 7%, M5 5%
    * - ``u_slice1`` to ``u_slice0``, records
      - 201
-     - 12.00 to 14.09 (median 12.11)
-     - 116 on 87 bits
-     - M6 46%, M4 37%, M2 16%
+     - 12.00 to 18.13 (median 12.01)
+     - 0 to 16
+     - 74 on 72 bits
+     - M4 46%, M6 40%, M2 8%, M3 4%, M5 2%
    * - ``u_slice1`` to ``u_slice2``, descriptors
      - 297
-     - 11.41 to 13.67 (median 11.91)
-     - 299 on 213 bits
-     - M6 39%, M4 36%, M2 24%
+     - 11.52 to 19.99 (median 12.66)
+     - 0 to 16
+     - 292 on 203 bits
+     - M4 38%, M6 32%, M2 17%, M3 6%, M5 6%
    * - ``u_slice2`` to ``u_slice1``, records
      - 201
-     - 12.00 to 14.09 (median 12.07)
-     - 116 on 86 bits
-     - M6 46%, M4 33%, M2 20%
+     - 12.00 to 18.44 (median 12.05)
+     - 0 to 16
+     - 73 on 71 bits
+     - M4 43%, M6 42%, M2 9%, M3 4%, M5 2%
    * - ``u_slice2`` to ``u_slice3``, descriptors
      - 297
-     - 11.47 to 16.92 (median 11.89)
-     - 302 on 213 bits
-     - M2 35%, M4 34%, M6 30%
+     - 11.49 to 19.95 (median 12.63)
+     - 0 to 16
+     - 290 on 201 bits
+     - M4 39%, M6 30%, M2 18%, M3 7%, M5 6%
    * - ``u_slice3`` to ``u_slice2``, records
      - 201
-     - 11.99 to 14.08 (median 12.06)
-     - 115 on 86 bits
-     - M6 47%, M4 34%, M2 19%
+     - 12.00 to 18.00 (median 12.04)
+     - 0 to 16
+     - 73 on 71 bits
+     - M4 43%, M6 43%, M2 8%, M3 4%, M5 2%
 
-The 1,243 buffers on these links are ``BUFx2`` to ``BUFx8`` cells, all placed
-in the channels, and none of the links holds a register. A wire of 12 um
-needs no repeater, so these are taken to be the hold buffers of the top's
-repair after the clock tree (1,389 in the whole top, by the run record).
-Which of them each hold path needed was not read. M2 carries the short jogs
-to those buffers.
+A link without a buffer is 12.00 to 12.26 um long in every group, about the
+11.970 um channel. A buffered link is 11.49 to 20.30 um, because the jogs to
+the buffer add wire and the buffer's own width takes some away. About two
+thirds of the descriptor bits and a third of the record bits have a buffer.
 
-None of the channel links is among the 30 worst setup endpoints of the routed
-top, whose 30th has +48.3 ps, so every hop has at least that margin against
-the slice views. The hold slack of the hops was not read separately. The
-worst hold endpoint of the whole top is +13.0 ps at FF, on a scan input.
+The 1,094 buffers on these links are 491 ``BUFx2``, 240 ``BUFx3``, 209
+``BUFx4f`` and 154 ``BUFx5`` cells, and each stands in the channel that its
+link crosses (366, 365 and 363 from west to east). None of the links holds a
+register or any other gate, since the report fails on a link that does. By
+their names the buffers come from the repair of slew and load (845
+``load_slew`` and 3 ``wire``) and from setup repair (246 ``rebuffer``), and
+none from hold repair. Which limit each one met was not read.
 
 Ingress and record FIFO ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The four descriptor lanes enter ``u_slice0`` from the ingress registers at
-the top region's west edge. The registers reach the lanes through buffers,
-and the last net before each slice pin is 1.2 to 53.3 um long (longest on lane
-0), with the driving buffers between x = 31 and 73 um. The record lanes leave
-``u_slice0`` westward into buffers and the record FIFOs' multiplexers between
-x = 46 and 77 um, on nets of 1.4 to 42.9 um. Only these last nets were
-measured, not the whole path from the ingress register.
+the top region's west edge, through buffers. Every one of the 396 pins is
+driven by a buffer, and the last net before the pin is as follows.
 
-The worst setup path of the routed top is on this bus. It runs from
-``u_slice0/rec_out[134]`` (lane 2) through the record FIFO bypass and the
-arbiter into ``u_table.read_record[42]``, with +25.8 ps at SS.
+=====  ====================================  ==================
+Lane   Last net (um)                         Driving buffers
+=====  ====================================  ==================
+0      1.16 to 43.36 (median 17.97)          x = 39.9 to 75.8 um
+1      1.16 to 16.24 (median 4.79)           x = 60.8 to 75.8 um
+2      1.19 to 15.77 (median 3.24)           x = 61.3 to 75.7 um
+3      1.19 to 25.55 (median 10.29)          x = 51.8 to 75.8 um
+=====  ====================================  ==================
+
+The record lanes leave ``u_slice0`` westward into buffers and the record
+FIFOs' other cells. Record lane j of ``u_slice0`` carries the records of
+``u_slicej`` to record FIFO j.
+
+=====  ====================================  ==============================
+Lane   Net out of the pin (um)               Loads
+=====  ====================================  ==============================
+0      1.19 to 38.87 (median 17.13)          71 buffers, 22 other cells,
+                                             x = 54.2 to 80.0 um
+1      1.39 to 41.87 (median 15.20)          67 buffers, 3 other cells,
+                                             x = 60.7 to 77.4 um
+2      1.44 to 32.86 (median 22.31)          67 buffers, 2 other cells,
+                                             x = 61.8 to 75.8 um
+3      1.45 to 34.04 (median 15.06)          70 buffers, 4 other cells,
+                                             x = 51.5 to 75.8 um
+=====  ====================================  ==============================
+
+Only these last nets were measured, not the whole path from the ingress
+register or to the record FIFO. The worst setup endpoint of the routed top,
++21.1 ps at SS in the routed report of the same run, is a ``done_data``
+register of the table, reached from ``u_table.entry_record``, and not on the
+lanes.
 
 Done latency
 ------------
@@ -252,51 +295,133 @@ South corridor
 --------------
 
 The corridor is the strip between the core's south edge (y = 1.08 um) and
-the slices (y = 12.864 um), 11.78 um high in the routed top. It carries the
-clock, the slice resets, ``scan_en`` and the slice chains to the south pins
-of each slice, which are on M5.
+the slices (y = 12.864 um), 11.784 um high. It carries the clock, the slice
+resets, ``scan_en`` and the slice chains to the south pins of each slice,
+which are on M5. A soft placement blockage covers the corridor from
+x = 158.508 um, the east edge of ``u_slice0``, to the core's east edge. It
+keeps global placement out, and the clock tree, repair and legalization may
+still put cells there.
 
-========================  ==========================================================
-Net                       Routed top
-========================  ==========================================================
-``clk``                   one ``BUFx12`` leaf of the top's tree in the corridor
-                          under each slice; leaf nets 33.8, 33.0, 40.4 and 2.3 um
-                          (``u_slice0`` to ``u_slice3``), mostly M6. The slice
-                          pins see 174.7 to 181.0 ps at SS (run record).
-slice reset               ``rst_n``, the two flops of ``u_core_reset_sync`` in the
-                          top region, one register ``slice_reset_n[k]`` per slice
-                          in the corridor, then the slice's own register: four
-                          stages to every slice. The registers stand at x = 93.5
-                          (k = 0) and 325.5 to 327.6 um (k = 1 to 3), so the nets
-                          to the pins are 12.1, 168.5, 67.2 and 57.4 um with 1,
-                          8, 3 and 3 buffers or inverters.
-``scan_en``               a tree of 208 buffers, 176 in the top region, 22 in the
-                          corridor and 10 in the channel west of ``u_slice0``;
-                          the nets at the slice pins are 18.8 to 58.7 um.
-``scan_in[7:0]``          52.2 to 361.3 um from the port to the slice pin, with 2
-                          to 7 buffers and no inverter.
-``scan_out[7:0]``         3 to 10 buffers from the slice pin to the port.
-========================  ==========================================================
+Clock
+~~~~~
 
-The reset has the same number of stages to every slice, but not the same
-wire. The placer put the registers for ``u_slice1`` to ``u_slice3`` together
-under ``u_slice3``, so the reset of ``u_slice1`` runs 168.5 um back west. It
-is timed as a normal ``clk`` path and is not among the 30 worst endpoints.
+Each slice's ``clk`` pin hangs on one ``BUFx12`` leaf of the top's tree, and
+every leaf stands in the corridor.
 
-The corridor also holds top logic that was not planned there: 3,392 cells in
-all, among them 440 flops of the record FIFOs of ``u_slice1`` to ``u_slice3``
-(``g_record[1]`` to ``g_record[3]``).
+==============  =====================  ==================================  ==========  =============
+Slice           Leaf buffer            Stands at (um), in the corridor     Leaf net    Layers
+==============  =====================  ==================================  ==========  =============
+``u_slice0``    ``clkbuf_leaf_3_clk``  77.0, 9.0, at the west edge of      27.1 um     M6 81%, M5 14%
+                                       ``u_slice0``
+``u_slice1``    ``clkbuf_leaf_0_clk``  236.2, 11.2, under ``u_slice1``     44.3 um     M6 96%
+``u_slice2``    ``clkbuf_leaf_1_clk``  248.7, 11.2, under ``u_slice1``     39.9 um     M6 96%
+``u_slice3``    ``clkbuf_leaf_2_clk``  336.6, 11.2, under ``u_slice2``     45.4 um     M6 96%
+==============  =====================  ==================================  ==========  =============
 
-The top's ten scan ports are on the south edge of the top region, with
-``scan_in`` on M5 and ``scan_out`` on M7 (one on M5). Pairs 2k+1:2k run
-through ``u_slicek`` and pair 9:8 through the top's own flops (see the
-integration notes for the chain lengths).
+Slice reset
+~~~~~~~~~~~
+
+``rst_n`` passes the two flops of ``u_core_reset_sync`` in the top region,
+then one register ``slice_reset_n[k]`` per slice in the corridor, then the
+slice's own register, so every slice sees four stages. The report follows
+each slice's ``rst_n`` pin back through buffers and inverters to its register
+and finds the register's D fed from ``u_core_reset_sync.stage2``.
+
+================  ==================  ==============================  ==========  ======================
+Slice             Register at (um)    Corridor part                   Wire        Buffers, inverters
+================  ==================  ==============================  ==========  ======================
+``u_slice0``      101.7, 2.3          under ``u_slice0``              14.2 um     0, 1
+``u_slice1``      152.0, 1.5          under ``u_slice0``              52.2 um     1, 1
+``u_slice2``      210.2, 10.7         under ``u_slice1``              80.9 um     2, 1
+``u_slice3``      214.6, 10.4         under ``u_slice1``              206.2 um    5, 1
+================  ==================  ==============================  ==========  ======================
+
+The reset has the same number of stages to every slice but not the same wire.
+The registers for ``u_slice2`` and ``u_slice3`` stand together under
+``u_slice1``, inside the blocked part, so the reset of ``u_slice3`` runs
+206.2 um east through five buffers and an inverter. It is timed as a normal ``clk`` path.
+
+Scan
+~~~~
+
+``scan_en`` drives a tree of 585 buffers, without inverters, to 4,774 loads
+across the top. 538 of the buffers stand in the top region, 30 in the
+corridor (8 under the channel west of ``u_slice0``, 16 under ``u_slice0`` and
+6 beyond it) and 17 in the channels. The nets at the slice pins are 74.6,
+79.2, 65.6 and 34.2 um (``u_slice0`` to ``u_slice3``).
+
+The top's ten scan ports are on the south edge of the top region between
+x = 52.9 and 64.1 um. ``scan_in`` uses M5 for nine pins and M7 for one, and
+``scan_out`` uses M7 for nine and M5 for one. Pairs 2k+1:2k run through
+``u_slicek`` and pair 9:8 through the top's own flops (see the integration
+notes for the chain lengths). The paths between the ports and the slice pins
+hold buffers only.
+
+=====  ============  =====================  =====================
+Chain  Slice         ``scan_in`` to pin     pin to ``scan_out``
+=====  ============  =====================  =====================
+0      ``u_slice0``  54.2 um, 2 buffers     56.4 um, 2 buffers
+1      ``u_slice0``  88.6 um, 4 buffers     90.3 um, 3 buffers
+2      ``u_slice1``  146.7 um, 6 buffers    154.4 um, 5 buffers
+3      ``u_slice1``  182.6 um, 7 buffers    186.4 um, 5 buffers
+4      ``u_slice2``  238.4 um, 7 buffers    242.0 um, 7 buffers
+5      ``u_slice2``  272.2 um, 6 buffers    279.5 um, 9 buffers
+6      ``u_slice3``  329.5 um, 5 buffers    338.0 um, 10 buffers
+7      ``u_slice3``  363.2 um, 11 buffers   367.3 um, 7 buffers
+=====  ============  =====================  =====================
+
+Top logic in the corridor
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The corridor holds 914 cells of the top, counted without taps, fill and
+decaps.
+
+===============================  =====  =====  ===========  ==================  ===========
+Part of the corridor             Cells  Flops  Clock tree   Buffers, inverters  Other logic
+===============================  =====  =====  ===========  ==================  ===========
+under the channel west of        239    43     3            123                 70
+``u_slice0``
+under ``u_slice0``               598    108    16           313                 161
+beyond ``u_slice0``              77     2      11           64                  0
+===============================  =====  =====  ===========  ==================  ===========
+
+Beyond ``u_slice0`` the corridor holds only the clock tree, buffers and the
+reset registers of ``u_slice2`` and ``u_slice3``. The flops west of and
+under ``u_slice0`` are 149 record FIFO flops (16 of ``g_record[1]`` and 133
+of ``g_record[2]``) and the reset registers of ``u_slice0`` and ``u_slice1``.
+Some top logic stays in the corridor under ``u_slice0`` because the top
+region holds its synthesized cells and SRAMs at 51.9%, and with the hold
+buffers, the clock tree and repair the placer needs room beyond it. The
+corridor east of ``u_slice0``'s channel is blocked for global placement, so
+that room is found under ``u_slice0`` and its west channel.
+
+Record FIFOs
+~~~~~~~~~~~~
+
+``make top-record-report`` places the 527 flops of each record FIFO and times
+the worst setup path that leaves them, at SS. A flop is in the corridor when
+it stands below the slices and east of the top region. Distances are taken
+in x plus y from the centre of the 22 arbiter registers, at (46.2, 91.5) um.
+
+====  =====  ===========  ============  ===============  ==========  ==============================================
+FIFO  Flops  In corridor  Mean (um)     Farthest (um)    Setup (ps)  Endpoint of the worst path
+====  =====  ===========  ============  ===============  ==========  ==============================================
+0     527    0            60.5          109.8            +49.6       ``u_table.u_collective_ram.u_macro/addr_in[2]``
+1     527    16           65.4          116.3            +62.9       ``u_table.u_collective_ram.u_macro/addr_in[2]``
+2     527    133          77.2          192.4            +78.5       ``u_table.read_record[45]`` (D)
+3     527    0            59.5          102.3            +49.5       ``u_table.u_collective_ram.u_macro/addr_in[2]``
+====  =====  ===========  ============  ===============  ==========  ==============================================
+
+FIFO 2 has a quarter of its flops in the corridor and the farthest flop of
+all, and still the most setup slack of the four. Its worst path ends at a
+table register, while those of the other three end at the table SRAM's
+address.
 
 Tie-offs
 --------
 
 The top ties to 0 every lane input that has no source, one ``TIELOx1`` cell
-per pin, on a net of 1.2 to 1.8 um.
+per pin, on a net of 1.20 to 1.84 um (median 1.32).
 
 .. list-table::
    :header-rows: 1
@@ -318,30 +443,40 @@ per pin, on a net of 1.2 to 1.8 um.
      - 201
      - the channel east of ``u_slice3``
 
-The 498 tie cells all stand in channels. The plan also allowed the corridor,
-and none was placed there. The east descriptor outputs of ``u_slice3``
-(``desc_out``, 297 pins) are left open. The top also holds 43 ``TIELOx1`` and
-3 ``TIEHIx1`` cells of its own logic in the top region.
+The 498 tie cells all stand in channels, although the plan also allowed the
+corridor. The east descriptor outputs of ``u_slice3`` (``desc_out``, 297 pins)
+and west record lane 3 of ``u_slice1`` to ``u_slice3`` (67 pins each) are left open. The top
+also holds 43 ``TIELOx1`` and 4 ``TIEHIx1`` cells of its own logic, all in
+the top region, on nets of 0.16 to 1.55 um. Fifteen of them drive
+``exp_tdata[126:112]``, which the export FIFO holds at zero.
 
 North pins
 ----------
 
 ``done_*`` (65 pins) and ``exp_*`` (130 pins) leave the top region's north
-edge between x = 1.74 and 61.31 um. ``done_*`` uses 33 pins on M5 and 32 on M7,
-``exp_*`` 35 on M5 and 95 on M7, with M7 alone over the SRAM column. Each pin
-has a buffer, and the pin nets are 1.17 to 5.68 um for ``done_*`` (median 1.86)
-and 1.13 to 17.20 um for ``exp_*`` (median 5.57). ``done_data`` and
-``exp_tdata`` leave registers, so both buses take one cycle to the pins. The
-output budgets are 510 ps and 420 ps, timed in the routed top with the rest
-of ``clk``.
+edge between x = 1.74 and 64.28 um, ``done_*`` west of ``exp_*``.
+
+==========  =====  ============  ============================  ================================
+Bus         Pins   Layers        Pin net (um)                  Source
+==========  =====  ============  ============================  ================================
+``done_*``  65     36 M5, 29 M7  1.14 to 6.72 (median 2.64)    65 registers, each behind a
+                                                               buffer
+``exp_*``   130    36 M5, 94 M7  1.12 to 24.84 (median 6.13)   114 registers behind buffers,
+                                                               15 tie cells, 1 input
+                                                               (``exp_tready``)
+==========  =====  ============  ============================  ================================
+
+``done_data`` and ``exp_tdata`` leave registers through buffers only, so both
+buses take one cycle to the pins. The output budgets are 510 ps and 420 ps,
+timed in the routed top with the rest of ``clk``.
 
 Not measured
 ------------
 
-Flat timing across the slices and the top, and so the real slack of each hop,
-was not run. The hold slack of the channel links, the clock arrival at each
+The slack of each hop comes from the flat timing across the slices and the
+top, and is given in the integration notes. The clock arrival at each
 station register across two slices, the crosstalk on the parallel channel
-wires and the IR drop of the top's grid were not measured. The channel
-between the top region and ``u_slice0`` was not measured as a channel of its
-own (it is 11.99 um by construction). The wire figures come from the DEF's
-routed segments, summed per layer, without via lengths.
+wires and the IR drop of the top's grid were not measured. The paths from the
+ingress registers to ``u_slice0`` and from ``u_slice0`` to the record FIFOs
+were measured only as their last nets. Which repair limit each link buffer
+met was not read.

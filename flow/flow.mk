@@ -205,3 +205,9 @@ check-floorplan-cases: $(foreach level,$(CHECK_LEVELS),$(BUILD_DIR)/fct_$(level)
 top-record-report: $(BUILD_DIR)/$(TOP_DESIGN)/final.odb
 	$(top_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_records.tcl RUN_LOG_NAME_STEM=6_report_records \
 	  REPORT=$(BUILD_DIR)/$(TOP_DESIGN)/records
+
+# Bus figures of the routed top (lanes, lane ends, north pins, corridor nets, tie cells), for the bus plan
+.PHONY: top-bus-report
+top-bus-report: $(BUILD_DIR)/$(TOP_DESIGN)/final.odb
+	$(top_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_buses.tcl RUN_LOG_NAME_STEM=6_report_buses \
+	  REPORT=$(BUILD_DIR)/$(TOP_DESIGN)/buses
