@@ -211,3 +211,12 @@ top-record-report: $(BUILD_DIR)/$(TOP_DESIGN)/final.odb
 top-bus-report: $(BUILD_DIR)/$(TOP_DESIGN)/final.odb
 	$(top_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_buses.tcl RUN_LOG_NAME_STEM=6_report_buses \
 	  REPORT=$(BUILD_DIR)/$(TOP_DESIGN)/buses
+
+# Where the hold buffers of each routed level stand
+.PHONY: slice-hold-report top-hold-report
+slice-hold-report: $(BUILD_DIR)/$(SLICE_DESIGN)/final.odb
+	$(slice_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_hold.tcl RUN_LOG_NAME_STEM=6_report_hold \
+	  REPORT=$(BUILD_DIR)/$(SLICE_DESIGN)/hold
+top-hold-report: $(BUILD_DIR)/$(TOP_DESIGN)/final.odb
+	$(top_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_hold.tcl RUN_LOG_NAME_STEM=6_report_hold \
+	  REPORT=$(BUILD_DIR)/$(TOP_DESIGN)/hold
