@@ -5,19 +5,25 @@ Each run that decided something has a record of the same name beside this table.
 and hold are at the stage reached, in ps, hold at the worst corner. Overflow is that of a
 trial global route of the placed design after its rounds, in tracks, and for a routed run
 that of the flow's global route after its repairs. DRC counts the router's markers. Area is the
-standard-cell area without taps. A dash marks a check that was not run.
+standard-cell area without taps. A dash marks a check that was not run. An
+asterisk marks gcell edges over the router's reserve that still had free tracks.
 
-======================  ==========  ======  ========  =====  ========  ===  ========  ======
-Run                     Stage       WNS     TNS       Hold   Overflow  DRC  Area um2  Cells
-======================  ==========  ======  ========  =====  ========  ===  ========  ======
-2026-12-22-own-checks   placement   +45.5   0         +8.4   --        --   --        --
-2026-12-22-own-checks   routed      +36.6   0         +13.7  --        --   --        --
-2026-12-22-signoff      slice GDS   +31.6   0         +10.4  0         0    2,039.1   13,599
-2026-12-22-signoff      top GDS     +32.9   0         +13.4  0         0    4,508.6   34,904
-2026-12-22-slice-place  placement   +40.6   0         +2.2   2         --   1,893.8   12,150
-2026-12-22-slice-route  routed      +23.8   0         +8.8   0         0    2,039.1   13,599
-2026-12-22-top-place    placement   -252.6  -7,508.6  +5.6   21        --   3,506.0   24,617
-2026-12-22-top-route    routed      +25.8   0         +13.0  0         0    4,508.6   34,904
-synth_trial (slice)     synthesis   -28.1   -95.0     --     --        --   1,609.0   10,247
-synth_trial (top)       synthesis   -218.2  -6,699.9  --     --        --   2,769.2   19,298
-======================  ==========  ======  ========  =====  ========  ===  ========  ======
+======================  ===============  ======  ========  =====  ========  ===  ========  ======
+Run                     Stage            WNS     TNS       Hold   Overflow  DRC  Area um2  Cells
+======================  ===============  ======  ========  =====  ========  ===  ========  ======
+2026-12-22-closure      slice, stitched  +31.8   0         +11.5  0         0    2,015.1   13,289
+2026-12-22-closure      slice, leaf      +38.2   0         +12.4  0         0    2,011.1   13,250
+2026-12-22-closure      top, no block    +12.0   0         +15.2  1*        0    4,369.8   33,200
+2026-12-22-closure      top, blockage    +21.1   0         +13.8  8*        0    4,138.2   31,321
+2026-12-22-closure      top, C3 RTL      +21.1   0         +15.4  6*        0    4,147.6   31,240
+2026-12-22-own-checks   placement        +45.5   0         +8.4   --        --   --        --
+2026-12-22-own-checks   routed           +36.6   0         +13.7  --        --   --        --
+2026-12-22-signoff      slice GDS        +31.6   0         +10.4  0         0    2,039.1   13,599
+2026-12-22-signoff      top GDS          +32.9   0         +13.4  0         0    4,508.6   34,904
+2026-12-22-slice-place  placement        +40.6   0         +2.2   2         --   1,893.8   12,150
+2026-12-22-slice-route  routed           +23.8   0         +8.8   0         0    2,039.1   13,599
+2026-12-22-top-place    placement        -252.6  -7,508.6  +5.6   21        --   3,506.0   24,617
+2026-12-22-top-route    routed           +25.8   0         +13.0  0         0    4,508.6   34,904
+synth_trial (slice)     synthesis        -28.1   -95.0     --     --        --   1,609.0   10,247
+synth_trial (top)       synthesis        -218.2  -6,699.9  --     --        --   2,769.2   19,298
+======================  ===============  ======  ========  =====  ========  ===  ========  ======
