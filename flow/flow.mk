@@ -153,7 +153,7 @@ slice-ir: $(BUILD_DIR)/$(SLICE_DESIGN)/place.odb
 
 slice_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,slice/floorplan.tcl slice/pins.tcl pin_tracks.tcl slice/macros.tcl macro_rows.tcl macro_tracks.tcl \
   tapcell.tcl slice/pdn.tcl scan_swap.tcl)
-slice_PLACE_INPUTS = $(FLOW_DIR)/scan_stitch.tcl
+slice_PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl port_buffers.tcl)
 slice_CTS_INPUTS = $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl scan_order.tcl)
 slice_ROUTE_INPUTS = $(FLOW_DIR)/global_route_pre.tcl
 slice_FINAL_INPUTS = $(FLOW_DIR)/report_route.tcl
@@ -163,7 +163,7 @@ top_IMPORT_VIEWS = $(SLICE_VIEWS)/fct_slice.lef
 top_SETTINGS = SLICE_VIEWS=$(SLICE_VIEWS)
 top_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,top/floorplan.tcl top/pins.tcl pin_tracks.tcl top/macros.tcl macro_rows.tcl macro_tracks.tcl \
   tapcell.tcl top/pdn.tcl scan_swap.tcl)
-top_PLACE_INPUTS = $(FLOW_DIR)/scan_stitch.tcl
+top_PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl port_buffers.tcl)
 top_CTS_INPUTS = $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl scan_order.tcl)
 top_ROUTE_INPUTS = $(FLOW_DIR)/global_route_pre.tcl
 top_FINAL_INPUTS = $(FLOW_DIR)/report_route.tcl $(FLOW_DIR)/top/layer_rc.tcl

@@ -313,3 +313,5 @@ foreach sink $sinks {
 # the new buffers take their supplies from the block's connection rules
 global_connect
 puts "Scan: scan_en drives $buffers buffers in $level levels"
+
+source $::env(FLOW_DIR)/port_buffers.tcl
