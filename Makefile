@@ -26,6 +26,7 @@ help:
 	@echo "make slice-place      slice through placement (also top-place)"
 	@echo "make ci               the landing checks"
 	@echo "make handoff          the hand-off views of both levels into build/handoff"
+	@echo "make handoff-checks   the hand-off views against the routed levels (handoff-cases: bad inputs)"
 	@echo "make checks           the project's own checks on the routed levels"
 	@echo "make signoff          every level from a clean checkout to GDS, sign-off, then the checks"
 
@@ -112,25 +113,142 @@ signoff-top: top-final
 
 # Hand-off views
 #
-# GDS of the top (with the slices merged) and of the slice, the slice's
-# abstract and timing views, the final netlists and parasitics of both levels,
-# and the constraints by mode.
+# GDS of the top (with the slices merged) and of the slice, the slice's abstract and timing
+# views, the final netlists, parasitics of both levels extracted with sign-off's rules, and
+# stand-alone constraints of each level, mode and corner. HANDOFF_FROM can name another
+# finished build to take the views from as they are. Left at the project's own build, it
+# brings the layout up to date first.
 HANDOFF := $(BUILD)/handoff
-SLICE_FINAL_DIR := $(BUILD)/fct_slice/work/results/asap7/fct_slice/base
-TOP_FINAL_DIR := $(BUILD)/fct_top/work/results/asap7/fct_top/base
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_FROM ?= $(BUILD_DIR)
+HANDOFF_CORNERS ?= SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_LEVELS ?= fct_slice fct_top
+handoff_layout := $(if $(filter $(abspath $(HANDOFF_FROM)),$(abspath $(BUILD_DIR))),slice-final slice-views top-final)
+handoff_results = $(HANDOFF_FROM)/$(1)/work/results/asap7/$(1)/base
+HANDOFF_VIEWS ?= $(HANDOFF_FROM)/fct_slice/views
 
-.PHONY: handoff
-handoff: slice-final slice-views top-final
+# $(1) corner: SS, TT or FF
+corner_name = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
+view_corner = $(subst SS,slow,$(subst TT,typ,$(subst FF,fast,$(1))))
+handoff_lefs_fct_slice := $(CHECK_CELL_LEFS)
+handoff_lefs_fct_top := $(CHECK_CELL_LEFS) $(HANDOFF_VIEWS)/fct_slice.lef
+handoff_liberty_fct_slice = $(call check_liberty,$(1))
+handoff_liberty_fct_top = $(call check_liberty,$(1)) $(HANDOFF_VIEWS)/fct_slice_$(call view_corner,$(1)).lib
+HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/$(level)/$(level).$(mode).$(call corner_name,$(corner)).sdc)))
+
+# parasitics
+$(HANDOFF_WORK)/%.spef: $(HANDOFF_FROM)/%/final.def scripts/handoff_extract.tcl | $(handoff_layout)
+	@mkdir -p $(@D)
+	HANDOFF_LEFS="$(handoff_lefs_$*)" LEVEL_DEF=$< RC_SCRIPT=$(CHECK_RC_SCRIPT) RCX_RULES=$(CHECK_RCX_RULES) \
+	  OUT_SPEF=$@.new timeout 3600 $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/handoff_extract.tcl \
+	  > $(HANDOFF_WORK)/$*.extract.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/$*.extract.log; exit 1; }
+	@grep '^INFO' $(HANDOFF_WORK)/$*.extract.log
+	@mv $@.new $@
+
+# Stand-alone SDC: $(1) level, $(2) mode, $(3) corner
+define handoff_sdc
+$(HANDOFF_WORK)/$(1).$(2).$(call corner_name,$(3)).sdc: $(HANDOFF_WORK)/$(1).spef constraints/$(1).sdc constraints/$(1).$(2).sdc \
+    scripts/handoff_sdc.tcl | $(handoff_layout)
+	@rm -f $$@
+	HANDOFF_LEFS="$(handoff_lefs_$(1))" HANDOFF_LIBERTY="$(call handoff_liberty_$(1),$(3))" \
+	  LEVEL_DEF=$(HANDOFF_FROM)/$(1)/final.def LEVEL_SPEF=$(HANDOFF_WORK)/$(1).spef LEVEL_SDC=constraints/$(1).$(2).sdc \
+	  HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) OUT_SDC=$$@ OUT_FIGURES=$$(@:.sdc=.figures) \
+	  timeout 3600 $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/handoff_sdc.tcl \
+	  > $$(@:.sdc=.log) 2>&1 || { grep -v 'STA-1212' $$(@:.sdc=.log) | tail -n 20; rm -f $$@; exit 1; }
+	@grep '^INFO\|^FAIL' $$(@:.sdc=.log)
+$(HANDOFF)/$(1)/$(1).$(2).$(call corner_name,$(3)).sdc: $(HANDOFF_WORK)/$(1).$(2).$(call corner_name,$(3)).sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+.PHONY: handoff handoff-files
+handoff: $(handoff_layout)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/fct_slice $(HANDOFF)/fct_top
-	cp $(BUILD)/fct_slice/final.gds $(BUILD)/fct_slice/final.def $(HANDOFF)/fct_slice/
-	cp $(SLICE_FINAL_DIR)/6_final.v $(HANDOFF)/fct_slice/fct_slice.v
-	cp $(SLICE_FINAL_DIR)/6_final.spef $(HANDOFF)/fct_slice/fct_slice.spef
-	cp $(BUILD)/fct_slice/views/fct_slice.lef $(BUILD)/fct_slice/views/fct_slice_*.lib $(HANDOFF)/fct_slice/
-	cp constraints/fct_slice.sdc constraints/fct_slice.*.sdc $(HANDOFF)/fct_slice/
-	cp $(BUILD)/fct_top/final.gds $(BUILD)/fct_top/final.def $(HANDOFF)/fct_top/
-	cp $(TOP_FINAL_DIR)/6_final.v $(HANDOFF)/fct_top/fct_top.v
-	cp $(TOP_FINAL_DIR)/6_final.spef $(HANDOFF)/fct_top/fct_top.spef
-	cp constraints/fct_top.sdc constraints/fct_top.*.sdc $(HANDOFF)/fct_top/
-	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	$(MAKE) --no-print-directory handoff-files
+	cd $(HANDOFF) && sha256sum fct_slice/* fct_top/* > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF)"
+
+handoff-files: $(HANDOFF_SDC) $(HANDOFF_WORK)/fct_slice.spef $(HANDOFF_WORK)/fct_top.spef
+	mkdir -p $(HANDOFF)/fct_slice $(HANDOFF)/fct_top
+	cp $(HANDOFF_FROM)/fct_slice/final.gds $(HANDOFF)/fct_slice/fct_slice.gds
+	cp $(HANDOFF_FROM)/fct_slice/final.def $(HANDOFF)/fct_slice/fct_slice.def
+	cp $(call handoff_results,fct_slice)/6_final.v $(HANDOFF)/fct_slice/fct_slice.v
+	cp $(HANDOFF_WORK)/fct_slice.spef $(HANDOFF)/fct_slice/fct_slice.spef
+	cp $(HANDOFF_VIEWS)/fct_slice.lef $(foreach corner,slow typ fast,$(HANDOFF_VIEWS)/fct_slice_$(corner).lib) $(HANDOFF)/fct_slice/
+	cp $(HANDOFF_FROM)/fct_top/final.gds $(HANDOFF)/fct_top/fct_top.gds
+	cp $(HANDOFF_FROM)/fct_top/final.def $(HANDOFF)/fct_top/fct_top.def
+	cp $(call handoff_results,fct_top)/6_final.v $(HANDOFF)/fct_top/fct_top.v
+	cp $(HANDOFF_WORK)/fct_top.spef $(HANDOFF)/fct_top/fct_top.spef
+
+# Checks of the hand-off views
+#
+# Each stand-alone SDC is read in a fresh timer session with the shipped netlist and Liberty,
+# then timed with the shipped SPEF against the committed constraints' figures. The slice's
+# abstract is compared with its routed DEF, and each timing view with the routed slice at its
+# corner.
+.PHONY: handoff-checks handoff-sdc-check handoff-abstract-check handoff-views-check handoff-cases
+handoff-checks:
+	@failed=0; \
+	for check in handoff-sdc-check handoff-abstract-check handoff-views-check; do \
+	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed hand-off checks failed"; test $$failed -eq 0
+
+# $(1) level, $(2) mode, $(3) corner, $(4) SDC, $(5) log
+handoff_compare = CHECK_SDC=$(4) CHECK_LABEL="$(1) $(2) $(3)" CHECK_LIBERTY="$(call handoff_liberty_$(1),$(3))" \
+  CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v CHECK_DESIGN=$(1) CHECK_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+  CHECK_FIGURES=$(HANDOFF_WORK)/$(1).$(2).$(call corner_name,$(3)).figures \
+  timeout 3600 $(STA) -no_init -no_splash -exit scripts/handoff_sdc_compare.tcl > $(5) 2>&1
+
+handoff-sdc-check: $(HANDOFF_SDC)
+	@failed=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  log=$(HANDOFF_WORK)/$(level).$(mode).$(call corner_name,$(corner)).compare.log; \
+	  $(call handoff_compare,$(level),$(mode),$(corner),$(HANDOFF)/$(level)/$(level).$(mode).$(call corner_name,$(corner)).sdc,$$log); \
+	  grep '^PASS\|^FAIL\|^  ' $$log; \
+	  grep -q '^SDC PASS' $$log || { grep -q '^SDC FAIL' $$log || echo "FAIL sdc $(level) $(mode) $(corner): no verdict in $$log"; failed=1; };))) \
+	exit $$failed
+
+handoff-abstract-check: | $(handoff_layout)
+	@mkdir -p $(HANDOFF_WORK)
+	@CHECK_LEFS="$(CHECK_CELL_LEFS)" ABSTRACT_LEF=$(HANDOFF_VIEWS)/fct_slice.lef SLICE_DEF=$(HANDOFF_FROM)/fct_slice/final.def \
+	  timeout 900 $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_abstract.tcl \
+	  > $(HANDOFF_WORK)/abstract.log 2>&1; \
+	grep '^PASS\|^FAIL\|^  \|^ABSTRACT' $(HANDOFF_WORK)/abstract.log; \
+	grep -q '^ABSTRACT PASS' $(HANDOFF_WORK)/abstract.log
+
+# $(1) corner, $(2) timing view, $(3) log
+handoff_view_check = CHECK_LABEL="fct_slice $(1)" SAMPLE_STRIDE=16 VIEW_LIB=$(2) CHECK_LEFS="$(CHECK_CELL_LEFS)" \
+  CHECK_LIBERTY="$(call check_liberty,$(1))" SLICE_DEF=$(HANDOFF_FROM)/fct_slice/final.def \
+  SLICE_SDC=$(CURDIR)/constraints/fct_slice.sdc SLICE_SPEF=$(HANDOFF_WORK)/fct_slice.spef CHECK_WORK=$(HANDOFF_WORK) \
+  timeout 1800 $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_slice_liberty.tcl > $(3) 2>&1
+
+handoff-views-check: $(HANDOFF_WORK)/fct_slice.spef
+	@failed=0; \
+	$(foreach corner,SS TT FF,\
+	  log=$(HANDOFF_WORK)/views.$(call corner_name,$(corner)).log; \
+	  $(call handoff_view_check,$(corner),$(HANDOFF_VIEWS)/fct_slice_$(call view_corner,$(corner)).lib,$$log); \
+	  grep '^INFO\|^MISS\|^PASS\|^FAIL' $$log; \
+	  grep -q '^VIEWS PASS' $$log || { grep -q '^VIEWS FAIL' $$log || echo "FAIL views $(corner): no verdict in $$log"; failed=1; };) \
+	exit $$failed
+
+# Bad inputs of the hand-off checks: budgets counted from the ideal edge again, the slice's
+# scan_en pin moved in its abstract, and the slice view's latest insertion 10% late
+HANDOFF_CASES := $(HANDOFF_WORK)/cases
+handoff-cases: $(HANDOFF)/fct_slice/fct_slice.func.ss.sdc $(HANDOFF_WORK)/fct_slice.spef
+	@mkdir -p $(HANDOFF_CASES)
+	@awk -f tests/cases/sdc_budgets_unresolved.awk $(HANDOFF)/fct_slice/fct_slice.func.ss.sdc > $(HANDOFF_CASES)/fct_slice.func.ss.sdc
+	@$(call handoff_compare,fct_slice,func,SS,$(HANDOFF_CASES)/fct_slice.func.ss.sdc,$(HANDOFF_CASES)/sdc.log) || true
+	$(call expect_failure,sdc_budgets_unresolved,$(HANDOFF_CASES)/sdc.log,FAIL sdc.ports)
+	@awk -f tests/cases/abstract_pin_moved.awk $(HANDOFF_VIEWS)/fct_slice.lef > $(HANDOFF_CASES)/fct_slice.lef
+	@CHECK_LEFS="$(CHECK_CELL_LEFS)" ABSTRACT_LEF=$(HANDOFF_CASES)/fct_slice.lef SLICE_DEF=$(HANDOFF_FROM)/fct_slice/final.def \
+	  timeout 900 $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_abstract.tcl \
+	  > $(HANDOFF_CASES)/abstract.log 2>&1 || true
+	$(call expect_failure,abstract_pin_moved,$(HANDOFF_CASES)/abstract.log,FAIL abstract.pins)
+	@awk -f tests/cases/liberty_insertion_late.awk $(HANDOFF_VIEWS)/fct_slice_slow.lib > $(HANDOFF_CASES)/fct_slice_slow.lib
+	@$(call handoff_view_check,SS,$(HANDOFF_CASES)/fct_slice_slow.lib,$(HANDOFF_CASES)/views.log) || true
+	$(call expect_failure,liberty_insertion_late,$(HANDOFF_CASES)/views.log,MISS fct_slice SS clk max_clock_tree_path)

@@ -26,65 +26,195 @@ were not run.
 Hand-off views
 --------------
 
-The Makefile has no single hand-off target yet. The views are made by the
-layout flow's targets, which the Makefile includes from ``flow/flow.mk``.
-Routed netlists, SPEF and the routed SDC stay in the flow's work directory.
+``make handoff`` brings the layout of both levels and the slice's views up to
+date, then fills ``build/handoff`` with a folder for each level and a checksum
+list. With ``HANDOFF_FROM`` set to another finished build folder, the views
+are taken from that build as they are and no layout step runs. Nothing in
+``build/handoff`` is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 44 34
+   :widths: 38 62
 
-   * - View
-     - File
-     - Target
-   * - GDS, whole block
-     - ``build/fct_top/final.gds``, with the routed slice's GDS merged in. The
-       SRAM macros have no GDS in the kit and stay empty.
-     - ``make top-final``
-   * - GDS, slice
-     - ``build/fct_slice/final.gds``, copied to
-       ``build/fct_slice/views/fct_slice.gds``
-     - ``make slice-final``, ``make slice-views``
-   * - LEF abstract, slice
-     - ``build/fct_slice/views/fct_slice.lef``, every used layer blocked
-     - ``make slice-views``
-   * - Liberty, slice
-     - ``build/fct_slice/views/fct_slice_slow.lib``, ``_typ.lib``,
-       ``_fast.lib`` (SS, TT, FF), each with the SDC it was written from and
-       its clock insertion delay (``.latency.txt``)
-     - ``make slice-views``
-   * - LEF and Liberty, whole block
-     - not written, and no target exists
-     - 
-   * - Netlist, synthesized
-     - ``build/fct_slice/synth/fct_slice.v``, ``build/fct_top/synth/fct_top.v``
-       (the top holds the slices as black boxes)
-     - ``make synth-fct_slice``, ``make synth-fct_top``
-   * - Netlist, routed
-     - ``build/<level>/work/results/asap7/<level>/base/6_final.v``
-     - ``make slice-final``, ``make top-final``
-   * - SPEF
-     - ``6_final.spef`` beside the routed netlist, one extraction per level
-     - ``make slice-final``, ``make top-final``
-   * - DEF
-     - ``build/fct_slice/final.def``, ``build/fct_top/final.def``
-     - ``make slice-final``, ``make top-final``
-   * - SDC by mode
-     - ``constraints/fct_top.func.sdc``, ``fct_top.shift.sdc``,
-       ``fct_slice.func.sdc``, ``fct_slice.shift.sdc``. The layout flow reads
-       ``fct_top.sdc`` and ``fct_slice.sdc`` alone, with ``scan_en`` free.
-     - in the repository
-   * - Bus plan and budgets
-     - the bus plan, the port budgets below and ``constraints/fct_slice.sdc``
-     - in the repository
+   * - File
+     - Contents
+   * - ``fct_top/fct_top.gds``
+     - the whole block, with the routed slice's GDS merged in. The SRAM
+       macros have no GDS in the kit and stay empty.
+   * - ``fct_slice/fct_slice.gds``
+     - the routed slice
+   * - ``fct_top/fct_top.v``, ``fct_slice/fct_slice.v``
+     - final netlists as the layout flow writes them. The top holds the four
+       slices as instances of ``fct_slice``.
+   * - ``fct_top/fct_top.spef``, ``fct_slice/fct_slice.spef``
+     - parasitics of each routed DEF, extracted in OpenROAD with the kit's
+       ``rcx_patterns.rules`` and the via resistances of the kit's RC script,
+       which are the rules and settings that sign-off extracts with. The kit
+       has one set of rules, so one SPEF serves every corner.
+   * - ``fct_top/fct_top.def``, ``fct_slice/fct_slice.def``
+     - routed DEF of each level
+   * - ``fct_slice/fct_slice.lef``
+     - abstract of the slice
+   * - ``fct_slice/fct_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views of the slice at SS, TT and FF
+   * - ``<level>/<level>.<mode>.<corner>.sdc``
+     - stand-alone constraints for ``func`` and ``shift`` at ``ss``, ``tt``
+       and ``ff``, twelve files in all
+   * - ``SHA256SUMS``
+     - the SHA-256 checksum of every file above
 
-The constraint files count every port budget from the mean clock arrival at
-the level's registers, through a procedure of the sign-off installation
-(``at_mean_arrival``). An integrator without that installation must replace
-those lines with the level's mean insertion delay (slice at SS 199.5 ps, TT
-147.4 ps, FF 118.0 ps, from the slice's views). The SRAM views in the kit are
-typical only and carry a 10% derate, so every timing figure that crosses an
-SRAM is an estimate.
+The flow's own ``6_final.spef`` is not shipped. It comes from the layout
+tool's extractor, which splits the slice's wires differently from sign-off's
+extraction (224,128 pieces of metal and 130,248 coupling capacitors against
+147,383 segments and 201,582 coupling capacitors on the routed slice of the
+build below).
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints count every port budget from the mean clock arrival
+at the level's registers, through a procedure of the sign-off installation
+(``at_mean_arrival``), so they can't be read without it. The hand-off rule
+reads each routed level (DEF, SPEF and the Liberty of one corner), sources
+the mode's constraints with the clock tree taken as built, as the flow does
+after clock tree synthesis, and writes them out with every delay a number.
+
+The procedure gives each budget as a delay from the clock pin of the register
+nearest the mean arrival. OpenSTA counts a ``-max`` budget from the late
+arrival at that pin and a ``-min`` budget from the early one, so a written
+input delay is the budget plus that arrival and a written output delay is the
+budget minus it. The first line of each file names the corner and the
+arrivals it was resolved at, for example::
+
+  # fct_slice func, budgets resolved at SS from clk 189.1/222.6 ps (early/late clock arrival)
+
+A file holds for its own corner only. The slice's clock arrives about 80 ps
+earlier at FF than at SS, so the SS file at FF would give inputs that much
+more hold margin than the block has.
+
+Hand-off checks
+---------------
+
+``make handoff-checks`` checks the contents of ``build/handoff`` and
+``make handoff-cases`` runs each check on a bad input, where it must fail on
+the line named below. A check that can't read an input or finds no verdict
+fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Check
+     - Compares
+     - Miss
+   * - stand-alone SDC
+     - Each file is read in a fresh OpenSTA session with nothing but the
+       shipped netlist and the corner's Liberty, then timed with the shipped
+       SPEF. Worst setup and hold slack and the setup and hold slack at every
+       port are compared with the committed constraints read on the routed
+       DEF. A Tcl command such as ``source`` or ``set``, a reference pin or a
+       bracketed command other than an object query fails the file.
+     - any slack off by more than 0.01 ps
+   * - slice abstract
+     - The LEF against the routed DEF: outline, the layer, rectangle and side
+       of every pin shape, ``VDD`` and ``VSS`` on M6 with as many shapes as in
+       the DEF, obstructions over the whole outline on every routing layer up
+       to the slice's highest (M6) and none above it, where the top routes
+       and straps.
+     - any difference
+   * - slice timing views
+     - Each view against the routed slice at its corner with the shipped
+       SPEF: earliest and latest clock insertion (rise and fall) over every
+       sink of the tree, and the arcs of every single-bit port and every 16th
+       bit of each bus with its highest bit (input setup and hold, clock to
+       output at one of the table's loads). The routed figures are nominal,
+       with no uncertainty or derate and ideal input edges, as a Liberty arc
+       is.
+     - more than 1% or 0.5 ps, whichever is larger
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Bad input (``tests/cases``)
+     - Change
+     - Must fail with
+   * - ``sdc_budgets_unresolved.awk``
+     - the slice's ``func`` SDC at SS with its budgets counted from the ideal
+       clock edge again
+     - ``FAIL sdc.ports``
+   * - ``abstract_pin_moved.awk``
+     - ``scan_en`` moved 0.864 um east in the abstract
+     - ``FAIL abstract.pins``
+   * - ``liberty_insertion_late.awk``
+     - the SS view's latest clock insertion 10% late
+     - ``MISS ... max_clock_tree_path``
+
+Results on the routed build of commit ``b85061f``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from a build of commit ``b85061f`` in a clone of its
+own (``run-b85061f``), taken by ``HANDOFF_FROM``. That build stopped after the
+slice's whole sign-off, which failed on its ``record`` check (core and die
+area against ``runs/signoff.csv``), so it holds no slice views and no top.
+Only the slice's stand-alone constraints could be written and checked. The
+bad SDC failed as planned (worst setup -159.8 ps against +34.7 ps, every one
+of the 1,169 ports off).
+
+The SPEF extracted here equals the one that sign-off extracted on that build
+(``parasitics/SS.spef``) line for line, apart from the date.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 30 22 22
+
+   * - Mode
+     - Corner
+     - ``clk`` arrival, early / late (ps)
+     - Worst setup (ps)
+     - Worst hold (ps)
+   * - ``func``
+     - SS
+     - 189.1 / 222.6
+     - +34.7 (estimate)
+     - +33.0
+   * - ``func``
+     - TT
+     - 139.6 / 163.3
+     - +126.4
+     - +19.7
+   * - ``func``
+     - FF
+     - 111.6 / 129.8
+     - +157.6
+     - +11.1
+   * - ``shift``
+     - SS
+     - 196.2 / 223.0
+     - +9,135.4
+     - +71.0
+   * - ``shift``
+     - TT
+     - 147.2 / 167.0
+     - +9,248.1
+     - +41.5
+   * - ``shift``
+     - FF
+     - 119.3 / 134.9
+     - +9,312.3
+     - +26.5
+
+In every row the stand-alone SDC gave the same worst slacks as the committed
+constraints, and the same slack at all 1,169 signal ports within 0.01 ps. The
+SRAM views in the kit are typical only and carry a 10% derate, so every figure
+whose path crosses an SRAM is an estimate. Of those above, that is the worst
+setup path in ``func`` at SS, which starts at the read port of
+``u_interval_ram1``. The register nearest the mean arrival is
+``u_control.op_forward`` in ``func`` at SS, one of the ``u_queue.entries``
+flops at TT and FF, and ``reset`` in ``shift``.
+
+Still open on that build: the top's constraints and SPEF, the abstract check
+and the timing-view check, and the two bad inputs that need the slice's views.
 
 Pins
 ----
@@ -313,5 +443,6 @@ Not covered
 -----------
 
 No view of the whole block (LEF or Liberty) is written, and no ECO or release
-target exists. Flat timing, the top's sign-off, its IR drop, and the shift
+target exists. The stand-alone constraints are written for SS, TT and FF
+only. Flat timing, the top's sign-off, its IR drop, and the shift
 simulation through every chain were not run for these notes.
