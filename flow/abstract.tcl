@@ -21,8 +21,8 @@ close $out
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# Parasitics of the routed slice
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# Parasitics of the routed slice, as sign-off extracts them
+read_spef $::env(VIEW_SPEF)
 
 # Insertion delay from the clk pin to the registers, for the top's tree
 source /opt/signoff/sdc.tcl

@@ -133,13 +133,19 @@ OPENROAD ?= openroad
 SLICE_VIEWS := $(BUILD_DIR)/$(SLICE_DESIGN)/views
 SLICE_VIEW_CORNERS := slow typ fast
 
+# The views are timed on the parasitics that sign-off extracts (the kit's rules, in OpenROAD),
+# so that the top sees the slice as sign-off and the flat timing do.
 $(SLICE_VIEWS)/views.digest: $(BUILD_DIR)/$(SLICE_DESIGN)/final.digest FORCE
-	$(call write_digest,$< $(FLOW_DIR)/abstract.tcl,final,$(slice_CONFIG))
+	$(call write_digest,$< $(FLOW_DIR)/abstract.tcl $(PROJECT_DIR)/scripts/handoff_extract.tcl,final,$(slice_CONFIG))
 $(SLICE_VIEWS)/fct_slice.lef: $(SLICE_VIEWS)/views.digest $(BUILD_DIR)/$(SLICE_DESIGN)/final.odb
 	mkdir -p $(SLICE_VIEWS)
+	HANDOFF_LEFS="$(CHECK_CELL_LEFS)" LEVEL_DEF=$(BUILD_DIR)/$(SLICE_DESIGN)/final.def RC_SCRIPT=$(CHECK_RC_SCRIPT) \
+	  RCX_RULES=$(CHECK_RCX_RULES) OUT_SPEF=$(SLICE_VIEWS)/fct_slice.spef \
+	  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/scripts/handoff_extract.tcl \
+	  > $(SLICE_VIEWS)/extract.log 2>&1 || { tail -n 20 $(SLICE_VIEWS)/extract.log; exit 1; }
 	for corner in $(SLICE_VIEW_CORNERS); do \
 	  $(slice_FLOW) CORNERS=$$corner run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    STAGE_DB=$(BUILD_DIR)/$(SLICE_DESIGN)/final.odb VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
+	    STAGE_DB=$(BUILD_DIR)/$(SLICE_DESIGN)/final.odb VIEW_DIR=$(SLICE_VIEWS) VIEW_SPEF=$(SLICE_VIEWS)/fct_slice.spef || exit 1; \
 	done
 	cp $(BUILD_DIR)/$(SLICE_DESIGN)/final.gds $(SLICE_VIEWS)/fct_slice.gds
 

@@ -32,38 +32,158 @@ foreach {attribute unit} {time_unit {"1ps"} capacitive_load_unit {(1,fF)}} {
   }
 }
 set arcs {}
+set templates {scalar {variable_1 {} index_1 {} variable_2 {} index_2 {}}}
 set groups 0
 set pin ""
 set type ""
 set table ""
-set index {}
+set template ""
+set values ""
+set collecting 0
 foreach line [split $text \n] {
   set line [string trim $line]
-  if { [regexp {^pin\("?([^")]+)"?\)} $line -> pin] } {
+  if { $collecting } {
+    append values $line
+    if { [string match {*);} $line] } {
+      set collecting 0
+    } else {
+      continue
+    }
+  } elseif { [regexp {^lu_table_template\((\w+)\)} $line -> template] } {
+    set table ""
+    dict set templates $template {variable_1 {} index_1 {} variable_2 {} index_2 {}}
+    continue
+  } elseif { $table eq "" && $template ne "" && [regexp {^(variable_[12])\s*:\s*(\w+)} $line -> key name] } {
+    dict set templates $template $key $name
+    continue
+  } elseif { $table eq "" && $template ne "" && [regexp {^(index_[12])\("([^"]+)"\)} $line -> key numbers] } {
+    dict set templates $template $key [lmap value [split $numbers ,] { string trim $value }]
+    continue
+  } elseif { [regexp {^pin\("?([^")]+)"?\)} $line -> pin] } {
     set type ""
+    set template ""
+    continue
   } elseif { [string match "timing()*" $line] } {
     incr groups
     set type ""
+    set template ""
+    continue
   } elseif { [regexp {^timing_type\s*:\s*(\w+)} $line -> type] } {
-  } elseif { [regexp {^(cell_rise|cell_fall|rise_constraint|fall_constraint)\((\w+)\)} $line -> table] } {
-    set index {}
-  } elseif { [regexp {^(rise|fall)_transition\(} $line] } {
-    set table ""
-  } elseif { [regexp {^index_1\("([^"]+)"\)} $line -> numbers] } {
-    set index [lmap value [split $numbers ,] { string trim $value }]
-  } elseif { [regexp {^values\("([^"]+)"\)} $line -> numbers] && $table ne "" } {
-    if { $pin eq "" || $type eq "" } {
-      puts "FAIL input: a table in $view has no pin or timing type: $line"
+    continue
+  } elseif { [regexp {^(cell_rise|cell_fall|rise_constraint|fall_constraint)\((\w+)\)} $line -> table template] } {
+    if { ![dict exists $templates $template] } {
+      puts "FAIL input: $view uses the table template $template before defining it"
       exit 1
     }
-    dict set arcs $pin $type $table [list $index [lmap value [split $numbers ,] { string trim $value }]]
+    set axes [dict get $templates $template]
+    set values ""
+    continue
+  } elseif { [regexp {^(rise|fall)_transition\(} $line] } {
     set table ""
+    continue
+  } elseif { $table ne "" && [regexp {^(index_[12])\("([^"]+)"\)} $line -> key numbers] } {
+    dict set axes $key [lmap value [split $numbers ,] { string trim $value }]
+    continue
+  } elseif { $table ne "" && [string match values(* $line] } {
+    set values $line
+    if { ![string match {*);} $line] } {
+      set collecting 1
+      continue
+    }
+  } else {
+    continue
   }
+
+  # a complete values group of the current table
+  if { $table eq "" } {
+    continue
+  }
+  if { $pin eq "" || $type eq "" } {
+    puts "FAIL input: a table in $view has no pin or timing type"
+    exit 1
+  }
+  regsub -all {[\\\s]} $values "" values
+  if { ![regexp {^values\((.*)\);$} $values -> body] } {
+    puts "FAIL input: unreadable values of $pin $type $table in $view"
+    exit 1
+  }
+  set numbers [lmap value [split [string map {\" ""} $body] ,] { string trim $value }]
+  set size [expr { max(1, [llength [dict get $axes index_1]]) * max(1, [llength [dict get $axes index_2]]) }]
+  if { [llength $numbers] != $size } {
+    puts "FAIL input: $pin $type $table in $view has [llength $numbers] values for a $size-entry table"
+    exit 1
+  }
+  set entries {}
+  if { [dict exists $arcs $pin $type $table] } {
+    set entries [dict get $arcs $pin $type $table]
+  }
+  dict set arcs $pin $type $table [linsert $entries end [list $axes $numbers]]
+  set table ""
 }
 unset text
 if { $groups == 0 || [dict size $arcs] == 0 } {
   puts "FAIL input: no timing arcs in $view"
   exit 1
+}
+
+# The view's figure for ideal edges: the first entry, where every transition is 0. Where a pin
+# has several arcs of one type, the largest figure counts, as the timer takes it.
+proc ideal_value { entries } {
+  set best ""
+  foreach entry $entries {
+    lassign $entry axes numbers
+    foreach key {1 2} {
+      set variable [dict get $axes variable_$key]
+      if { [string match *transition $variable] && [lindex [dict get $axes index_$key] 0] != 0 } {
+        puts "FAIL input: a table of the view starts its $variable at [lindex [dict get $axes index_$key] 0], not 0"
+        exit 1
+      }
+    }
+    set value [lindex $numbers 0]
+    if { $best eq "" || $value > $best } {
+      set best $value
+    }
+  }
+  return $best
+}
+
+# Loads of an output's delay table, and its figure at one of them with an ideal clock edge
+proc load_axis { entries } {
+  lassign [lindex $entries 0] axes numbers
+  foreach key {1 2} {
+    if { [dict get $axes variable_$key] eq "total_output_net_capacitance" } {
+      return [list $key [dict get $axes index_$key]]
+    }
+  }
+  puts "FAIL input: an output's delay table has no load axis"
+  exit 1
+}
+
+proc load_value { entries load } {
+  set best ""
+  foreach entry $entries {
+    lassign $entry axes numbers
+    lassign [load_axis [list $entry]] key loads
+    set columns [expr { max(1, [llength [dict get $axes index_2]]) }]
+    set row {}
+    for { set index 0 } { $index < [llength $loads] } { incr index } {
+      lappend row [lindex $numbers [expr { $key == 1 ? $index * $columns : $index }]]
+    }
+    # linear between the two loads of the table around the one asked for
+    set upper 1
+    while { $upper < [llength $loads] - 1 && [lindex $loads $upper] < $load } {
+      incr upper
+    }
+    set x0 [lindex $loads [expr { $upper - 1 }]]
+    set x1 [lindex $loads $upper]
+    set y0 [lindex $row [expr { $upper - 1 }]]
+    set y1 [lindex $row $upper]
+    set value [expr { $y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0) }]
+    if { $best eq "" || $value > $best } {
+      set best $value
+    }
+  }
+  return $best
 }
 
 # sample: single-bit ports, and every stride-th bit of each bus with its highest bit
@@ -117,15 +237,13 @@ close $in
 close $out
 source $sdc
 
-# A Liberty arc is nominal: no uncertainty or derate, and each port timed from the clk pin's edge.
+# Each port is timed from the clk pin's edge with no uncertainty. A constraint arc of the view
+# carries the constraints' derates, which the top does not apply to a check again, and a delay
+# arc is nominal, because the top derates it as a cell arc.
 set period [get_property [get_clocks clk] period]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
-foreach side {-early -late} {
-  set_timing_derate $side 1.0
-  set_timing_derate $side -cell_delay 1.0 [get_lib_cells */fakeram*]
-}
 set_input_delay 0 -clock clk [all_inputs -no_clocks]
 set_output_delay 0 -clock clk [all_outputs]
 
@@ -135,9 +253,9 @@ set loads {}
 set turn 0
 foreach name $sample {
   if { [dict exists $arcs $name rising_edge cell_rise] } {
-    set index [lindex [dict get $arcs $name rising_edge cell_rise] 0]
+    set index [lindex [load_axis [dict get $arcs $name rising_edge cell_rise]] 1]
     set position [expr { $turn % [llength $index] }]
-    dict set loads $name $position
+    dict set loads $name [list $position [lindex $index $position]]
     set_load [lindex $index $position] [get_ports $name]
     incr turn
   }
@@ -159,6 +277,41 @@ proc compare { what view measured } {
       [expr { $view - $measured }] [expr { 100.0 * ($view - $measured) / max(abs($measured), 1e-9) }]]
     incr ::misses
   }
+}
+
+# constraint arcs, derated as in the constraints
+set ports 0
+foreach name $sample {
+  if { $name eq "clk" } {
+    continue
+  }
+  incr ports
+  set port [get_ports $name]
+  set types [dict get $arcs $name]
+  if { [dict exists $types setup_rising] } {
+    foreach table {rise_constraint fall_constraint} edge {rise fall} {
+      if { [dict exists $types setup_rising $table] } {
+        set slack [get_property $port slack_max_$edge]
+        compare "$name setup_rising $table" [ideal_value [dict get $types setup_rising $table]] \
+          [expr { [string is double -strict $slack] ? $period - $slack : $slack }]
+      }
+    }
+  }
+  if { [dict exists $types hold_rising] } {
+    foreach table {rise_constraint fall_constraint} edge {rise fall} {
+      if { [dict exists $types hold_rising $table] } {
+        set slack [get_property $port slack_min_$edge]
+        compare "$name hold_rising $table" [ideal_value [dict get $types hold_rising $table]] \
+          [expr { [string is double -strict $slack] ? -$slack : $slack }]
+      }
+    }
+  }
+}
+
+# delay arcs, nominal
+foreach side {-early -late} {
+  set_timing_derate $side 1.0
+  set_timing_derate $side -cell_delay 1.0 [get_lib_cells */fakeram*]
 }
 
 # clock insertion, over every sink of the tree
@@ -186,49 +339,32 @@ foreach {type table measured} $insertion {
     incr misses
     continue
   }
-  compare "clk $type $table" [lindex [dict get $arcs clk $type $table] 1 0] $measured
+  compare "clk $type $table" [ideal_value [dict get $arcs clk $type $table]] $measured
 }
 puts [format "INFO %s insertion over %d sinks: early %.3f/%.3f ps, late %.3f/%.3f ps (rise/fall)" $label [llength $sinks] \
   {*}[lmap {type table value} $insertion { set value }]]
 
-# boundary arcs
-set ports 0
 foreach name $sample {
   if { $name eq "clk" } {
     continue
   }
-  incr ports
   set port [get_ports $name]
   set types [dict get $arcs $name]
-  if { [dict exists $types setup_rising] } {
-    foreach table {rise_constraint fall_constraint} edge {rise fall} {
-      if { [dict exists $types setup_rising $table] } {
-        set slack [get_property $port slack_max_$edge]
-        compare "$name setup_rising $table" [lindex [dict get $types setup_rising $table] 1 0] \
-          [expr { [string is double -strict $slack] ? $period - $slack : $slack }]
-      }
-    }
-  }
-  if { [dict exists $types hold_rising] } {
-    foreach table {rise_constraint fall_constraint} edge {rise fall} {
-      if { [dict exists $types hold_rising $table] } {
-        set slack [get_property $port slack_min_$edge]
-        compare "$name hold_rising $table" [lindex [dict get $types hold_rising $table] 1 0] \
-          [expr { [string is double -strict $slack] ? -$slack : $slack }]
-      }
-    }
-  }
   if { [dict exists $loads $name] } {
-    set position [dict get $loads $name]
+    lassign [dict get $loads $name] position load
     foreach table {cell_rise cell_fall} edge {rise fall} {
-      lassign [dict get $types rising_edge $table] index values
       set slack [get_property $port slack_max_$edge]
-      compare "$name rising_edge $table at [lindex $index $position] fF" [lindex $values $position] \
+      compare "$name rising_edge $table at $load fF" [load_value [dict get $types rising_edge $table] $load] \
         [expr { [string is double -strict $slack] ? $period - $slack : $slack }]
     }
   }
 }
 
+if { $ports == 0 } {
+  puts "FAIL views $label: no port of the view was compared"
+  puts "VIEWS FAIL $label"
+  exit 1
+}
 if { $misses > 0 } {
   puts "FAIL views $label: $misses of $compared figures miss (insertion and $ports sampled ports)"
   puts "VIEWS FAIL $label"
