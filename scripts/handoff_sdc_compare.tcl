@@ -37,7 +37,7 @@ foreach {pattern what} {
   }
 }
 foreach {all command} [regexp -all -inline {(?:^|\s)\[\s*([^\s\]]+)} $text] {
-  if { ![regexp {^(get_(ports|pins|clocks|cells|nets|lib_cells)|all_(inputs|outputs|clocks|registers))$} $command] } {
+  if { ![regexp {^(list|get_(ports|pins|clocks|cells|nets|lib_cells)|all_(inputs|outputs|clocks|registers))$} $command] } {
     puts "FAIL sdc.plain $label: $sdc computes a value with $command"
     set plain 0
     break
