@@ -47,6 +47,10 @@ CHECK_TOP_NETLIST := $(VIEWS_DIR)/fct_top.v
 CHECK_CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 CHECK_SRAM_MODELS := $(foreach sram,$(CHECK_SRAMS),$(PROJECT_DIR)/macros/$(sram).sv)
 
+# Make expands a rule's prerequisites as it reads the rule, so the views are named before the
+# simulations' rules, which depend on them.
+CHECK_VIEWS := $(VIEWS_DIR)/fct_slice.stage $(VIEWS_DIR)/fct_top.stage
+
 # The simulations name their tool, so their rules stand in tools/.
 include $(PROJECT_DIR)/tools/scan.mk
 include $(PROJECT_DIR)/tools/four_state.mk
@@ -77,7 +81,6 @@ $(VIEWS_DIR)/fct_top.stage: $(TOP_DEF) $(SLICE_LEF) $(CHECKS_MK_DIR)/level_views
 	@mv $@.new $@
 	@grep '^INFO fct_top' $(VIEWS_DIR)/fct_top.log
 
-CHECK_VIEWS := $(VIEWS_DIR)/fct_slice.stage $(VIEWS_DIR)/fct_top.stage
 checks-views: $(CHECK_VIEWS)
 
 # The flat stage is the lower of the two levels: routed only when both are.
