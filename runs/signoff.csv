@@ -7,18 +7,18 @@ fct_slice,bench_short_total_rate_mps,530.5
 fct_slice,bench_slice_rate_mps,531.35
 fct_slice,bench_workload_end_ns,9043
 fct_slice,bench_workload_start_ns,5659.2
-fct_slice,cell_area_um2,2039.14
-fct_slice,core_area_um2,9661.47
-fct_slice,die_area_um2,10105.6
+fct_slice,cell_area_um2,2007.2
+fct_slice,core_area_um2,10666.2
+fct_slice,die_area_um2,11132.6
 fct_slice,excepted_endpoints,0
 fct_slice,exceptions,2
-fct_slice,hold_slack_ns,0.010356
+fct_slice,hold_slack_ns,0.00726
 fct_slice,period_ns,0.941
-fct_slice,power_mw,14.9264
-fct_slice,setup_slack_ns,0.031621
+fct_slice,power_mw,14.8677
+fct_slice,setup_slack_ns,0.022566
 fct_slice,synth_cells,10247
 fct_slice,timed_endpoints,13126
-fct_slice,wire_length_um,145601
+fct_slice,wire_length_um,142032
 fct_top,bench_done_latency_cycles,15
 fct_top,bench_idle_end_ns,10537.3
 fct_top,bench_idle_start_ns,9125.8
@@ -27,16 +27,16 @@ fct_top,bench_short_total_rate_mps,530.5
 fct_top,bench_slice_rate_mps,531.35
 fct_top,bench_workload_end_ns,9043
 fct_top,bench_workload_start_ns,5659.2
-fct_top,cell_area_um2,4508.62
-fct_top,core_area_um2,61268.3
-fct_top,die_area_um2,62511.5
+fct_top,cell_area_um2,4218.37
+fct_top,core_area_um2,66790.3
+fct_top,die_area_um2,68087.2
 fct_top,excepted_endpoints,1180
 fct_top,exceptions,10
-fct_top,hold_slack_ns,0.013422
+fct_top,hold_slack_ns,0.007679
 fct_top,max_delays_ns,10.941
 fct_top,period_ns,0.941
-fct_top,power_mw,69.2688
-fct_top,setup_slack_ns,0.032933
-fct_top,synth_cells,19491
+fct_top,power_mw,68.9012
+fct_top,setup_slack_ns,0.011678
+fct_top,synth_cells,19549
 fct_top,timed_endpoints,23754
-fct_top,wire_length_um,328213
+fct_top,wire_length_um,266969
