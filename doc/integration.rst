@@ -3,25 +3,17 @@ Integration notes
 
 criccieth-fct is delivered as one hard block, ``fct_top``, which holds its own
 top region and four placed copies of the hardened slice ``fct_slice``. The die
-is 433.566 x 144.180 um with the core 1.08 um inside it. Every signal pin is on
-the west, north or south edge of the top region, at the block's west end. The
-slices have no pins at the block boundary. The figures here come from the
-routed databases of runs ``2026-12-22-slice-route`` and
-``2026-12-22-top-route`` unless a row names another source.
+is 451.926 x 150.66 um (68,087 um2, aspect 3.000) with the core 1.08 um inside
+it. Every signal pin is on the west, north or south edge of the top region, at
+the block's west end, and the slices have no pins at the block boundary.
 
-The block is not signed off. The whole sign-off of the slice
-(``build/signoff/fct_slice/report.json``, on the routed slice of run
-``2026-12-22-slice-route``) ends in FAIL on three checks::
-
-  mutants all fail 73.333 % (at least 85), 22 of 30 caught
-  electrical port_buffers fail 2 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1]
-  record run error runs/signoff.csv has no row for fct_slice
-
-The routed slice DEF holds a ``BUFx2`` at each ``scan_out`` pin
-(``scan_out_buffer_0`` and ``scan_out_buffer_1``), so the electrical line does
-not match the database as read here. That was not looked into further. The
-top's whole sign-off, flat timing across both levels and the top's IR drop
-were not run.
+The figures here come from the sign-off build of commit ``3e53d1a``, a fresh
+clone in which ``make signoff`` built both levels from an empty build folder,
+signed off each (SIGNOFF PASS for both) and ran the project's own checks (run
+record ``2026-12-22-release``), unless a row names another source. The same
+commit's layout was built before in the working tree, and its databases gave
+the hand-off views and check results below. The routed DEF of each level is
+the same byte for byte in both builds.
 
 Hand-off views
 --------------
@@ -150,71 +142,54 @@ fails.
      - the SS view's latest clock insertion 10% late
      - ``MISS ... max_clock_tree_path``
 
-Results on the routed build of commit ``b85061f``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results on the sign-off layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from a build of commit ``b85061f`` in a clone of its
-own (``run-b85061f``), taken by ``HANDOFF_FROM``. That build stopped after the
-slice's whole sign-off, which failed on its ``record`` check (core and die
-area against ``runs/signoff.csv``), so it holds no slice views and no top.
-Only the slice's stand-alone constraints could be written and checked. The
-bad SDC failed as planned (worst setup -159.8 ps against +34.7 ps, every one
-of the 1,169 ports off).
+``make handoff`` and ``make handoff-checks`` ran on the routed levels of commit
+``3e53d1a``. ``make handoff-cases`` showed each check failing on its bad input
+as planned.
 
-The SPEF extracted here equals the one that sign-off extracted on that build
-(``parasitics/SS.spef``) line for line, apart from the date.
+The stand-alone constraints give the same worst slacks as the committed ones
+at every level, mode and corner, and those equal sign-off's own figures
+(slice +22.6 ps setup at SS and +7.3 ps hold at FF, top +11.7 and +7.7 ps).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 12 30 22 22
+=========  =====  ======  =================================  ==============  =============
+Level      Mode   Corner  ``clk`` arrival, early/late (ps)   Worst setup     Worst hold
+=========  =====  ======  =================================  ==============  =============
+fct_slice  func   SS      194.4 / 226.7                      +22.6           +30.0
+fct_slice  func   TT      142.4 / 166.8                      +115.1          +16.4
+fct_slice  func   FF      113.8 / 132.2                      +153.1          +7.3
+fct_slice  shift  SS      199.0 / 226.1                      +9,135.3        +65.1
+fct_top    func   SS      113.4 / 131.1                      +11.7           +20.7
+fct_top    func   TT      84.2 / 97.0                        +159.9          +15.1
+fct_top    func   FF      67.8 / 78.2                        +237.1          +7.7
+fct_top    shift  SS      113.4 / 131.1                      +3,732.3        +49.0
+=========  =====  ======  =================================  ==============  =============
 
-   * - Mode
-     - Corner
-     - ``clk`` arrival, early / late (ps)
-     - Worst setup (ps)
-     - Worst hold (ps)
-   * - ``func``
-     - SS
-     - 189.1 / 222.6
-     - +34.7 (estimate)
-     - +33.0
-   * - ``func``
-     - TT
-     - 139.6 / 163.3
-     - +126.4
-     - +19.7
-   * - ``func``
-     - FF
-     - 111.6 / 129.8
-     - +157.6
-     - +11.1
-   * - ``shift``
-     - SS
-     - 196.2 / 223.0
-     - +9,135.4
-     - +71.0
-   * - ``shift``
-     - TT
-     - 147.2 / 167.0
-     - +9,248.1
-     - +41.5
-   * - ``shift``
-     - FF
-     - 119.3 / 134.9
-     - +9,312.3
-     - +26.5
+The top's arrivals are those of its register nearest the mean, behind its own
+tree only. Figures whose path crosses an SRAM rest on the SRAMs' typical-only
+views and are estimates.
 
-In every row the stand-alone SDC gave the same worst slacks as the committed
-constraints, and the same slack at all 1,169 signal ports within 0.01 ps. The
-SRAM views in the kit are typical only and carry a 10% derate, so every figure
-whose path crosses an SRAM is an estimate. Of those above, that is the worst
-setup path in ``func`` at SS, which starts at the read port of
-``u_interval_ram1``. The register nearest the mean arrival is
-``u_control.op_forward`` in ``func`` at SS, one of the ``u_queue.entries``
-flops at TT and FF, and ``reset`` in ``shift``.
+Misses of the hand-off checks:
 
-Still open on that build: the top's constraints and SPEF, the abstract check
-and the timing-view check, and the two bad inputs that need the slice's views.
+- Stand-alone constraints of the top: every port but one or two times as in
+  the committed constraints. ``pclk`` (setup 601.7 against 579.8 ps at SS) and
+  ``scan_out[8]`` (1,005.6 against 579.8 ps at SS in ``func``) come out
+  optimistic. Their paths run under the ``-ignore_clock_latency`` maximum
+  delays between ``pclk`` and ``clk``, where the committed constraints count
+  the port budget from a reference pin whose latency is ignored, and the
+  written file adds that latency into a number. The worst slacks are not
+  affected. An integrator should take the ``pclk`` to ``clk`` crossings and
+  ``scan_out[8]`` from the committed constraints.
+- Slice timing views: the clock insertion and every sampled setup and hold arc
+  agree with the routed slice within 1% or 0.5 ps at SS, TT and FF. 34, 39 and
+  36 of the sampled clock-to-output figures read 2 to 17.5 ps (SS), 3 to 11 ps
+  (TT) and 2 to 7.6 ps (FF) below the routed slice, 1.5% to 3%. The top's
+  timing against the views is that much optimistic at the slice outputs. The
+  flat timing across both levels, which times the real netlists, closes every
+  slice boundary with at least 38.3 ps (below).
+- The slice abstract matches the routed slice in every pin, its outline and
+  its supply pins, and blocks M1 to M6 over the whole outline.
 
 Pins
 ----
@@ -222,19 +197,19 @@ Pins
 =====  ======================================  =====  ==================  ======================
 Edge   Ports                                   Pins   Layers              Span (um)
 =====  ======================================  =====  ==================  ======================
-west   ``desc0`` to ``desc3``: ``tvalid``,     392    228 M4, 164 M6      y = 2.27 to 141.90,
+west   ``desc0`` to ``desc3``: ``tvalid``,     392    227 M4, 165 M6      y = 2.27 to 148.37,
        ``tdata``, ``tready``                                              ``desc0`` at the north
-north  ``done_*``, ``exp_*``                   195    68 M5, 127 M7       x = 1.74 to 61.31
-south  APB, ``clk``, ``pclk``, ``rst_n``,      106    38 M5, 68 M7        x = 1.88 to 61.14
+north  ``done_*``, ``exp_*``                   195    72 M5, 123 M7       x = 1.74 to 64.28
+south  APB, ``clk``, ``pclk``, ``rst_n``,      106    36 M5, 70 M7        x = 1.88 to 64.14
        ``presetn``, ``scan_en``, ``scan_*``
 east   none                                    0
 =====  ======================================  =====  ==================  ======================
 
-On the south edge APB takes the west part, the clocks and resets stand at
-x = 47.6 to 49.3 um, and the scan ports run east from x = 50.4 um. M7 alone is
-used above the top region's SRAM column, where its own M5 straps would block
-M5 pins. The ports and their behaviour are specified in the interface
-specification.
+On the south edge APB takes the west part, ``pclk``, ``presetn``, ``clk`` and
+``rst_n`` stand at x = 49.9 to 51.7 um, and the scan ports run east from
+x = 52.3 um. M7 alone is used above the top region's SRAM column, where its
+own M5 straps would block M5 pins. The ports and their behaviour are specified
+in the interface specification.
 
 Clocks and resets
 -----------------
@@ -335,9 +310,44 @@ Ports                            Input max     Output max    Minimum
 ===============================  ============  ============  ===============
 
 A hop closes when I + O >= P - U + channel + skew = 941 - 28 + 20 + 40 =
-973 ps, and 440 + 660 = 1,100 ps leaves 127 ps. The slice's sign-off report
-gives +41.4 ps setup and +9.1 ps hold at its worst endpoints in ``func``, and
-port register skew of 10.8 ps at SS against a bound of 47.05 ps.
+973 ps, and 440 + 660 = 1,100 ps leaves 127 ps. The budgets count from the
+mean arrival at the slice's registers and assume at most 40 ps between the
+mean arrivals of neighbouring slices, and of the top's port registers and
+``u_slice0``.
+
+The flat timing of the routed block (``make checks``, both netlists with their
+own parasitics, ``func`` at SS for setup and FF for hold) gives each position
+this worst slack across its edges:
+
+==========  ==========  ==========  ===========  ===========
+Slice       In, setup   In, hold    Out, setup   Out, hold
+==========  ==========  ==========  ===========  ===========
+u_slice0    +169.5      +64.8       +38.3        +46.8
+u_slice1    +307.7      +46.8       +230.1       +63.0
+u_slice2    +227.7      +59.3       +213.6       +54.2
+u_slice3    +226.5      +57.5       +137.2       +59.3
+==========  ==========  ==========  ===========  ===========
+
+Slacks are in ps. ``u_slice0``'s outputs are the tightest, because its record
+lanes end in the top's record FIFOs and arbiter. The clock that these figures
+were measured with:
+
+==========  ===========================  ===========================
+Slice       SS: pin / mean register      FF: pin / mean register
+==========  ===========================  ===========================
+u_slice0    165.0 / 376.9 ps             100.9 / 224.0 ps
+u_slice1    180.0 / 393.8 ps             111.3 / 235.7 ps
+u_slice2    177.8 / 390.6 ps             109.6 / 233.3 ps
+u_slice3    181.1 / 394.2 ps             112.7 / 236.7 ps
+==========  ===========================  ===========================
+
+The top's registers have a mean arrival of 414.7 ps at SS and 244.2 ps at FF.
+Between the top's port registers and ``u_slice0`` the means are 36.6 ps apart
+at SS and 22.9 ps at FF, the closest of all to the 40 ps that the budgets
+assume. Between neighbouring slices they are 3.2 to 16.9 ps apart. The
+slice's own insertion from its ``clk`` pin is 197.1 ps at SS, 146.0 ps at TT
+and 117.2 ps at FF (mean over its registers), and its views carry it as
+``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 Scan
 ----
@@ -353,57 +363,81 @@ flop and once for each inverter on its chain, and leaves the chain inverted
 when that count is odd. The top adds only buffers between its scan ports and
 the slice pins.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 18 12 32 24
+=========  =============  =======  ============================  ===============
+Chains     Through        Flops    Order                         At ``scan_out``
+=========  =============  =======  ============================  ===============
+0, 2, 4, 6 slice chain 0  1,411    by clock leaf, 43 changes     inverted
+1, 3, 5, 7 slice chain 1  1,411    by clock leaf, 43 changes     inverted
+8          top            2,384    2,191 ``clk`` flops, lockup   not inverted
+                                   latch, 160 ``pclk`` flops
+9          top            2,385    by clock leaf                 inverted
+=========  =============  =======  ============================  ===============
 
-   * - Chains
-     - Through
-     - Flops
-     - Inversions
-     - At ``scan_out``
-   * - 0, 2, 4, 6
-     - slice chain 0
-     - 1,411
-     - 1,411
-     - inverted
-   * - 1, 3, 5, 7
-     - slice chain 1
-     - 1,411
-     - 1,415 (4 inverters)
-     - inverted
-   * - 8
-     - top
-     - 2,384
-     - 2,384, one lockup latch
-     - not inverted
-   * - 9
-     - top
-     - 2,385
-     - 2,385
-     - inverted
+The chains are stitched by location after global placement and walked again
+leaf by leaf once the clock tree stands, so the order in the flow's
+``scan_chains.txt`` (``build/<level>/work/results/asap7/<level>/base/``) is the
+one after the tree. The polarity is what the project's shift check measured
+by shifting a pattern through every chain of the routed netlists (``make
+checks``, all ten chains passed). The synchroniser flops are on no chain. A
+full load takes 2,385 shift cycles, 23.85 us at 10 ns.
 
-The lengths are those of the flow's ``scan_chains.txt`` in
-``build/<level>/work/results/asap7/<level>/base/``, and the same counts come
-from tracing each chain back from its ``scan_out`` through the routed DEF of
-each level. The 160 ``pclk`` flops sit on chain 8 behind the lockup latch. The
-synchroniser flops are on no chain. A full load takes 2,385 shift cycles,
-23.85 us at 10 ns.
+Slices in the block
+-------------------
+
+The slices stand at x = 77.040 + 93.456k um and y = 12.864 um, with 11.970 um
+channels between them, 11.988 um between the top region and ``u_slice0``, and
+11.952 um east of ``u_slice3``. Each origin lies on a common multiple of the
+M4, M5 and M6 pitches, so that the slices' lane pins fall on the top's tracks.
+The corridor under the slices is 11.784 um high and carries the clock leaf of
+each slice, the slice resets (one ``slice_reset_n[k]`` register per slice after
+the top's two-flop synchroniser, four stages to every slice), ``scan_en`` and
+the slice chains to the slices' south pins on M5. A soft placement blockage
+keeps the top's own logic out of the corridor east of ``u_slice0``'s channel.
+The 498 lane inputs without a source (west lane 3 of ``u_slice1`` to
+``u_slice3`` and the east record lanes of ``u_slice3``) are tied to 0 by one
+``TIELOx1`` each in the channels. The bus plan gives the wire of every link.
+
+Moving a slice means keeping:
+
+- its origin on the common M4, M5 and M6 track step, and the same height for
+  all four, so that each channel link stays straight;
+- channels and corridor of at most 12 um, since the lane hops and the ingress
+  path were timed with that wire;
+- its clock pin on the top's tree so that its mean register arrival stays
+  within 40 ps of its neighbours' and of the top's port registers (36.6 ps at
+  SS now between the top and ``u_slice0``);
+- the same number of reset stages to every slice;
+- the tie cells on every unsourced lane input;
+- the M7 straps over its M6 supply pins, at the pitch that the slice's drop
+  figure assumed.
+
+The flat timing check (``make checks``) must be run again after any move.
 
 Power
 -----
 
-The slice has its supply pins on M6 (25 shapes each for ``VDD`` and
-``VSS`` in its abstract). The top joins them with M7 straps (0.544 um wide,
-10.8 um pitch) and carries the block's grid on M8 and M9 straps of 1.6 um at
-a 21.6 um pitch over the whole die. The block's supply pins are the M9 straps,
-20 each for ``VDD`` and ``VSS``. The block uses every layer up to M9, so no
-chip signal can cross it.
+The slice has its supply pins on M6 (25 shapes each for ``VDD`` and ``VSS`` in
+its abstract), fed by its own M5 and M6 straps (5.4 um pitch). The top joins
+them with M7 straps (0.544 um wide, 10.8 um pitch) and carries the block's
+grid on M8 and M9 straps of 1.6 um at a 21.6 um pitch over the whole die. The
+block's supply pins are the M9 straps. The block uses every layer up to M9, so
+no chip signal can cross it.
 
-The static drop limit of 3% per rail is shared: 1% for the slice and 2% for
-the top. The slice's sign-off report gives 0.152% on ``VDD`` and 0.143% on
-``VSS`` with the workload's activity, and 14.93 mW for the slice at TT on
-that run. The top's drop and power were not measured.
+The static drop limit of 3% per rail is shared: 1% for the slice and 2% for the
+top. With the workload's activity:
+
+====================  ==========  ==========  =================================
+Figure                Slice       Top         Source
+====================  ==========  ==========  =================================
+power at TT           14.87 mW    68.90 mW    sign-off, power (the top counts
+                                              the slices as their own runs)
+drop, sign-off        0.17%       0.83%       sign-off, ir
+drop, own check       0.34%       0.73%       ``make checks``, both levels
+                                              1.08% on ``VDD``, 1.06% on ``VSS``
+====================  ==========  ==========  =================================
+
+The drop of the top is fed over all its M9 straps, not over real bumps, and the
+SRAM powers are the specification's figures, so these are estimates.
 
 What the integrator must drive or tie
 -------------------------------------
@@ -442,7 +476,6 @@ What the integrator must drive or tie
 Not covered
 -----------
 
-No view of the whole block (LEF or Liberty) is written, and no ECO or release
-target exists. The stand-alone constraints are written for SS, TT and FF
-only. Flat timing, the top's sign-off, its IR drop, and the shift
-simulation through every chain were not run for these notes.
+No Liberty or LEF view of the whole block is written, only of the slice. The
+top's drop is fed over its straps, not over the chip's bumps. SRAM timing and
+power rest on typical-only views and on the specification's SRAM powers.

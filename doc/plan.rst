@@ -415,8 +415,9 @@ The scan ports are on the south edge of the top region, and the chains to
 the slices run in the corridor. The chains are stitched in the layout, by
 location after global placement, and once the clock tree stands each chain
 is walked again leaf by leaf, nearest flop first. A link between flops on one
-leaf needs no hold buffer, and the slice's chains went from 637 and 601 leaf
-changes to 43 each, with about half the scan wire.
+leaf rarely needs a hold buffer, and in the release layout the slice's chains
+went from 676 and 630 leaf changes to 43 and 42, with about 40% of the scan
+wire.
 
 A chain holds about 3,000 flops or fewer. The count from the register
 structure, before synthesis, is about 2,600 flops per slice (stations 498,

@@ -6,9 +6,11 @@ the 53% target, because its core had been sized from the synthesized cells.
 These runs size it from what a routed slice holds, reshape the top to a 3:1
 strip around the new slice, and look again at where the hold buffers stand.
 Each level was taken from synthesis to GDS with ``make slice-final slice-views
-top-final`` on eight threads, in the working tree of ``/work/main``. The slice
-runs read the flow of commit ``9ff889c`` and the top runs that of ``f752993``,
-with the RTL of ``b874b57``.
+top-final`` on eight threads, in the working tree. The runs read the flow of
+commits ``b85061f`` to ``3e53d1a`` in turn, as given with each step below. The
+last layout of this record is that of commit ``3e53d1a``, which ``make signoff``
+later rebuilt from an empty build folder to the same DEF byte for byte
+(``2026-12-22-release``).
 
 Outline
 -------
@@ -93,7 +95,16 @@ setup WNS at SS (ps)            +31.8        +38.2
 hold WNS at FF (ps)             +11.5        +12.4
 ==============================  ===========  ==========
 
-The 84 left are about one for each of the 86 leaf changes. The repair's own
+In that run the 84 left were about one for each of the 86 leaf changes. The
+order did not hold that gain in the final run, though. There the slice holds
+1,171 hold buffers, 175 of them on scan inputs, and 148 of those sit on links
+between flops of one leaf (22 on links across leaves, against 132 as
+stitched). Within a leaf the order goes to the nearest flop, so a link often
+runs from a flop near the leaf buffer to one farther along its wire, which is
+clocked a few ps later. Such a link has less than the repair's 15 ps of hold
+margin and gets a buffer. Walking each leaf from its farthest flop toward the
+leaf buffer would address it and was not tried. The total changed little
+(1,178 to 1,171 in the final run), and the scan wire stays about halved. The repair's own
 hold margin stays at 15 ps. The sign-off bar is the 8 ps hold uncertainty, the
 last sign-off read 4.6 ps less than the repair's estimate, and flat timing of
 a block inside the top reads a few ps worse than the block alone.
@@ -153,9 +164,48 @@ FIFO  Flops in the   Mean / farthest   Worst setup    Endpoint
 3     0              59.5 / 102.3 um   +49.5 ps       table SRAM address
 ====  =============  ================  =============  ===============
 
+Port buffers and the slice's views
+----------------------------------
+
+The first whole sign-off of the new top failed its ``electrical`` check::
+
+  fail port_buffers: 1 ports meet logic with no buffer or pad between: desc0_tvalid
+
+Timing-driven global placement had taken the flow's buffer off
+``desc0_tvalid``. ``flow/port_buffers.tcl`` now runs after global placement
+and puts a ``BUFx2`` back beside every port that meets anything but a buffer,
+kept from timing repair (commit ``77b7403``): four at the top and four in the
+slice. Both levels were routed again.
+
+The slice's timing views were written on the layout tool's own extraction,
+and the project's view check, once it read the views' tables as written,
+found 118 to 128 misses a corner against the routed slice on sign-off's
+extraction. The views are now written on sign-off's extraction (commit
+``9db5892``), which left only clock-to-output misses (34 to 39 a corner, up to
+17.5 ps). The top was routed again with those views.
+
+==============================  ===============  ===============  ===============
+Routed top                      C3 RTL           Port buffers     Views on
+                                                                  sign-off's
+                                                                  extraction
+==============================  ===============  ===============  ===============
+cells (no taps or fill)         31,240           31,664           31,998
+setup WNS at SS (ps)            +21.1            +29.2            +4.7
+hold WNS at FF (ps)             +15.4            +15.0            +7.1
+hold buffers                    1,691            --               2,406
+sign-off setup / hold (ps)      --               --               +11.7 / +7.7
+==============================  ===============  ===============  ===============
+
+With the new views the slice's outputs reach the top earlier than before, so
+the top's repair put more hold buffers on the record FIFO inputs behind
+``u_slice0``, and setup at the ingress credit registers (fed by ``u_slice0``'s
+credit bits) became the worst path. The slice of the final run reads setup
++18.2 ps and hold +5.5 ps at FF in the flow's own extraction, and sign-off
+gives +22.6 ps and +7.3 ps.
+
 Not checked here
 ----------------
 
-The figures above are the flow's own, on its extraction. Sign-off, the flat
-timing and the other checks of these databases are in the record of the
-sign-off run.
+The figures above are the flow's own, on its extraction, except where a row
+names sign-off. The whole sign-off, the flat timing and the other checks of
+the final databases are in ``2026-12-22-release``.

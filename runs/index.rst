@@ -16,6 +16,12 @@ Run                     Stage            WNS     TNS       Hold   Overflow  DRC 
 2026-12-22-closure      top, no block    +12.0   0         +15.2  1*        0    4,369.8   33,200
 2026-12-22-closure      top, blockage    +21.1   0         +13.8  8*        0    4,138.2   31,321
 2026-12-22-closure      top, C3 RTL      +21.1   0         +15.4  6*        0    4,147.6   31,240
+2026-12-22-closure      slice, ports     +18.2   0         +5.5   0         0    2,007.2   13,197
+2026-12-22-closure      top, ports       +29.2   0         +15.0  4*        0    4,191.0   31,664
+2026-12-22-closure      top, views       +4.7    0         +7.1   4*        0    4,218.4   31,998
+2026-12-22-release      slice GDS        +22.6   0         +7.3   0         0    2,007.2   13,197
+2026-12-22-release      top GDS          +11.7   0         +7.7   4*        0    4,218.4   31,998
+2026-12-22-release      flat, routed     +25.9   0         +7.5   --        --   --        --
 2026-12-22-own-checks   placement        +45.5   0         +8.4   --        --   --        --
 2026-12-22-own-checks   routed           +36.6   0         +13.7  --        --   --        --
 2026-12-22-signoff      slice GDS        +31.6   0         +10.4  0         0    2,039.1   13,599
