@@ -14,8 +14,10 @@ The figures come from three sources:
 
 - Cycles from the testbench: the latency run of ``make bench`` on the RTL and
   testbench as of commit ``037701e``.
-- The layout of the routed top of the closure record ``2026-12-22-closure``,
-  measured by ``make top-bus-report``. Its script reads the routed database of
+- The layout of the routed top of commit ``3e53d1a``, from the closure record
+  ``2026-12-22-closure``. This is also the layout that ``make signoff`` signed
+  off in the record ``2026-12-22-release``. It was measured by
+  ``make top-bus-report``. Its script reads the routed database of
   the top, with the slice abstract as the top sees it, and writes
   ``build/fct_top/buses.txt``. It stops with an error where a figure cannot be
   found, for example an unrouted net or a link that passes anything other than
@@ -52,25 +54,25 @@ Summary
      - k
      - k + 1 from the ingress register to the lane 0 register of
        ``u_slicek``
-     - channel links 11.49 to 20.30 um, no register in any channel
+     - channel links 11.47 to 19.28 um, no register in any channel
    * - record lane from ``u_slicek``
      - 67
      - back through ``u_slicek-1`` to ``u_slice0``, then the record FIFO
      - k
      - k + 1 from the lane 0 output register to the table read
-     - channel links 12.00 to 18.44 um, no register in any channel
+     - channel links 12.00 to 17.15 um, no register in any channel
    * - ``done_valid``, ``done_data``
      - 65
      - table register to north pins of the top region, M5 and M7
      - none
      - 1, register to pin, inside the measured done latency
-     - pin nets 1.14 to 6.72 um
+     - pin nets 1.17 to 7.79 um
    * - ``exp_*``
      - 130
      - export FIFO to north pins, M5 and M7
      - none
      - 1, register to pin, from the RTL (not counted by the testbench)
-     - pin nets 1.12 to 24.84 um
+     - pin nets 1.12 to 27.43 um
    * - clock, reset, ``scan_en``, scan
      - 7 a slice
      - south corridor to the slices' south pins (M5)
@@ -170,52 +172,52 @@ column gives the fewest and most vias on one bit.
      - Layers
    * - ``u_slice0`` to ``u_slice1``, descriptors
      - 297
-     - 11.60 to 20.30 (median 12.74)
+     - 11.56 to 19.26 (median 12.48)
      - 0 to 14
-     - 292 on 203 bits
-     - M4 39%, M6 30%, M2 18%, M3 7%, M5 5%
+     - 276 on 198 bits
+     - M4 39%, M6 32%, M2 19%, M3 7%, M5 4%
    * - ``u_slice1`` to ``u_slice0``, records
      - 201
-     - 12.00 to 18.13 (median 12.01)
-     - 0 to 16
-     - 74 on 72 bits
-     - M4 46%, M6 40%, M2 8%, M3 4%, M5 2%
+     - 12.00 to 17.05 (median 12.01)
+     - 0 to 18
+     - 66 on 65 bits
+     - M6 43%, M4 42%, M2 10%, M3 3%, M5 1%
    * - ``u_slice1`` to ``u_slice2``, descriptors
      - 297
-     - 11.52 to 19.99 (median 12.66)
-     - 0 to 16
-     - 292 on 203 bits
-     - M4 38%, M6 32%, M2 17%, M3 6%, M5 6%
+     - 11.47 to 19.28 (median 12.31)
+     - 0 to 14
+     - 275 on 198 bits
+     - M4 37%, M6 33%, M2 20%, M3 6%, M5 4%
    * - ``u_slice2`` to ``u_slice1``, records
      - 201
-     - 12.00 to 18.44 (median 12.05)
-     - 0 to 16
-     - 73 on 71 bits
-     - M4 43%, M6 42%, M2 9%, M3 4%, M5 2%
+     - 12.00 to 17.08 (median 12.05)
+     - 0 to 14
+     - 67 on 65 bits
+     - M6 46%, M4 38%, M2 11%, M3 3%, M5 1%
    * - ``u_slice2`` to ``u_slice3``, descriptors
      - 297
-     - 11.49 to 19.95 (median 12.63)
+     - 11.60 to 19.23 (median 12.36)
      - 0 to 16
-     - 290 on 201 bits
-     - M4 39%, M6 30%, M2 18%, M3 7%, M5 6%
+     - 274 on 198 bits
+     - M4 37%, M6 30%, M2 22%, M3 7%, M5 4%
    * - ``u_slice3`` to ``u_slice2``, records
      - 201
-     - 12.00 to 18.00 (median 12.04)
-     - 0 to 16
-     - 73 on 71 bits
-     - M4 43%, M6 43%, M2 8%, M3 4%, M5 2%
+     - 12.00 to 17.15 (median 12.04)
+     - 0 to 14
+     - 68 on 66 bits
+     - M6 44%, M4 40%, M2 11%, M3 3%, M5 2%
 
-A link without a buffer is 12.00 to 12.26 um long in every group, about the
-11.970 um channel. A buffered link is 11.49 to 20.30 um, because the jogs to
+A link without a buffer is 12.00 to 12.56 um long, about the 11.970 um
+channel. A buffered link is 11.47 to 19.28 um, because the jogs to
 the buffer add wire and the buffer's own width takes some away. About two
 thirds of the descriptor bits and a third of the record bits have a buffer.
 
-The 1,094 buffers on these links are 491 ``BUFx2``, 240 ``BUFx3``, 209
-``BUFx4f`` and 154 ``BUFx5`` cells, and each stands in the channel that its
-link crosses (366, 365 and 363 from west to east). None of the links holds a
-register or any other gate, since the report fails on a link that does. By
-their names the buffers come from the repair of slew and load (845
-``load_slew`` and 3 ``wire``) and from setup repair (246 ``rebuffer``), and
+The 1,026 buffers on these links are 421 ``BUFx2``, 264 ``BUFx3``, 190
+``BUFx4f``, 148 ``BUFx5`` and 3 ``BUFx6f`` cells. Each stands in the channel
+that its link crosses, 342 in each of the three channels. None of the links
+holds a register or any other gate, since the report fails on a link that
+does. By their names the buffers come from the repair of slew and load (802
+``load_slew`` and 5 ``wire``) and from setup repair (219 ``rebuffer``), and
 none from hold repair. Which limit each one met was not read.
 
 Ingress and record FIFO ends
@@ -228,10 +230,10 @@ driven by a buffer, and the last net before the pin is as follows.
 =====  ====================================  ==================
 Lane   Last net (um)                         Driving buffers
 =====  ====================================  ==================
-0      1.16 to 43.36 (median 17.97)          x = 39.9 to 75.8 um
-1      1.16 to 16.24 (median 4.79)           x = 60.8 to 75.8 um
-2      1.19 to 15.77 (median 3.24)           x = 61.3 to 75.7 um
-3      1.19 to 25.55 (median 10.29)          x = 51.8 to 75.8 um
+0      1.35 to 47.06 (median 24.16)          x = 35.9 to 75.8 um
+1      1.16 to 24.66 (median 4.76)           x = 52.3 to 75.8 um
+2      1.19 to 23.58 (median 3.32)           x = 53.6 to 75.8 um
+3      1.46 to 24.56 (median 10.06)          x = 52.9 to 75.7 um
 =====  ====================================  ==================
 
 The record lanes leave ``u_slice0`` westward into buffers and the record
@@ -241,21 +243,21 @@ FIFOs' other cells. Record lane j of ``u_slice0`` carries the records of
 =====  ====================================  ==============================
 Lane   Net out of the pin (um)               Loads
 =====  ====================================  ==============================
-0      1.19 to 38.87 (median 17.13)          71 buffers, 22 other cells,
-                                             x = 54.2 to 80.0 um
-1      1.39 to 41.87 (median 15.20)          67 buffers, 3 other cells,
-                                             x = 60.7 to 77.4 um
-2      1.44 to 32.86 (median 22.31)          67 buffers, 2 other cells,
-                                             x = 61.8 to 75.8 um
-3      1.45 to 34.04 (median 15.06)          70 buffers, 4 other cells,
-                                             x = 51.5 to 75.8 um
+0      1.49 to 39.82 (median 22.12)          71 buffers, 25 other cells,
+                                             x = 53.8 to 81.4 um
+1      1.40 to 29.13 (median 15.68)          67 buffers, 3 other cells,
+                                             x = 59.6 to 75.8 um
+2      1.48 to 46.04 (median 23.26)          67 buffers, 3 other cells,
+                                             x = 63.1 to 75.8 um
+3      1.41 to 29.99 (median 15.63)          67 buffers, no other cells,
+                                             x = 56.7 to 75.8 um
 =====  ====================================  ==============================
 
 Only these last nets were measured, not the whole path from the ingress
-register or to the record FIFO. The worst setup endpoint of the routed top,
-+21.1 ps at SS in the routed report of the same run, is a ``done_data``
-register of the table, reached from ``u_table.entry_record``, and not on the
-lanes.
+register or to the record FIFO. The worst setup path of the routed top at SS
+ends at ``g_ingress[3].u_ingress.credits[3]``, with +4.7 ps on the flow's own
+extraction and +11.7 ps on sign-off's extraction. It starts at the input port
+``desc3_tdata[13]`` and is not on the lanes.
 
 Done latency
 ------------
@@ -311,11 +313,11 @@ every leaf stands in the corridor.
 ==============  =====================  ==================================  ==========  =============
 Slice           Leaf buffer            Stands at (um), in the corridor     Leaf net    Layers
 ==============  =====================  ==================================  ==========  =============
-``u_slice0``    ``clkbuf_leaf_3_clk``  77.0, 9.0, at the west edge of      27.1 um     M6 81%, M5 14%
-                                       ``u_slice0``
-``u_slice1``    ``clkbuf_leaf_0_clk``  236.2, 11.2, under ``u_slice1``     44.3 um     M6 96%
-``u_slice2``    ``clkbuf_leaf_1_clk``  248.7, 11.2, under ``u_slice1``     39.9 um     M6 96%
-``u_slice3``    ``clkbuf_leaf_2_clk``  336.6, 11.2, under ``u_slice2``     45.4 um     M6 96%
+``u_slice0``    ``clkbuf_leaf_0_clk``  81.8, 9.6, under ``u_slice0``       21.5 um     M6 83%, M5 15%
+``u_slice1``    ``clkbuf_leaf_1_clk``  237.0, 10.4, under ``u_slice1``     46.3 um     M6 94%
+``u_slice2``    ``clkbuf_leaf_2_clk``  252.2, 10.4, under the channel      37.2 um     M6 93%
+                                       west of ``u_slice2``
+``u_slice3``    ``clkbuf_leaf_3_clk``  336.9, 11.2, under ``u_slice2``     45.2 um     M6 95%
 ==============  =====================  ==================================  ==========  =============
 
 Slice reset
@@ -330,25 +332,25 @@ and finds the register's D fed from ``u_core_reset_sync.stage2``.
 ================  ==================  ==============================  ==========  ======================
 Slice             Register at (um)    Corridor part                   Wire        Buffers, inverters
 ================  ==================  ==============================  ==========  ======================
-``u_slice0``      101.7, 2.3          under ``u_slice0``              14.2 um     0, 1
-``u_slice1``      152.0, 1.5          under ``u_slice0``              52.2 um     1, 1
-``u_slice2``      210.2, 10.7         under ``u_slice1``              80.9 um     2, 1
-``u_slice3``      214.6, 10.4         under ``u_slice1``              206.2 um    5, 1
+``u_slice0``      104.0, 7.7          under ``u_slice0``              47.4 um     0, 1
+``u_slice1``      199.6, 10.7         under ``u_slice1``              21.6 um     0, 1
+``u_slice2``      209.1, 10.4         under ``u_slice1``              83.4 um     2, 1
+``u_slice3``      213.4, 10.1         under ``u_slice1``              165.5 um    5, 1
 ================  ==================  ==============================  ==========  ======================
 
 The reset has the same number of stages to every slice but not the same wire.
-The registers for ``u_slice2`` and ``u_slice3`` stand together under
-``u_slice1``, inside the blocked part, so the reset of ``u_slice3`` runs
-206.2 um east through five buffers and an inverter. It is timed as a normal ``clk`` path.
+The registers for ``u_slice1``, ``u_slice2`` and ``u_slice3`` stand together
+under ``u_slice1``, inside the blocked part, so the reset of ``u_slice3`` runs
+165.5 um east through five buffers and an inverter. It is timed as a normal ``clk`` path.
 
 Scan
 ~~~~
 
-``scan_en`` drives a tree of 585 buffers, without inverters, to 4,774 loads
-across the top. 538 of the buffers stand in the top region, 30 in the
-corridor (8 under the channel west of ``u_slice0``, 16 under ``u_slice0`` and
-6 beyond it) and 17 in the channels. The nets at the slice pins are 74.6,
-79.2, 65.6 and 34.2 um (``u_slice0`` to ``u_slice3``).
+``scan_en`` drives a tree of 587 buffers, without inverters, to 4,774 loads
+across the top. 531 of the buffers stand in the top region, 33 in the
+corridor (8 under the channel west of ``u_slice0``, 18 under ``u_slice0`` and
+7 beyond it) and 23 in the channels. The nets at the slice pins are 1.4,
+2.3, 1.8 and 28.0 um (``u_slice0`` to ``u_slice3``).
 
 The top's ten scan ports are on the south edge of the top region between
 x = 52.9 and 64.1 um. ``scan_in`` uses M5 for nine pins and M7 for one, and
@@ -360,35 +362,36 @@ hold buffers only.
 =====  ============  =====================  =====================
 Chain  Slice         ``scan_in`` to pin     pin to ``scan_out``
 =====  ============  =====================  =====================
-0      ``u_slice0``  54.2 um, 2 buffers     56.4 um, 2 buffers
-1      ``u_slice0``  88.6 um, 4 buffers     90.3 um, 3 buffers
-2      ``u_slice1``  146.7 um, 6 buffers    154.4 um, 5 buffers
-3      ``u_slice1``  182.6 um, 7 buffers    186.4 um, 5 buffers
-4      ``u_slice2``  238.4 um, 7 buffers    242.0 um, 7 buffers
-5      ``u_slice2``  272.2 um, 6 buffers    279.5 um, 9 buffers
-6      ``u_slice3``  329.5 um, 5 buffers    338.0 um, 10 buffers
-7      ``u_slice3``  363.2 um, 11 buffers   367.3 um, 7 buffers
+0      ``u_slice0``  55.3 um, 2 buffers     57.5 um, 2 buffers
+1      ``u_slice0``  88.2 um, 3 buffers     91.2 um, 3 buffers
+2      ``u_slice1``  147.8 um, 5 buffers    152.6 um, 6 buffers
+3      ``u_slice1``  179.7 um, 5 buffers    184.0 um, 7 buffers
+4      ``u_slice2``  238.8 um, 8 buffers    241.1 um, 7 buffers
+5      ``u_slice2``  273.0 um, 5 buffers    274.1 um, 8 buffers
+6      ``u_slice3``  330.1 um, 6 buffers    332.9 um, 7 buffers
+7      ``u_slice3``  361.0 um, 6 buffers    364.9 um, 9 buffers
 =====  ============  =====================  =====================
 
 Top logic in the corridor
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The corridor holds 914 cells of the top, counted without taps, fill and
+The corridor holds 969 cells of the top, counted without taps, fill and
 decaps.
 
 ===============================  =====  =====  ===========  ==================  ===========
 Part of the corridor             Cells  Flops  Clock tree   Buffers, inverters  Other logic
 ===============================  =====  =====  ===========  ==================  ===========
-under the channel west of        239    43     3            123                 70
+under the channel west of        240    43     2            129                 66
 ``u_slice0``
-under ``u_slice0``               598    108    16           313                 161
-beyond ``u_slice0``              77     2      11           64                  0
+under ``u_slice0``               649    109    7            369                 164
+beyond ``u_slice0``              80     3      15           62                  0
 ===============================  =====  =====  ===========  ==================  ===========
 
 Beyond ``u_slice0`` the corridor holds only the clock tree, buffers and the
-reset registers of ``u_slice2`` and ``u_slice3``. The flops west of and
-under ``u_slice0`` are 149 record FIFO flops (16 of ``g_record[1]`` and 133
-of ``g_record[2]``) and the reset registers of ``u_slice0`` and ``u_slice1``.
+reset registers of ``u_slice1``, ``u_slice2`` and ``u_slice3``. The flops west
+of and under ``u_slice0`` are 151 record FIFO flops (18 of ``g_record[1]``,
+132 of ``g_record[2]`` and 1 of ``g_record[3]``) and the reset register of
+``u_slice0``.
 Some top logic stays in the corridor under ``u_slice0`` because the top
 region holds its synthesized cells and SRAMs at 51.9%, and with the hold
 buffers, the clock tree and repair the placer needs room beyond it. The
@@ -400,22 +403,28 @@ Record FIFOs
 
 ``make top-record-report`` places the 527 flops of each record FIFO and times
 the worst setup path that leaves them, at SS. A flop is in the corridor when
-it stands below the slices and east of the top region. Distances are taken
-in x plus y from the centre of the 22 arbiter registers, at (46.2, 91.5) um.
+its centre stands below the slices and more than 12.0 um west of
+``u_slice0`` (x > 65.040 um). Distances are taken in x plus y from the centre
+of the 22 arbiter registers, at (46.5, 93.0) um.
 
 ====  =====  ===========  ============  ===============  ==========  ==============================================
 FIFO  Flops  In corridor  Mean (um)     Farthest (um)    Setup (ps)  Endpoint of the worst path
 ====  =====  ===========  ============  ===============  ==========  ==============================================
-0     527    0            60.5          109.8            +49.6       ``u_table.u_collective_ram.u_macro/addr_in[2]``
-1     527    16           65.4          116.3            +62.9       ``u_table.u_collective_ram.u_macro/addr_in[2]``
-2     527    133          77.2          192.4            +78.5       ``u_table.read_record[45]`` (D)
-3     527    0            59.5          102.3            +49.5       ``u_table.u_collective_ram.u_macro/addr_in[2]``
+0     527    0            61.3          111.8            +39.0       ``u_table.u_collective_ram.u_macro/addr_in[0]``
+1     527    18           66.2          116.9            +40.9       ``u_table.u_collective_ram.u_macro/addr_in[0]``
+2     527    132          78.5          194.9            +46.0       ``u_table.u_collective_ram.u_macro/addr_in[0]``
+3     527    2            60.4          106.6            +70.9       ``u_table.u_collective_ram.u_macro/addr_in[0]``
 ====  =====  ===========  ============  ===============  ==========  ==============================================
 
 FIFO 2 has a quarter of its flops in the corridor and the farthest flop of
-all, and still the most setup slack of the four. Its worst path ends at a
-table register, while those of the other three end at the table SRAM's
-address.
+all, and still more setup slack than FIFO 0 and FIFO 1, which have few or no
+flops there. The worst path of every FIFO ends at the same address pin of the
+table SRAM.
+
+The corridor table above counts one ``g_record[3]`` flop where this table
+counts two. The top region ends at x = 65.052 um, 0.012 um east of this
+report's boundary, and one flop of FIFO 3 has its centre at x = 65.043 um,
+between the two.
 
 Tie-offs
 --------
@@ -447,7 +456,7 @@ The 498 tie cells all stand in channels, although the plan also allowed the
 corridor. The east descriptor outputs of ``u_slice3`` (``desc_out``, 297 pins)
 and west record lane 3 of ``u_slice1`` to ``u_slice3`` (67 pins each) are left open. The top
 also holds 43 ``TIELOx1`` and 4 ``TIEHIx1`` cells of its own logic, all in
-the top region, on nets of 0.16 to 1.55 um. Fifteen of them drive
+the top region, on nets of 0.18 to 1.31 um. Fifteen of them drive
 ``exp_tdata[126:112]``, which the export FIFO holds at zero.
 
 North pins
@@ -459,9 +468,9 @@ edge between x = 1.74 and 64.28 um, ``done_*`` west of ``exp_*``.
 ==========  =====  ============  ============================  ================================
 Bus         Pins   Layers        Pin net (um)                  Source
 ==========  =====  ============  ============================  ================================
-``done_*``  65     36 M5, 29 M7  1.14 to 6.72 (median 2.64)    65 registers, each behind a
+``done_*``  65     36 M5, 29 M7  1.17 to 7.79 (median 2.58)    65 registers, each behind a
                                                                buffer
-``exp_*``   130    36 M5, 94 M7  1.12 to 24.84 (median 6.13)   114 registers behind buffers,
+``exp_*``   130    36 M5, 94 M7  1.12 to 27.43 (median 5.67)   114 registers behind buffers,
                                                                15 tie cells, 1 input
                                                                (``exp_tready``)
 ==========  =====  ============  ============================  ================================
