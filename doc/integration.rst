@@ -146,8 +146,10 @@ Results on the sign-off layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` and ``make handoff-checks`` ran on the routed levels of commit
-``3e53d1a``. ``make handoff-cases`` showed each check failing on its bad input
-as planned.
+``3e53d1a``, once in the working tree and once in the fresh clone of the
+release run, with the same results. The GDS and SPEF files differ between
+the two only in the dates they carry. ``make handoff-cases`` showed each
+check failing on its bad input as planned.
 
 The stand-alone constraints give the same worst slacks as the committed ones
 at every level, mode and corner, and those equal sign-off's own figures
