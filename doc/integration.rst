@@ -147,8 +147,10 @@ Results on the sign-off layout
 
 ``make handoff`` and ``make handoff-checks`` ran on the routed levels of commit
 ``3e53d1a``, once in the working tree and once in the fresh clone of the
-release run, with the same results. The GDS and SPEF files differ between
-the two only in the dates they carry. ``make handoff-cases`` showed each
+release run, with the same results. The SPEF files of the two differ only in
+their date line. The GDS files have the same sizes and differ in 1,494 (slice)
+and 1,452 (top) bytes, which were not traced further. GDS records carry
+the date of writing. ``make handoff-cases`` showed each
 check failing on its bad input as planned.
 
 The stand-alone constraints give the same worst slacks as the committed ones
