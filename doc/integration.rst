@@ -367,15 +367,16 @@ flop and once for each inverter on its chain, and leaves the chain inverted
 when that count is odd. The top adds only buffers between its scan ports and
 the slice pins.
 
-=========  =============  =======  ============================  ===============
-Chains     Through        Flops    Order                         At ``scan_out``
-=========  =============  =======  ============================  ===============
-0, 2, 4, 6 slice chain 0  1,411    by clock leaf, 43 changes     inverted
-1, 3, 5, 7 slice chain 1  1,411    by clock leaf, 43 changes     inverted
-8          top            2,384    2,191 ``clk`` flops, lockup   not inverted
-                                   latch, 160 ``pclk`` flops
-9          top            2,385    by clock leaf                 inverted
-=========  =============  =======  ============================  ===============
+==========  =============  =======  ============================  ===============
+Chains      Through        Flops    Order                         At ``scan_out``
+==========  =============  =======  ============================  ===============
+0, 2, 4, 6  slice chain 0  1,411    by clock leaf, 43 changes     inverted
+1, 3, 5, 7  slice chain 1  1,411    by clock leaf, 42 changes     inverted
+8           top            2,384    2,191 ``clk`` flops by clock  not inverted
+                                    leaf, lockup latch, 160
+                                    ``pclk`` flops
+9           top            2,385    by clock leaf                 inverted
+==========  =============  =======  ============================  ===============
 
 The chains are stitched by location after global placement and walked again
 leaf by leaf once the clock tree stands, so the order in the flow's
