@@ -222,7 +222,7 @@ handoff-abstract-check: | $(handoff_layout)
 	grep -q '^ABSTRACT PASS' $(HANDOFF_WORK)/abstract.log
 
 # $(1) corner, $(2) timing view, $(3) log
-handoff_view_check = CHECK_LABEL="fct_slice $(1)" SAMPLE_STRIDE=16 VIEW_LIB=$(2) CHECK_LEFS="$(CHECK_CELL_LEFS)" \
+handoff_view_check = CHECK_LABEL="fct_slice $(1)" VIEW_LIB=$(2) CHECK_LEFS="$(CHECK_CELL_LEFS)" \
   CHECK_LIBERTY="$(call check_liberty,$(1))" SLICE_DEF=$(HANDOFF_FROM)/fct_slice/final.def \
   SLICE_SDC=$(CURDIR)/constraints/fct_slice.sdc SLICE_SPEF=$(HANDOFF_WORK)/fct_slice.spef CHECK_WORK=$(HANDOFF_WORK) \
   timeout 1800 $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_slice_liberty.tcl > $(3) 2>&1
@@ -236,14 +236,19 @@ handoff-views-check: $(HANDOFF_WORK)/fct_slice.spef
 	  grep -q '^VIEWS PASS' $$log || { grep -q '^VIEWS FAIL' $$log || echo "FAIL views $(corner): no verdict in $$log"; failed=1; };) \
 	exit $$failed
 
-# Bad inputs of the hand-off checks: budgets counted from the ideal edge again, the slice's
-# scan_en pin moved in its abstract, and the slice view's latest insertion 10% late
+# Bad inputs of the hand-off checks: budgets counted from the ideal edge again, the top's
+# crossing limits at its ports dropped, the slice's scan_en pin moved in its abstract, and in the
+# slice view the latest insertion 10% late, an output's wire back as pin capacitance and an
+# output's clock-to-output figures 2% early
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
-handoff-cases: $(HANDOFF)/fct_slice/fct_slice.func.ss.sdc $(HANDOFF_WORK)/fct_slice.spef
+handoff-cases: $(HANDOFF)/fct_slice/fct_slice.func.ss.sdc $(HANDOFF)/fct_top/fct_top.func.ss.sdc $(HANDOFF_WORK)/fct_slice.spef
 	@mkdir -p $(HANDOFF_CASES)
 	@awk -f tests/cases/sdc_budgets_unresolved.awk $(HANDOFF)/fct_slice/fct_slice.func.ss.sdc > $(HANDOFF_CASES)/fct_slice.func.ss.sdc
 	@$(call handoff_compare,fct_slice,func,SS,$(HANDOFF_CASES)/fct_slice.func.ss.sdc,$(HANDOFF_CASES)/sdc.log) || true
 	$(call expect_failure,sdc_budgets_unresolved,$(HANDOFF_CASES)/sdc.log,FAIL sdc.ports)
+	@awk -f tests/cases/sdc_crossing_port_limits_dropped.awk $(HANDOFF)/fct_top/fct_top.func.ss.sdc > $(HANDOFF_CASES)/fct_top.func.ss.sdc
+	@$(call handoff_compare,fct_top,func,SS,$(HANDOFF_CASES)/fct_top.func.ss.sdc,$(HANDOFF_CASES)/sdc_crossing.log) || true
+	$(call expect_failure,sdc_crossing_port_limits_dropped,$(HANDOFF_CASES)/sdc_crossing.log,FAIL sdc.pairs)
 	@awk -f tests/cases/abstract_pin_moved.awk $(HANDOFF_VIEWS)/fct_slice.lef > $(HANDOFF_CASES)/fct_slice.lef
 	@CHECK_LEFS="$(CHECK_CELL_LEFS)" ABSTRACT_LEF=$(HANDOFF_CASES)/fct_slice.lef SLICE_DEF=$(HANDOFF_FROM)/fct_slice/final.def \
 	  timeout 900 $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_abstract.tcl \
@@ -252,3 +257,9 @@ handoff-cases: $(HANDOFF)/fct_slice/fct_slice.func.ss.sdc $(HANDOFF_WORK)/fct_sl
 	@awk -f tests/cases/liberty_insertion_late.awk $(HANDOFF_VIEWS)/fct_slice_slow.lib > $(HANDOFF_CASES)/fct_slice_slow.lib
 	@$(call handoff_view_check,SS,$(HANDOFF_CASES)/fct_slice_slow.lib,$(HANDOFF_CASES)/views.log) || true
 	$(call expect_failure,liberty_insertion_late,$(HANDOFF_CASES)/views.log,MISS fct_slice SS clk max_clock_tree_path)
+	@awk -f tests/cases/liberty_output_capacitance.awk $(HANDOFF_VIEWS)/fct_slice_slow.lib > $(HANDOFF_CASES)/fct_slice_slow.lib
+	@$(call handoff_view_check,SS,$(HANDOFF_CASES)/fct_slice_slow.lib,$(HANDOFF_CASES)/views_capacitance.log) || true
+	$(call expect_failure,liberty_output_capacitance,$(HANDOFF_CASES)/views_capacitance.log,MISS fct_slice SS rec_out\[240\]: output pin capacitance)
+	@awk -f tests/cases/liberty_output_early.awk $(HANDOFF_VIEWS)/fct_slice_slow.lib > $(HANDOFF_CASES)/fct_slice_slow.lib
+	@$(call handoff_view_check,SS,$(HANDOFF_CASES)/fct_slice_slow.lib,$(HANDOFF_CASES)/views_early.log) || true
+	$(call expect_failure,liberty_output_early,$(HANDOFF_CASES)/views_early.log,MISS fct_slice SS desc_out\[0\] rising_edge cell_rise max)

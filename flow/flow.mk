@@ -134,9 +134,10 @@ SLICE_VIEWS := $(BUILD_DIR)/$(SLICE_DESIGN)/views
 SLICE_VIEW_CORNERS := slow typ fast
 
 # The views are timed on the parasitics that sign-off extracts (the kit's rules, in OpenROAD),
-# so that the top sees the slice as sign-off and the flat timing do.
+# so that the top sees the slice as sign-off and the flat timing do. The outputs' tables are then
+# set to OpenSTA's figures on the routed slice at each of their load points.
 $(SLICE_VIEWS)/views.digest: $(BUILD_DIR)/$(SLICE_DESIGN)/final.digest FORCE
-	$(call write_digest,$< $(FLOW_DIR)/abstract.tcl $(PROJECT_DIR)/scripts/handoff_extract.tcl,final,$(slice_CONFIG))
+	$(call write_digest,$< $(FLOW_DIR)/abstract.tcl $(PROJECT_DIR)/scripts/handoff_extract.tcl $(PROJECT_DIR)/scripts/view_tables.tcl,final,$(slice_CONFIG))
 $(SLICE_VIEWS)/fct_slice.lef: $(SLICE_VIEWS)/views.digest $(BUILD_DIR)/$(SLICE_DESIGN)/final.odb
 	mkdir -p $(SLICE_VIEWS)
 	HANDOFF_LEFS="$(CHECK_CELL_LEFS)" LEVEL_DEF=$(BUILD_DIR)/$(SLICE_DESIGN)/final.def RC_SCRIPT=$(CHECK_RC_SCRIPT) \
@@ -147,6 +148,12 @@ $(SLICE_VIEWS)/fct_slice.lef: $(SLICE_VIEWS)/views.digest $(BUILD_DIR)/$(SLICE_D
 	  $(slice_FLOW) CORNERS=$$corner run RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    STAGE_DB=$(BUILD_DIR)/$(SLICE_DESIGN)/final.odb VIEW_DIR=$(SLICE_VIEWS) VIEW_SPEF=$(SLICE_VIEWS)/fct_slice.spef || exit 1; \
 	done
+	$(foreach corner,SS TT FF,CHECK_LEFS="$(CHECK_CELL_LEFS)" CHECK_LIBERTY="$(call check_liberty,$(corner))" \
+	  SLICE_DEF=$(BUILD_DIR)/$(SLICE_DESIGN)/final.def SLICE_SDC=$(PROJECT_DIR)/constraints/fct_slice.sdc \
+	  SLICE_SPEF=$(SLICE_VIEWS)/fct_slice.spef CHECK_WORK=$(SLICE_VIEWS) VIEW_LIB=$(SLICE_VIEWS)/fct_slice_$(call view_corner,$(corner)).lib \
+	  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit $(PROJECT_DIR)/scripts/view_tables.tcl \
+	  > $(SLICE_VIEWS)/tables_$(corner).log 2>&1 || { tail -n 20 $(SLICE_VIEWS)/tables_$(corner).log; exit 1; }; \
+	  grep '^Set ' $(SLICE_VIEWS)/tables_$(corner).log;)
 	cp $(BUILD_DIR)/$(SLICE_DESIGN)/final.gds $(SLICE_VIEWS)/fct_slice.gds
 
 .PHONY: slice-views

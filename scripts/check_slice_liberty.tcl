@@ -18,7 +18,6 @@ proc need_file { name } {
 }
 
 set label [need CHECK_LABEL]
-set stride [need SAMPLE_STRIDE]
 
 # Arcs of the view as {pin {type {table {index values}}}}
 set view [need_file VIEW_LIB]
@@ -32,6 +31,8 @@ foreach {attribute unit} {time_unit {"1ps"} capacitive_load_unit {(1,fF)}} {
   }
 }
 set arcs {}
+set directions {}
+set capacitances {}
 set templates {scalar {variable_1 {} index_1 {} variable_2 {} index_2 {}}}
 set groups 0
 set pin ""
@@ -63,6 +64,12 @@ foreach line [split $text \n] {
     set type ""
     set template ""
     continue
+  } elseif { $pin ne "" && $type eq "" && [regexp {^direction\s*:\s*(\w+)\s*;} $line -> direction] } {
+    dict set directions $pin $direction
+    continue
+  } elseif { $pin ne "" && $type eq "" && [regexp {^capacitance\s*:\s*([-0-9.eE+]+)\s*;} $line -> capacitance] } {
+    dict set capacitances $pin $capacitance
+    continue
   } elseif { [string match "timing()*" $line] } {
     incr groups
     set type ""
@@ -79,7 +86,9 @@ foreach line [split $text \n] {
     set values ""
     continue
   } elseif { [regexp {^(rise|fall)_transition\(} $line] } {
+    # the transition tables are not compared, and their own axes must not reach a template
     set table ""
+    set template ""
     continue
   } elseif { $table ne "" && [regexp {^(index_[12])\("([^"]+)"\)} $line -> key numbers] } {
     dict set axes $key [lmap value [split $numbers ,] { string trim $value }]
@@ -159,7 +168,7 @@ proc load_axis { entries } {
   exit 1
 }
 
-proc load_value { entries load } {
+proc load_value { entries load {pick max} } {
   set best ""
   foreach entry $entries {
     lassign $entry axes numbers
@@ -179,33 +188,15 @@ proc load_value { entries load } {
     set y0 [lindex $row [expr { $upper - 1 }]]
     set y1 [lindex $row $upper]
     set value [expr { $y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0) }]
-    if { $best eq "" || $value > $best } {
+    if { $best eq "" || ($pick eq "max" ? $value > $best : $value < $best) } {
       set best $value
     }
   }
   return $best
 }
 
-# sample: single-bit ports, and every stride-th bit of each bus with its highest bit
-set sample {}
-set highest {}
-dict for {name types} $arcs {
-  if { [regexp {^(\w+)\[(\d+)\]$} $name -> bus bit] } {
-    if { $bit % $stride == 0 } {
-      lappend sample $name
-    }
-    if { ![dict exists $highest $bus] || $bit > [lindex [dict get $highest $bus] 0] } {
-      dict set highest $bus [list $bit $name]
-    }
-  } else {
-    lappend sample $name
-  }
-}
-dict for {bus top} $highest {
-  if { [lindex $top 1] ni $sample } {
-    lappend sample [lindex $top 1]
-  }
-}
+# every port with an arc
+set sample [dict keys $arcs]
 
 # routed slice
 foreach lef [need CHECK_LEFS] {
@@ -247,7 +238,7 @@ set_clock_uncertainty -hold 0 [all_clocks]
 set_input_delay 0 -clock clk [all_inputs -no_clocks]
 set_output_delay 0 -clock clk [all_outputs]
 
-# Each sampled output is loaded with one of its table's loads, the next one for the next port.
+# Each output is loaded with one of its table's loads, the next one for the next port.
 # Loads must be set before the parasitics are read, or the delay calculation keeps the old ones.
 set loads {}
 set turn 0
@@ -344,6 +335,9 @@ foreach {type table measured} $insertion {
 puts [format "INFO %s insertion over %d sinks: early %.3f/%.3f ps, late %.3f/%.3f ps (rise/fall)" $label [llength $sinks] \
   {*}[lmap {type table value} $insertion { set value }]]
 
+# Clock to output, latest and earliest, at the output's load. The latest arc gives the setup
+# figure and the earliest the hold figure at the top.
+set residual {}
 foreach name $sample {
   if { $name eq "clk" } {
     continue
@@ -353,10 +347,30 @@ foreach name $sample {
   if { [dict exists $loads $name] } {
     lassign [dict get $loads $name] position load
     foreach table {cell_rise cell_fall} edge {rise fall} {
-      set slack [get_property $port slack_max_$edge]
-      compare "$name rising_edge $table at $load fF" [load_value [dict get $types rising_edge $table] $load] \
-        [expr { [string is double -strict $slack] ? $period - $slack : $slack }]
+      set late [get_property $port slack_max_$edge]
+      set early [get_property $port slack_min_$edge]
+      foreach pick {max min} measured [list [expr { [string is double -strict $late] ? $period - $late : $late }] $early] {
+        set view [load_value [dict get $types rising_edge $table] $load $pick]
+        compare "$name rising_edge $table $pick at $load fF" $view $measured
+        if { [string is double -strict $measured] } {
+          dict lappend residual $pick [expr { $view - $measured }]
+        }
+      }
     }
+  }
+}
+# A latest arc below the routed figure or an earliest one above it is optimistic.
+dict for {pick differences} $residual {
+  puts [format "INFO %s clock to output, %s arcs over %d figures, view minus routed: %+.3f to %+.3f ps" $label \
+    [expr { $pick eq "max" ? "latest" : "earliest" }] [llength $differences] \
+    [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+}
+
+# An output's own capacitance is added to its load by some timers and left out by others.
+dict for {name direction} $directions {
+  if { $direction eq "output" && [dict exists $capacitances $name] && [dict get $capacitances $name] != 0 } {
+    puts "MISS $label $name: output pin capacitance [dict get $capacitances $name] fF, which timers count differently"
+    incr misses
   }
 }
 
@@ -366,9 +380,9 @@ if { $ports == 0 } {
   exit 1
 }
 if { $misses > 0 } {
-  puts "FAIL views $label: $misses of $compared figures miss (insertion and $ports sampled ports)"
+  puts "FAIL views $label: $misses of $compared figures miss (insertion and $ports ports)"
   puts "VIEWS FAIL $label"
 } else {
-  puts "PASS views $label: $compared figures within 1% or 0.5 ps (insertion and $ports sampled ports)"
+  puts "PASS views $label: $compared figures within 1% or 0.5 ps (insertion and $ports ports)"
   puts "VIEWS PASS $label"
 }
