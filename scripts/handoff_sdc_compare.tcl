@@ -63,11 +63,13 @@ read_spef [need_file CHECK_SPEF]
 # figures of the committed constraints
 set expected {}
 set ports {}
+set pairs {}
 set in [open [need_file CHECK_FIGURES]]
 foreach line [split [string trim [read $in]] \n] {
   switch -regexp -matchvar fields -- $line {
     {^worst (setup|hold) (\S+)$} { dict set expected [lindex $fields 1] [lindex $fields 2] }
     {^port (\S+) (\S+) (\S+)$} { dict set ports [lindex $fields 1] [lrange $fields 2 3] }
+    {^pair (\S+) (\S+) (\S+) (\S+)$} { dict set pairs [lrange $fields 1 2] [lrange $fields 3 4] }
     default {
       puts "FAIL input: unparsed line in $env(CHECK_FIGURES): $line"
       exit 1
@@ -75,8 +77,8 @@ foreach line [split [string trim [read $in]] \n] {
   }
 }
 close $in
-if { [dict size $expected] != 2 || [dict size $ports] == 0 } {
-  puts "FAIL input: $env(CHECK_FIGURES) lacks the worst slacks or the ports"
+if { [dict size $expected] != 2 || [dict size $ports] == 0 || [dict size $pairs] == 0 } {
+  puts "FAIL input: $env(CHECK_FIGURES) lacks the worst slacks, the ports or the clock pairs"
   exit 1
 }
 
@@ -132,6 +134,45 @@ if { [llength $differing] > 0 } {
   set failed 1
 } else {
   puts "PASS sdc.ports $label: $compared ports, setup and hold slack within $tolerance ps"
+}
+
+# worst slack of each launching and capturing clock
+proc worst_pair_slack { from to delay } {
+  set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -group_path_count 1]
+  if { [llength $ends] == 0 } {
+    return none
+  }
+  return [format %.3f [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]]
+}
+set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+set differing {}
+set timed 0
+foreach from $clocks {
+  foreach to $clocks {
+    if { ![dict exists $pairs [list $from $to]] } {
+      lappend differing "$from to $to: not in the figures"
+      continue
+    }
+    incr timed
+    lassign [dict get $pairs [list $from $to]] setup_reference hold_reference
+    set setup_slack [worst_pair_slack $from $to max]
+    set hold_slack [worst_pair_slack $from $to min]
+    if { ![same $setup_slack $setup_reference] || ![same $hold_slack $hold_reference] } {
+      lappend differing "$from to $to: setup $setup_slack ($setup_reference) hold $hold_slack ($hold_reference)"
+    }
+  }
+}
+if { $timed != [dict size $pairs] } {
+  lappend differing "[expr { [dict size $pairs] - $timed }] clock pairs of the figures are not in the constraints"
+}
+if { [llength $differing] > 0 } {
+  puts "FAIL sdc.pairs $label: [llength $differing] clock pairs time differently, as slack (committed):"
+  foreach line $differing {
+    puts "  $line"
+  }
+  set failed 1
+} else {
+  puts "PASS sdc.pairs $label: $timed clock pairs, worst setup and hold slack within $tolerance ps"
 }
 
 if { $failed } {
