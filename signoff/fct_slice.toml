@@ -90,3 +90,37 @@ model = ["macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
+
+# The testbench again, with a watch on the nine root clock gates (see
+# signoff/fct_top.toml). The slice keeps both of its gates when flattened.
+[[extra_bench]]
+top = "fct_tb"
+files = [
+  "rtl/fct_reset_sync.sv",
+  "rtl/fct_sram_256x32.sv",
+  "rtl/fct_sync.sv",
+  "rtl/fct_top.sv",
+  "rtl/fct_top_apb.sv",
+  "rtl/fct_top_arbiter.sv",
+  "rtl/fct_top_export.sv",
+  "rtl/fct_top_ingress.sv",
+  "rtl/fct_top_record_fifo.sv",
+  "rtl/fct_top_request.sv",
+  "rtl/fct_top_table.sv",
+  "tb/fct_ref_pkg.sv",
+  "tb/fct_stimulus_pkg.sv",
+  "tb/fct_tb.sv",
+  "tests/gate_watch.sv"
+]
+plusargs = [
+  "+test=workload",
+  "+test=latency +gate_station_only=7",
+  "+test=short",
+  "+test=backpressure",
+  "+test=resets",
+  "+test=apb +gate_station_only=7",
+  "+test=overflow",
+  "+test=duplicates",
+  "+test=idle +gate_station_only=7",
+  "+test=init"
+]

@@ -153,3 +153,25 @@ name = "fct_slice"
 lef = "build/fct_slice/views/fct_slice.lef"
 gds = "build/fct_slice/final.gds"
 lib = { slow = "build/fct_slice/views/fct_slice_slow.lib", typical = "build/fct_slice/views/fct_slice_typ.lib", fast = "build/fct_slice/views/fct_slice_fast.lib" }
+
+# The testbench again, with a watch on the root clock gates: each must stop
+# within the drain that the interface gives after its block's last port event.
+# Three runs also ask for station traffic past slices 0 to 2 while their own
+# gates stay stopped. The mutants check reads the flattened top, where
+# synthesis removes u_slice3's station gate with its tied-off registers, so
+# these runs accept its absence.
+[[extra_bench]]
+top = "fct_tb"
+files = ["tb/fct_ref_pkg.sv", "tb/fct_stimulus_pkg.sv", "tb/fct_tb.sv", "tests/gate_watch.sv"]
+plusargs = [
+  "+test=workload +gate_station3_optional",
+  "+test=latency +gate_station_only=7 +gate_station3_optional",
+  "+test=short +gate_station3_optional",
+  "+test=backpressure +gate_station3_optional",
+  "+test=resets +gate_station3_optional",
+  "+test=apb +gate_station_only=7 +gate_station3_optional",
+  "+test=overflow +gate_station3_optional",
+  "+test=duplicates +gate_station3_optional",
+  "+test=idle +gate_station_only=7 +gate_station3_optional",
+  "+test=init +gate_station3_optional"
+]
