@@ -51,14 +51,42 @@ CHECK_SRAM_MODELS := $(foreach sram,$(CHECK_SRAMS),$(PROJECT_DIR)/macros/$(sram)
 # simulations' rules, which depend on them.
 CHECK_VIEWS := $(VIEWS_DIR)/fct_slice.stage $(VIEWS_DIR)/fct_top.stage
 
+# Root clock gates: the gate watch's bench on the netlists that sign-off simulates, each
+# level's netlist with the other level's RTL. The kit cells are modelled from Liberty. The runs
+# are those of the watch's extra bench in signoff/fct_top.toml, less the leave to miss
+# u_slice3's station gate, which every netlist keeps.
+GATE_CELL_MODELS := $(CHECKS_DIR)/cells/liberty_cells.v
+GATE_LIBERTY := $(filter-out $(CHECK_LIB_DIR)/fakeram%,$(call check_liberty,TT))
+GATE_SLICE_SYNTH := $(BUILD_DIR)/fct_slice/synth/fct_slice.v
+GATE_SLICE_FINAL := $(BUILD_DIR)/fct_slice/work/results/asap7/fct_slice/base/6_final.v
+GATE_TOP_SYNTH := $(BUILD_DIR)/fct_top/synth/fct_top.v
+GATE_TOP_FINAL := $(BUILD_DIR)/fct_top/work/results/asap7/fct_top/base/6_final.v
+GATE_BENCH := $(PROJECT_DIR)/tb/fct_ref_pkg.sv $(PROJECT_DIR)/tb/fct_stimulus_pkg.sv $(PROJECT_DIR)/tb/fct_tb.sv \
+  $(PROJECT_DIR)/tests/gate_watch.sv
+# $(1) level whose RTL the netlist replaces, $(2) netlist
+gate_sources = $(GATE_CELL_MODELS) $(CHECK_SRAM_MODELS) $(PROJECT_DIR)/rtl/fct_pkg.sv \
+  $(filter-out $(PROJECT_DIR)/rtl/fct_pkg.sv $(PROJECT_DIR)/rtl/$(1).sv $(PROJECT_DIR)/rtl/$(1)_%,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))) \
+  $(2) $(GATE_BENCH)
+GATE_RUNS = $(PYTHON) -c 'import sys, tomllib; \
+  benches = tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []); \
+  print(*[run.replace(" +gate_station3_optional", "") for bench in benches if "tests/gate_watch.sv" in bench["files"] \
+    for run in bench["plusargs"]], sep="\n")' \
+  $(PROJECT_DIR)/signoff/fct_top.toml
+
+$(GATE_CELL_MODELS): $(GATE_LIBERTY) $(CHECKS_MK_DIR)/liberty_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(CHECKS_MK_DIR)/liberty_models.py $@.new $(GATE_LIBERTY)
+	@mv $@.new $@
+
 # The simulations name their tool, so their rules stand in tools/.
 include $(PROJECT_DIR)/tools/scan.mk
 include $(PROJECT_DIR)/tools/four_state.mk
 include $(PROJECT_DIR)/tools/activity.mk
+include $(PROJECT_DIR)/tools/gate_check.mk
 
 .PHONY: checks checks-views check-flat-timing check-targets check-idle-ratio check-ir check-cases
 
-checks: check-flat-timing check-targets check-scan check-four-state check-idle-ratio check-ir
+checks: check-flat-timing check-targets check-scan check-four-state check-gates check-idle-ratio check-ir
 
 # Netlist and parasitics of each level, written from its DEF
 $(VIEWS_DIR)/fct_slice.stage: $(SLICE_DEF) $(CHECKS_MK_DIR)/level_views.tcl
