@@ -3,19 +3,6 @@
 
 Registers and latches update with nonblocking assignments, so a flop that samples
 a latch on the edge that opens the latch takes its old value, as the cells do.
-"""Write zero-delay simulation models of the kit's cells from their Liberty views.
-
-Usage: liberty_models.py OUTPUT LIBERTY...
-
-Each output pin takes its Liberty function, each ff or latch group becomes a
-register, and an integrated clock gate becomes a latch that is open while its
-clock is low. Registers and latches update with nonblocking assignments, so a
-flop that samples a latch on the edge that opens it takes the latch's old
-value. A cell whose outputs the views do not describe stops the script.
-"""Write zero-delay simulation models of the kit's cells from their Liberty views.
-
-Registers and latches update with nonblocking assignments, so a flop that samples
-a latch on the edge that opens the latch takes its old value, as the cells do.
 """
 
 import gzip
@@ -40,15 +27,7 @@ def unquote(token):
 
 
 def parse(tokens, at):
-    """Write zero-delay simulation models of the kit's cells from their Liberty views.
-
-Registers and latches update with nonblocking assignments, so a flop that samples
-a latch on the edge that opens the latch takes its old value, as the cells do.
-"""Parse the statements of one group body from tokens[at] to its closing brace."""Write zero-delay simulation models of the kit's cells from their Liberty views.
-
-Registers and latches update with nonblocking assignments, so a flop that samples
-a latch on the edge that opens the latch takes its old value, as the cells do.
-"""
+    """Parse the statements of one group body from tokens[at] to its closing brace."""
     body = {"attrs": {}, "groups": []}
     while at < len(tokens) and tokens[at] != "}":
         name = tokens[at]
@@ -143,15 +122,7 @@ CLEAR_PRESET = {"L": "1'b0", "H": "1'b1", "X": "1'bx"}
 
 
 def register(group, lines):
-    """Write zero-delay simulation models of the kit's cells from their Liberty views.
-
-Registers and latches update with nonblocking assignments, so a flop that samples
-a latch on the edge that opens the latch takes its old value, as the cells do.
-"""Model one ff or latch group; its two state variables are regs."""Write zero-delay simulation models of the kit's cells from their Liberty views.
-
-Registers and latches update with nonblocking assignments, so a flop that samples
-a latch on the edge that opens the latch takes its old value, as the cells do.
-"""
+    """Model one ff or latch group; its two state variables are regs."""
     state, inverse = group["args"][:2]
     attrs = group["attrs"]
     lines.append(f"  reg {state}, {inverse};")
