@@ -229,9 +229,9 @@ define expect_failure
 	fi
 endef
 
-.PHONY: check-flat-timing-case check-targets-case check-idle-ratio-case check-ir-case
+.PHONY: check-flat-timing-case check-targets-case check-idle-ratio-case check-ir-case check-gates-case
 check-cases: check-flat-timing-case check-targets-case check-idle-ratio-case check-ir-case check-scan-case \
-  check-four-state-case
+  check-four-state-case check-gates-case
 
 # Slice wires ten times heavier: setup must fail in the functional mode at SS.
 check-flat-timing-case: $(CHECK_VIEWS)
@@ -292,3 +292,28 @@ check-ir-case: $(CHECK_VIEWS) $(ACTIVITY_DIR)/workload.pins.saif
 	  timeout 1800 $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECKS_MK_DIR)/ir_drop.tcl \
 	  > $(CASES_DIR)/ir/fct_top.log 2>&1 || true
 	$(call expect_failure,saif_scaled,$(CASES_DIR)/ir/fct_top.log,FAIL ir VDD fct_slice)
+
+# The synthesized slice with its own gate's enable tied to 1: in one run, the own gates of all
+# four slices must clock past their drain, and no other gate may.
+GATE_CASE_DIR := $(CHECKS_DIR)/gates/own_enable_tied
+GATE_CASE_LOG := $(GATE_CASE_DIR)/test=idle,gate_station_only=7.log
+
+check-gates-case:
+	@mkdir -p $(GATE_CASE_DIR)
+	@sed -f $(PROJECT_DIR)/tests/cases/gate_own_enable_tied.sed $(GATE_SLICE_SYNTH) > $(GATE_CASE_DIR)/fct_slice.v
+	@! cmp -s $(GATE_SLICE_SYNTH) $(GATE_CASE_DIR)/fct_slice.v \
+	  || { echo "gate_own_enable_tied: the edit matched nothing in $(GATE_SLICE_SYNTH)"; exit 1; }
+	@rm -f $(GATE_CASE_LOG)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gates-case-run GATE_CASE=own_enable_tied \
+	    GATE_CASE_LEVEL=fct_slice GATE_CASE_NETLIST=$(GATE_CASE_DIR)/fct_slice.v \
+	    GATE_CASE_RUN='+test=idle +gate_station_only=7' > $(GATE_CASE_DIR)/case.out 2>&1; then \
+	  cat $(GATE_CASE_DIR)/case.out; echo "gate_own_enable_tied: the gate check passed a bad input"; exit 1; \
+	fi; \
+	grep '^gate watch: .* edges past the limits' $(GATE_CASE_LOG) | sed 's/ gate [^:]*:.*, / gate: /'; \
+	own=$$(grep -c '^gate watch: u_slice[0-3] own gate .*, [1-9][0-9]* edges past the limits' $(GATE_CASE_LOG)); \
+	clean=$$(grep -c '^gate watch: .* gate .*, 0 edges past the limits' $(GATE_CASE_LOG)); \
+	if [ "$$own" = 4 ] && [ "$$clean" = 5 ] && grep -qx 'BENCH PASS' $(GATE_CASE_LOG); then \
+	  echo "gate_own_enable_tied: failed as planned"; \
+	else \
+	  cat $(GATE_CASE_DIR)/case.out; echo "gate_own_enable_tied: failed for another reason"; exit 1; \
+	fi
