@@ -394,7 +394,8 @@ package fct_ref_pkg;
     int errors;
     string name = "model";
 
-    // ingress view of the armed bits
+    // ingress view of the armed bits; a done collective is disarmed only at
+    // its done event, so the bench must take done events before transfers
     bit armed[COLLECTIVES];
 
     // Collective results are predicted as records are made, because they do
@@ -415,6 +416,15 @@ package fct_ref_pkg;
     bit [4:0]  collective_shift;
     int unsigned dropped;
     int unsigned strays;
+
+    // a command that the top serves after a given number of counted records
+    int         served_count;
+    int         command_after;
+    bit         command_write;
+    int         command_table;
+    int         command_entry;
+    bit [127:0] command_image;
+    bit [127:0] command_read;
 
     function new();
       foreach (slice[p])
@@ -450,6 +460,8 @@ package fct_ref_pkg;
       collective_shift = 0;
       dropped = 0;
       strays = 0;
+      served_count = 0;
+      command_after = -1;
     endfunction
 
     function void arm(bit [7:0] c, bit [15:0] expected);
@@ -475,10 +487,9 @@ package fct_ref_pkg;
         kept.delete();
         for (int i = 0; i < pending_records[p].size(); i++) begin
           record = pending_records[p][i];
-          if (record[7:0] == c) begin
+          if (record[7:0] == c)
             count++;
-            message_bins[bin_of({16'h0, record[55:40]}, message_shift, record[55:40] == 16'hFFFF)]--;
-          end else
+          else
             kept.push_back(record);
         end
         pending_records[p] = kept;
@@ -515,15 +526,21 @@ package fct_ref_pkg;
       if (!slice[p].process(d, record))
         return;
 
+      // The top takes records of one slice in order, so a record made after
+      // the one that closes its collective finds the collective disarmed.
+      if (!predicted[c].armed) begin
+        if (strays != 32'hFFFF_FFFF)
+          strays++;
+        return;
+      end
+
       pending_records[p].push_back(record);
       if (apply_record(predicted[c], record)) begin
         if (pending_done.exists(c))
           fail($sformatf("collective %0d done twice", c));
         pending_done[c] = done_word(c, predicted[c]);
-        armed[c] = 0;
-        count_bin(collective_bins[bin_of(collective_time(predicted[c]), collective_shift, predicted[c].saturated)]);
+        predicted[c].armed = 0;
       end
-      count_bin(message_bins[bin_of({16'h0, record[55:40]}, message_shift, record[55:40] == 16'hFFFF)]);
     endfunction
 
     function void done_event(bit [63:0] word);
@@ -535,6 +552,27 @@ package fct_ref_pkg;
       if (pending_done[c] !== word)
         fail($sformatf("done event of collective %0d: expected %016h, seen %016h", c, pending_done[c], word));
       pending_done.delete(c);
+      armed[c] = 0;
+    endfunction
+
+    // Queues a command that the top serves once `after` more counted records
+    // have been served. A read keeps the image that it should return.
+    function void serve_command_after(int after, bit write, int table_id, int entry, bit [127:0] image = '0);
+      command_after = served_count + after;
+      command_write = write;
+      command_table = table_id;
+      command_entry = entry;
+      command_image = image;
+      if (after == 0)
+        serve_command();
+    endfunction
+
+    function void serve_command();
+      if (command_write)
+        table_write(command_table, command_entry, command_image);
+      else
+        command_read = expected_image(command_table, command_entry);
+      command_after = -1;
     endfunction
 
     function void export_beat(bit [127:0] beat);
@@ -571,11 +609,16 @@ package fct_ref_pkg;
         fail($sformatf("slice %0d exported %s of a collective that is not armed", p, describe_record(record)));
         return;
       end
+      count_bin(message_bins[bin_of({16'h0, record[55:40]}, message_shift, record[55:40] == 16'hFFFF)]);
       if (apply_record(served[c], record)) begin
         served[c].armed = 0;
+        count_bin(collective_bins[bin_of(collective_time(served[c]), collective_shift, served[c].saturated)]);
         pending_collective_beat.push_back(collective_beat(c, served[c]));
       end
       served_history[c].push_back(pack_entry(served[c]));
+      served_count++;
+      if (served_count == command_after)
+        serve_command();
     endfunction
 
     function int outstanding();

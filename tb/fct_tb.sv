@@ -176,6 +176,15 @@ module fct_tb;
       since_release++;
       check_outputs();
 
+      // The done event disarms its collective at the edge before this one,
+      // so the model must see it ahead of this edge's transfers.
+      if (done_valid) begin
+        if (done_before)
+          fail("done_valid high in two consecutive cycles");
+        take_done();
+      end
+      done_before = done_valid;
+
       // descriptor handshakes
       for (int p = 0; p < PORTS; p++) begin
         handshake[p] = desc_valid[p] && desc_ready[p];
@@ -199,12 +208,6 @@ module fct_tb;
       end
       was_stalled = exp_tvalid && !exp_tready;
       stalled_beat = exp_tdata;
-      if (done_valid) begin
-        if (done_before)
-          fail("done_valid high in two consecutive cycles");
-        take_done();
-      end
-      done_before = done_valid;
     end
 
     // next cycle's inputs
