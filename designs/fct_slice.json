@@ -62,7 +62,8 @@
       "+test=overflow",
       "+test=duplicates",
       "+test=idle",
-      "+test=init"
+      "+test=init",
+      "+test=meetings"
     ]
   },
   "spec": "doc/interface.rst",

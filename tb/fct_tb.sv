@@ -120,7 +120,7 @@ module fct_tb;
   // ---------------------------------------------------------------------------
   // clk domain: drivers, sink and monitors in one block, so that the sampled
   // values and the bookkeeping of one edge are always seen together
-  typedef enum {SINK_READY, SINK_BLOCKED, SINK_RANDOM} sink_mode_e;
+  typedef enum {SINK_READY, SINK_BLOCKED, SINK_RANDOM, SINK_FROM} sink_mode_e;
 
   longint     cycle = 0;
   longint     accepted [PORTS];
@@ -128,8 +128,10 @@ module fct_tb;
   bit         log_accepts = 0;
   sink_mode_e sink_mode = SINK_READY;
   int         sink_allowance = 0;
+  longint     sink_open = 0;
   longint     beats = 0;
   longint     done_events = 0;
+  longint     done_edges [$];
 
   int     reset_edges = 0;
   longint since_release = 0;
@@ -225,6 +227,7 @@ module fct_tb;
     case (sink_mode)
       SINK_READY: exp_tready <= 1;
       SINK_BLOCKED: exp_tready <= sink_allowance > 0;
+      SINK_FROM: exp_tready <= cycle + 1 >= sink_open;
       default: exp_tready <= stimulus.pick(4) != 0;
     endcase
   end
@@ -261,6 +264,7 @@ module fct_tb;
   function automatic void take_done();
     int c = done_data[7:0];
     done_events++;
+    done_edges.push_back(cycle - 1);
     if (model.pending_done.exists(c)) begin
       latency[c] = int'(cycle - due_cycle[c] - 1);
       if (latency[c] > worst_latency)
@@ -546,6 +550,81 @@ module fct_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Commands placed in clk edges. The request of a COMMAND rises at the pclk
+  // edge that ends the first access cycle. We call the first clk edge after
+  // it edge 0. The synchroniser passes the request on at edge 1, the core
+  // copies the registers at edge 2, and from edge 3 a table command holds new
+  // records back. It issues at edge 4, or five edges after the last record
+  // that issued before it. A refused command finishes at edge 3.
+
+  localparam longint PCLK_PS = 10_000;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // Cycle of the first clk edge after a time. Edge n rises at the low phase
+  // plus n - 1 periods, as the clock generator makes them.
+  function automatic longint edge_after(longint time_ps, output longint margin_ps);
+    longint period_ps = longint'(period_ns * 1000.0);
+    longint low_ps = period_ps - longint'($floor(period_ns * 500.0));
+    longint phase = (time_ps - low_ps) % period_ps;
+    margin_ps = (phase < period_ps - phase) ? phase : period_ps - phase;
+    return (time_ps - low_ps) / period_ps + 2;
+  endfunction
+
+  // Posts a COMMAND after the caller's earlier transfers, at a pclk edge
+  // that keeps its request at least 100 ps from a clk edge, so the
+  // synchroniser's first flop cannot take it either way.
+  task automatic post_command(int code, int limit, output int ticket, output longint request_edge);
+    longint margin;
+    do begin
+      @(posedge pclk);
+      #0.1;
+      request_edge = edge_after(now_ps() - 100 + 3 * PCLK_PS, margin);
+    end while (margin < 100);
+    ticket = apb_queue.post(1, ADDR_COMMAND, code, limit, 0);
+  endtask
+
+  task automatic finish_command(int ticket, output bit error);
+    wait (apb_served >= ticket);
+    error = apb_result_error;
+  endtask
+
+  // returns between an edge and the next, once the monitor has taken the edge
+  task automatic after_edge(longint at);
+    if (cycle >= at)
+      fail($sformatf("edge %0d already passed at %0d", at, cycle));
+    wait (cycle >= at);
+    @(negedge clk);
+  endtask
+
+  // offers that start at an edge and follow at every edge that tready allows
+  function automatic void offer_from(int p, longint at, descriptor_t list [$]);
+    foreach (list[i])
+      stimulus.offer(p, list[i], at - 1);
+  endfunction
+
+  // the transfers of port p from an edge on, at consecutive edges but for gaps
+  function automatic void expect_transfers(int p, longint first, int count, string what, longint gap_from = 0,
+                                           int gap = 0);
+    longint at = first;
+    int seen = 0;
+    for (int i = 0; i < accept_cycles[p].size(); i++)
+      if (accept_cycles[p][i] >= first && seen < count) begin
+        if (at == gap_from && gap > 0)
+          at += gap;
+        if (accept_cycles[p][i] != at)
+          fail($sformatf("%s: port %0d transfer %0d at edge %0d, expected %0d", what, p, seen,
+                         accept_cycles[p][i], at));
+        at++;
+        seen++;
+      end
+    if (seen != count)
+      fail($sformatf("%s: port %0d made %0d of %0d transfers", what, p, seen, count));
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // runs
   initial begin
     foreach (desc_valid[p]) begin
@@ -568,6 +647,7 @@ module fct_tb;
       "duplicates": run_duplicates();
       "idle": run_idle();
       "init": run_init();
+      "meetings": run_meetings();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_quiet(20000, "the run's last traffic");
@@ -1627,6 +1707,291 @@ module fct_tb;
     if (total_first != BLOCKED_FILL || total_second != BLOCKED_FILL)
       fail($sformatf("ports took %0d, then %0d descriptors behind a blocked export, expected %0d",
                      total_first, total_second, BLOCKED_FILL));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Meetings placed at a given clk edge. Edges are counted from the first clk
+  // edge after a COMMAND's request rises (edge 0), and the model takes each
+  // command's effect at its edge.
+  localparam bit [7:0] FILLER = 153;
+  int filler_slot [PORTS] = '{default: 100};
+
+  task automatic write_data(bit [127:0] image);
+    for (int i = 0; i < 4; i++)
+      apb_write(ADDR_DATA0 + 12'(4 * i), image[32*i +: 32]);
+  endtask
+
+  // Seven records of FILLER fill the blocked export, which then has room for
+  // one beat and takes no further record.
+  task automatic block_export(int p);
+    sink_mode = SINK_BLOCKED;
+    sink_allowance = 0;
+    repeat (EXPORT_FIFO_DEPTH - 1) begin
+      stimulus.offer(p, stimulus.packet(filler_slot[p], FILLER, 0, 1, 1));
+      filler_slot[p]++;
+    end
+    wait_cycles(200);
+  endtask
+
+  task automatic run_meetings();
+    power_up();
+    log_accepts = 1;
+    arm(FILLER, 1000);
+    meeting_dropped_clear();
+    meeting_table_write();
+    meeting_done();
+    meeting_histograms();
+    meeting_rearm();
+    check_entry(TABLE_COLLECTIVE, FILLER);
+  endtask
+
+  // The clear of the dropped count issues at edge 4, with drops on ports 1
+  // and 2 at edges 1 to 6. The drops of edge 3 count at edge 4 and stay, so
+  // the count ends at 8.
+  task automatic meeting_dropped_clear();
+    localparam bit [7:0] UNARMED = 150;
+    descriptor_t drops [$];
+    longint request;
+    int ticket;
+    bit error;
+
+    for (int k = 0; k < 6; k++)
+      drops.push_back(stimulus.packet(k, UNARMED, 0, 1, 1));
+    write_data(0);
+    set_index(TABLE_CONTROL, 1);
+    post_command(COMMAND_WRITE, COMMAND_LIMIT, ticket, request);
+    offer_from(1, request + 1, drops);
+    offer_from(2, request + 1, drops);
+    after_edge(request + 2);
+    model.table_write(TABLE_CONTROL, 1, 0);
+    finish_command(ticket, error);
+    if (error)
+      fail("clear of the dropped count failed");
+    expect_transfers(1, request + 1, 6, "drops around a counter clear");
+    expect_transfers(2, request + 1, 6, "drops around a counter clear");
+    wait_quiet(500, "drops around a counter clear");
+    check_entry(TABLE_CONTROL, 1, "after a clear in a counting cycle");
+  endtask
+
+  // A write that arms WRITTEN issues at edge 4 while port 3 offers one-packet
+  // messages of WRITTEN at edges 2 to 6. Those up to edge 4 are dropped and
+  // the two after it close the collective.
+  task automatic meeting_table_write();
+    localparam bit [7:0] WRITTEN = 151;
+    bit [127:0] image = pack_entry(armed_entry(2));
+    descriptor_t messages [$];
+    longint request;
+    int ticket;
+    bit error;
+
+    for (int k = 0; k < 5; k++)
+      messages.push_back(stimulus.packet(40 + k, WRITTEN, 0, 1, 1));
+    write_data(image);
+    set_index(TABLE_COLLECTIVE, WRITTEN);
+    post_command(COMMAND_WRITE, COMMAND_LIMIT, ticket, request);
+    offer_from(3, request + 2, messages);
+    after_edge(request + 4);
+    model.table_write(TABLE_COLLECTIVE, WRITTEN, image);
+    finish_command(ticket, error);
+    if (error)
+      fail("write that arms a collective failed");
+    expect_transfers(3, request + 2, 5, "descriptors around a table write");
+    wait_quiet(1000, "descriptors around a table write");
+    check_entry(TABLE_COLLECTIVE, WRITTEN, "armed by a write");
+    check_entry(TABLE_CONTROL, 1, "after drops at a table write");
+  endtask
+
+  // CLOSING has one record counted from port 3. Three one-packet messages of
+  // it from port 0 wait at the top behind a full export that opens at edge
+  // -1. The first issues at edge 0 and closes CLOSING, whose done edge is
+  // edge 2, where the second issues and then finds it disarmed. A clear of
+  // the stray count holds records back from edge 3. The second stray counts
+  // at edge 4, where the clear would fall if it did not wait for the table
+  // pipeline, and the clear issues at edge 7 with the third stray behind it.
+  // Port 3 sends late duplicates of the complete slot at edges 0 to 4.
+  task automatic meeting_done();
+    localparam bit [7:0] CLOSING = 152;
+    descriptor_t duplicates [$];
+    longint request;
+    longint done_edge;
+    int ticket;
+    bit error;
+
+    clear_counters();
+    arm(CLOSING, 2);
+    stimulus.offer(3, stimulus.packet(5, CLOSING, 0, 1, 1));
+    wait_quiet(1000, "first record of the closing collective");
+    block_export(1);
+    for (int s = 1; s <= 3; s++)
+      stimulus.offer(0, stimulus.packet(s, CLOSING, 0, 1, 1));
+    wait_cycles(100);
+
+    repeat (5)
+      duplicates.push_back(stimulus.packet(5, CLOSING, 0, 1, 1));
+    write_data(0);
+    set_index(TABLE_CONTROL, 2);
+    post_command(COMMAND_WRITE, COMMAND_LIMIT, ticket, request);
+    sink_open = request - 1;
+    sink_mode = SINK_FROM;
+    done_edge = request + 2;
+    offer_from(3, done_edge - 2, duplicates);
+
+    // the third stray is served after the clear
+    after_edge(request + 7);
+    model.table_write(TABLE_CONTROL, 2, 0);
+    model.strays = 1;
+    finish_command(ticket, error);
+    if (error)
+      fail("clear of the stray count failed");
+    sink_mode = SINK_READY;
+    wait_quiet(1000, "records behind a closing record");
+    if (done_edges.size() == 0 || done_edges[$] != done_edge)
+      fail($sformatf("collective %0d done at edge %0d, expected %0d", CLOSING,
+                     done_edges.size() ? done_edges[$] : -1, done_edge));
+    expect_transfers(3, done_edge - 2, 5, "late duplicates around a done edge");
+    check_entry(TABLE_COLLECTIVE, CLOSING, "after its done edge");
+    check_entry(TABLE_CONTROL, 1, "after drops at a done edge");
+    check_entry(TABLE_CONTROL, 2, "after a clear between two strays");
+  endtask
+
+  // Six one-message collectives of port 0, each closing with a time of 12,
+  // wait at the top behind a full export that opens at edge -2. Three issue
+  // at edges -1, 1 and 3, the command holds the others back from edge 3 and
+  // issues at edge 8, once the record of edge 3 has written both bins.
+  task automatic histogram_batch(inout bit [7:0] c, input bit write, input int table_id, input int entry,
+                                 input bit [127:0] image);
+    localparam int COUNT = 6;
+    longint request;
+    int ticket;
+    bit error;
+    bit [31:0] word;
+    bit [127:0] result;
+    bit aborted;
+
+    for (int k = 0; k < COUNT; k++)
+      write_entry(TABLE_COLLECTIVE, c + k, pack_entry(armed_entry(1)));
+    block_export(1);
+    for (int k = 0; k < COUNT; k++) begin
+      descriptor_t d = stimulus.packet(64 + c + k, c + k, 0, 1, 2);
+      d.stamp = stimulus.port_stamp[0] + 1;
+      stimulus.offer_stamped(0, d);
+      d.offset = 1;
+      d.stamp += 12;
+      stimulus.offer_stamped(0, d);
+    end
+    wait_cycles(150);
+
+    if (write)
+      write_data(image);
+    set_index(table_id, entry);
+    post_command(write ? COMMAND_WRITE : COMMAND_READ, COMMAND_LIMIT, ticket, request);
+    sink_open = request - 2;
+    sink_mode = SINK_FROM;
+    model.serve_command_after(EXPORT_FIFO_DEPTH - 1 + 3, write, table_id, entry, image);
+    finish_command(ticket, error);
+    if (error)
+      fail($sformatf("command on table %0d entry %0d between records failed", table_id, entry));
+    sink_mode = SINK_READY;
+    wait_quiet(1000, "records around a histogram command");
+    if (!write) begin
+      for (int i = 0; i < 4; i++) begin
+        apb_transfer(0, ADDR_DATA0 + 12'(4 * i), 0, word, error, aborted);
+        result[32*i +: 32] = word;
+      end
+      model.apb.load(result);
+      if (result !== model.command_read)
+        fail($sformatf("read of table %0d entry %0d between records: expected %032h, read %032h",
+                       table_id, entry, model.command_read, result));
+    end
+    c += COUNT;
+  endtask
+
+  task automatic meeting_histograms();
+    bit [7:0] c = 160;
+    histogram_batch(c, 0, TABLE_MESSAGE_BINS, 12, '0);
+    histogram_batch(c, 1, TABLE_MESSAGE_BINS, 12, 128'h100);
+    histogram_batch(c, 0, TABLE_COLLECTIVE_BINS, 12, '0);
+    histogram_batch(c, 1, TABLE_COLLECTIVE_BINS, 12, 128'h200);
+    histogram_batch(c, 1, TABLE_CONTROL, 0, {19'h0, 5'd3, 3'h0, 5'd2});
+    check_histograms();
+  endtask
+
+  // Re-arm of REARMED with the export held. Port 0 has filled the export and
+  // its FIFO at the top, so slice 0 keeps its next records. Its burst of six
+  // packets on slot 0 ends at the disarm edge (edge 4) with the packet that
+  // completes the slot. The clear enters lane 0 right behind it, so the first
+  // clear step reads slot 0 two edges after that packet and takes its state
+  // from the merge stage. The record stays in slice 0, and the clear done
+  // follows it at the end of the walk. Port 2 offers REARMED at every edge
+  // from two before the disarm to two after the arm, but for the two edges
+  // of its own clear. The export opens once every other clear done has
+  // arrived. The nine records ahead of slice 0's clear done then issue at
+  // every second edge from the first after the opening, and the arm's entry
+  // write issues five edges after the last, 22 edges after the opening.
+  task automatic meeting_rearm();
+    localparam bit [7:0] REARMED = 190;
+    localparam int HOLD = 700;
+    localparam int ARM_AFTER_OPEN = 22;
+    descriptor_t burst [$];
+    descriptor_t stream [$];
+    longint request;
+    longint disarm;
+    longint arm_edge;
+    int drops;
+    int ticket;
+    bit error;
+
+    clear_counters();
+    arm(REARMED, 50);
+    sink_mode = SINK_BLOCKED;
+    sink_allowance = 0;
+    repeat (EXPORT_FIFO_DEPTH - 1 + TOP_RECORD_FIFO_DEPTH) begin
+      stimulus.offer(0, stimulus.packet(filler_slot[0], FILLER, 0, 1, 1));
+      filler_slot[0]++;
+    end
+    wait_cycles(300);
+
+    set_index(TABLE_COLLECTIVE, REARMED);
+    apb_write(ADDR_ARG, 3);
+    post_command(COMMAND_ARM, ARM_LIMIT, ticket, request);
+    disarm = request + 4;
+    sink_open = disarm + HOLD;
+    sink_mode = SINK_FROM;
+    arm_edge = sink_open + ARM_AFTER_OPEN;
+
+    for (int g = 1; g < 6; g++)
+      burst.push_back(stimulus.packet(0, REARMED, g, 1, 6));
+    burst.push_back(stimulus.packet(0, REARMED, 0, 1, 6));
+    offer_from(0, disarm - 5, burst);
+
+    for (int k = 0; k < 3; k++)
+      stream.push_back(stimulus.packet(10 + k, REARMED, 0, 1, 2));
+    drops = int'(arm_edge - disarm) - 2;
+    repeat (drops)
+      stream.push_back(stimulus.packet(30, REARMED, 0, 1, 1));
+    for (int k = 0; k < 2; k++)
+      stream.push_back(stimulus.packet(20 + k, REARMED, 0, 1, 1));
+    offer_from(2, disarm - 2, stream);
+
+    after_edge(disarm);
+    model.armed[REARMED] = 0;
+    model.predicted[REARMED].armed = 0;
+    void'(model.make_strays(REARMED));
+    after_edge(arm_edge);
+    model.arm(REARMED, 3);
+    finish_command(ticket, error);
+    if (error)
+      fail("re-arm with the export held failed");
+    sink_mode = SINK_READY;
+
+    // slot 0 was emptied, so one packet makes a new message
+    stimulus.offer(0, stimulus.packet(0, REARMED, 0, 6, 6));
+    wait_quiet(4000, "re-arm with the export held");
+    expect_transfers(0, disarm - 5, 6, "burst ahead of the clear");
+    expect_transfers(2, disarm - 2, stream.size(), "descriptors through the arm", disarm + 2, 2);
+    check_entry(TABLE_COLLECTIVE, REARMED, "after the re-arm with the export held");
+    check_entry(TABLE_CONTROL, 1, "after descriptors through an arm");
+    check_entry(TABLE_CONTROL, 2, "after a record held in slice 0 through its clear");
   endtask
 
 endmodule
