@@ -63,7 +63,8 @@
       "+test=duplicates",
       "+test=idle",
       "+test=init",
-      "+test=meetings"
+      "+test=meetings",
+      "+test=reset_window"
     ]
   },
   "spec": "doc/interface.rst",

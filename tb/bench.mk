@@ -1,7 +1,8 @@
 # Testbench runs in Verilator: make bench
 
 BENCH_DIR := build/bench
-BENCH_RUNS := workload latency short backpressure resets apb overflow duplicates idle init meetings
+BENCH_RUNS := workload latency short backpressure resets apb overflow duplicates idle init meetings \
+  reset_window
 BENCH_PERIOD_NS ?= 0.941
 BENCH_RTL := rtl/fct_pkg.sv \
   $(filter-out rtl/fct_pkg.sv,$(sort $(wildcard rtl/*.sv))) \

@@ -648,6 +648,7 @@ module fct_tb;
       "idle": run_idle();
       "init": run_init();
       "meetings": run_meetings();
+      "reset_window": run_reset_window();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_quiet(20000, "the run's last traffic");
@@ -1992,6 +1993,52 @@ module fct_tb;
     check_entry(TABLE_COLLECTIVE, REARMED, "after the re-arm with the export held");
     check_entry(TABLE_CONTROL, 1, "after descriptors through an arm");
     check_entry(TABLE_CONTROL, 2, "after a record held in slice 0 through its clear");
+  endtask
+
+  // rst_n falls in the cycle that follows edge d after the core finished a
+  // COMMAND, for d up to two pclk cycles. A refused arm finishes at edge 3
+  // and a write at edge 5. Either completes with its own result, and the
+  // reset then clears the written entry.
+  task automatic run_reset_window();
+    localparam bit [7:0] TARGET = 195;
+    int delays [12] = '{0, 1, 2, 3, 4, 5, 7, 10, 13, 16, 19, 21};
+    bit [127:0] image = 128'h0000_0000_1234_5678_0000_1000_0002_0009;
+    string what;
+    longint request;
+    longint finish;
+    int ticket;
+    bit error;
+
+    power_up();
+    foreach (delays[i])
+      for (int refused = 1; refused >= 0; refused--) begin
+        if (refused) begin
+          what = "refused arm";
+          set_index(TABLE_COLLECTIVE, TARGET);
+          apb_write(ADDR_ARG, 0);
+          post_command(COMMAND_ARM, COMMAND_LIMIT, ticket, request);
+          finish = request + 3;
+        end else begin
+          what = "write";
+          write_data(image);
+          set_index(TABLE_COLLECTIVE, TARGET);
+          post_command(COMMAND_WRITE, COMMAND_LIMIT, ticket, request);
+          finish = request + 5;
+        end
+        fork
+          finish_command(ticket, error);
+          begin
+            after_edge(finish + delays[i]);
+            rst_n = 0;
+            wait_cycles(12);
+            release_clk_reset();
+          end
+        join
+        if (error !== refused[0])
+          fail($sformatf("%s finished %0d edges before rst_n fell: pslverr %b", what, delays[i], error));
+        wait_all_ready();
+        check_entry(TABLE_COLLECTIVE, TARGET, "after a reset behind a finished command");
+      end
   endtask
 
 endmodule
