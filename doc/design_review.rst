@@ -204,5 +204,5 @@ results are kept under runs/.
      - The result register has no reset and is written only when a command
        finishes, so it keeps the finished command's result through the
        reset. Synthesis of the top gave 19,549 cells.
-     - no bench run places a reset in that window; the interface's reset
-       table says so
+     - ``reset_window``, which passes for a refused command and fails for
+       a finished write (README, Open items)

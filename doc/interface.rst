@@ -710,15 +710,17 @@ Slices
      - The descriptor completes first and its record leaves ahead of the
        clear done. The clear step then finds the slot complete and empties
        it if it holds the cleared collective.
-     - no bench run exercises this
+     - ``meetings``, where the packet that completes slot 0 is the last
+       descriptor that port 0 takes before its clear, so the first clear
+       step reads slot 0 two edges after that packet
    * - clear done and records that the slice made before it
      - Clear done leaves the slice behind those records, and the top
        releases it only after it has taken them. Records of the cleared
        collective among them therefore count as strays and never toward the
        new arm.
      - ``apb``, which holds the export while slice 3's clear done waits
-       behind records in the top's FIFO (the slice's own ordering is
-       exercised by no run)
+       behind records in the top's FIFO, and ``meetings``, where slice 0
+       still holds a record of the cleared collective when its walk ends
 
 Ingress and counters
 ~~~~~~~~~~~~~~~~~~~~
@@ -737,11 +739,14 @@ Ingress and counters
      - The dropped-descriptor counter holds that cycle's count after the
        clear. The stray-record counter never counts in the cycle of a clear,
        because a command runs only on a drained record pipeline.
-     - no bench run exercises this
+     - ``meetings``, with drops on two ports one edge before the clear of
+       the dropped count, and a stray that counts at the edge where a clear
+       of the stray count would issue if it did not wait for the pipeline
    * - a descriptor transferred at the edge where its collective's armed bit
        changes (arm, disarm, table write or done)
      - The descriptor is checked against the bit as it was before that edge.
-     - no bench run exercises this
+     - ``meetings``, at the edges of a table write, of the disarm and the
+       arm of a re-arm, and of a done event
    * - a clear command and descriptors on one port
      - The port holds ``tready`` low while the clear waits. The clear enters
        the lane behind every descriptor already accepted and uses a
@@ -783,7 +788,8 @@ Record path
    * - a record of a collective taken after the record that made it done
      - The record is a stray. The armed bit is cleared at the edge that
        raises ``done_valid``, before the next record looks it up.
-     - no bench run exercises this
+     - ``meetings``, with the next record of the same slice taken two edges
+       after the closing one
    * - message beats of several slices
      - Free order between slices, and record order for each slice.
      - every run
@@ -824,11 +830,12 @@ it sees its result.
        increment it
      - Served whole in order, as for the collective table. A write is
        followed by the increments served after it.
-     - no bench run exercises this
+     - ``meetings``, with reads and writes of a message bin and of a
+       collective bin, each after three records of a batch of six
    * - a shift write while records are in flight
      - Records served before the write, their collective bins included, use
        the old shifts. Records served after it use the new ones.
-     - no bench run exercises this
+     - ``meetings``, as for the bins
 
 Arm against traffic
 ~~~~~~~~~~~~~~~~~~~
@@ -848,7 +855,8 @@ The steps are those given under Arming, for collective C.
      - ``apb``
    * - descriptors of C at a port while the arm runs
      - They are dropped and counted until step 4.
-     - no bench run exercises this
+     - ``meetings``, with a descriptor of C at every edge from two before
+       step 1 to two after step 4
    * - slots that hold C, open or complete, when the clear reaches them
      - They are emptied, so later packets of C start new messages.
      - ``apb``
@@ -884,7 +892,10 @@ Reset of one domain
      - The COMMAND completes with its own result, because the result register
        keeps its value through the reset. Its effect on the table is then
        cleared by the reset like every other entry.
-     - no bench run exercises this
+     - ``reset_window``, with ``rst_n`` falling 0 to 21 cycles after the
+       core finished a refused arm or a write. The run fails, because a write
+       with ``rst_n`` falling up to 3 cycles after its finish completes with
+       ``apb_pslverr`` = 1 (README, Open items).
    * - ``presetn`` alone while traffic flows
      - Analysis, export and done events go on unchanged.
      - ``resets``

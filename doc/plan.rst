@@ -766,10 +766,63 @@ is written from the specification by someone other than the RTL's author and
 uses the reference model as its scoreboard. Its runs are the workload (one
 descriptor every two cycles on every port, back-to-back descriptors of one
 message, out of order, duplicates and overflows, then an idle window), latency,
-short, backpressure, resets, apb, overflow, duplicates, idle and init. Two
-Murphi models, one of the slot messages and one of the slot pipeline cycle
-by cycle, are run by ``make model``. The design review table lists which run
-covers each finding.
+short, backpressure, resets, apb, overflow, duplicates, idle, init, meetings
+and reset_window. Two Murphi models, one of the slot messages and one of the
+slot pipeline cycle by cycle, are run by ``make model``. The design review
+table lists which run covers each finding.
+
+The meetings and reset_window runs place requests at given ``clk`` edges from
+the ports alone. We count edges from the first ``clk`` edge after a COMMAND's
+request rises, which the bench computes from the ``pclk`` edge that ends the
+access cycle. From there a table command issues at edge 4, or five edges after
+the last record ahead of it, and a refused one finishes at edge 3. Descriptors
+are offered for exact edges, and the export is let go at an exact edge to
+release records waiting at the top, which then issue every second edge. The
+model takes each command's effect at its edge. The meetings run brings every
+meeting of the interface's tables that no other run makes to its edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Meeting
+     - Where it happens (edge 0 is the command's first edge)
+   * - counter clear and drops in one cycle
+     - The clear of the dropped count issues at edge 4, and ports 1 and 2
+       drop at edges 1 to 6. The drops of edge 3 count at edge 4 and stay.
+   * - stray count and its clear
+     - Three records of one collective wait at the top. The first issues at
+       edge 0 and closes the collective, the second issues at the done edge 2
+       and counts as a stray at edge 4, and the clear of the stray count,
+       pending from edge 3, issues at edge 7. The third stray follows it.
+   * - descriptor at an armed-bit edge
+     - A table write that arms a collective issues at edge 4 while port 3
+       offers it at edges 2 to 6. Port 3 also offers a late duplicate at
+       every edge around the done edge above, and port 2 a descriptor at
+       every edge around the disarm and the arm of the re-arm below.
+   * - record after the closing record
+     - The second record above, at the done edge.
+   * - histogram commands and shift write between records
+     - Six closing records wait at the top and issue at edges -1, 1 and 3,
+       then after the command, which issues at edge 8. There is one such
+       batch for a read and a write of message bin 12, for a read and a write
+       of collective bin 12, and for a write of both shifts.
+   * - re-arm against slot 0 and slice 0's records
+     - Port 0 has filled the export and its FIFO at the top. Its six packets
+       of slot 0 end at the disarm edge (edge 4) with the one that completes
+       the slot, so the clear step on slot 0 comes two edges after that
+       packet and takes its state from the merge stage. The record stays in
+       slice 0 through the walk, and the clear done follows it. The export
+       opens 700 edges after the disarm, and the entry write issues 22 edges
+       later, five after the top takes that record as a stray.
+   * - descriptors through the arm
+     - Port 2 offers the re-armed collective at every edge from two before
+       the disarm to two after the entry write.
+
+Each placement was confirmed once with a copy of the bench that reads the
+design's internal signals, which the committed bench must not do. The
+reset_window run lets ``rst_n`` fall 0 to 21 cycles after the core finished
+a refused arm or a write. It fails for the write (README, Open items).
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
