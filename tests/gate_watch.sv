@@ -134,7 +134,7 @@ module fct_gate_watch (
         ok = 0;
       end
     if (!ok) begin
-      $error("gate watch: %0d clock gates found, expected the %0d root gates", fct_gate_pkg::names.size(), GATES);
+      $error("gate watch: the %0d clock gates found do not match the %0d root gates", fct_gate_pkg::names.size(), GATES);
       $finish;
     end
     $display("gate watch: %0d root gates found", fct_gate_pkg::names.size());
