@@ -7,8 +7,9 @@ R1 to R11. A second reading of the corrected plan found S1 to S5, and the fix
 for S2 widened the lanes, which was reviewed in the same way (C1). Nothing was
 simulated for either review. C2 records the slice floorplan as built, which
 the first placements changed. Its cases come from the run records and the
-floorplan check, not from a separate reading. C3 is an RTL change made after
-the freeze, found by reading the RTL against the interface. The last column names the
+floorplan check, not from a separate reading. C3 and C4 are RTL changes made
+after the freeze. C3 was found by reading the RTL against the interface and C4
+by a directed testbench run. The last column names the
 testbench run (``+test=...``) or the check that covers each finding, and their
 results are kept under runs/.
 
@@ -204,5 +205,18 @@ results are kept under runs/.
      - The result register has no reset and is written only when a command
        finishes, so it keeps the finished command's result through the
        reset. Synthesis of the top gave 19,549 cells.
-     - ``reset_window``, which passes for a refused command and fails for
-       a finished write (README, Open items)
+     - ``reset_window``
+   * - C4
+     - Change after the RTL freeze. Case from the ``reset_window`` run: a
+       COMMAND write that the core has finished, with ``rst_n`` falling up
+       to 3 ``clk`` cycles later, completed with ``apb_pslverr`` = 1. The
+       reset cleared the acknowledge before a ``pclk`` edge had sampled it,
+       and the APB side then took the core's falling ``ready`` for a
+       command cut by the reset. The interface asks for the command's own
+       result.
+     - minor
+     - The acknowledge has no reset. It rises when the command finishes and
+       falls only when the synchronised request has fallen, so the ``pclk``
+       side always samples it, and the core's ``ready`` falls after it. A
+       command cut before it finished still ends with ``apb_pslverr`` = 1.
+     - ``reset_window``, ``resets``

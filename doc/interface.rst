@@ -889,13 +889,12 @@ Reset of one domain
        and an arm cut by the reset)
    * - ``rst_n`` falling within two ``pclk`` cycles after the core finished a
        COMMAND
-     - The COMMAND completes with its own result, because the result register
-       keeps its value through the reset. Its effect on the table is then
+     - The COMMAND completes with its own result, because the acknowledge
+       stays up until the request falls and the result register keeps its
+       value, both through the reset. Its effect on the table is then
        cleared by the reset like every other entry.
      - ``reset_window``, with ``rst_n`` falling 0 to 21 cycles after the
-       core finished a refused arm or a write. The run fails, because a write
-       with ``rst_n`` falling up to 3 cycles after its finish completes with
-       ``apb_pslverr`` = 1 (README, Open items).
+       core finished a refused arm or a write
    * - ``presetn`` alone while traffic flows
      - Analysis, export and done events go on unchanged.
      - ``resets``

@@ -822,7 +822,8 @@ meeting of the interface's tables that no other run makes to its edge:
 Each placement was confirmed once with a copy of the bench that reads the
 design's internal signals, which the committed bench must not do. The
 reset_window run lets ``rst_n`` fall 0 to 21 cycles after the core finished
-a refused arm or a write. It fails for the write (README, Open items).
+a refused arm or a write. It found the fault recorded as C4 in the design
+review.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~

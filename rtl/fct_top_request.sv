@@ -154,19 +154,27 @@ module fct_top_request
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= HOLD;
-      ack <= 1'b0;
       busy <= 1'b0;
       ready <= 1'b0;
     end else begin
       state <= state_next;
-      ack <= state_next == ACK;
       busy <= (state_next != HOLD) && (state_next != IDLE);
       ready <= state_next != HOLD;
     end
   end
 
-  // The pclk side can still see an acknowledge for two of its cycles after a reset here, so
-  // the result that goes with it is kept through the reset.
+  // A reset here must not take back the acknowledge of a command that has just finished,
+  // because the pclk side may not have sampled it yet and would then refuse the command. The
+  // acknowledge therefore has no reset and stays up until the request falls, and the result
+  // that goes with it is kept through the reset as well.
+  always_ff @(posedge clk) begin
+    if (state_next == ACK) begin
+      ack <= 1'b1;
+    end else if (!request_sync) begin
+      ack <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (finish) begin
       response_error <= finish_error;
