@@ -608,6 +608,105 @@ credits only after its own. ``descN_tready`` therefore stays low for at least
 256 cycles after ``rst_n`` rises and rises within 300 cycles. A bench starts
 traffic and commands once all four ``tready`` are high.
 
+Clock gating
+------------
+
+The design stops the clock of a block that has nothing to do. It has nine
+root gates: an own gate and a station gate in each slice, and one gate at the
+top. The own gate clocks the slice's lane 0 registers, queue, slot pipeline,
+record FIFO, credits and walks, and the station gate clocks the stations for
+the other slices' lanes. The top's gate clocks the record FIFOs, the arbiter,
+the tables, the histograms and the export. Each gate is a kit clock gate cell
+(``ICGx2_ASAP7_75t_R``, gated clock on ``GCLK``) at the root of its block's
+clock, in the RTL and in every netlist, so a bench can count its clock edges
+there. The ingress, the armed bits and the APB logic are not gated.
+
+A gate runs only while its block has work, and that work always starts with
+an event at the top's ports. A gate gives a clock edge only within 40 cycles
+after a port event that concerns its block, or within 300 cycles after
+``rst_n`` rises. Cycles are rising edges of ``clk``, counted from the edge at
+which the event is sampled. An access to any APB register other than COMMAND
+concerns no gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Port event
+     - Gates it concerns
+   * - ``rst_n`` low
+     - every gate
+   * - a transfer on ``descN``
+     - own gate of ``u_sliceN``, station gates of ``u_slice0`` to
+       ``u_sliceN-1``, top
+   * - ``exp_tvalid`` high with a message beat of slice N (bit 127 = 0,
+       bits 65:64 = N)
+     - own gate of ``u_sliceN``, station gates of ``u_slice0`` to
+       ``u_sliceN-1``, top
+   * - ``exp_tvalid`` high with a collective beat, ``done_valid`` high
+     - top
+   * - ``exp_tvalid`` high while ``exp_tready`` is low
+     - every gate
+   * - a write to COMMAND, from its setup phase until ``apb_pready``
+     - every gate
+   * - ``presetn`` low during a write to COMMAND
+     - every gate, until a later write to COMMAND completes
+
+A stalled export holds records in every slice, so every gate may run while it
+lasts. A COMMAND that ``presetn`` cuts goes on in the ``clk`` domain with
+nothing to show at the ports, and the next COMMAND completes only after it
+(see Resets).
+
+The station gates run for the lanes of other slices while the own gates stay
+stopped. A descriptor on ``desc3``, for example, runs the station gates of
+``u_slice0`` to ``u_slice2`` on its way east. Its record and its descriptor
+credit run them again on the way west, and so does the record credit that the
+top returns on the way east. Nothing in the table concerns the own
+gates of ``u_slice0`` to ``u_slice2`` meanwhile, so those stay stopped. The
+station gate of ``u_slice3`` carries no traffic, because the lanes into its
+stations are tied to 0, and runs only after a reset.
+
+Drain limits
+~~~~~~~~~~~~
+
+The 40 cycles cover the longest drain after a descriptor, which is a
+descriptor on ``desc3`` at edge 0 that completes a message:
+
+=================================================================  =======
+Step                                                               Edge
+=================================================================  =======
+lane 0 register in ``u_slice3``                                    4
+slot read, behind at most 7 descriptors (the 8 credits) at one     20
+read every two cycles
+write-back and lane 0 output register                              23
+stations in slices 2, 1 and 0                                      24 to 26
+record taken by the top, behind at most three records of the       33
+other slices
+record credit through the stations in slices 0, 1 and 2           34 to 36
+record credit counted in ``u_slice3`` (last own gate edge)         38
+=================================================================  =======
+
+The message beat of that record is on ``exp_tvalid`` from edge 37, or later
+when another beat is ahead of it, and every edge after the beat has the beat
+as its last event. The top's last edge before the beat is 36. That leaves 2
+cycles of the 40 to spare. Records that wait longer wait behind other beats,
+behind a stalled export or behind a COMMAND, which are port events
+themselves.
+
+The 300 cycles cover the memory walks. When ``rst_n`` rises at edge 0, the
+reset synchroniser and the register to each slice release the slices at edge
+4. Each slice walks its 256 addresses and then returns its 8 descriptor
+credits, one a cycle, which pass the stations west of it. The top's walk ends
+one edge earlier and returns 8 record credits to each slice, which pass the
+stations east of it. The last of these edges falls at 272. 300 is also the
+limit for ``descN_tready`` to rise.
+
+In the testbench's runs, with the gate watch (``tests/gate_watch.sv``) of the
+extra bench in both sign-off configurations and of ``make check-gates``, the
+longest drains were 20 cycles after a port event (runs ``overflow`` and
+``duplicates``) and 271 after ``rst_n`` rose, or 272 in the four-state runs of
+the RTL and of the four netlists.
+
 Ports and FIFOs
 ---------------
 

@@ -404,6 +404,30 @@ register would repeat its bit while the gate is closed, and the other side
 would count false credits or take a descriptor twice. The ingress, the armed
 bits and the APB logic stay on the ungated clock.
 
+The interface specification bounds how long each gate may run: 40 cycles after
+the last port event that concerns its block, and 300 after ``rst_n`` rises
+(Clock gating, Drain limits). The longest drain after a descriptor is 38
+cycles, for a completing descriptor on ``desc3`` that waits behind a full
+queue and whose record waits behind three others at the top. The walks and
+their credits end at 272 cycles after reset.
+
+The testbench checks the bound with a gate watch (``tests/gate_watch.sv``).
+A probe bound into every ``ICGx2_ASAP7_75t_R`` counts the gate's clock edges,
+and a watch bound into ``fct_tb`` reads only the top's ports. A run fails on a
+late edge, on a missing or unknown gate, when it gives no window of 40 cycles
+in which every gate is held to its limit, and, in the ``latency``, ``apb`` and
+``idle`` runs, when the station gates of ``u_slice0`` to ``u_slice2`` never
+run while their own gates are held stopped. The watch runs the ten runs again
+as an extra bench of both sign-off configurations, and ``make check-gates``
+runs it on the synthesized and final netlists of both levels, with the cells
+modelled from Liberty.
+
+Synthesis of the flattened top, which the mutants check reads, removes
+``u_slice3``'s station gate together with the station registers that it
+clocks, whose inputs are tied to 0 and whose outputs are open. The top's extra
+bench therefore accepts eight gates when that one is missing. Every netlist
+keeps it, and ``make check-gates`` asks for all nine.
+
 DFT
 ---
 
@@ -831,7 +855,8 @@ Mutant survivors
 The sign-off mutants check (``signoff run signoff/LEVEL.toml --only
 lock,design,bench,mutants``) left these survivors on the testbench as it was
 at commit ``b85061f``. Numbers are the check's mutant numbers at its default
-seed. Three now fail the ``apb`` run:
+seed. Three now fail the ``apb`` run, and four fail every run of the gate
+watch:
 
 .. list-table::
    :header-rows: 1
@@ -863,9 +888,33 @@ seed. Three now fail the ``apb`` run:
        counts it before slice 3 has cleared.
      - ``apb``: a re-arm with slice 3 idle since the previous arm and port 3
        streaming, then packets on slots 250 to 253 at once.
+   * - slice 4, slice 102
+     - ``fct_slice_record_fifo.sv:88``, ``!empty`` stuck at 1 in ``active``;
+       ``fct_slice_queue.sv:81``, ``active`` stuck at 1
+     - The slice's own gate never stops. Apart from idle power, only the
+       read phase that a descriptor from idle meets changes, so records,
+       done events and ``tready`` can move by a cycle, which the interface
+       allows.
+     - gate watch, every run: the own gates still run 300 cycles after
+       reset.
+   * - top 17
+     - ``fct_top.sv:139``, ``fifo_busy != '0`` stuck at 1 in
+       ``gate_enable``
+     - The top's gate never stops. Outputs matched the unmutated design in
+       every cycle of all ten runs.
+     - gate watch, every run: the top's gate still runs 300 cycles after
+       reset.
+   * - top 20
+     - ``fct_clock_gate.sv:9``, ``u_slice3`` own gate ``ENA`` stuck at 1
+     - As slice 4, in ``u_slice3`` alone.
+     - gate watch, every run, as top 17.
 
-The others cannot be caught by a test derived from the specification. Two
-change no output, and the rest move outputs only where the specification
+The gate watch is an extra bench, which counts for the mutants check but not
+at a release. The design's own bench alone catches 27 of 30 and 20 of 20
+mutants at the top, and 28 of 30 and 17 of 20 in the slice.
+
+The others cannot be caught by a test derived from the specification. One
+changes no output, and the rest move outputs only where the specification
 leaves the timing free:
 
 .. list-table::
@@ -885,14 +934,6 @@ leaves the timing free:
        is only written back or forwarded. It shows on ``rec_out`` only in a
        clear done beat, with valid 0, and ``fct_top_record_fifo`` does not
        read it then.
-   * - top 17
-     - ``fct_top.sv:139``, ``fifo_busy != '0`` stuck at 1 in
-       ``gate_enable``
-     - The top's gate stays open. The top has no fixed phase. While every
-       other enable term is low, each register behind the gate reloads its
-       own value or loads data that is read only behind a valid bit that is
-       0. Outputs matched the unmutated design in every cycle of all ten
-       runs. Only idle power changes.
    * - slice 101
      - ``fct_slice_slot_control.sv:123``, ``clear_wait[2]`` inverted at the
        flop output
@@ -909,19 +950,6 @@ leaves the timing free:
        instead of one in eight while descriptors wait. The arm is faster
        and the port slower during a clear. The interface asks for at least
        one step in every eight turns and gives no descriptor share.
-   * - slice 4, slice 102, top 20
-     - ``fct_slice_record_fifo.sv:88``, ``!empty`` stuck at 1 in
-       ``active``; ``fct_slice_queue.sv:81``, ``active`` stuck at 1;
-       ``fct_clock_gate.sv:9``, ``u_slice3`` own gate ``ENA`` stuck at 1
-     - The slice's own gate never closes. Apart from data registers that
-       are read only behind a valid bit, every register holds as before
-       except ``read_turn``, so the read phase that a descriptor from idle
-       meets changes, and records, done events and ``tready`` move by a
-       cycle (for example 14 instead of 15 cycles from ``desc3``). Contents
-       and the order within each slice are unchanged. The specification
-       allows either phase ("14 or 15 cycles ... depending on the slice's
-       read phase") and leaves the order between slices free. Idle power,
-       which the bench cannot see, rises.
    * - top 3
      - ``fct_top_apb.sv:123``, ``state[1]`` inverted in ``state == WAIT``
        for ``error_q``
@@ -934,5 +962,5 @@ leaves the timing free:
        phase.
 
 Pinning these would mean testing the RTL's own cycle counts. That needs a
-decision in the specification first: the descriptor share during a clear, the
-slice's read phase from idle, and the time for a COMMAND cut by a reset.
+decision in the specification first: the descriptor share during a clear and
+the time for a COMMAND cut by a reset.
