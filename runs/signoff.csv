@@ -27,16 +27,16 @@ fct_top,bench_short_total_rate_mps,530.5
 fct_top,bench_slice_rate_mps,531.35
 fct_top,bench_workload_end_ns,9043
 fct_top,bench_workload_start_ns,5659.2
-fct_top,cell_area_um2,4218.37
+fct_top,cell_area_um2,4187.13
 fct_top,core_area_um2,66790.3
 fct_top,die_area_um2,68087.2
 fct_top,excepted_endpoints,1180
 fct_top,exceptions,10
-fct_top,hold_slack_ns,0.007679
+fct_top,hold_slack_ns,0.016008
 fct_top,max_delays_ns,10.941
 fct_top,period_ns,0.941
-fct_top,power_mw,68.9012
-fct_top,setup_slack_ns,0.011678
-fct_top,synth_cells,19549
+fct_top,power_mw,68.7288
+fct_top,setup_slack_ns,0.032269
+fct_top,synth_cells,19521
 fct_top,timed_endpoints,23754
-fct_top,wire_length_um,266969
+fct_top,wire_length_um,268920
