@@ -14,9 +14,8 @@ The figures come from three sources:
 
 - Cycles from the testbench: the latency run of ``make bench`` on the RTL and
   testbench as of commit ``037701e``.
-- The layout of the routed top of commit ``3e53d1a``, from the closure record
-  ``2026-12-22-closure``. This is also the layout that ``make signoff`` signed
-  off in the record ``2026-12-22-release``. It was measured by
+- The layout of the routed top of commit ``6fccbf6``, which ``make signoff``
+  signed off in the record ``2026-12-22-release-1.1``. It was measured by
   ``make top-bus-report``. Its script reads the routed database of
   the top, with the slice abstract as the top sees it, and writes
   ``build/fct_top/buses.txt``. It stops with an error where a figure cannot be
@@ -54,25 +53,25 @@ Summary
      - k
      - k + 1 from the ingress register to the lane 0 register of
        ``u_slicek``
-     - channel links 11.47 to 19.28 um, no register in any channel
+     - channel links 11.46 to 18.83 um, no register in any channel
    * - record lane from ``u_slicek``
      - 67
      - back through ``u_slicek-1`` to ``u_slice0``, then the record FIFO
      - k
      - k + 1 from the lane 0 output register to the table read
-     - channel links 12.00 to 17.15 um, no register in any channel
+     - channel links 12.00 to 19.47 um, no register in any channel
    * - ``done_valid``, ``done_data``
      - 65
      - table register to north pins of the top region, M5 and M7
      - none
      - 1, register to pin, inside the measured done latency
-     - pin nets 1.17 to 7.79 um
+     - pin nets 1.13 to 8.30 um
    * - ``exp_*``
      - 130
      - export FIFO to north pins, M5 and M7
      - none
      - 1, register to pin, from the RTL (not counted by the testbench)
-     - pin nets 1.12 to 27.43 um
+     - pin nets 1.12 to 28.47 um
    * - clock, reset, ``scan_en``, scan
      - 7 a slice
      - south corridor to the slices' south pins (M5)
@@ -172,53 +171,56 @@ column gives the fewest and most vias on one bit.
      - Layers
    * - ``u_slice0`` to ``u_slice1``, descriptors
      - 297
-     - 11.56 to 19.26 (median 12.48)
-     - 0 to 14
-     - 276 on 198 bits
-     - M4 39%, M6 32%, M2 19%, M3 7%, M5 4%
+     - 11.54 to 18.83 (median 12.17)
+     - 0 to 16
+     - 265 on 197 bits
+     - M4 42%, M6 34%, M2 15%, M3 5%, M5 3%
    * - ``u_slice1`` to ``u_slice0``, records
      - 201
-     - 12.00 to 17.05 (median 12.01)
-     - 0 to 18
-     - 66 on 65 bits
-     - M6 43%, M4 42%, M2 10%, M3 3%, M5 1%
+     - 12.00 to 19.47 (median 12.01)
+     - 0 to 12
+     - 54 on 54 bits
+     - M4 41%, M6 41%, M2 12%, M3 3%, M5 2%
    * - ``u_slice1`` to ``u_slice2``, descriptors
      - 297
-     - 11.47 to 19.28 (median 12.31)
-     - 0 to 14
-     - 275 on 198 bits
-     - M4 37%, M6 33%, M2 20%, M3 6%, M5 4%
+     - 11.58 to 18.78 (median 12.21)
+     - 0 to 16
+     - 269 on 197 bits
+     - M4 41%, M6 35%, M2 17%, M3 4%, M5 4%
    * - ``u_slice2`` to ``u_slice1``, records
      - 201
-     - 12.00 to 17.08 (median 12.05)
-     - 0 to 14
-     - 67 on 65 bits
-     - M6 46%, M4 38%, M2 11%, M3 3%, M5 1%
+     - 12.00 to 18.97 (median 12.05)
+     - 0 to 12
+     - 54 on 54 bits
+     - M6 43%, M4 41%, M2 12%, M3 3%, M5 2%
    * - ``u_slice2`` to ``u_slice3``, descriptors
      - 297
-     - 11.60 to 19.23 (median 12.36)
+     - 11.46 to 18.70 (median 12.12)
      - 0 to 16
-     - 274 on 198 bits
-     - M4 37%, M6 30%, M2 22%, M3 7%, M5 4%
+     - 267 on 196 bits
+     - M4 43%, M6 32%, M2 17%, M3 4%, M5 4%
    * - ``u_slice3`` to ``u_slice2``, records
      - 201
-     - 12.00 to 17.15 (median 12.04)
-     - 0 to 14
-     - 68 on 66 bits
-     - M6 44%, M4 40%, M2 11%, M3 3%, M5 2%
+     - 12.00 to 19.06 (median 12.04)
+     - 0 to 12
+     - 54 on 54 bits
+     - M6 43%, M4 41%, M2 11%, M3 3%, M5 2%
 
-A link without a buffer is 12.00 to 12.56 um long, about the 11.970 um
-channel. A buffered link is 11.47 to 19.28 um, because the jogs to
-the buffer add wire and the buffer's own width takes some away. About two
-thirds of the descriptor bits and a third of the record bits have a buffer.
+A link without a buffer is 12.00 to 12.26 um long, about the 11.970 um
+channel. A buffered link is 11.46 to 19.47 um, because the jogs to the buffer
+add wire and the buffer's own width takes some away. Two thirds of the
+descriptor bits (196 or 197 of 297 in each channel) have a buffer, and just
+over a quarter of the record bits (54 of 201). Every buffered record bit
+holds a single buffer.
 
-The 1,026 buffers on these links are 421 ``BUFx2``, 264 ``BUFx3``, 190
-``BUFx4f``, 148 ``BUFx5`` and 3 ``BUFx6f`` cells. Each stands in the channel
-that its link crosses, 342 in each of the three channels. None of the links
-holds a register or any other gate, since the report fails on a link that
-does. By their names the buffers come from the repair of slew and load (802
-``load_slew`` and 5 ``wire``) and from setup repair (219 ``rebuffer``), and
-none from hold repair. Which limit each one met was not read.
+The 963 buffers on these links are 372 ``BUFx2``, 321 ``BUFx3``, 212
+``BUFx4f`` and 58 ``BUFx5`` cells. Each stands in the channel that its link
+crosses: 319 west of ``u_slice1``, 323 west of ``u_slice2`` and 321 west of
+``u_slice3``. None of the links holds a register or any other gate, since the
+report fails on a link that does. By their names the buffers come from the
+repair of slew and load (789 ``load_slew``) and from setup repair (174
+``rebuffer``), and none from hold repair. Which limit each one met was not
+read.
 
 Ingress and record FIFO ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,10 +232,10 @@ driven by a buffer, and the last net before the pin is as follows.
 =====  ====================================  ==================
 Lane   Last net (um)                         Driving buffers
 =====  ====================================  ==================
-0      1.35 to 47.06 (median 24.16)          x = 35.9 to 75.8 um
-1      1.16 to 24.66 (median 4.76)           x = 52.3 to 75.8 um
-2      1.19 to 23.58 (median 3.32)           x = 53.6 to 75.8 um
-3      1.46 to 24.56 (median 10.06)          x = 52.9 to 75.7 um
+0      1.51 to 48.70 (median 20.31)          x = 35.6 to 75.7 um
+1      1.16 to 16.52 (median 4.53)           x = 60.6 to 75.8 um
+2      2.39 to 27.39 (median 3.23)           x = 50.1 to 75.5 um
+3      1.40 to 26.09 (median 2.48)           x = 51.5 to 75.6 um
 =====  ====================================  ==================
 
 The record lanes leave ``u_slice0`` westward into buffers and the record
@@ -243,21 +245,18 @@ FIFOs' other cells. Record lane j of ``u_slice0`` carries the records of
 =====  ====================================  ==============================
 Lane   Net out of the pin (um)               Loads
 =====  ====================================  ==============================
-0      1.49 to 39.82 (median 22.12)          71 buffers, 25 other cells,
-                                             x = 53.8 to 81.4 um
-1      1.40 to 29.13 (median 15.68)          67 buffers, 3 other cells,
-                                             x = 59.6 to 75.8 um
-2      1.48 to 46.04 (median 23.26)          67 buffers, 3 other cells,
-                                             x = 63.1 to 75.8 um
-3      1.41 to 29.99 (median 15.63)          67 buffers, no other cells,
-                                             x = 56.7 to 75.8 um
+0      1.42 to 38.29 (median 20.71)          67 buffers, 12 other cells,
+                                             x = 39.4 to 75.8 um
+1      1.50 to 39.40 (median 10.47)          67 buffers, no other cells,
+                                             x = 46.4 to 79.0 um
+2      1.18 to 48.08 (median 27.02)          67 buffers, no other cells,
+                                             x = 47.2 to 75.7 um
+3      1.58 to 26.56 (median 9.82)           67 buffers, no other cells,
+                                             x = 51.6 to 75.7 um
 =====  ====================================  ==============================
 
 Only these last nets were measured, not the whole path from the ingress
-register or to the record FIFO. The worst setup path of the routed top at SS
-ends at ``g_ingress[3].u_ingress.credits[3]``, with +4.7 ps on the flow's own
-extraction and +11.7 ps on sign-off's extraction. It starts at the input port
-``desc3_tdata[13]`` and is not on the lanes.
+register or to the record FIFO.
 
 Done latency
 ------------
@@ -300,25 +299,29 @@ The corridor is the strip between the core's south edge (y = 1.08 um) and
 the slices (y = 12.864 um), 11.784 um high. It carries the clock, the slice
 resets, ``scan_en`` and the slice chains to the south pins of each slice,
 which are on M5. A soft placement blockage covers the corridor from
-x = 158.508 um, the east edge of ``u_slice0``, to the core's east edge. It
-keeps global placement out, and the clock tree, repair and legalization may
-still put cells there.
+x = 158.508 um, just inside the east edge of ``u_slice0`` (158.526 um), to
+the core's east edge at 450.846 um. It keeps global placement out, and the
+clock tree, repair and legalization may still put cells there.
 
 Clock
 ~~~~~
 
-Each slice's ``clk`` pin hangs on one ``BUFx12`` leaf of the top's tree, and
-every leaf stands in the corridor.
+Each slice's ``clk`` pin hangs on one ``BUFx12`` leaf of the top's tree.
+Every leaf stands in the corridor at y = 11.2 um, under its own slice, so the
+leaf nets are short (1.6 to 2.8 um) and run mostly on M3 to M5.
 
-==============  =====================  ==================================  ==========  =============
-Slice           Leaf buffer            Stands at (um), in the corridor     Leaf net    Layers
-==============  =====================  ==================================  ==========  =============
-``u_slice0``    ``clkbuf_leaf_0_clk``  81.8, 9.6, under ``u_slice0``       21.5 um     M6 83%, M5 15%
-``u_slice1``    ``clkbuf_leaf_1_clk``  237.0, 10.4, under ``u_slice1``     46.3 um     M6 94%
-``u_slice2``    ``clkbuf_leaf_2_clk``  252.2, 10.4, under the channel      37.2 um     M6 93%
-                                       west of ``u_slice2``
-``u_slice3``    ``clkbuf_leaf_3_clk``  336.9, 11.2, under ``u_slice2``     45.2 um     M6 95%
-==============  =====================  ==================================  ==========  =============
+==============  =====================  ===============================  ==========  =======================
+Slice           Leaf buffer            Stands at (um), in the corridor  Leaf net    Layers
+==============  =====================  ===============================  ==========  =======================
+``u_slice0``    ``clkbuf_leaf_0_clk``  98.9, 11.2, under ``u_slice0``   2.8 um      M5 58%, M4 40%, M2 1%,
+                                                                                    M3 1%
+``u_slice1``    ``clkbuf_leaf_1_clk``  194.1, 11.2, under ``u_slice1``  2.2 um      M3 67%, M4 25%, M5 7%,
+                                                                                    M2 2%
+``u_slice2``    ``clkbuf_leaf_2_clk``  286.9, 11.2, under ``u_slice2``  1.6 um      M3 89%, M5 9%, M2 1%,
+                                                                                    M4 1%
+``u_slice3``    ``clkbuf_leaf_3_clk``  380.8, 11.2, under ``u_slice3``  2.0 um      M3 74%, M4 14%, M5 7%,
+                                                                                    M2 5%
+==============  =====================  ===============================  ==========  =======================
 
 Slice reset
 ~~~~~~~~~~~
@@ -332,25 +335,26 @@ and finds the register's D fed from ``u_core_reset_sync.stage2``.
 ================  ==================  ==============================  ==========  ======================
 Slice             Register at (um)    Corridor part                   Wire        Buffers, inverters
 ================  ==================  ==============================  ==========  ======================
-``u_slice0``      104.0, 7.7          under ``u_slice0``              47.4 um     0, 1
-``u_slice1``      199.6, 10.7         under ``u_slice1``              21.6 um     0, 1
-``u_slice2``      209.1, 10.4         under ``u_slice1``              83.4 um     2, 1
-``u_slice3``      213.4, 10.1         under ``u_slice1``              165.5 um    5, 1
+``u_slice0``      97.6, 2.6           under ``u_slice0``              10.6 um     0, 1
+``u_slice1``      149.3, 1.8          under ``u_slice0``              56.0 um     1, 1
+``u_slice2``      141.7, 1.8          under ``u_slice0``              159.2 um    4, 1
+``u_slice3``      140.4, 2.0          under ``u_slice0``              248.7 um    8, 1
 ================  ==================  ==============================  ==========  ======================
 
 The reset has the same number of stages to every slice but not the same wire.
-The registers for ``u_slice1``, ``u_slice2`` and ``u_slice3`` stand together
-under ``u_slice1``, inside the blocked part, so the reset of ``u_slice3`` runs
-165.5 um east through five buffers and an inverter. It is timed as a normal ``clk`` path.
+All four registers stand together under ``u_slice0``, between x = 140.4 and
+149.3 um and west of the blocked part, so the reset of ``u_slice3`` runs
+248.7 um east through eight buffers and an inverter. It is timed as a normal
+``clk`` path.
 
 Scan
 ~~~~
 
-``scan_en`` drives a tree of 587 buffers, without inverters, to 4,774 loads
-across the top. 531 of the buffers stand in the top region, 33 in the
-corridor (8 under the channel west of ``u_slice0``, 18 under ``u_slice0`` and
-7 beyond it) and 23 in the channels. The nets at the slice pins are 1.4,
-2.3, 1.8 and 28.0 um (``u_slice0`` to ``u_slice3``).
+``scan_en`` drives a tree of 628 buffers, without inverters, to 4,774 loads
+across the top. 581 of the buffers stand in the top region, 32 in the
+corridor (11 under the channel west of ``u_slice0``, 15 under ``u_slice0`` and
+6 beyond it) and 15 in the channels. The nets at the slice pins are 2.6,
+3.0, 69.1 and 27.0 um (``u_slice0`` to ``u_slice3``).
 
 The top's ten scan ports are on the south edge of the top region between
 x = 52.9 and 64.1 um. ``scan_in`` uses M5 for nine pins and M7 for one, and
@@ -362,75 +366,76 @@ hold buffers only.
 =====  ============  =====================  =====================
 Chain  Slice         ``scan_in`` to pin     pin to ``scan_out``
 =====  ============  =====================  =====================
-0      ``u_slice0``  55.3 um, 2 buffers     57.5 um, 2 buffers
-1      ``u_slice0``  88.2 um, 3 buffers     91.2 um, 3 buffers
-2      ``u_slice1``  147.8 um, 5 buffers    152.6 um, 6 buffers
-3      ``u_slice1``  179.7 um, 5 buffers    184.0 um, 7 buffers
-4      ``u_slice2``  238.8 um, 8 buffers    241.1 um, 7 buffers
-5      ``u_slice2``  273.0 um, 5 buffers    274.1 um, 8 buffers
-6      ``u_slice3``  330.1 um, 6 buffers    332.9 um, 7 buffers
-7      ``u_slice3``  361.0 um, 6 buffers    364.9 um, 9 buffers
+0      ``u_slice0``  57.8 um, 2 buffers     56.9 um, 3 buffers
+1      ``u_slice0``  89.0 um, 4 buffers     91.9 um, 4 buffers
+2      ``u_slice1``  146.1 um, 5 buffers    150.4 um, 5 buffers
+3      ``u_slice1``  180.6 um, 5 buffers    185.2 um, 6 buffers
+4      ``u_slice2``  239.3 um, 7 buffers    244.3 um, 8 buffers
+5      ``u_slice2``  270.3 um, 8 buffers    274.4 um, 9 buffers
+6      ``u_slice3``  330.1 um, 6 buffers    334.3 um, 7 buffers
+7      ``u_slice3``  360.5 um, 9 buffers    367.1 um, 9 buffers
 =====  ============  =====================  =====================
 
 Top logic in the corridor
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The corridor holds 969 cells of the top, counted without taps, fill and
+The corridor holds 909 cells of the top, counted without taps, fill and
 decaps.
 
 ===============================  =====  =====  ===========  ==================  ===========
 Part of the corridor             Cells  Flops  Clock tree   Buffers, inverters  Other logic
 ===============================  =====  =====  ===========  ==================  ===========
-under the channel west of        240    43     2            129                 66
+under the channel west of        281    36     1            168                 76
 ``u_slice0``
-under ``u_slice0``               649    109    7            369                 164
-beyond ``u_slice0``              80     3      15           62                  0
+under ``u_slice0``               561    108    12           302                 139
+beyond ``u_slice0``              67     0      5            62                  0
 ===============================  =====  =====  ===========  ==================  ===========
 
-Beyond ``u_slice0`` the corridor holds only the clock tree, buffers and the
-reset registers of ``u_slice1``, ``u_slice2`` and ``u_slice3``. The flops west
-of and under ``u_slice0`` are 151 record FIFO flops (18 of ``g_record[1]``,
-132 of ``g_record[2]`` and 1 of ``g_record[3]``) and the reset register of
-``u_slice0``.
-Some top logic stays in the corridor under ``u_slice0`` because the top
-region holds its synthesized cells and SRAMs at 51.9%, and with the hold
-buffers, the clock tree and repair the placer needs room beyond it. The
-corridor east of ``u_slice0``'s channel is blocked for global placement, so
-that room is found under ``u_slice0`` and its west channel.
+Beyond ``u_slice0`` the corridor holds only clock tree cells and buffers. The
+flops west of and under ``u_slice0`` are 140 record FIFO flops (44 of
+``g_record[1]`` and 96 of ``g_record[2]``) and the reset registers of all four
+slices.
+
+Some top logic stays in the corridor under ``u_slice0`` because the plan fills
+the top region with its synthesized cells and SRAMs to 51.9% (see the plan,
+Floorplan), and with the hold buffers, the clock tree and repair the placer
+needs room beyond it. The corridor east of ``u_slice0`` is blocked for global
+placement, so that room is found under ``u_slice0`` and its west channel.
 
 Record FIFOs
 ~~~~~~~~~~~~
 
-``make top-record-report`` places the 527 flops of each record FIFO and times
+``make top-record-report`` finds the 527 flops of each record FIFO and times
 the worst setup path that leaves them, at SS. A flop is in the corridor when
-its centre stands below the slices and more than 12.0 um west of
-``u_slice0`` (x > 65.040 um). Distances are taken in x plus y from the centre
-of the 22 arbiter registers, at (46.5, 93.0) um.
+its centre stands below the slices and east of x = 65.040 um, which is 12.0 um
+west of ``u_slice0``. Distances are taken in x plus y from the mean centre of
+the arbiter's registers. The report does not print that centre, which goes
+only to the run's log.
 
-====  =====  ===========  ============  ===============  ==========  ==============================================
+====  =====  ===========  ============  ===============  ==========  ======================================
 FIFO  Flops  In corridor  Mean (um)     Farthest (um)    Setup (ps)  Endpoint of the worst path
-====  =====  ===========  ============  ===============  ==========  ==============================================
-0     527    0            61.3          111.8            +39.0       ``u_table.u_collective_ram.u_macro/addr_in[0]``
-1     527    18           66.2          116.9            +40.9       ``u_table.u_collective_ram.u_macro/addr_in[0]``
-2     527    132          78.5          194.9            +46.0       ``u_table.u_collective_ram.u_macro/addr_in[0]``
-3     527    2            60.4          106.6            +70.9       ``u_table.u_collective_ram.u_macro/addr_in[0]``
-====  =====  ===========  ============  ===============  ==========  ==============================================
+====  =====  ===========  ============  ===============  ==========  ======================================
+0     527    0            60.2          96.6             +67.7       ``u_table.read_record[42]$_DFF_P_/D``
+1     527    44           64.0          109.1            +52.6       ``u_table.read_record[42]$_DFF_P_/D``
+2     527    96           59.2          136.2            +54.8       ``u_table.read_record[42]$_DFF_P_/D``
+3     527    0            58.4          101.6            +83.5       ``u_table.read_record[42]$_DFF_P_/D``
+====  =====  ===========  ============  ===============  ==========  ======================================
 
-FIFO 2 has a quarter of its flops in the corridor and the farthest flop of
-all, and still more setup slack than FIFO 0 and FIFO 1, which have few or no
-flops there. The worst path of every FIFO ends at the same address pin of the
-table SRAM.
+FIFO 1 has the least setup slack (+52.6 ps) and FIFO 2 the next least
+(+54.8 ps). They are the two FIFOs with flops in the corridor, and FIFO 2 also
+has the farthest flop of all. FIFO 0 and FIFO 3 have none there and keep
++67.7 and +83.5 ps. The worst path of every FIFO ends at the same register,
+``u_table.read_record[42]``.
 
-The corridor table above counts one ``g_record[3]`` flop where this table
-counts two. The top region ends at x = 65.052 um, 0.012 um east of this
-report's boundary, and one flop of FIFO 3 has its centre at x = 65.043 um,
-between the two.
+The corridor flops of FIFO 1 and FIFO 2 match the corridor table above
+(17 + 27 = 44 and 19 + 77 = 96), and neither table finds a flop of FIFO 0 or
+FIFO 3 there.
 
 Tie-offs
 --------
 
 The top ties to 0 every lane input that has no source, one ``TIELOx1`` cell
-per pin, on a net of 1.20 to 1.84 um (median 1.32).
+per pin, on a net of 1.20 to 1.85 um (median 1.32).
 
 .. list-table::
    :header-rows: 1
@@ -454,10 +459,11 @@ per pin, on a net of 1.20 to 1.84 um (median 1.32).
 
 The 498 tie cells all stand in channels, although the plan also allowed the
 corridor. The east descriptor outputs of ``u_slice3`` (``desc_out``, 297 pins)
-and west record lane 3 of ``u_slice1`` to ``u_slice3`` (67 pins each) are left open. The top
-also holds 43 ``TIELOx1`` and 4 ``TIEHIx1`` cells of its own logic, all in
-the top region, on nets of 0.18 to 1.31 um. Fifteen of them drive
-``exp_tdata[126:112]``, which the export FIFO holds at zero.
+and west record lane 3 of ``u_slice1`` to ``u_slice3`` (67 pins each) are
+left open. The top also holds 43 ``TIELOx1`` and 3 ``TIEHIx1`` cells of its
+own logic, all in the top region, on nets of 0.16 to 28.88 um (median 1.01).
+Fifteen of them drive ``exp_tdata[126:112]``, which the export FIFO holds at
+zero.
 
 North pins
 ----------
@@ -468,9 +474,9 @@ edge between x = 1.74 and 64.28 um, ``done_*`` west of ``exp_*``.
 ==========  =====  ============  ============================  ================================
 Bus         Pins   Layers        Pin net (um)                  Source
 ==========  =====  ============  ============================  ================================
-``done_*``  65     36 M5, 29 M7  1.17 to 7.79 (median 2.58)    65 registers, each behind a
+``done_*``  65     36 M5, 29 M7  1.13 to 8.30 (median 1.62)    65 registers, each behind a
                                                                buffer
-``exp_*``   130    36 M5, 94 M7  1.12 to 27.43 (median 5.67)   114 registers behind buffers,
+``exp_*``   130    36 M5, 94 M7  1.12 to 28.47 (median 5.68)   114 registers behind buffers,
                                                                15 tie cells, 1 input
                                                                (``exp_tready``)
 ==========  =====  ============  ============================  ================================
