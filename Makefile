@@ -237,9 +237,9 @@ handoff-views-check: $(HANDOFF_WORK)/fct_slice.spef
 	exit $$failed
 
 # Bad inputs of the hand-off checks: budgets counted from the ideal edge again, the top's
-# crossing limits at its ports dropped, the slice's scan_en pin moved in its abstract, and in the
-# slice view the latest insertion 10% late, an output's wire back as pin capacitance and an
-# output's clock-to-output figures 2% early
+# crossing limits at its ports dropped, the top's crossings 10% looser, the slice's scan_en
+# pin moved in its abstract, and in the slice view the latest insertion 10% late, an output's
+# wire back as pin capacitance and an output's clock-to-output figures 2% early
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
 handoff-cases: $(HANDOFF)/fct_slice/fct_slice.func.ss.sdc $(HANDOFF)/fct_top/fct_top.func.ss.sdc $(HANDOFF_WORK)/fct_slice.spef
 	@mkdir -p $(HANDOFF_CASES)
@@ -248,7 +248,10 @@ handoff-cases: $(HANDOFF)/fct_slice/fct_slice.func.ss.sdc $(HANDOFF)/fct_top/fct
 	$(call expect_failure,sdc_budgets_unresolved,$(HANDOFF_CASES)/sdc.log,FAIL sdc.ports)
 	@awk -f tests/cases/sdc_crossing_port_limits_dropped.awk $(HANDOFF)/fct_top/fct_top.func.ss.sdc > $(HANDOFF_CASES)/fct_top.func.ss.sdc
 	@$(call handoff_compare,fct_top,func,SS,$(HANDOFF_CASES)/fct_top.func.ss.sdc,$(HANDOFF_CASES)/sdc_crossing.log) || true
-	$(call expect_failure,sdc_crossing_port_limits_dropped,$(HANDOFF_CASES)/sdc_crossing.log,FAIL sdc.pairs)
+	$(call expect_failure,sdc_crossing_port_limits_dropped,$(HANDOFF_CASES)/sdc_crossing.log,FAIL sdc.ports)
+	@awk -f tests/cases/sdc_crossing_limit_loose.awk $(HANDOFF)/fct_top/fct_top.func.ss.sdc > $(HANDOFF_CASES)/fct_top.func.ss.sdc
+	@$(call handoff_compare,fct_top,func,SS,$(HANDOFF_CASES)/fct_top.func.ss.sdc,$(HANDOFF_CASES)/sdc_loose.log) || true
+	$(call expect_failure,sdc_crossing_limit_loose,$(HANDOFF_CASES)/sdc_loose.log,FAIL sdc.pairs)
 	@awk -f tests/cases/abstract_pin_moved.awk $(HANDOFF_VIEWS)/fct_slice.lef > $(HANDOFF_CASES)/fct_slice.lef
 	@CHECK_LEFS="$(CHECK_CELL_LEFS)" ABSTRACT_LEF=$(HANDOFF_CASES)/fct_slice.lef SLICE_DEF=$(HANDOFF_FROM)/fct_slice/final.def \
 	  timeout 900 $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_abstract.tcl \
