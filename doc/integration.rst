@@ -7,13 +7,12 @@ is 451.926 x 150.66 um (68,087 um2, aspect 3.000) with the core 1.08 um inside
 it. Every signal pin is on the west, north or south edge of the top region, at
 the block's west end, and the slices have no pins at the block boundary.
 
-The figures here come from the sign-off build of commit ``3e53d1a``, a fresh
-clone in which ``make signoff`` built both levels from an empty build folder,
-signed off each (SIGNOFF PASS for both) and ran the project's own checks (run
-record ``2026-12-22-release``), unless a row names another source. The same
-commit's layout was built before in the working tree, and its databases gave
-the hand-off views and check results below. The routed DEF of each level is
-the same byte for byte in both builds.
+The figures here come from the sign-off build of commit ``6fccbf6`` (release
+1.1), a fresh clone in which ``make signoff`` built both levels from an empty
+build folder, signed off each (SIGNOFF PASS for both) and ran the project's
+own checks, and in which ``make handoff`` and ``make handoff-checks`` then ran
+on the same databases (run record ``2026-12-22-release-1.1``), unless a row
+names another source.
 
 Hand-off views
 --------------
@@ -84,6 +83,45 @@ A file holds for its own corner only. The slice's clock arrives about 80 ps
 earlier at FF than at SS, so the SS file at FF would give inputs that much
 more hold margin than the block has.
 
+Under a ``set_max_delay -ignore_clock_latency`` between two clocks, OpenSTA
+leaves out a budget's reference arrival as it leaves out the clocks' latency.
+In the top this happens on one port, ``scan_out[8]``, whose chain ends on
+``pclk`` flops behind the lockup latch. On its ``pclk`` to ``clk`` path the
+committed constraints count the budget from the ideal edge, and a resolved
+number would add the arrival back (1,005.6 against 579.8 ps of slack at SS in
+the first hand-off files). Each port that such a crossing reaches therefore
+gets the crossing's maximum delay of its own, moved by the arrival, at the end
+of the file::
+
+  set_max_delay -ignore_clock_latency 492.221 -from [get_clocks {pclk}] -to [get_ports {scan_out[8]}]
+
+which is the crossing's 941 ps less the 448.8 ps late arrival of ``clk`` at
+the reference register (``func`` at SS).
+
+Slice timing views
+~~~~~~~~~~~~~~~~~~
+
+Each view is written by the layout tool's timing model in a session of its
+own corner, from the routed slice with sign-off's parasitics, and is then
+finished in two steps.
+
+The model gives each output the capacitance of the slice's own wire (up to
+4.5 fF) as pin capacitance and indexes the output's tables by the total
+load. OpenSTA adds an output pin's capacitance to the net, but a timer that
+leaves it out would read up to 3% too little delay at an output with a long
+wire. We fold the wire into the tables, so each output's load axis is moved
+down by its pin capacitance, which then reads 0.
+
+The model also times the outputs with the layout tool's own timer, which
+reads up to 6 ps (2%) less than OpenSTA at the tables' largest load (92 fF),
+where the output wire's resistance works against the load outside. Every
+output's clock-to-output and transition tables are therefore set to OpenSTA's
+figures on the routed slice at each of their load points, with all arcs of an
+output on one load axis. The latest arc takes the latest figure, rounded up
+to 0.001 ps, and the earliest arc the earliest figure, rounded down. The rows
+for a slower edge at the slice's ``clk`` pin move by the same amount as the
+ideal edge's row.
+
 Hand-off checks
 ---------------
 
@@ -102,9 +140,9 @@ fails.
    * - stand-alone SDC
      - Each file is read in a fresh OpenSTA session with nothing but the
        shipped netlist and the corner's Liberty, then timed with the shipped
-       SPEF. Worst setup and hold slack and the setup and hold slack at every
-       port are compared with the committed constraints read on the routed
-       DEF. A Tcl command such as ``source`` or ``set``, a reference pin or a
+       SPEF. Worst setup and hold slack, the worst of each pair of launching
+       and capturing clocks, and the setup and hold slack at every port are
+       compared with the committed constraints read on the routed DEF. A Tcl command such as ``source`` or ``set``, a reference pin or a
        bracketed command other than an object query fails the file.
      - any slack off by more than 0.01 ps
    * - slice abstract
@@ -117,12 +155,12 @@ fails.
    * - slice timing views
      - Each view against the routed slice at its corner with the shipped
        SPEF: earliest and latest clock insertion (rise and fall) over every
-       sink of the tree, and the arcs of every single-bit port and every 16th
-       bit of each bus with its highest bit (input setup and hold, clock to
-       output at one of the table's loads). The routed figures are nominal,
-       with no uncertainty or derate and ideal input edges, as a Liberty arc
-       is.
-     - more than 1% or 0.5 ps, whichever is larger
+       sink of the tree, and the arcs of every port bit (input setup and
+       hold, latest and earliest clock to output at one of the table's loads,
+       the loads taken in turn). The routed figures are nominal, with no
+       uncertainty or derate and ideal input edges, as a Liberty arc is.
+     - more than 1% or 0.5 ps, whichever is larger, or an output with pin
+       capacitance
 
 .. list-table::
    :header-rows: 1
@@ -135,65 +173,72 @@ fails.
      - the slice's ``func`` SDC at SS with its budgets counted from the ideal
        clock edge again
      - ``FAIL sdc.ports``
+   * - ``sdc_crossing_port_limits_dropped.awk``
+     - the top's ``func`` SDC at SS without the crossing's own limit at
+       ``scan_out[8]``
+     - ``FAIL sdc.ports``
+   * - ``sdc_crossing_limit_loose.awk``
+     - the top's ``func`` SDC at SS with both maximum delays between ``clk``
+       and ``pclk`` 10% looser
+     - ``FAIL sdc.pairs``
    * - ``abstract_pin_moved.awk``
      - ``scan_en`` moved 0.864 um east in the abstract
      - ``FAIL abstract.pins``
    * - ``liberty_insertion_late.awk``
      - the SS view's latest clock insertion 10% late
      - ``MISS ... max_clock_tree_path``
+   * - ``liberty_output_capacitance.awk``
+     - ``rec_out[240]`` in the SS view given its wire's 4.28 fF back as pin
+       capacitance
+     - ``MISS ... output pin capacitance``
+   * - ``liberty_output_early.awk``
+     - every clock-to-output figure of ``desc_out[0]`` in the SS view 2%
+       early
+     - ``MISS ... desc_out[0] rising_edge cell_rise max``
 
 Results on the sign-off layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` and ``make handoff-checks`` ran on the routed levels of commit
-``3e53d1a``, once in the working tree and once in the fresh clone of the
-release run, with the same results. The SPEF files of the two differ only in
-their date line. The GDS files have the same sizes and differ in 1,494 (slice)
-and 1,452 (top) bytes, which were not traced further. GDS records carry
-the date of writing. ``make handoff-cases`` showed each
-check failing on its bad input as planned.
+``make handoff`` and ``make handoff-checks`` ran on the routed levels of the
+release build and passed every check, with no pending row. ``make
+handoff-cases``, with the bad inputs of commit ``0e113e9``, showed each check
+failing on each of its bad inputs as planned.
 
 The stand-alone constraints give the same worst slacks as the committed ones
-at every level, mode and corner, and those equal sign-off's own figures
-(slice +22.6 ps setup at SS and +7.3 ps hold at FF, top +11.7 and +7.7 ps).
+at every level, mode and corner, the same worst setup and hold slack for every
+pair of clocks, and the same setup and hold slack at every port, within
+0.01 ps. The worst slacks equal sign-off's own figures (slice +22.6 ps setup
+at SS and +7.3 ps hold at FF, top +32.3 and +16.0 ps).
 
 =========  =====  ======  =================================  ==============  =============
-Level      Mode   Corner  ``clk`` arrival, early/late (ps)   Worst setup     Worst hold
+Level      Mode   Corner  Arrival, early/late (ps)           Worst setup     Worst hold
 =========  =====  ======  =================================  ==============  =============
-fct_slice  func   SS      194.4 / 226.7                      +22.6           +30.0
-fct_slice  func   TT      142.4 / 166.8                      +115.1          +16.4
-fct_slice  func   FF      113.8 / 132.2                      +153.1          +7.3
-fct_slice  shift  SS      199.0 / 226.1                      +9,135.3        +65.1
-fct_top    func   SS      113.4 / 131.1                      +11.7           +20.7
-fct_top    func   TT      84.2 / 97.0                        +159.9          +15.1
-fct_top    func   FF      67.8 / 78.2                        +237.1          +7.7
-fct_top    shift  SS      113.4 / 131.1                      +3,732.3        +49.0
+fct_slice  func   SS      ``clk`` 194.4 / 226.7              +22.6           +30.0
+fct_slice  func   TT      ``clk`` 142.4 / 166.8              +115.1          +16.4
+fct_slice  func   FF      ``clk`` 113.8 / 132.2              +153.1          +7.3
+fct_slice  shift  SS      ``clk`` 199.0 / 226.1              +9,135.3        +65.1
+fct_top    func   SS      ``clk`` 391.7 / 448.8,             +32.3           +39.2
+                          ``pclk`` 111.6 / 130.2
+fct_top    func   TT      ``clk`` 290.1 / 331.8,             +173.5          +26.3
+                          ``pclk`` 82.9 / 96.0
+fct_top    func   FF      ``clk`` 232.9 / 265.3,             +242.8          +16.0
+                          ``pclk`` 66.4 / 76.7
+fct_top    shift  SS      ``clk`` 394.1 / 447.7,             +3,486.0        +46.3
+                          ``pclk`` 111.6 / 130.2
 =========  =====  ======  =================================  ==============  =============
 
-The top's arrivals are those of its register nearest the mean, behind its own
-tree only. Figures whose path crosses an SRAM rest on the SRAMs' typical-only
-views and are estimates.
+The top's arrivals are those of its register nearest the mean, behind its
+own tree only. Figures whose path crosses an SRAM rest on
+the SRAMs' typical-only views and are estimates.
 
-Misses of the hand-off checks:
-
-- Stand-alone constraints of the top: every port but one or two times as in
-  the committed constraints. ``pclk`` (setup 601.7 against 579.8 ps at SS) and
-  ``scan_out[8]`` (1,005.6 against 579.8 ps at SS in ``func``) come out
-  optimistic. Their paths run under the ``-ignore_clock_latency`` maximum
-  delays between ``pclk`` and ``clk``, where the committed constraints count
-  the port budget from a reference pin whose latency is ignored, and the
-  written file adds that latency into a number. The worst slacks are not
-  affected. An integrator should take the ``pclk`` to ``clk`` crossings and
-  ``scan_out[8]`` from the committed constraints.
-- Slice timing views: the clock insertion and every sampled setup and hold arc
-  agree with the routed slice within 1% or 0.5 ps at SS, TT and FF. 34, 39 and
-  36 of the sampled clock-to-output figures read 2 to 17.5 ps (SS), 3 to 11 ps
-  (TT) and 2 to 7.6 ps (FF) below the routed slice, 1.5% to 3%. The top's
-  timing against the views is that much optimistic at the slice outputs. The
-  flat timing across both levels, which times the real netlists, closes every
-  slice boundary with at least 38.3 ps (below).
-- The slice abstract matches the routed slice in every pin, its outline and
-  its supply pins, and blocks M1 to M6 over the whole outline.
+The slice timing views agree with the routed slice within the check's limits
+at every one of the 1,168 ports with arcs, at SS, TT and FF. Their
+clock-to-output figures, 1,134 latest and 1,134 earliest a corner, differ
+from the routed slice by less than 0.001 ps. The latest arcs read 0 to
++0.001 ps above it and the earliest 0 to 0.001 ps below it, except for
+differences under 0.0005 ps that the check prints as +0.000 (TT and FF). The
+slice abstract matches the routed slice in every pin, its outline and its
+supply pins, and blocks M1 to M6 over the whole outline.
 
 Pins
 ----
@@ -326,10 +371,10 @@ this worst slack across its edges:
 ==========  ==========  ==========  ===========  ===========
 Slice       In, setup   In, hold    Out, setup   Out, hold
 ==========  ==========  ==========  ===========  ===========
-u_slice0    +169.5      +64.8       +38.3        +46.8
-u_slice1    +307.7      +46.8       +230.1       +63.0
-u_slice2    +227.7      +59.3       +213.6       +54.2
-u_slice3    +226.5      +57.5       +137.2       +59.3
+u_slice0    +189.9      +61.0       +42.9        +56.3
+u_slice1    +312.0      +44.6       +284.2       +61.0
+u_slice2    +232.2      +62.1       +199.9       +44.6
+u_slice3    +187.9      +55.9       +190.2       +62.1
 ==========  ==========  ==========  ===========  ===========
 
 Slacks are in ps. ``u_slice0``'s outputs are the tightest, because its record
@@ -339,16 +384,17 @@ were measured with:
 ==========  ===========================  ===========================
 Slice       SS: pin / mean register      FF: pin / mean register
 ==========  ===========================  ===========================
-u_slice0    165.0 / 376.9 ps             100.9 / 224.0 ps
-u_slice1    180.0 / 393.8 ps             111.3 / 235.7 ps
-u_slice2    177.8 / 390.6 ps             109.6 / 233.3 ps
-u_slice3    181.1 / 394.2 ps             112.7 / 236.7 ps
+u_slice0    195.5 / 406.9 ps             112.9 / 235.7 ps
+u_slice1    200.6 / 412.0 ps             117.7 / 240.6 ps
+u_slice2    187.8 / 399.1 ps             108.4 / 231.1 ps
+u_slice3    193.4 / 404.7 ps             114.0 / 236.8 ps
 ==========  ===========================  ===========================
 
-The top's registers have a mean arrival of 414.7 ps at SS and 244.2 ps at FF.
-Between the top's port registers and ``u_slice0`` the means are 36.6 ps apart
-at SS and 22.9 ps at FF, the closest of all to the 40 ps that the budgets
-assume. Between neighbouring slices they are 3.2 to 16.9 ps apart. The
+The top's registers have a mean arrival of 437.8 ps at SS and 254.6 ps at FF,
+and its 1,396 port registers lie within 14.1 ps (SS) and 7.2 ps (FF) of it.
+Between the top and ``u_slice0`` the means are 32.6 ps apart at SS and
+18.8 ps at FF, the closest of all to the 40 ps that the budgets assume.
+Between neighbouring slices they are 4.9 to 12.9 ps apart. The
 slice's own insertion from its ``clk`` pin is 197.1 ps at SS, 146.0 ps at TT
 and 117.2 ps at FF (mean over its registers), and its views carry it as
 ``min_clock_tree_path`` and ``max_clock_tree_path``.
@@ -409,7 +455,7 @@ Moving a slice means keeping:
 - channels and corridor of at most 12 um, since the lane hops and the ingress
   path were timed with that wire;
 - its clock pin on the top's tree so that its mean register arrival stays
-  within 40 ps of its neighbours' and of the top's port registers (36.6 ps at
+  within 40 ps of its neighbours' and of the top's port registers (32.6 ps at
   SS now between the top and ``u_slice0``);
 - the same number of reset stages to every slice;
 - the tie cells on every unsourced lane input;
@@ -434,7 +480,7 @@ top. With the workload's activity:
 ====================  ==========  ==========  =================================
 Figure                Slice       Top         Source
 ====================  ==========  ==========  =================================
-power at TT           14.87 mW    68.90 mW    sign-off, power (the top counts
+power at TT           14.87 mW    68.73 mW    sign-off, power (the top counts
                                               the slices as their own runs)
 drop, sign-off        0.17%       0.83%       sign-off, ir
 drop, own check       0.34%       0.73%       ``make checks``, both levels

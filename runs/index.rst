@@ -19,6 +19,10 @@ Run                     Stage            WNS     TNS       Hold   Overflow  DRC 
 2026-12-22-closure      slice, ports     +18.2   0         +5.5   0         0    2,007.2   13,197
 2026-12-22-closure      top, ports       +29.2   0         +15.0  4*        0    4,191.0   31,664
 2026-12-22-closure      top, views       +4.7    0         +7.1   4*        0    4,218.4   31,998
+2026-12-22-handoff-1.1  top GDS, views   +32.3   0         +16.0  2*        0    4,187.1   31,832
+2026-12-22-release-1.1  slice GDS        +22.6   0         +7.3   0         0    2,007.2   13,197
+2026-12-22-release-1.1  top GDS          +32.3   0         +16.0  2*        0    4,187.1   31,832
+2026-12-22-release-1.1  flat, routed     +25.9   0         +6.9   --        --   --        --
 2026-12-22-release      slice GDS        +22.6   0         +7.3   0         0    2,007.2   13,197
 2026-12-22-release      top GDS          +11.7   0         +7.7   4*        0    4,218.4   31,998
 2026-12-22-release      flat, routed     +25.9   0         +7.5   --        --   --        --
