@@ -122,3 +122,20 @@ clone of ``51aa213`` with an empty ``HOME``) gave 5 passed and 0 failed in
 
 Not run: CI's own landing run on the tagged commit happens when the work
 lands. The figures of SRAM paths rest on typical-only views.
+
+Run at the tag
+--------------
+
+After tagging, the tagged commit ``2a4a8eb`` was cloned the same way beside
+the locked limits and built from an empty folder. ``make signoff`` ended with
+exit 0 in 49.8 minutes::
+
+  SIGNOFF PASS fct_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fct_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check passed, ``make handoff-checks`` reported 0 failed checks and
+``make handoff-cases`` showed all seven bad inputs failing as planned. The
+routed DEF of each level is the same byte for byte as that of the run at
+``6fccbf6``. ``signoff run --release`` was not repeated at the tag. CI's
+rehearsal on the tag (``.ci/run``, fresh clone, empty ``HOME``) gave 5 passed
+and 0 failed in 9.4 minutes.
