@@ -2,8 +2,9 @@
 #
 # The chains were stitched by location before the tree existed, so a link often joins two
 # flops on different leaves, and each such link needs a hold buffer at the fast corner. With
-# the tree built, each chain keeps its flops but visits them leaf by leaf, nearest first,
-# so that most links join flops of one leaf. Flops behind a lockup latch keep their order.
+# the tree built, each chain keeps its flops but visits them leaf by leaf, so that most links
+# join flops of one leaf, and within a leaf from the flop farthest from the leaf's buffer toward
+# it. Flops behind a lockup latch keep their order.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,46 +23,86 @@ proc output_net { iterm name } {
   return $net
 }
 
-# Greedy walk from a point: the nearest flop of the nearest leaf, then through that leaf's
-# flops by nearest neighbour, then on to the next leaf.
+# Centre of the cell that drives a net
+proc driver_centre_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [flop_centre [$iterm getInst]]
+    }
+  }
+  return {}
+}
+
+# Walk from a point, leaf by leaf. Within a leaf the walk starts at the flop farthest from the
+# leaf's buffer and goes each time to the nearest flop that stands no farther from the buffer
+# than the last one, so that each link runs from a flop clocked later to one clocked earlier,
+# which gives the link hold slack instead of taking it. The next leaf is the one whose farthest
+# flop stands nearest to the last flop visited.
+proc leaf_walk { members dx dy } {
+  set keyed {}
+  foreach item $members {
+    lappend keyed [list {*}$item [expr { abs([lindex $item 1] - $dx) + abs([lindex $item 2] - $dy) }]]
+  }
+  set keyed [lsort -integer -decreasing -index 3 $keyed]
+  set walk [list [lindex $keyed 0]]
+  set left [lrange $keyed 1 end]
+  while { [llength $left] > 0 } {
+    lassign [lindex $walk end] last x y reach
+    set best -1
+    set best_distance -1
+    for { set index 0 } { $index < [llength $left] } { incr index } {
+      set item [lindex $left $index]
+      if { [lindex $item 3] > $reach } {
+        continue
+      }
+      set distance [expr { abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y) }]
+      if { $best_distance < 0 || $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    # none left nearer the buffer: the farthest of the rest, which heads the sorted list
+    if { $best < 0 } {
+      set best 0
+    }
+    lappend walk [lindex $left $best]
+    set left [lreplace $left $best $best]
+  }
+  return [lmap item $walk { lrange $item 0 2 }]
+}
+
 proc leaf_order { flops start } {
   set leaves [dict create]
   foreach flop $flops {
     dict lappend leaves [[[$flop findITerm CLK] getNet] getName] [list $flop {*}[flop_centre $flop]]
   }
+  set walks [dict create]
+  dict for { leaf members } $leaves {
+    set centre [driver_centre_of [[ord::get_db_block] findNet $leaf]]
+    if { $centre eq "" } {
+      set centre [lrange [lindex $members 0] 1 2]
+    }
+    dict set walks $leaf [leaf_walk $members {*}$centre]
+  }
   lassign $start x y
   set order {}
-  while { [dict size $leaves] > 0 } {
+  while { [dict size $walks] > 0 } {
     set best_leaf ""
     set best_distance -1
-    dict for { leaf members } $leaves {
-      foreach item $members {
-        set distance [expr { abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y) }]
-        if { $best_distance < 0 || $distance < $best_distance } {
-          set best_leaf $leaf
-          set best_distance $distance
-        }
+    dict for { leaf walk } $walks {
+      set item [lindex $walk 0]
+      set distance [expr { abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y) }]
+      if { $best_distance < 0 || $distance < $best_distance } {
+        set best_leaf $leaf
+        set best_distance $distance
       }
     }
-    set members [dict get $leaves $best_leaf]
-    dict unset leaves $best_leaf
-    while { [llength $members] > 0 } {
-      set best 0
-      set best_distance -1
-      for { set index 0 } { $index < [llength $members] } { incr index } {
-        set item [lindex $members $index]
-        set distance [expr { abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y) }]
-        if { $best_distance < 0 || $distance < $best_distance } {
-          set best $index
-          set best_distance $distance
-        }
-      }
-      set item [lindex $members $best]
-      set members [lreplace $members $best $best]
+    foreach item [dict get $walks $best_leaf] {
       lappend order [lindex $item 0]
       set x [lindex $item 1]
       set y [lindex $item 2]
     }
+    dict unset walks $best_leaf
   }
   return $order
 }
@@ -94,14 +135,15 @@ proc leaf_changes { flops } {
   return $changes
 }
 
-# Chains as stitched
+# Chains as stitched after placement; the ordered chains go to scan_chains.txt, so that the
+# step starts from the same chains each time it runs.
 set chain_path $::env(RESULTS_DIR)/scan_chains.txt
-if { ![file exists $chain_path] } {
-  utl::error FLW 960 "No scan chain list at $chain_path."
+set placed_path $::env(RESULTS_DIR)/scan_chains_placed.txt
+if { ![file exists $placed_path] } {
+  utl::error FLW 960 "No scan chain list at $placed_path."
 }
-file copy -force $chain_path $::env(RESULTS_DIR)/scan_chains_placed.txt
 set chains [dict create]
-set channel [open $chain_path]
+set channel [open $placed_path]
 foreach line [split [read $channel] "\n"] {
   if { [llength $line] == 2 } {
     set inst [$block findInst [lindex $line 1]]

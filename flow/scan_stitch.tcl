@@ -222,6 +222,8 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   puts "Scan: chain $port holds $length flops"
 }
 close $chain_file
+# The chains as stitched, which the clock tree step orders again from each time it runs
+file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_placed.txt
 
 # scan_en tree
 # Sinks are taken in rows and grouped by count, and each group gets a buffer at its centre.
