@@ -86,9 +86,23 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 # In shift mode the top holds its scan ports to 5 ns, so the slice's scan
 # ports take 5000 + 250 + 40, rounded to 5300 ps.
 #
-# For hold, inputs may change right at the clock edge (minimum 0). A lane
-# output must hold 20 ps past the edge (minimum -20), which with the 8 ps hold
-# uncertainty covers 28 ps of skew between neighbouring slices at FF.
+# For hold, a lane output may change no earlier than 36 ps after the slice's mean
+# register arrival (minimum -36), which with the 8 ps hold uncertainty holds it to 44 ps
+# at FF. That is the budget that every partition driving a lane input must give: the
+# neighbouring slice, and the top's station into u_slice0. A lane input counts on 19 ps
+# (minimum 19): 44 ps less the 24.7 ps that the flat timing of release 1.1 lost at FF
+# between a driving slice's lane output and the receiving slice's registers on the worst
+# hop (u_slice2's rec_out[11] into u_slice1, whose mean arrival is 9.5 ps later; the rest
+# is on-chip variation on the branches that the two clock paths do not share). The
+# derivation and its figures are in the integration notes (Lane hold budgets); flat timing
+# at FF checks the budget in all four positions. The reset and the scan inputs keep a
+# minimum of 0.
+#
+# The layout flow holds the lane outputs to 20 ps only. Its timer takes the budgets from
+# one reference register for both corners, which at FF stands 9 to 17 ps later than the
+# mean that sign-off takes, so it reads the outputs that much earlier than sign-off does:
+# at 36 ps its repair padded 376 outputs that sign-off passes. Sign-off's modes hold the
+# outputs to the budget.
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
@@ -103,9 +117,14 @@ if {$timing_mode eq "shift"} {
 set lane_inputs [get_ports {desc_in rec_in}]
 set lane_outputs [get_ports {desc_out rec_out}]
 set_input_delay {*}$core -max 440 $lane_inputs
-set_input_delay {*}$core -min 0 $lane_inputs
+if {$timing_mode eq "flow"} {
+    set lane_output_hold 20
+} else {
+    set lane_output_hold 36
+}
+set_input_delay {*}$core -min 19 $lane_inputs
 set_output_delay {*}$core -max 660 $lane_outputs
-set_output_delay {*}$core -min -20 $lane_outputs
+set_output_delay {*}$core -min [expr {-$lane_output_hold}] $lane_outputs
 
 # reset
 set_input_delay {*}$core -max 440 [get_ports rst_n]

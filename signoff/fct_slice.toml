@@ -21,25 +21,25 @@ sdc = ["constraints/fct_slice.shift.sdc"]
 # in all four positions.
 [[timing.port]]
 name = "desc_in*"
-input_ns = [0.0, 0.44]
+input_ns = [0.019, 0.44]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rec_in*"
-input_ns = [0.0, 0.44]
+input_ns = [0.019, 0.44]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "desc_out*"
-output_ns = [-0.02, 0.66]
+output_ns = [-0.036, 0.66]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rec_out*"
-output_ns = [-0.02, 0.66]
+output_ns = [-0.036, 0.66]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
