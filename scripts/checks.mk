@@ -189,6 +189,20 @@ check-idle-ratio: $(CHECK_VIEWS) $(PIN_SAIF) $(ACTIVITY_DIR)/windows.txt
 	grep '^FIGURE\|^PASS\|^FAIL' $(POWER_DIR)/idle_ratio.log; \
 	grep -q '^PASS idle ratio' $(POWER_DIR)/idle_ratio.log
 
+# Standard-cell power of each level in the sustained window, and the hold buffers' share: a
+# report for the run records, not a check of a limit
+.PHONY: report-power-levels
+report-power-levels: $(CHECK_VIEWS) $(ACTIVITY_DIR)/workload.pins.saif
+	@mkdir -p $(POWER_DIR)
+	@cd $(PROJECT_DIR) && POWER_FIGURES=$(POWER_DIR)/levels.figures POWER_LIBERTY="$(call check_liberty,TT)" \
+	  SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_SPEF=$(VIEWS_DIR)/fct_slice.spef \
+	  TOP_SPEF=$(VIEWS_DIR)/fct_top.spef POWER_SDC=constraints/fct_top.func.sdc \
+	  WORKLOAD_SAIF=$(ACTIVITY_DIR)/workload.pins.saif SAIF_SCOPE=$(ACTIVITY_SAIF_SCOPE) \
+	  timeout 1800 $(STA) -no_init -no_splash -exit $(CHECKS_MK_DIR)/power_levels.tcl 2>&1 \
+	  | grep -v '^Warning 1212' > $(POWER_DIR)/levels.log; \
+	grep '^FIGURE\|^FAIL' $(POWER_DIR)/levels.log; \
+	grep -q '^POWER LEVELS DONE' $(POWER_DIR)/levels.log
+
 # Static drop per rail: the slice on its own grid, then the top with the slices' powers
 IR_DIR := $(CHECKS_DIR)/ir
 SLICE_VIEWS_DIR = $(dir $(SLICE_LEF))
