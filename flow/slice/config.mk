@@ -26,12 +26,21 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # the typical corner serves only the slice's timing view for the top
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# DFFHQx4 has no scan twin. The platform assigns this list after us, hence override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+# DFFHQx4 has no scan twin. The platform assigns this list after us, hence override. The
+# platform's pattern *xp*_ASAP7* would also bar the kit's hold cells HB1xp67 to HB4xp67, which
+# give up to 35 ps at FF for the area of a BUFx4 (20 ps), so the other *xp* cells are named one
+# by one from the kit's LEF and the hold cells stay free (doc/plan.rst, "Hold cells").
+XP_CELLS = $(sort $(shell sed -n 's/^MACRO \(.*xp[^_]*\)_ASAP7_75t_R$$/\1_ASAP7*/p' \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef | grep -v '^HB'))
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(XP_CELLS) ICG* DFFHQx4* DFFLQx4*
 
 # timing repair
+# The hold margin is the layout timer's optimism at FF: on the routed slice of release 1.1,
+# sign-off's hold slack (routed, its own extraction) read at most 11.5 ps less than the
+# layout timer's at global route, over the 2,865 endpoints within 30 ps of the margin
+# (runs/2026-12-23-hold.rst). The margin covers it, on top of the SDC's 8 ps uncertainty.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 12
 
 # layers
 export MIN_ROUTING_LAYER = M2
@@ -39,13 +48,14 @@ export MAX_ROUTING_LAYER = M6
 
 # floorplan
 # The core is sized from the routed slice's content (doc/plan.rst, "Outline"): the
-# synthesized cells grow by 26.7% to routing (2,039.1 um2 routed for 1,609.0 synthesized) and
-# taps take 0.45% of the core. The sizing aims 0.5 points under the 53% target, for the spread
-# of hold and timing repair from run to run. 134.46 um (498 rows) keeps the top a 3:1 strip.
-export SLICE_CORE_HEIGHT = 134.46
+# synthesized cells grow by 20.4% to routing (1,936.9 um2 routed for 1,609.0 synthesized, in
+# runs/2026-12-23-hold.rst) and taps take 0.45% of the core. The sizing aims 0.3 points under
+# the 53% target, for the spread of hold and timing repair from run to run. 133.11 um (493
+# rows) keeps the slice's aspect, and the top a 3:1 strip.
+export SLICE_CORE_HEIGHT = 133.11
 export UTILIZATION_TARGET = 53
-export UTILIZATION_SIZING = 52.5
-export SLICE_CELL_GROWTH = 26.7
+export UTILIZATION_SIZING = 52.7
+export SLICE_CELL_GROWTH = 20.4
 export SLICE_TAP_SHARE = 0.45
 export MACRO_PIN_HALO_MASTERS = fakeram*
 export MACRO_PIN_HALO = 6.0
@@ -54,10 +64,10 @@ export MACRO_ROWS_HALO_Y = 2.0
 # intent, also held by the floorplan check: macro, orientation, side its pins face
 export MACRO_PLAN = *u_interval_ram0* MY east *u_interval_ram1* R0 west *u_stamp_ram* R0 west
 export PIN_SIDES = desc_in* west rec_out* west desc_out* east rec_in* east clk south rst_n south scan_* south
-# The floorplan check expects the placed cells to grow by this much to routing (1,891.1 um2
-# placed, 2,039.1 um2 routed in the slice record of 2026-12-22), and fails a placed slice that
+# The floorplan check expects the placed cells to grow by this much to routing (1,896.6 um2
+# placed, 1,936.9 um2 routed in runs/2026-12-23-hold.rst), and fails a placed slice that
 # would then route above the target.
-export UTILIZATION_ROUTE_GROWTH = 7.8
+export UTILIZATION_ROUTE_GROWTH = 2.1
 export PRE_FLOORPLAN_TCL = $(SLICE_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(SLICE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
@@ -95,6 +105,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CTS_ARGS = -buf_list $(CTS_BUF_LIST) $(CTS_TOOL_ARGS)
 export CLOCK_WIRE_LAYER = M5
 export SRAM_MASTERS = fakeram*
+# Each SRAM's clock tap (flow/cts_post.tcl): tree levels above its nearest leaf, fed through a
+# buffer of its own beside the clock pin. Reasons in doc/plan.rst, "SRAM clocks".
+export SRAM_CLOCK_TAP = *u_interval_ram0* 1 *u_interval_ram1* 1 *u_stamp_ram* 2
+export SRAM_CLOCK_BUFFER = $(CTS_BUF_LIST)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl

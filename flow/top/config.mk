@@ -25,12 +25,19 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/fct_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/fct_slice_fast.lib
 
-# DFFHQx4 has no scan twin. The platform assigns this list after us, hence override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+# DFFHQx4 has no scan twin. The platform assigns this list after us, hence override. The
+# platform's pattern *xp*_ASAP7* would also bar the kit's hold cells HB1xp67 to HB4xp67, which
+# give up to 35 ps at FF for the area of a BUFx4 (20 ps), so the other *xp* cells are named one
+# by one from the kit's LEF and the hold cells stay free (doc/plan.rst, "Hold cells").
+XP_CELLS = $(sort $(shell sed -n 's/^MACRO \(.*xp[^_]*\)_ASAP7_75t_R$$/\1_ASAP7*/p' \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef | grep -v '^HB'))
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(XP_CELLS) ICG* DFFHQx4* DFFLQx4*
 
 # timing repair
+# The hold margin as in the slice (flow/slice/config.mk), from the layout timer's optimism at
+# FF against sign-off's (runs/2026-12-23-hold.rst).
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 12
 
 # layers
 export MIN_ROUTING_LAYER = M2
@@ -93,6 +100,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CTS_ARGS = -buf_list $(CTS_BUF_LIST) $(CTS_TOOL_ARGS)
 export CLOCK_WIRE_LAYER = M5
 export SRAM_MASTERS = fakeram*
+# SRAM clock taps and the slices' clock buffers (flow/cts_post.tcl); reasons in doc/plan.rst,
+# "SRAM clocks", and doc/integration.rst, "Clock tree".
+export SRAM_CLOCK_TAP = * 1
+export SRAM_CLOCK_BUFFER = $(CTS_BUF_LIST)
+export MACRO_CLOCK_BUFFERS = u_slice* 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
