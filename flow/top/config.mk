@@ -28,16 +28,21 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/f
 # DFFHQx4 has no scan twin. The platform assigns this list after us, hence override. The
 # platform's pattern *xp*_ASAP7* would also bar the kit's hold cells HB1xp67 to HB4xp67, which
 # give up to 35 ps at FF for the area of a BUFx4 (20 ps), so the other *xp* cells are named one
-# by one from the kit's LEF and the hold cells stay free (doc/plan.rst, "Hold cells").
+# by one from the kit's LEF. Only HB3xp67 and HB4xp67 are free here: with all four the top's
+# repair strung the smallest in chains (948 HB1xp67 of 1,222 hold cells, most in front of the
+# ingress), and with these two it gives the same delay with 957 cells of the same area
+# (doc/plan.rst, "Hold cells").
 XP_CELLS = $(sort $(shell sed -n 's/^MACRO \(.*xp[^_]*\)_ASAP7_75t_R$$/\1_ASAP7*/p' \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef | grep -v '^HB'))
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef | grep -v '^HB[34]'))
 override export DONT_USE_CELLS = *x1p*_ASAP7* $(XP_CELLS) ICG* DFFHQx4* DFFLQx4*
 
 # timing repair
-# The hold margin as in the slice (flow/slice/config.mk), from the layout timer's optimism at
-# FF against sign-off's (runs/2026-12-23-hold.rst).
+# The hold margin is the layout timer's optimism at FF: on the routed top of release 1.1,
+# sign-off's hold slack (routed, its own extraction, the slice views) read at most 6.1 ps
+# less than the layout timer's at global route, over the 4,400 endpoints within 30 ps of the
+# margin (runs/2026-12-23-hold.rst). The margin covers it, on top of the SDC's 8 ps uncertainty.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 12
+export HOLD_SLACK_MARGIN = 7
 
 # layers
 export MIN_ROUTING_LAYER = M2
@@ -102,7 +107,7 @@ export CLOCK_WIRE_LAYER = M5
 export SRAM_MASTERS = fakeram*
 # SRAM clock taps and the slices' clock buffers (flow/cts_post.tcl); reasons in doc/plan.rst,
 # "SRAM clocks", and doc/integration.rst, "Clock tree".
-export SRAM_CLOCK_TAP = * 1
+export SRAM_CLOCK_TAP = *u_collective_ram* 0 *histogram_ram* 1
 export SRAM_CLOCK_BUFFER = $(CTS_BUF_LIST)
 export MACRO_CLOCK_BUFFERS = u_slice* 1
 export SKIP_CTS_REPAIR_TIMING = 1
