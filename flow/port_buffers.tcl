@@ -70,3 +70,26 @@ if { [llength $added] > 0 } {
   global_connect
 }
 puts "Ports: [llength $added] buffers put back ([join $added {, }])"
+
+# The buffers that the flow put on the ports keep their cells too. Timing repair may otherwise
+# size an output's buffer down to a hold cell, whose weak drive then asks for buffers on the
+# nets outside: the lane links between the slices took 3,022 at the top with 235 slice outputs
+# on HB1xp67 (runs/2026-12-23-hold.rst).
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$net getSigType] eq "CLOCK" } {
+    continue
+  }
+  if { [$bterm getName] in {clk pclk} } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [is_buffer $inst] && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "Ports: $kept port buffers kept from timing repair"

@@ -29,9 +29,11 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # DFFHQx4 has no scan twin. The platform assigns this list after us, hence override. The
 # platform's pattern *xp*_ASAP7* would also bar the kit's hold cells HB1xp67 to HB4xp67, which
 # give up to 35 ps at FF for the area of a BUFx4 (20 ps), so the other *xp* cells are named one
-# by one from the kit's LEF and the hold cells stay free (doc/plan.rst, "Hold cells").
+# by one from the kit's LEF. Only HB3xp67 and HB4xp67 are free: with HB1xp67 free as well the
+# repair also sized 235 of the output port buffers down to it, whose weak drive then took the
+# top's repair to 3,022 buffers on the lane links (doc/plan.rst, "Hold cells").
 XP_CELLS = $(sort $(shell sed -n 's/^MACRO \(.*xp[^_]*\)_ASAP7_75t_R$$/\1_ASAP7*/p' \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef | grep -v '^HB'))
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef | grep -v '^HB[34]'))
 override export DONT_USE_CELLS = *x1p*_ASAP7* $(XP_CELLS) ICG* DFFHQx4* DFFLQx4*
 
 # timing repair
