@@ -86,6 +86,18 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "both resets are asserted asynchronously and released through a two-flop reset synchroniser in their own domain"
 
+# The stitch ends one of the top's chains on the APB flops behind the lockup
+# latch, so scan_out[8] is driven from pclk. The port carries data only in shift
+# mode, where the tester runs both clocks. This entry stands ahead of the APB
+# entries, since the chain's order in the layout decides which APB flop comes
+# last (u_apb.data since each leaf is walked from its farthest flop).
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_apb.*"]
+to = ["scan_out"]
+reason = "scan_out has no function in the functional mode; in shift mode both clocks come from the tester at 10 ns"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request"]
@@ -105,16 +117,6 @@ reason = "the core's acknowledge and status return to pclk through two-flop sync
 scheme = "qualified"
 from = ["u_request.command_data", "u_request.response_error"]
 reason = "the response is held from before the acknowledge until the request falls, and the APB side loads it on the synchronised acknowledge"
-
-# The stitch ends one of the top's chains on the APB flops behind the lockup
-# latch, so scan_out[8] is driven from pclk. The port carries data only in shift
-# mode, where the tester runs both clocks.
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_apb.*"]
-to = ["scan_out"]
-reason = "scan_out has no function in the functional mode; in shift mode both clocks come from the tester at 10 ns"
 
 # structure
 [[allow]]
