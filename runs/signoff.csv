@@ -7,9 +7,9 @@ fct_slice,bench_short_total_rate_mps,530.5
 fct_slice,bench_slice_rate_mps,531.35
 fct_slice,bench_workload_end_ns,9043
 fct_slice,bench_workload_start_ns,5659.2
-fct_slice,cell_area_um2,2007.2
-fct_slice,core_area_um2,10666.2
-fct_slice,die_area_um2,11132.6
+fct_slice,cell_area_um2,1949.68
+fct_slice,core_area_um2,10429.7
+fct_slice,die_area_um2,10891.1
 fct_slice,excepted_endpoints,0
 fct_slice,exceptions,2
 fct_slice,hold_slack_ns,0.00726
@@ -39,4 +39,4 @@ fct_top,power_mw,68.7288
 fct_top,setup_slack_ns,0.032269
 fct_top,synth_cells,19521
 fct_top,timed_endpoints,23754
-fct_top,wire_length_um,268920
+fct_top,wire_length_um,286040
