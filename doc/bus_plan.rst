@@ -14,8 +14,8 @@ The figures come from three sources:
 
 - Cycles from the testbench: the latency run of ``make bench`` on the RTL and
   testbench as of commit ``037701e``.
-- The layout of the routed top of commit ``6fccbf6``, which ``make signoff``
-  signed off in the record ``2026-12-22-release-1.1``. It was measured by
+- The layout of the routed top of release 1.2, built by the flow of commit
+  ``19d7277`` (record ``2026-12-23-hold``). It was measured by
   ``make top-bus-report``. Its script reads the routed database of
   the top, with the slice abstract as the top sees it, and writes
   ``build/fct_top/buses.txt``. It stops with an error where a figure cannot be
@@ -29,9 +29,9 @@ A wire length is the sum of the centre lines of a net's routed segments, on
 every layer. Vias add no length and are counted on their own. The length of a
 link runs from pin to pin and includes every net between its buffers.
 
-In this layout the slices stand at x = 77.040 + 93.456k um and y = 12.864 um,
-each 81.486 x 136.62 um. The top die is 451.926 x 150.66 um, and the top region
-ends at x = 65.052 um.
+In this layout the slices stand at x = 76.896 + 92.496k um and y = 12.864 um,
+each 80.514 x 135.27 um. The top die is 447.930 x 149.31 um, and the top region
+ends at x = 64.908 um.
 
 Summary
 -------
@@ -53,25 +53,26 @@ Summary
      - k
      - k + 1 from the ingress register to the lane 0 register of
        ``u_slicek``
-     - channel links 11.46 to 18.83 um, no register in any channel
+     - channel links 11.47 to 712.07 um (median 12.3 to 12.7), no register
+       in any channel
    * - record lane from ``u_slicek``
      - 67
      - back through ``u_slicek-1`` to ``u_slice0``, then the record FIFO
      - k
      - k + 1 from the lane 0 output register to the table read
-     - channel links 12.00 to 19.47 um, no register in any channel
+     - channel links 12.02 to 52.56 um, no register in any channel
    * - ``done_valid``, ``done_data``
      - 65
      - table register to north pins of the top region, M5 and M7
      - none
      - 1, register to pin, inside the measured done latency
-     - pin nets 1.13 to 8.30 um
+     - pin nets 1.30 to 40.81 um
    * - ``exp_*``
      - 130
      - export FIFO to north pins, M5 and M7
      - none
      - 1, register to pin, from the RTL (not counted by the testbench)
-     - pin nets 1.12 to 28.47 um
+     - pin nets 1.16 to 51.29 um
    * - clock, reset, ``scan_en``, scan
      - 7 a slice
      - south corridor to the slices' south pins (M5)
@@ -127,26 +128,26 @@ um in the top.
      - y (um)
    * - 3
      - 99 on M6, west only
-     - 106.00 to 134.42
+     - 105.81 to 133.07
      - 67 on M6, west only
-     - 87.38 to 105.81
+     - 87.38 to 105.42
    * - 2
      - 99 on M6
-     - 59.54 to 87.18
-     - 49 on M6, 18 on M4
-     - 45.14 to 59.15
+     - 59.73 to 86.99
+     - 52 on M6, 15 on M4
+     - 44.75 to 59.34
    * - 1
-     - 44 on M6, 55 on M4
-     - 32.65 to 44.94
-     - 30 on M6, 37 on M4
-     - 23.63 to 32.46
+     - 46 on M6, 53 on M4
+     - 32.27 to 44.56
+     - 31 on M6, 36 on M4
+     - 23.44 to 32.08
    * - 0
-     - 45 on M6, 54 on M4
-     - 10.96 to 23.63
-     - 30 on M6, 37 on M4
-     - 2.13 to 10.77
+     - 47 on M6, 52 on M4
+     - 10.96 to 23.25
+     - 29 on M6, 38 on M4
+     - 2.13 to 10.76
 
-West pins have their centres at x = 0.250 um and east pins at x = 81.236 um.
+West pins have their centres at x = 0.250 um and east pins at x = 80.264 um.
 The west edge holds 664 pins and the east edge 498. Beside the interval SRAMs
 only M6 is free, so lane 3 and the descriptor band of lane 2 use M6 alone
 (every third track). From the record band of lane 2 down, M4 joins on every
@@ -171,56 +172,63 @@ column gives the fewest and most vias on one bit.
      - Layers
    * - ``u_slice0`` to ``u_slice1``, descriptors
      - 297
-     - 11.54 to 18.83 (median 12.17)
-     - 0 to 16
-     - 265 on 197 bits
-     - M4 42%, M6 34%, M2 15%, M3 5%, M5 3%
+     - 11.57 to 558.29 (median 12.72)
+     - 0 to 212
+     - 519 on 188 bits
+     - M4 26%, M3 17%, M2 16%, M5 15%, M6 14%, M7 12%
    * - ``u_slice1`` to ``u_slice0``, records
      - 201
-     - 12.00 to 19.47 (median 12.01)
-     - 0 to 12
-     - 54 on 54 bits
-     - M4 41%, M6 41%, M2 12%, M3 3%, M5 2%
+     - 12.03 to 52.56 (median 12.04)
+     - 0 to 24
+     - 26 on 24 bits
+     - M6 45%, M4 42%, M2 8%, M3 3%, M5 2%
    * - ``u_slice1`` to ``u_slice2``, descriptors
      - 297
-     - 11.58 to 18.78 (median 12.21)
-     - 0 to 16
-     - 269 on 197 bits
-     - M4 41%, M6 35%, M2 17%, M3 4%, M5 4%
+     - 11.56 to 712.07 (median 12.52)
+     - 0 to 186
+     - 425 on 187 bits
+     - M6 27%, M4 26%, M7 15%, M5 14%, M3 9%, M2 9%
    * - ``u_slice2`` to ``u_slice1``, records
      - 201
-     - 12.00 to 18.97 (median 12.05)
-     - 0 to 12
-     - 54 on 54 bits
-     - M6 43%, M4 41%, M2 12%, M3 3%, M5 2%
+     - 12.02 to 18.60 (median 12.03)
+     - 0 to 16
+     - 25 on 23 bits
+     - M6 47%, M4 43%, M2 6%, M3 2%, M5 1%
    * - ``u_slice2`` to ``u_slice3``, descriptors
      - 297
-     - 11.46 to 18.70 (median 12.12)
-     - 0 to 16
-     - 267 on 196 bits
-     - M4 43%, M6 32%, M2 17%, M3 4%, M5 4%
+     - 11.47 to 486.91 (median 12.33)
+     - 0 to 146
+     - 350 on 187 bits
+     - M4 28%, M6 26%, M5 14%, M2 13%, M3 11%, M7 8%
    * - ``u_slice3`` to ``u_slice2``, records
      - 201
-     - 12.00 to 19.06 (median 12.04)
-     - 0 to 12
-     - 54 on 54 bits
-     - M6 43%, M4 41%, M2 11%, M3 3%, M5 2%
+     - 12.03 to 18.08 (median 12.09)
+     - 0 to 16
+     - 25 on 23 bits
+     - M6 48%, M4 38%, M2 11%, M3 2%, M5 1%
 
-A link without a buffer is 12.00 to 12.26 um long, about the 11.970 um
-channel. A buffered link is 11.46 to 19.47 um, because the jogs to the buffer
-add wire and the buffer's own width takes some away. Two thirds of the
-descriptor bits (196 or 197 of 297 in each channel) have a buffer, and just
-over a quarter of the record bits (54 of 201). Every buffered record bit
-holds a single buffer.
+A link without a buffer is 12.02 to 12.86 um long, about the 11.970 um
+channel: 109 or 110 descriptor bits and 177 or 178 record bits of each
+channel. Most buffered links stay within a few um of that, but in each
+descriptor channel some are far longer, up to 487 to 712 um. A scratch walk
+of the routed DEF from each of ``u_slice0``'s descriptor outputs found
+point-to-point links with up to 19 buffers in series, laid out along detours
+through the channel, the corridor and the top region. Release 1.1 had at most
+16 buffers on a descriptor link and 18.8 um of wire. The slice's 565 outputs
+are all driven by ``BUFx2`` cells, now kept from timing repair (557 of them
+in release 1.1); why the top's repair of slew and load strings and spreads
+these buffers was not found. The links meet timing in the flat check (integration
+notes).
 
-The 963 buffers on these links are 372 ``BUFx2``, 321 ``BUFx3``, 212
-``BUFx4f`` and 58 ``BUFx5`` cells. Each stands in the channel that its link
-crosses: 319 west of ``u_slice1``, 323 west of ``u_slice2`` and 321 west of
-``u_slice3``. None of the links holds a register or any other gate, since the
-report fails on a link that does. By their names the buffers come from the
-repair of slew and load (789 ``load_slew``) and from setup repair (174
-``rebuffer``), and none from hold repair. Which limit each one met was not
-read.
+The 1,370 buffers on these links (963 in release 1.1) are 439 ``BUFx2``,
+602 ``BUFx3``, 2 ``BUFx4``, 238 ``BUFx4f``, 66 ``BUFx5``, 19 ``BUFx6f`` and 4
+``HB1xp67`` cells. 1,009 stand in the channels (33 west of ``u_slice0``, 370
+west of ``u_slice1``, 339 west of ``u_slice2``, 300 west of ``u_slice3``), 256
+in the corridor and 72 in the top region. None of the links holds a register
+or any other gate, since the report fails on a link that does. By their names
+the buffers come from the repair of slew and load (1,311 ``load_slew``) and
+from setup repair (59 ``rebuffer``), and none from hold repair. Which limit
+each one met was not read.
 
 Ingress and record FIFO ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,10 +240,10 @@ driven by a buffer, and the last net before the pin is as follows.
 =====  ====================================  ==================
 Lane   Last net (um)                         Driving buffers
 =====  ====================================  ==================
-0      1.51 to 48.70 (median 20.31)          x = 35.6 to 75.7 um
-1      1.16 to 16.52 (median 4.53)           x = 60.6 to 75.8 um
-2      2.39 to 27.39 (median 3.23)           x = 50.1 to 75.5 um
-3      1.40 to 26.09 (median 2.48)           x = 51.5 to 75.6 um
+0      1.27 to 57.26 (median 20.87)          x = 29.1 to 75.6 um
+1      1.19 to 20.38 (median 4.79)           x = 56.6 to 75.6 um
+2      1.78 to 32.99 (median 3.39)           x = 45.4 to 75.5 um
+3      1.33 to 33.11 (median 10.63)          x = 45.4 to 75.6 um
 =====  ====================================  ==================
 
 The record lanes leave ``u_slice0`` westward into buffers and the record
@@ -245,14 +253,14 @@ FIFOs' other cells. Record lane j of ``u_slice0`` carries the records of
 =====  ====================================  ==============================
 Lane   Net out of the pin (um)               Loads
 =====  ====================================  ==============================
-0      1.42 to 38.29 (median 20.71)          67 buffers, 12 other cells,
-                                             x = 39.4 to 75.8 um
-1      1.50 to 39.40 (median 10.47)          67 buffers, no other cells,
-                                             x = 46.4 to 79.0 um
-2      1.18 to 48.08 (median 27.02)          67 buffers, no other cells,
-                                             x = 47.2 to 75.7 um
-3      1.58 to 26.56 (median 9.82)           67 buffers, no other cells,
-                                             x = 51.6 to 75.7 um
+0      1.46 to 34.82 (median 21.48)          70 buffers, 21 other cells,
+                                             x = 44.3 to 78.8 um
+1      1.49 to 34.86 (median 13.86)          67 buffers, 1 other cell,
+                                             x = 47.1 to 75.6 um
+2      3.21 to 39.02 (median 24.85)          67 buffers, 2 other cells,
+                                             x = 46.6 to 75.6 um
+3      1.23 to 33.84 (median 2.84)           67 buffers, no other cells,
+                                             x = 45.6 to 75.6 um
 =====  ====================================  ==============================
 
 Only these last nets were measured, not the whole path from the ingress
@@ -299,29 +307,31 @@ The corridor is the strip between the core's south edge (y = 1.08 um) and
 the slices (y = 12.864 um), 11.784 um high. It carries the clock, the slice
 resets, ``scan_en`` and the slice chains to the south pins of each slice,
 which are on M5. A soft placement blockage covers the corridor from
-x = 158.508 um, just inside the east edge of ``u_slice0`` (158.526 um), to
-the core's east edge at 450.846 um. It keeps global placement out, and the
+x = 157.404 um, just inside the east edge of ``u_slice0`` (157.410 um), to
+the core's east edge at 446.850 um. It keeps global placement out, and the
 clock tree, repair and legalization may still put cells there.
 
 Clock
 ~~~~~
 
-Each slice's ``clk`` pin hangs on one ``BUFx12`` leaf of the top's tree.
-Every leaf stands in the corridor at y = 11.2 um, under its own slice, so the
-leaf nets are short (1.6 to 2.8 um) and run mostly on M3 to M5.
+Each slice's ``clk`` pin hangs on a ``BUFx12`` of its own
+(``macro_clkbuf_k``), which the flow puts between the tree's leaf and the pin
+once the tree stands (``flow/cts_post.tcl``, ``MACRO_CLOCK_BUFFERS``), so
+that the slices' registers are not clocked before the top's (integration
+notes, Clock tree). Every one stands in the corridor under its own slice, so
+the nets to the pins are short (2.4 to 5.8 um) and run mostly on M3 to M5.
 
-==============  =====================  ===============================  ==========  =======================
-Slice           Leaf buffer            Stands at (um), in the corridor  Leaf net    Layers
-==============  =====================  ===============================  ==========  =======================
-``u_slice0``    ``clkbuf_leaf_0_clk``  98.9, 11.2, under ``u_slice0``   2.8 um      M5 58%, M4 40%, M2 1%,
-                                                                                    M3 1%
-``u_slice1``    ``clkbuf_leaf_1_clk``  194.1, 11.2, under ``u_slice1``  2.2 um      M3 67%, M4 25%, M5 7%,
-                                                                                    M2 2%
-``u_slice2``    ``clkbuf_leaf_2_clk``  286.9, 11.2, under ``u_slice2``  1.6 um      M3 89%, M5 9%, M2 1%,
-                                                                                    M4 1%
-``u_slice3``    ``clkbuf_leaf_3_clk``  380.8, 11.2, under ``u_slice3``  2.0 um      M3 74%, M4 14%, M5 7%,
-                                                                                    M2 5%
-==============  =====================  ===============================  ==========  =======================
+==============  ===================  ===============================  ==========  =======================
+Slice           Buffer at the pin    Stands at (um), in the corridor  Pin net     Layers
+==============  ===================  ===============================  ==========  =======================
+``u_slice0``    ``macro_clkbuf_0``   102.5, 10.1, under ``u_slice0``  5.8 um      M4 54%, M3 43%, M5 3%
+``u_slice1``    ``macro_clkbuf_1``   194.2, 10.7, under ``u_slice1``  4.4 um      M4 51%, M5 44%, M3 5%,
+                                                                                  M2 1%
+``u_slice2``    ``macro_clkbuf_2``   285.2, 11.2, under ``u_slice2``  2.4 um      M3 57%, M4 30%, M5 10%,
+                                                                                  M2 2%
+``u_slice3``    ``macro_clkbuf_3``   377.7, 11.2, under ``u_slice3``  2.5 um      M5 66%, M4 33%, M2 1%,
+                                                                                  M3 1%
+==============  ===================  ===============================  ==========  =======================
 
 Slice reset
 ~~~~~~~~~~~
@@ -335,30 +345,30 @@ and finds the register's D fed from ``u_core_reset_sync.stage2``.
 ================  ==================  ==============================  ==========  ======================
 Slice             Register at (um)    Corridor part                   Wire        Buffers, inverters
 ================  ==================  ==============================  ==========  ======================
-``u_slice0``      97.6, 2.6           under ``u_slice0``              10.6 um     0, 1
-``u_slice1``      149.3, 1.8          under ``u_slice0``              56.0 um     1, 1
-``u_slice2``      141.7, 1.8          under ``u_slice0``              159.2 um    4, 1
-``u_slice3``      140.4, 2.0          under ``u_slice0``              248.7 um    8, 1
+``u_slice0``      105.8, 2.3          under ``u_slice0``              20.1 um     1, 1
+``u_slice1``      143.7, 1.8          under ``u_slice0``              60.2 um     1, 1
+``u_slice2``      139.2, 1.8          under ``u_slice0``              171.7 um    3, 1
+``u_slice3``      140.8, 1.8          under ``u_slice0``              245.8 um    9, 1
 ================  ==================  ==============================  ==========  ======================
 
 The reset has the same number of stages to every slice but not the same wire.
-All four registers stand together under ``u_slice0``, between x = 140.4 and
-149.3 um and west of the blocked part, so the reset of ``u_slice3`` runs
-248.7 um east through eight buffers and an inverter. It is timed as a normal
+All four registers stand together under ``u_slice0``, between x = 105.8 and
+143.7 um and west of the blocked part, so the reset of ``u_slice3`` runs
+245.8 um east through nine buffers and an inverter. It is timed as a normal
 ``clk`` path.
 
 Scan
 ~~~~
 
-``scan_en`` drives a tree of 628 buffers, without inverters, to 4,774 loads
-across the top. 581 of the buffers stand in the top region, 32 in the
-corridor (11 under the channel west of ``u_slice0``, 15 under ``u_slice0`` and
-6 beyond it) and 15 in the channels. The nets at the slice pins are 2.6,
-3.0, 69.1 and 27.0 um (``u_slice0`` to ``u_slice3``).
+``scan_en`` drives a tree of 602 buffers, without inverters, to 4,774 loads
+across the top. 555 of the buffers stand in the top region, 29 in the
+corridor (10 under the channel west of ``u_slice0``, 13 under ``u_slice0`` and
+6 beyond it) and 18 in the channels. The nets at the slice pins are 34.9,
+2.5, 32.4 and 50.0 um (``u_slice0`` to ``u_slice3``).
 
 The top's ten scan ports are on the south edge of the top region between
-x = 52.9 and 64.1 um. ``scan_in`` uses M5 for nine pins and M7 for one, and
-``scan_out`` uses M7 for nine and M5 for one. Pairs 2k+1:2k run through
+x = 52.8 and 64.1 um. ``scan_in`` uses M5 for nine pins and M7 for one, and
+``scan_out`` uses M7 for eight and M5 for two. Pairs 2k+1:2k run through
 ``u_slicek`` and pair 9:8 through the top's own flops (see the integration
 notes for the chain lengths). The paths between the ports and the slice pins
 hold buffers only.
@@ -366,38 +376,40 @@ hold buffers only.
 =====  ============  =====================  =====================
 Chain  Slice         ``scan_in`` to pin     pin to ``scan_out``
 =====  ============  =====================  =====================
-0      ``u_slice0``  57.8 um, 2 buffers     56.9 um, 3 buffers
-1      ``u_slice0``  89.0 um, 4 buffers     91.9 um, 4 buffers
-2      ``u_slice1``  146.1 um, 5 buffers    150.4 um, 5 buffers
-3      ``u_slice1``  180.6 um, 5 buffers    185.2 um, 6 buffers
-4      ``u_slice2``  239.3 um, 7 buffers    244.3 um, 8 buffers
-5      ``u_slice2``  270.3 um, 8 buffers    274.4 um, 9 buffers
-6      ``u_slice3``  330.1 um, 6 buffers    334.3 um, 7 buffers
-7      ``u_slice3``  360.5 um, 9 buffers    367.1 um, 9 buffers
+0      ``u_slice0``  55.2 um, 2 buffers     54.2 um, 1 buffer
+1      ``u_slice0``  89.2 um, 3 buffers     91.1 um, 2 buffers
+2      ``u_slice1``  144.9 um, 5 buffers    146.6 um, 4 buffers
+3      ``u_slice1``  179.2 um, 5 buffers    178.5 um, 4 buffers
+4      ``u_slice2``  239.0 um, 7 buffers    236.0 um, 7 buffers
+5      ``u_slice2``  266.8 um, 9 buffers    270.1 um, 7 buffers
+6      ``u_slice3``  324.0 um, 10 buffers   326.2 um, 6 buffers
+7      ``u_slice3``  358.7 um, 7 buffers    360.6 um, 8 buffers
 =====  ============  =====================  =====================
 
 Top logic in the corridor
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The corridor holds 909 cells of the top, counted without taps, fill and
+The corridor holds 1,086 cells of the top, counted without taps, fill and
 decaps.
 
 ===============================  =====  =====  ===========  ==================  ===========
 Part of the corridor             Cells  Flops  Clock tree   Buffers, inverters  Other logic
 ===============================  =====  =====  ===========  ==================  ===========
-under the channel west of        281    36     1            168                 76
+under the channel west of        269    43     2            156                 68
 ``u_slice0``
-under ``u_slice0``               561    108    12           302                 139
-beyond ``u_slice0``              67     0      5            62                  0
+under ``u_slice0``               609    98     13           362                 136
+beyond ``u_slice0``              208    0      12           196                 0
 ===============================  =====  =====  ===========  ==================  ===========
 
 Beyond ``u_slice0`` the corridor holds only clock tree cells and buffers. The
-flops west of and under ``u_slice0`` are 140 record FIFO flops (44 of
-``g_record[1]`` and 96 of ``g_record[2]``) and the reset registers of all four
-slices.
+flops west of and under ``u_slice0`` are 137 record FIFO flops (42 of
+``g_record[1]`` and 95 of ``g_record[2]``) and the reset registers of all four
+slices. The corridor beyond ``u_slice0`` holds three times the buffers of
+release 1.1 (196 against 62), most of them on the long descriptor links
+above.
 
 Some top logic stays in the corridor under ``u_slice0`` because the plan fills
-the top region with its synthesized cells and SRAMs to 51.9% (see the plan,
+the top region with its synthesized cells and SRAMs to 52.4% (see the plan,
 Floorplan), and with the hold buffers, the clock tree and repair the placer
 needs room beyond it. The corridor east of ``u_slice0`` is blocked for global
 placement, so that room is found under ``u_slice0`` and its west channel.
@@ -407,7 +419,7 @@ Record FIFOs
 
 ``make top-record-report`` finds the 527 flops of each record FIFO and times
 the worst setup path that leaves them, at SS. A flop is in the corridor when
-its centre stands below the slices and east of x = 65.040 um, which is 12.0 um
+its centre stands below the slices and east of x = 64.896 um, which is 12.0 um
 west of ``u_slice0``. Distances are taken in x plus y from the mean centre of
 the arbiter's registers. The report does not print that centre, which goes
 only to the run's log.
@@ -415,27 +427,26 @@ only to the run's log.
 ====  =====  ===========  ============  ===============  ==========  ======================================
 FIFO  Flops  In corridor  Mean (um)     Farthest (um)    Setup (ps)  Endpoint of the worst path
 ====  =====  ===========  ============  ===============  ==========  ======================================
-0     527    0            60.2          96.6             +67.7       ``u_table.read_record[42]$_DFF_P_/D``
-1     527    44           64.0          109.1            +52.6       ``u_table.read_record[42]$_DFF_P_/D``
-2     527    96           59.2          136.2            +54.8       ``u_table.read_record[42]$_DFF_P_/D``
-3     527    0            58.4          101.6            +83.5       ``u_table.read_record[42]$_DFF_P_/D``
+0     527    0            63.0          104.1            +74.2       ``u_table.read_record[62]$_DFF_P_/D``
+1     527    42           59.4          110.2            +67.8       ``u_table.read_record[32]$_DFF_P_/D``
+2     527    95           60.8          123.5            +84.4       ``u_table.read_record[62]$_DFF_P_/D``
+3     527    0            58.8          109.7            +96.4       ``u_table.read_record[32]$_DFF_P_/D``
 ====  =====  ===========  ============  ===============  ==========  ======================================
 
-FIFO 1 has the least setup slack (+52.6 ps) and FIFO 2 the next least
-(+54.8 ps). They are the two FIFOs with flops in the corridor, and FIFO 2 also
-has the farthest flop of all. FIFO 0 and FIFO 3 have none there and keep
-+67.7 and +83.5 ps. The worst path of every FIFO ends at the same register,
-``u_table.read_record[42]``.
+FIFO 1 has the least setup slack (+67.8 ps) and FIFO 0 the next least
+(+74.2 ps). FIFO 2 has the most flops in the corridor and the farthest flop
+of all, and keeps +84.4 ps; FIFO 3 has none there and keeps +96.4 ps. The
+worst paths end at ``u_table.read_record[62]`` and ``[32]``.
 
 The corridor flops of FIFO 1 and FIFO 2 match the corridor table above
-(17 + 27 = 44 and 19 + 77 = 96), and neither table finds a flop of FIFO 0 or
+(27 + 15 = 42 and 16 + 79 = 95), and neither table finds a flop of FIFO 0 or
 FIFO 3 there.
 
 Tie-offs
 --------
 
 The top ties to 0 every lane input that has no source, one ``TIELOx1`` cell
-per pin, on a net of 1.20 to 1.85 um (median 1.32).
+per pin, on a net of 1.17 to 1.81 um (median 1.35).
 
 .. list-table::
    :header-rows: 1
@@ -460,8 +471,8 @@ per pin, on a net of 1.20 to 1.85 um (median 1.32).
 The 498 tie cells all stand in channels, although the plan also allowed the
 corridor. The east descriptor outputs of ``u_slice3`` (``desc_out``, 297 pins)
 and west record lane 3 of ``u_slice1`` to ``u_slice3`` (67 pins each) are
-left open. The top also holds 43 ``TIELOx1`` and 3 ``TIEHIx1`` cells of its
-own logic, all in the top region, on nets of 0.16 to 28.88 um (median 1.01).
+left open. The top also holds 43 ``TIELOx1`` and 4 ``TIEHIx1`` cells of its
+own logic, all in the top region, on nets of 0.18 to 1.60 um (median 0.99).
 Fifteen of them drive ``exp_tdata[126:112]``, which the export FIFO holds at
 zero.
 
@@ -469,14 +480,14 @@ North pins
 ----------
 
 ``done_*`` (65 pins) and ``exp_*`` (130 pins) leave the top region's north
-edge between x = 1.74 and 64.28 um, ``done_*`` west of ``exp_*``.
+edge between x = 1.74 and 64.19 um, ``done_*`` west of ``exp_*``.
 
 ==========  =====  ============  ============================  ================================
 Bus         Pins   Layers        Pin net (um)                  Source
 ==========  =====  ============  ============================  ================================
-``done_*``  65     36 M5, 29 M7  1.13 to 8.30 (median 1.62)    65 registers, each behind a
+``done_*``  65     34 M5, 31 M7  1.30 to 40.81 (median 8.36)   65 registers, each behind a
                                                                buffer
-``exp_*``   130    36 M5, 94 M7  1.12 to 28.47 (median 5.68)   114 registers behind buffers,
+``exp_*``   130    35 M5, 95 M7  1.16 to 51.29 (median 17.39)  114 registers behind buffers,
                                                                15 tie cells, 1 input
                                                                (``exp_tready``)
 ==========  =====  ============  ============================  ================================

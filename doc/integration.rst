@@ -349,14 +349,34 @@ in all four positions because every lane port is registered on the slice side.
 ===============================  ============  ============  ===============
 Ports                            Input max     Output max    Minimum
 ===============================  ============  ============  ===============
-``desc_in``, ``rec_in``          440 ps                      0
-``desc_out``, ``rec_out``                      660 ps        -20 ps
+``desc_in``, ``rec_in``          440 ps                      19 ps
+``desc_out``, ``rec_out``                      660 ps        -36 ps
 ``rst_n``                        440 ps                      0
 ``scan_en``, ``scan_in``         440 ps func,                0
                                  5.3 ns shift
 ``scan_out``                                   440 ps func,  0
                                                5.3 ns shift
 ===============================  ============  ============  ===============
+
+Lane hold budgets
+~~~~~~~~~~~~~~~~~
+
+Every partition that drives a lane input, a neighbouring slice or the top's
+station into ``u_slice0``, must hold its data at least 36 ps past its own
+registers' mean clock arrival, which with the 8 ps hold uncertainty is 44 ps
+at FF; each slice checks this at its outputs (minimum output delay -36 in
+``func`` and ``shift``). A lane input counts on 19 ps from the receiving
+slice's mean arrival. The difference, 24.7 ps, is the most that the flat
+timing of release 1.1 lost at FF on a hop between the driving slice's own
+figure for a lane output and the receiving slice's registers: on
+``u_slice2``'s ``rec_out[11]`` into ``u_slice1``, whose registers were clocked
+9.5 ps later, with on-chip variation on the clock branches that the two paths
+do not share making up the rest. The top's station into ``u_slice0`` lost
+11.1 ps at most. Flat timing at FF checks the budget in all four positions
+(below). The layout flow's own mode of the SDC holds the outputs to 20 ps
+only: its timer takes the budget's reference from one register for both
+corners, which at FF reads 9 to 17 ps later than sign-off's mean, and at 36 ps
+it padded 376 outputs that sign-off passes (``runs/2026-12-23-hold``).
 
 A hop closes when I + O >= P - U + channel + skew = 941 - 28 + 20 + 40 =
 973 ps, and 440 + 660 = 1,100 ps leaves 127 ps. The budgets count from the

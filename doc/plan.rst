@@ -467,7 +467,8 @@ row, with plain channels of at most 12 um between them and one more channel
 east of ``u_slice3``. A top-owned corridor runs along the south edge under the
 slices and carries the clock, the slice resets, ``scan_en`` and the slice
 chains to the slices' south pins. The figures below are those of the routed
-databases of the closure record ``2026-12-22-closure``.
+databases of release 1.2 (record ``2026-12-23-hold``) unless a paragraph names
+an earlier record.
 
 Sizes
 ~~~~~
@@ -502,7 +503,22 @@ repair, the core is
 
   (1,609.0 x 1.267 + 3,511.2) / (0.525 - 0.0045) = 10,663 um2.
 
-The height then follows from the strip. The top's die is three times as wide
+That sizing held until release 1.1. Release 1.2 takes each class of hold
+buffers at its cause (``runs/2026-12-23-hold``), and its slice routes 1,936.9
+to 1,949.7 um2 of cells for the same 1,609.0 synthesized (20.4 to 21.2%
+growth). The core is sized again from the first of those runs, at an aim of
+52.7%, 0.3 points under the target:
+
+  (1,609.0 x 1.204 + 3,511.2) / (0.527 - 0.0045) = 10,427 um2,
+
+and keeps the slice's aspect: 133.11 um (493 rows) high and 78.354 um wide on
+the site grid, a slice die of 80.514 x 135.27 um (10,891 um2). The top
+follows as below: its core is 445.770 x 147.15 um and its die 447.930 x
+149.31 um (66,880 um2, aspect 3.000), and the region, 63.774 um wide, holds
+its synthesized cells and SRAMs at 52.4%. The slice routes at 52.8%.
+
+The paragraphs below give the derivation of release 1.1. The height then
+follows from the strip. The top's die is three times as wide
 as it is high, and it holds the region, four slices and five channels of
 11.988 um across, and a slice with the 11.88 um corridor up its height. A
 slice core of 134.46 um (498 rows) gives a slice die of 81.486 x 136.62 um,
@@ -518,19 +534,18 @@ The top's own flow sets the region's width from the aspect. The slices stand
 on the track grid as below, which leaves the region 63.972 um wide and the
 top's core 449.766 x 148.5 um (die 451.926 x 150.66 um, aspect 3.000).
 
-The figures of the routed databases below are from the runs of the closure
-record ``2026-12-22-closure``.
+The figures of the routed databases below are those of release 1.2.
 
 =======================================  ==============  =================
 Item                                     Plan            Routed
 =======================================  ==============  =================
 cells a slice (synthesized)              21,000          10,247
 cells of the top (synthesized)           14,000          19,549
-slice core                               95 x 148 um     79.326 x 134.46 um
-slice utilization, routed                53%             52.2%
-top core                                 480 x 160 um    449.766 x 148.5 um
-top die and aspect                       3:1             451.926 x 150.66 um, 3.000
-top region width                         52 um           63.972 um
+slice core                               95 x 148 um     78.354 x 133.11 um
+slice utilization, routed                53%             52.8%
+top core                                 480 x 160 um    445.770 x 147.15 um
+top die and aspect                       3:1             447.930 x 149.31 um, 3.000
+top region width                         52 um           63.774 um
 channels between slices                  12 um           11.970 um
 channel between region and ``u_slice0``  12 um           11.988 um
 channel east of ``u_slice3``             none            11.952 um
@@ -538,16 +553,17 @@ corridor under the slices                12 um           11.784 um
 =======================================  ==============  =================
 
 Every slice stands on a common multiple of its M4, M5 and M6 pitches, so that
-its lane pins fall on the top's tracks. The slice origins are x = 77.040 +
-93.456k um and y = 12.864 um. The step from slice to slice was rounded down,
-which makes the channels 11.970 um instead of 11.988 um, and the slices stand
+its lane pins fall on the top's tracks. The slice origins are x = 76.896 +
+92.496k um and y = 12.864 um. The step from slice to slice was rounded down,
+which makes the channels 11.982 um instead of 11.988 um, and the slices stand
 0.096 um lower than the 11.88 um corridor of the row grid.
 
 The floorplan check holds the placed slice to the same content. From placement
-to routing the slice's cells grew by 7.8% (1,891.1 to 2,039.1 um2 in the first
-routed run), so a placed slice fails when its cells, grown by 7.8%, with the
-SRAMs and taps would exceed 53% of the core. In the closure runs the placed
-slice stood at 51.1% against a placed limit of 51.6%.
+to routing the slice's cells grew by 2.1% in the run that sized the core
+(1,896.6 to 1,936.9 um2; 7.8% in release 1.1, with its hold buffers), so a
+placed slice fails when its cells, grown by 2.1%, with the SRAMs and taps
+would exceed 53% of the core. Release 1.2's slice placed at 52.3% against a
+placed limit of 52.6%, and its cells then grew by 2.8% to route at 52.8%.
 
 The corridor east of ``u_slice0``'s channel carries a soft placement blockage.
 Without it the placer spread about 3,100 of the top's cells along the whole
@@ -781,6 +797,83 @@ side needs the Liberty setup of 50 ps, 55 ps derated, behind registered
 addresses and data. At the top, the record path from the ``u_slice0`` output
 register through the FIFO bypass and the arbiter mux to the collective table
 address crosses about 60 um and has the same 55 ps setup at its end.
+
+The routed slice of release 1.1 read otherwise at sign-off: the read side's
+worst path, ``rd_out`` through a carry chain into the merge lengths, kept
+22.6 to 34.5 ps at SS, while the write side kept 67.4 to 93.8 ps, and 113 ps
+or more without the hold buffers that its inputs carried
+(``runs/2026-12-23-hold``).
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM views hold every input for 50 ps after the clock at every corner, so
+an SRAM clocked after the registers that write it needs delay on each input.
+Each SRAM's clock tap is therefore chosen from the paths on both of its sides
+(``SRAM_CLOCK_TAP``, ``flow/cts_post.tcl``): the clock pin leaves the tree
+while it is built, and then hangs on the leaf nearest to it (0 levels) or on a
+net some levels above that leaf, through a BUFx12 of its own beside the pin.
+The figures are from the analyses of release 1.1 and the runs of
+``runs/2026-12-23-hold``.
+
+``u_interval_ram0``, ``u_interval_ram1``: one level above the leaf.
+  Their clock pins stand at the north corners of their pin edges, 40 to 44 um
+  from the nearest leaf driver. On that leaf they were clocked 23 ps after the
+  registers' mean at FF (146 against 123 ps, midway between early and late
+  arrival in sign-off's reading) and 29 ps after it at SS, and 124 and 129 of
+  their 138 inputs needed delay. An earlier clock gives the read side, their
+  binding path (+34.2 and +22.6 ps at SS), the same time, and takes it from
+  the write side, which keeps 113 ps without hold buffers. One level up
+  through a buffer beside the pin clocks them 14 ps earlier at both corners
+  (10 ps after the mean at FF, 15 ps at SS). Two levels up gained nothing: the
+  trunk's driver stands 82 to 112 um away; with one buffer the pin's 25 fF
+  sits at the end of that wire, and with a second beside the driver the extra
+  stage costs what the level gains.
+``u_stamp_ram``: two levels above the leaf.
+  It needed its clock 20 ps earlier at FF, and its write side keeps 153 ps
+  without hold buffers. The trunk's driver stands 20 um from its pin, so two
+  levels up costs no long wire. It is now clocked 22 ps before the mean at FF
+  and 37 ps before it at SS (9 and 15 ps after it on the leaf).
+``u_collective_ram`` (top): on its leaf.
+  Its write side is the record path from the slices through the FIFO bypass
+  and the arbiter to the table address, the top's worst setup path. Tapped
+  one level up it fell to +12.2 ps at SS in the layout timer, so the SRAM
+  stays on its leaf and keeps its 80 to 110 hold buffers.
+``u_message_histogram_ram``, ``u_collective_histogram_ram`` (top): one level up.
+  Their writes come from the request registers with 98 to 101 ps to spare at
+  SS and their reads keep 167 ps or more; on the leaf 1 and 3 of their inputs
+  missed hold without delay.
+
+A tap never crosses a clock gate, so each SRAM stays behind the gate of its
+registers.
+
+Hold cells
+~~~~~~~~~~
+
+The kit's hold cells HB1xp67 to HB4xp67 give 13, 20, 27 and 35 ps at FF
+(38 to 69 ps at SS for the larger three) for the area of a BUFx2 to a BUFx4,
+which give 14 to 20 ps. The platform's don't-use pattern ``*xp*_ASAP7*`` bars
+them with the other ``*xp*`` cells, so the repair padded with BUFx2 and BUFx4.
+Both levels now name the other ``*xp*`` cells one by one from the kit's LEF.
+The cells have Liberty for every flavour at SS, TT and FF, LEF, GDS and
+simulation models; release 1.1 already held 211 HB1xp67 that the stock flow
+put on ports, routed and passed by sign-off's decks, and the routed levels of
+``runs/2026-12-23-hold`` hold all four kinds with no router marker.
+
+Both levels free HB3xp67 and HB4xp67 only. With all four free, the repair
+took the smallest and strung it: 257 of the slice's 277 hold cells were
+HB1xp67, and 948 of the top's 1,222, most of them in front of the ingress,
+where each input needs about 40 ps. It also sized 235 of the slice's output
+port buffers down to HB1xp67, whose weak drive then took the top's repair to
+3,022 buffers on the lane links between the slices (963 in release 1.1). With
+HB2xp67 to HB4xp67 free the top took 1,130 hold cells, and with the two
+largest 957, for the same hold-cell area (about 79 um2).
+
+The repair's margin (``HOLD_SLACK_MARGIN``) is what the layout timer misses at
+FF against sign-off, measured on the routed levels of release 1.1 over the
+endpoints within 30 ps of the margin: 11.5 ps at most in the slice, hence
+12 ps, and 6.1 ps at the top, hence 7 ps. Both come on top of the SDC's 8 ps
+hold uncertainty.
 
 Verification
 ------------

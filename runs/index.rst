@@ -11,6 +11,14 @@ asterisk marks gcell edges over the router's reserve that still had free tracks.
 ======================  ===============  ======  ========  =====  ========  ===  ========  ======
 Run                     Stage            WNS     TNS       Hold   Overflow  DRC  Area um2  Cells
 ======================  ===============  ======  ========  =====  ========  ===  ========  ======
+2026-12-23-hold         slice, run 1     +25.7   0         +5.5   --        0    1,960.5   12,894
+2026-12-23-hold         slice, run 5     +18.3   0         +11.7  --        0    1,936.9   12,544
+2026-12-23-hold         slice, run 6     +29.3   0         +11.6  --        0    1,934.6   12,516
+2026-12-23-hold         slice, run 9     +35.3   0         +10.6  1*        0    1,949.7   12,483
+2026-12-23-hold         top, T1          +12.2   0         +14.4  --        0    4,168.9   32,113
+2026-12-23-hold         top, T2          +23.3   0         +13.8  --        0    4,135.3   31,971
+2026-12-23-hold         top, T6          +25.8   0         +11.4  --        0    4,268.6   32,891
+2026-12-23-hold         top, T7          +21.4   0         +10.6  5*        0    4,110.7   30,944
 2026-12-22-closure      slice, stitched  +31.8   0         +11.5  0         0    2,015.1   13,289
 2026-12-22-closure      slice, leaf      +38.2   0         +12.4  0         0    2,011.1   13,250
 2026-12-22-closure      top, no block    +12.0   0         +15.2  1*        0    4,369.8   33,200
