@@ -391,10 +391,10 @@ this worst slack across its edges:
 ==========  ==========  ==========  ===========  ===========
 Slice       In, setup   In, hold    Out, setup   Out, hold
 ==========  ==========  ==========  ===========  ===========
-u_slice0    +189.9      +61.0       +42.9        +56.3
-u_slice1    +312.0      +44.6       +284.2       +61.0
-u_slice2    +232.2      +62.1       +199.9       +44.6
-u_slice3    +187.9      +55.9       +190.2       +62.1
+u_slice0    +224.7      +47.4       +50.8        +45.6
+u_slice1    +139.9      +45.6       +126.2       +39.8
+u_slice2    +126.2      +39.8       +161.4       +43.3
+u_slice3    +160.4      +43.3       +274.3       +57.6
 ==========  ==========  ==========  ===========  ===========
 
 Slacks are in ps. ``u_slice0``'s outputs are the tightest, because its record
@@ -404,20 +404,37 @@ were measured with:
 ==========  ===========================  ===========================
 Slice       SS: pin / mean register      FF: pin / mean register
 ==========  ===========================  ===========================
-u_slice0    195.5 / 406.9 ps             112.9 / 235.7 ps
-u_slice1    200.6 / 412.0 ps             117.7 / 240.6 ps
-u_slice2    187.8 / 399.1 ps             108.4 / 231.1 ps
-u_slice3    193.4 / 404.7 ps             114.0 / 236.8 ps
+u_slice0    233.8 / 448.3 ps             140.7 / 264.8 ps
+u_slice1    231.6 / 446.1 ps             138.6 / 262.6 ps
+u_slice2    234.0 / 448.4 ps             140.0 / 264.1 ps
+u_slice3    236.0 / 450.4 ps             142.2 / 266.2 ps
 ==========  ===========================  ===========================
 
-The top's registers have a mean arrival of 437.8 ps at SS and 254.6 ps at FF,
-and its 1,396 port registers lie within 14.1 ps (SS) and 7.2 ps (FF) of it.
-Between the top and ``u_slice0`` the means are 32.6 ps apart at SS and
-18.8 ps at FF, the closest of all to the 40 ps that the budgets assume.
-Between neighbouring slices they are 4.9 to 12.9 ps apart. The
-slice's own insertion from its ``clk`` pin is 197.1 ps at SS, 146.0 ps at TT
-and 117.2 ps at FF (mean over its registers), and its views carry it as
-``min_clock_tree_path`` and ``max_clock_tree_path``.
+The top's registers have a mean arrival of 438.1 ps at SS and 255.6 ps at FF,
+and its 1,396 port registers lie within 13.5 ps (SS) and 7.2 ps (FF) of it.
+The slices' registers now come 8 to 12 ps after the top's at SS and 7 to 11 ps
+at FF (26 to 39 and 14 to 24 ps before them in release 1.1), and between
+neighbouring slices the means are 2.0 to 2.3 ps apart at SS and 1.5 to 2.2 ps
+at FF. The slice's own insertion from its ``clk`` pin is 211.5 ps at SS,
+155.4 ps at TT and 123.6 ps at FF (mean over its registers), and its views
+carry it as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+
+Clock tree
+~~~~~~~~~~
+
+The top's tree balances each slice by the insertion delay of its timing view.
+In release 1.1 that left the slices' registers 14 to 24 ps before the top's
+at FF, which every path from a slice into the top's registers paid in hold,
+the record lanes into the record FIFOs among them. Once the tree stands,
+the flow puts one ``BUFx12`` in front of each slice's ``clk`` pin, beside the
+pin in the corridor (``MACRO_CLOCK_BUFFERS``, ``flow/cts_post.tcl``), which
+moves the slices onto the top's registers (above). An integrator who builds
+another tree must give the slices' ``clk`` pins the same place against the
+top's registers, within the 40 ps that the budgets assume.
+
+The SRAMs are clocked by buffers of their own beside their clock pins, fed
+from a chosen level of the tree (plan, SRAM clocks): the top's histogram
+SRAMs one level above their leaf, its table SRAM from its leaf.
 
 Scan
 ----
@@ -500,11 +517,11 @@ top. With the workload's activity:
 ====================  ==========  ==========  =================================
 Figure                Slice       Top         Source
 ====================  ==========  ==========  =================================
-power at TT           14.87 mW    68.73 mW    sign-off, power (the top counts
+power at TT           14.84 mW    68.67 mW    sign-off, power (the top counts
                                               the slices as their own runs)
-drop, sign-off        0.17%       0.83%       sign-off, ir
-drop, own check       0.34%       0.73%       ``make checks``, both levels
-                                              1.08% on ``VDD``, 1.06% on ``VSS``
+drop, sign-off        0.16%       0.84%       sign-off, ir
+drop, own check       0.28%       0.73%       ``make checks``, both levels
+                                              0.99% on ``VDD`` and ``VSS``
 ====================  ==========  ==========  =================================
 
 The drop of the top is fed over all its M9 straps, not over real bumps, and the

@@ -315,3 +315,46 @@ slice of run 9, whose outputs keep their BUFx2: 1,069 hold cells, under the
 top's target of 1,100, and 1,370 buffers on the links (see the bus plan for
 the long links that remain). Cell area moves by 3% from run to run with
 timing repair, so the area column does not rank the hold cells.
+
+Before and after
+----------------
+
+Release 1.1 is the rebuild of ``c5efc1b``, release 1.2 the layout of
+``46dcca2`` (the flow of ``19d7277``). Hold buffers are the hold report's;
+cells, standard-cell area, die area and WNS are sign-off's (release 1.1 from
+its record ``2026-12-22-release-1.1``); power is the standard-cell power of
+the workload's sustained window at TT with the testbench's activity, timed on
+the flat design (``make report-power-levels``, ``scripts/power_levels.tcl``),
+a slice's figure that of ``u_slice0``.
+
+=======================================  =============  =============  =============  =============
+Figure                                   Slice, 1.1     Slice, 1.2     Top, 1.1       Top, 1.2
+=======================================  =============  =============  =============  =============
+hold buffers                             1,171          349            2,261          1,069
+cells (placed, without taps and fill)    13,197         12,483         31,832         30,944
+standard-cell area (um2)                 2,007.2        1,949.7        4,187.1        4,110.7
+standard-cell power, workload (mW)       5.321          5.337          6.824          6.999
+of it in hold buffers                    0.019 (0.35%)  0.005 (0.08%)  0.088 (1.29%)  0.069 (0.99%)
+die area (um2)                           11,133         10,891         68,087         66,880
+setup WNS at SS (ps)                     +22.6          +39.9          +32.3          +23.6
+hold WNS, worst corner (ps)              +7.3           +10.1          +16.0          +10.1
+=======================================  =============  =============  =============  =============
+
+The whole flat design's standard-cell power in the workload rose from 26.81 to
+27.06 mW (+0.9%), and the idle ratio from 6.94% to 7.03%. The hold buffers'
+own power fell by 0.09 mW in all, less than the rest moved: the buffers on
+the top's lane links (1,370 against 963), the new clock buffers (one beside
+each SRAM clock pin and each slice clock pin, all switching every cycle) and
+what timing repair did differently. That split was not measured. The other
+slices give 5.256, 5.240 and 4.222 mW (5.241, 5.224 and 4.199 in release 1.1).
+
+Pictures
+--------
+
+The routed top of release 1.2 is ``doc/layout.png`` (``make top-final-picture``,
+from the DEF of ``46dcca2``'s layout); the routed slice is below
+(``make slice-final-picture``).
+
+.. image:: 2026-12-23-hold-slice.png
+   :width: 300
+   :alt: routed fct_slice of release 1.2: the interval SRAMs at the north corners, the stamp SRAM at the south
