@@ -869,6 +869,11 @@ port buffers down to HB1xp67, whose weak drive then took the top's repair to
 HB2xp67 to HB4xp67 free the top took 1,130 hold cells, and with the two
 largest 957, for the same hold-cell area (about 79 um2).
 
+Every buffer that the flow puts on a port is now kept from timing repair
+after global placement (``flow/port_buffers.tcl``), so the slice's outputs
+keep their ``BUFx2``. The release layout holds 349 hold cells in the slice and
+1,069 at the top.
+
 The repair's margin (``HOLD_SLACK_MARGIN``) is what the layout timer misses at
 FF against sign-off, measured on the routed levels of release 1.1 over the
 endpoints within 30 ps of the margin: 11.5 ps at most in the slice, hence
