@@ -78,19 +78,28 @@ for { set slot 0 } { $slot < $slots } { incr slot } {
 set stamp_width [expr { [[$db findMaster fakeram_256x64] getWidth] / double($dbu) }]
 set west_end [expr { ($core_lx + $core_ux - $stamp_width) / 2 - $::env(MACRO_PIN_HALO) - 1.0 }]
 set east_start [expr { ($core_lx + $core_ux + $stamp_width) / 2 + $::env(MACRO_ROWS_HALO_X) + 1.0 }]
+# The west pins stand 2 um apart, closer where that would put the first of them under the
+# west interval SRAM, which stands flush with the west edge and carries M5 straps of its own.
+set interval_width [expr { [[$db findMaster fakeram_256x128] getWidth] / double($dbu) }]
+set west_limit [expr { $core_lx + $interval_width + 0.5 }]
+set west_step [expr { min(2.0, ($west_end - $west_limit) / 4.0) }]
 set south_pins [list \
-  "scan_in\[0\]" [expr { $west_end - 8.0 }] \
-  "scan_out\[0\]" [expr { $west_end - 6.0 }] \
-  rst_n [expr { $west_end - 4.0 }] \
-  clk [expr { $west_end - 2.0 }] \
+  "scan_in\[0\]" [expr { $west_end - 4 * $west_step }] \
+  "scan_out\[0\]" [expr { $west_end - 3 * $west_step }] \
+  rst_n [expr { $west_end - 2 * $west_step }] \
+  clk [expr { $west_end - $west_step }] \
   scan_en $west_end \
   "scan_in\[1\]" $east_start \
   "scan_out\[1\]" [expr { $east_start + 2.0 }]]
+# The strap test is made on the track that the pin takes, since the nearest track can stand
+# on a strap where the planned place does not.
 foreach { name x } $south_pins {
-  while { [on_strap M5 $core_lx $x] } {
+  set track [nearest_track M5 x $x]
+  while { [on_strap M5 $core_lx $track] } {
     set x [expr { $x - 0.2 }]
+    set track [nearest_track M5 x $x]
   }
-  place_pin -pin_name $name -layer M5 -location [list [nearest_track M5 x $x] [expr { [$die yMin] / double($dbu) + $pin_length / 2 }]] \
+  place_pin -pin_name $name -layer M5 -location [list $track [expr { [$die yMin] / double($dbu) + $pin_length / 2 }]] \
     -pin_size [list 0.024 $pin_length]
 }
 
