@@ -217,10 +217,13 @@ Run     Change                                 Buffers     Macro   Reg D  Output
         SRAM
 8       run 6, HB3xp67 and HB4xp67 only        308         166     53     65      24     +25.7  +11.4
 9       run 8, port buffers kept from repair   349         156     83     84      23     +35.3  +10.6
+10      run 9, the west south pins moved       337         173     82     64      16     +36.6  +9.0
 ======  =====================================  ==========  ======  =====  ======  =====  =====  =====
 
-Setup and hold are the layout tool's final report, in ps. Run 9 is the
-committed flow (``19d7277``). Runs 1 to 7 left every hold cell free, and the
+Setup and hold are the layout tool's final report, in ps. Run 9 is the flow
+of ``19d7277`` and the layout of the candidate ``46dcca2``; run 10 is that of
+``58a92f5``, which moves the slice's west south pins off the west interval
+SRAM's straps (``runs/2026-12-23-release-1.2``). Runs 1 to 7 left every hold cell free, and the
 repair took the smallest: 257 of run 6's 277 cells were HB1xp67. It also sized
 235 of run 6's output port buffers down to HB1xp67 (7 in release 1.1), whose
 weak drive took the top's repair to 3,022 buffers on the lane links between
@@ -276,6 +279,7 @@ T4      T3, the repair choosing among all buffers   1,222    587       300      
 T5      T3, HB1xp67 barred                          1,130    687       97+          215     +18.2  4,279.9
 T6      T3, HB1xp67 and HB2xp67 barred              957      639       42           187     +25.8  4,268.6
 T7      T6 on run 9's slice                         1,069    639       9            187     +21.4  4,110.7
+T8      T7 on run 10's slice                        1,077    630       171          178     +39.8  4,101.3
 ======  ==========================================  =======  ========  ===========  ======  =====  ========
 
 Buffers and macro pins are the hold report's; ingress and record FIFO count

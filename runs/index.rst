@@ -19,6 +19,10 @@ Run                     Stage            WNS     TNS       Hold   Overflow  DRC 
 2026-12-23-hold         top, T2          +23.3   0         +13.8  --        0    4,135.3   31,971
 2026-12-23-hold         top, T6          +25.8   0         +11.4  --        0    4,268.6   32,891
 2026-12-23-hold         top, T7          +21.4   0         +10.6  5*        0    4,110.7   30,944
+2026-12-23-hold         slice, run 10    +36.6   0         +9.0   --        0    1,937.8   12,346
+2026-12-23-hold         top, T8          +39.8   0         +9.7   --        0    4,101.3   30,946
+2026-12-23-release-1.2  slice GDS        +39.9   0         +10.1  --        0    1,949.7   12,483
+2026-12-23-release-1.2  top GDS          +23.6   0         +10.1  --        0    4,110.7   30,944
 2026-12-22-closure      slice, stitched  +31.8   0         +11.5  0         0    2,015.1   13,289
 2026-12-22-closure      slice, leaf      +38.2   0         +12.4  0         0    2,011.1   13,250
 2026-12-22-closure      top, no block    +12.0   0         +15.2  1*        0    4,369.8   33,200

@@ -12,10 +12,10 @@ fct_slice,core_area_um2,10429.7
 fct_slice,die_area_um2,10891.1
 fct_slice,excepted_endpoints,0
 fct_slice,exceptions,2
-fct_slice,hold_slack_ns,0.00726
+fct_slice,hold_slack_ns,0.008632
 fct_slice,period_ns,0.941
 fct_slice,power_mw,14.8677
-fct_slice,setup_slack_ns,0.022566
+fct_slice,setup_slack_ns,0.045621
 fct_slice,synth_cells,10247
 fct_slice,timed_endpoints,13126
 fct_slice,wire_length_um,142032
@@ -27,9 +27,9 @@ fct_top,bench_short_total_rate_mps,530.5
 fct_top,bench_slice_rate_mps,531.35
 fct_top,bench_workload_end_ns,9043
 fct_top,bench_workload_start_ns,5659.2
-fct_top,cell_area_um2,4187.13
-fct_top,core_area_um2,66790.3
-fct_top,die_area_um2,68087.2
+fct_top,cell_area_um2,4101.31
+fct_top,core_area_um2,65595.1
+fct_top,die_area_um2,66880.4
 fct_top,excepted_endpoints,1180
 fct_top,exceptions,10
 fct_top,hold_slack_ns,0.016008
@@ -39,4 +39,4 @@ fct_top,power_mw,68.7288
 fct_top,setup_slack_ns,0.032269
 fct_top,synth_cells,19521
 fct_top,timed_endpoints,23754
-fct_top,wire_length_um,286040
+fct_top,wire_length_um,278834
