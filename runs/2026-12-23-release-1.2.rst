@@ -36,9 +36,15 @@ pin along its layer and fails a pin that meets a strap; the pin planner had
 tested the strap pattern of the core only, and on the planned place rather
 than the track. Sign-off's DRC and LVS passed the layout. The same check had
 failed in the working tree's placed slice of run 9, where its line was not
-read. ``make handoff`` was started on ``46dcca2`` in the clone and stopped
-unfinished, and ``make handoff-checks`` and ``signoff run --release`` were
-not run on it: with the fault found, the candidate moved on.
+read. In the clone ``make handoff`` then passed, and ``make handoff-checks``
+ran until the run was stopped by hand (the candidate had moved on): the
+abstract check and the view checks at SS, TT and FF passed (every view figure
+within 0.001 ps of the routed slice), and the stand-alone constraints
+matched the committed ones at every port and clock pair in the nine of twelve
+level, mode and corner sessions that finished (the slice's six, the top's
+``func`` three). The top's ``shift`` sessions were cut off, so the check
+reported a failure for want of their verdicts. ``make handoff-cases`` and
+``signoff run --release`` were not run on ``46dcca2``.
 
 58a92f5
 -------
