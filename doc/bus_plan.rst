@@ -14,8 +14,8 @@ The figures come from three sources:
 
 - Cycles from the testbench: the latency run of ``make bench`` on the RTL and
   testbench as of commit ``037701e``.
-- The layout of the routed top of release 1.2, built by the flow of commit
-  ``19d7277`` (record ``2026-12-23-hold``). It was measured by
+- The layout of the routed top of release 1.2, built from a fresh clone of
+  commit ``07824cb`` (record ``2026-12-23-release-1.2``). It was measured by
   ``make top-bus-report``. Its script reads the routed database of
   the top, with the slice abstract as the top sees it, and writes
   ``build/fct_top/buses.txt``. It stops with an error where a figure cannot be
@@ -53,26 +53,26 @@ Summary
      - k
      - k + 1 from the ingress register to the lane 0 register of
        ``u_slicek``
-     - channel links 11.47 to 712.07 um (median 12.3 to 12.7), no register
-       in any channel
+     - channel links 11.45 to 578.61 um (median 12.17 to 12.34), no
+       register in any channel
    * - record lane from ``u_slicek``
      - 67
      - back through ``u_slicek-1`` to ``u_slice0``, then the record FIFO
      - k
      - k + 1 from the lane 0 output register to the table read
-     - channel links 12.02 to 52.56 um, no register in any channel
+     - channel links 12.02 to 55.37 um, no register in any channel
    * - ``done_valid``, ``done_data``
      - 65
      - table register to north pins of the top region, M5 and M7
      - none
      - 1, register to pin, inside the measured done latency
-     - pin nets 1.30 to 40.81 um
+     - pin nets 1.43 to 36.47 um
    * - ``exp_*``
      - 130
      - export FIFO to north pins, M5 and M7
      - none
      - 1, register to pin, from the RTL (not counted by the testbench)
-     - pin nets 1.16 to 51.29 um
+     - pin nets 1.15 to 49.18 um
    * - clock, reset, ``scan_en``, scan
      - 7 a slice
      - south corridor to the slices' south pins (M5)
@@ -172,63 +172,67 @@ column gives the fewest and most vias on one bit.
      - Layers
    * - ``u_slice0`` to ``u_slice1``, descriptors
      - 297
-     - 11.57 to 558.29 (median 12.72)
-     - 0 to 212
-     - 519 on 188 bits
-     - M4 26%, M3 17%, M2 16%, M5 15%, M6 14%, M7 12%
+     - 11.45 to 557.04 (median 12.17)
+     - 0 to 168
+     - 410 on 185 bits
+     - M4 25%, M6 23%, M7 15%, M5 14%, M2 12%, M3 11%
    * - ``u_slice1`` to ``u_slice0``, records
      - 201
-     - 12.03 to 52.56 (median 12.04)
-     - 0 to 24
-     - 26 on 24 bits
-     - M6 45%, M4 42%, M2 8%, M3 3%, M5 2%
+     - 12.03 to 55.37 (median 12.04)
+     - 0 to 22
+     - 38 on 34 bits
+     - M6 44%, M4 39%, M2 13%, M3 3%, M5 1%
    * - ``u_slice1`` to ``u_slice2``, descriptors
      - 297
-     - 11.56 to 712.07 (median 12.52)
-     - 0 to 186
-     - 425 on 187 bits
-     - M6 27%, M4 26%, M7 15%, M5 14%, M3 9%, M2 9%
+     - 11.45 to 578.61 (median 12.34)
+     - 0 to 168
+     - 378 on 200 bits
+     - M4 31%, M6 28%, M7 13%, M2 12%, M5 9%, M3 7%
    * - ``u_slice2`` to ``u_slice1``, records
      - 201
-     - 12.02 to 18.60 (median 12.03)
-     - 0 to 16
-     - 25 on 23 bits
-     - M6 47%, M4 43%, M2 6%, M3 2%, M5 1%
+     - 12.02 to 16.71 (median 12.03)
+     - 0 to 14
+     - 37 on 34 bits
+     - M6 48%, M4 41%, M2 8%, M3 2%, M5 1%
    * - ``u_slice2`` to ``u_slice3``, descriptors
      - 297
-     - 11.47 to 486.91 (median 12.33)
-     - 0 to 146
-     - 350 on 187 bits
-     - M4 28%, M6 26%, M5 14%, M2 13%, M3 11%, M7 8%
+     - 11.51 to 537.24 (median 12.19)
+     - 0 to 154
+     - 373 on 185 bits
+     - M4 27%, M6 27%, M7 15%, M5 12%, M2 10%, M3 9%
    * - ``u_slice3`` to ``u_slice2``, records
      - 201
-     - 12.03 to 18.08 (median 12.09)
-     - 0 to 16
-     - 25 on 23 bits
-     - M6 48%, M4 38%, M2 11%, M3 2%, M5 1%
+     - 12.03 to 17.16 (median 12.09)
+     - 0 to 14
+     - 36 on 33 bits
+     - M6 45%, M4 38%, M2 14%, M3 2%, M5 1%
 
-A link without a buffer is 12.02 to 12.86 um long, about the 11.970 um
-channel: 109 or 110 descriptor bits and 177 or 178 record bits of each
+A link without a buffer is 12.02 to 12.86 um long, about the 11.982 um
+channel: 97 to 112 descriptor bits and 167 or 168 record bits of each
 channel. Most buffered links stay within a few um of that, but in each
-descriptor channel some are far longer, up to 487 to 712 um. A scratch walk
-of the routed DEF from each of ``u_slice0``'s descriptor outputs found
-point-to-point links with up to 19 buffers in series, laid out along detours
-through the channel, the corridor and the top region. Release 1.1 had at most
-16 buffers on a descriptor link and 18.8 um of wire. The slice's 565 outputs
-are all driven by ``BUFx2`` cells, now kept from timing repair (557 of them
-in release 1.1); why the top's repair of slew and load strings and spreads
-these buffers was not found. The links meet timing in the flat check (integration
-notes).
+descriptor channel some are far longer, up to 537 to 579 um. A scratch walk
+of the routed DEF of the first release 1.2 candidate (``46dcca2``), from each
+of ``u_slice0``'s descriptor outputs, found point-to-point links with up to
+19 buffers in series, laid out along detours through the channel, the
+corridor and the top region; the walk was not repeated on this layout.
+Release 1.1 had at most 16 buffers on a descriptor link and 18.8 um of wire.
+The slice's 565 outputs are all driven by ``BUFx2`` cells, kept from timing
+repair (557 of them in release 1.1). The links meet timing in the flat check
+(integration notes).
 
-The 1,370 buffers on these links (963 in release 1.1) are 439 ``BUFx2``,
-602 ``BUFx3``, 2 ``BUFx4``, 238 ``BUFx4f``, 66 ``BUFx5``, 19 ``BUFx6f`` and 4
-``HB1xp67`` cells. 1,009 stand in the channels (33 west of ``u_slice0``, 370
-west of ``u_slice1``, 339 west of ``u_slice2``, 300 west of ``u_slice3``), 256
-in the corridor and 72 in the top region. None of the links holds a register
+The 1,272 buffers on these links (963 in release 1.1) are 535 ``BUFx2``,
+440 ``BUFx3``, 230 ``BUFx4f``, 56 ``BUFx5``, 9 ``BUFx6f`` and 2
+``HB1xp67`` cells. 1,050 stand in the channels (40 west of ``u_slice0``, 339
+west of ``u_slice1``, 362 west of ``u_slice2``, 309 west of ``u_slice3``), 204
+in the corridor and 18 in the top region. None of the links holds a register
 or any other gate, since the report fails on a link that does. By their names
-the buffers come from the repair of slew and load (1,311 ``load_slew``) and
-from setup repair (59 ``rebuffer``), and none from hold repair. Which limit
-each one met was not read.
+the buffers come from the repair of slew and load (1,208 ``load_slew``), from
+setup repair (49 ``rebuffer``) and from hold repair (15 ``hold``). Run X1
+(run record ``2026-12-23-release-1.2``) shows where most of the first kind
+come from: with the router's repair of nets into and over the hardened blocks
+against switching neighbours turned off at the top's global route, the
+channels held 551 link buffers in place of 1,272, but links of 551 to 586 um
+remained. Which repair lays out the detours was not found.
 
 Ingress and record FIFO ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -240,10 +244,10 @@ driven by a buffer, and the last net before the pin is as follows.
 =====  ====================================  ==================
 Lane   Last net (um)                         Driving buffers
 =====  ====================================  ==================
-0      1.27 to 57.26 (median 20.87)          x = 29.1 to 75.6 um
-1      1.19 to 20.38 (median 4.79)           x = 56.6 to 75.6 um
-2      1.78 to 32.99 (median 3.39)           x = 45.4 to 75.5 um
-3      1.33 to 33.11 (median 10.63)          x = 45.4 to 75.6 um
+0      1.26 to 52.02 (median 20.70)          x = 32.4 to 75.6 um
+1      1.18 to 22.36 (median 3.81)           x = 54.4 to 75.6 um
+2      1.66 to 32.26 (median 2.81)           x = 45.5 to 75.5 um
+3      1.33 to 27.84 (median 2.30)           x = 49.0 to 75.6 um
 =====  ====================================  ==================
 
 The record lanes leave ``u_slice0`` westward into buffers and the record
@@ -253,14 +257,14 @@ FIFOs' other cells. Record lane j of ``u_slice0`` carries the records of
 =====  ====================================  ==============================
 Lane   Net out of the pin (um)               Loads
 =====  ====================================  ==============================
-0      1.46 to 34.82 (median 21.48)          70 buffers, 21 other cells,
-                                             x = 44.3 to 78.8 um
-1      1.49 to 34.86 (median 13.86)          67 buffers, 1 other cell,
-                                             x = 47.1 to 75.6 um
-2      3.21 to 39.02 (median 24.85)          67 buffers, 2 other cells,
-                                             x = 46.6 to 75.6 um
-3      1.23 to 33.84 (median 2.84)           67 buffers, no other cells,
-                                             x = 45.6 to 75.6 um
+0      1.65 to 36.01 (median 23.40)          71 buffers, 14 other cells,
+                                             x = 41.6 to 76.2 um
+1      1.49 to 28.10 (median 15.10)          67 buffers, 3 other cells,
+                                             x = 49.1 to 75.6 um
+2      1.22 to 50.00 (median 24.31)          67 buffers, 3 other cells,
+                                             x = 46.5 to 75.6 um
+3      1.54 to 31.67 (median 2.52)           67 buffers, no other cells,
+                                             x = 49.8 to 75.6 um
 =====  ====================================  ==============================
 
 Only these last nets were measured, not the whole path from the ingress
@@ -319,18 +323,19 @@ Each slice's ``clk`` pin hangs on a ``BUFx12`` of its own
 once the tree stands (``flow/cts_post.tcl``, ``MACRO_CLOCK_BUFFERS``), so
 that the slices' registers are not clocked before the top's (integration
 notes, Clock tree). Every one stands in the corridor under its own slice, so
-the nets to the pins are short (2.4 to 5.8 um) and run mostly on M3 to M5.
+the nets to the pins are short (2.4 to 2.5 um) and run mostly on M3.
 
 ==============  ===================  ===============================  ==========  =======================
 Slice           Buffer at the pin    Stands at (um), in the corridor  Pin net     Layers
 ==============  ===================  ===============================  ==========  =======================
-``u_slice0``    ``macro_clkbuf_0``   102.5, 10.1, under ``u_slice0``  5.8 um      M4 54%, M3 43%, M5 3%
-``u_slice1``    ``macro_clkbuf_1``   194.2, 10.7, under ``u_slice1``  4.4 um      M4 51%, M5 44%, M3 5%,
+``u_slice0``    ``macro_clkbuf_0``   100.3, 10.9, under ``u_slice0``  2.4 um      M3 68%, M4 19%, M5 10%,
+                                                                                  M2 4%
+``u_slice1``    ``macro_clkbuf_1``   193.1, 11.2, under ``u_slice1``  2.5 um      M3 55%, M4 31%, M5 10%,
+                                                                                  M2 4%
+``u_slice2``    ``macro_clkbuf_2``   285.3, 10.9, under ``u_slice2``  2.4 um      M3 67%, M4 22%, M5 10%,
                                                                                   M2 1%
-``u_slice2``    ``macro_clkbuf_2``   285.2, 11.2, under ``u_slice2``  2.4 um      M3 57%, M4 30%, M5 10%,
-                                                                                  M2 2%
-``u_slice3``    ``macro_clkbuf_3``   377.7, 11.2, under ``u_slice3``  2.5 um      M5 66%, M4 33%, M2 1%,
-                                                                                  M3 1%
+``u_slice3``    ``macro_clkbuf_3``   378.0, 11.2, under ``u_slice3``  2.4 um      M3 57%, M4 30%, M5 10%,
+                                                                                  M2 3%
 ==============  ===================  ===============================  ==========  =======================
 
 Slice reset
@@ -345,26 +350,26 @@ and finds the register's D fed from ``u_core_reset_sync.stage2``.
 ================  ==================  ==============================  ==========  ======================
 Slice             Register at (um)    Corridor part                   Wire        Buffers, inverters
 ================  ==================  ==============================  ==========  ======================
-``u_slice0``      105.8, 2.3          under ``u_slice0``              20.1 um     1, 1
-``u_slice1``      143.7, 1.8          under ``u_slice0``              60.2 um     1, 1
-``u_slice2``      139.2, 1.8          under ``u_slice0``              171.7 um    3, 1
-``u_slice3``      140.8, 1.8          under ``u_slice0``              245.8 um    9, 1
+``u_slice0``      114.9, 2.3          under ``u_slice0``              26.7 um     1, 1
+``u_slice1``      142.4, 1.8          under ``u_slice0``              58.8 um     1, 1
+``u_slice2``      144.5, 1.5          under ``u_slice0``              149.1 um    5, 1
+``u_slice3``      145.4, 1.2          under ``u_slice0``              257.0 um    7, 1
 ================  ==================  ==============================  ==========  ======================
 
 The reset has the same number of stages to every slice but not the same wire.
-All four registers stand together under ``u_slice0``, between x = 105.8 and
-143.7 um and west of the blocked part, so the reset of ``u_slice3`` runs
-245.8 um east through nine buffers and an inverter. It is timed as a normal
+All four registers stand together under ``u_slice0``, between x = 114.9 and
+145.4 um and west of the blocked part, so the reset of ``u_slice3`` runs
+257.0 um east through seven buffers and an inverter. It is timed as a normal
 ``clk`` path.
 
 Scan
 ~~~~
 
-``scan_en`` drives a tree of 602 buffers, without inverters, to 4,774 loads
-across the top. 555 of the buffers stand in the top region, 29 in the
-corridor (10 under the channel west of ``u_slice0``, 13 under ``u_slice0`` and
-6 beyond it) and 18 in the channels. The nets at the slice pins are 34.9,
-2.5, 32.4 and 50.0 um (``u_slice0`` to ``u_slice3``).
+``scan_en`` drives a tree of 615 buffers, without inverters, to 4,774 loads
+across the top. 566 of the buffers stand in the top region, 30 in the
+corridor (7 under the channel west of ``u_slice0``, 16 under ``u_slice0`` and
+7 beyond it) and 19 in the channels. The nets at the slice pins are 1.6,
+1.6, 40.0 and 21.2 um (``u_slice0`` to ``u_slice3``).
 
 The top's ten scan ports are on the south edge of the top region between
 x = 52.8 and 64.1 um. ``scan_in`` uses M5 for nine pins and M7 for one, and
@@ -376,37 +381,37 @@ hold buffers only.
 =====  ============  =====================  =====================
 Chain  Slice         ``scan_in`` to pin     pin to ``scan_out``
 =====  ============  =====================  =====================
-0      ``u_slice0``  55.2 um, 2 buffers     54.2 um, 1 buffer
-1      ``u_slice0``  89.2 um, 3 buffers     91.1 um, 2 buffers
-2      ``u_slice1``  144.9 um, 5 buffers    146.6 um, 4 buffers
-3      ``u_slice1``  179.2 um, 5 buffers    178.5 um, 4 buffers
-4      ``u_slice2``  239.0 um, 7 buffers    236.0 um, 7 buffers
-5      ``u_slice2``  266.8 um, 9 buffers    270.1 um, 7 buffers
-6      ``u_slice3``  324.0 um, 10 buffers   326.2 um, 6 buffers
-7      ``u_slice3``  358.7 um, 7 buffers    360.6 um, 8 buffers
+0      ``u_slice0``  56.5 um, 2 buffers     56.1 um, 2 buffers
+1      ``u_slice0``  91.2 um, 3 buffers     91.1 um, 3 buffers
+2      ``u_slice1``  148.3 um, 5 buffers    149.9 um, 4 buffers
+3      ``u_slice1``  179.8 um, 5 buffers    180.7 um, 5 buffers
+4      ``u_slice2``  238.1 um, 8 buffers    237.4 um, 6 buffers
+5      ``u_slice2``  268.9 um, 9 buffers    270.4 um, 7 buffers
+6      ``u_slice3``  325.6 um, 9 buffers    327.1 um, 9 buffers
+7      ``u_slice3``  358.3 um, 7 buffers    361.8 um, 7 buffers
 =====  ============  =====================  =====================
 
 Top logic in the corridor
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The corridor holds 1,086 cells of the top, counted without taps, fill and
+The corridor holds 1,042 cells of the top, counted without taps, fill and
 decaps.
 
 ===============================  =====  =====  ===========  ==================  ===========
 Part of the corridor             Cells  Flops  Clock tree   Buffers, inverters  Other logic
 ===============================  =====  =====  ===========  ==================  ===========
-under the channel west of        269    43     2            156                 68
+under the channel west of        266    42     2            146                 76
 ``u_slice0``
-under ``u_slice0``               609    98     13           362                 136
-beyond ``u_slice0``              208    0      12           196                 0
+under ``u_slice0``               580    96     22           335                 127
+beyond ``u_slice0``              196    0      5            191                 0
 ===============================  =====  =====  ===========  ==================  ===========
 
 Beyond ``u_slice0`` the corridor holds only clock tree cells and buffers. The
-flops west of and under ``u_slice0`` are 137 record FIFO flops (42 of
-``g_record[1]`` and 95 of ``g_record[2]``) and the reset registers of all four
-slices. The corridor beyond ``u_slice0`` holds three times the buffers of
-release 1.1 (196 against 62), most of them on the long descriptor links
-above.
+flops west of and under ``u_slice0`` are 134 record FIFO flops (40 of
+``g_record[1]``, 90 of ``g_record[2]`` and 4 of ``g_record[3]``) and the
+reset registers of all four slices. The corridor beyond ``u_slice0`` holds
+three times the buffers of release 1.1 (191 against 62), most of them on the
+long descriptor links above.
 
 Some top logic stays in the corridor under ``u_slice0`` because the plan fills
 the top region with its synthesized cells and SRAMs to 52.4% (see the plan,
@@ -427,20 +432,23 @@ only to the run's log.
 ====  =====  ===========  ============  ===============  ==========  ======================================
 FIFO  Flops  In corridor  Mean (um)     Farthest (um)    Setup (ps)  Endpoint of the worst path
 ====  =====  ===========  ============  ===============  ==========  ======================================
-0     527    0            63.0          104.1            +74.2       ``u_table.read_record[62]$_DFF_P_/D``
-1     527    42           59.4          110.2            +67.8       ``u_table.read_record[32]$_DFF_P_/D``
-2     527    95           60.8          123.5            +84.4       ``u_table.read_record[62]$_DFF_P_/D``
-3     527    0            58.8          109.7            +96.4       ``u_table.read_record[32]$_DFF_P_/D``
+0     527    0            63.2          101.7            +61.6       ``u_collective_ram`` ``addr_in[0]``
+1     527    40           60.8          110.0            +84.3       ``u_collective_ram`` ``addr_in[0]``
+2     527    90           59.3          126.0            +67.1       ``u_collective_ram`` ``addr_in[0]``
+3     527    4            58.9          104.7            +102.8      ``u_collective_ram`` ``addr_in[0]``
 ====  =====  ===========  ============  ===============  ==========  ======================================
 
-FIFO 1 has the least setup slack (+67.8 ps) and FIFO 0 the next least
-(+74.2 ps). FIFO 2 has the most flops in the corridor and the farthest flop
-of all, and keeps +84.4 ps; FIFO 3 has none there and keeps +96.4 ps. The
-worst paths end at ``u_table.read_record[62]`` and ``[32]``.
+FIFO 0 has the least setup slack (+61.6 ps) and FIFO 2 the next least
+(+67.1 ps). FIFO 2 has the most flops in the corridor and the farthest flop
+of all; FIFO 3 has 4 there and keeps +102.8 ps. Every worst path now ends at
+the address of the collective table SRAM
+(``u_table.u_collective_ram.u_macro/addr_in[0]``); on the layout of the
+first release 1.2 candidate they ended at ``u_table.read_record``. Why the
+end moved was not read.
 
-The corridor flops of FIFO 1 and FIFO 2 match the corridor table above
-(27 + 15 = 42 and 16 + 79 = 95), and neither table finds a flop of FIFO 0 or
-FIFO 3 there.
+The corridor flops of the FIFOs match the corridor table above (22 + 18 = 40
+for FIFO 1, 16 + 74 = 90 for FIFO 2, 4 for FIFO 3, all west of or under
+``u_slice0``), and neither table finds a flop of FIFO 0 there.
 
 Tie-offs
 --------
@@ -472,7 +480,7 @@ The 498 tie cells all stand in channels, although the plan also allowed the
 corridor. The east descriptor outputs of ``u_slice3`` (``desc_out``, 297 pins)
 and west record lane 3 of ``u_slice1`` to ``u_slice3`` (67 pins each) are
 left open. The top also holds 43 ``TIELOx1`` and 4 ``TIEHIx1`` cells of its
-own logic, all in the top region, on nets of 0.18 to 1.60 um (median 0.99).
+own logic, all in the top region, on nets of 0.18 to 1.39 um (median 0.63).
 Fifteen of them drive ``exp_tdata[126:112]``, which the export FIFO holds at
 zero.
 
@@ -485,9 +493,9 @@ edge between x = 1.74 and 64.19 um, ``done_*`` west of ``exp_*``.
 ==========  =====  ============  ============================  ================================
 Bus         Pins   Layers        Pin net (um)                  Source
 ==========  =====  ============  ============================  ================================
-``done_*``  65     34 M5, 31 M7  1.30 to 40.81 (median 8.36)   65 registers, each behind a
+``done_*``  65     34 M5, 31 M7  1.43 to 36.47 (median 3.78)   65 registers, each behind a
                                                                buffer
-``exp_*``   130    35 M5, 95 M7  1.16 to 51.29 (median 17.39)  114 registers behind buffers,
+``exp_*``   130    35 M5, 95 M7  1.15 to 49.18 (median 15.55)  114 registers behind buffers,
                                                                15 tie cells, 1 input
                                                                (``exp_tready``)
 ==========  =====  ============  ============================  ================================

@@ -3,16 +3,16 @@ Integration notes
 
 criccieth-fct is delivered as one hard block, ``fct_top``, which holds its own
 top region and four placed copies of the hardened slice ``fct_slice``. The die
-is 451.926 x 150.66 um (68,087 um2, aspect 3.000) with the core 1.08 um inside
+is 447.930 x 149.31 um (66,880 um2, aspect 3.000) with the core 1.08 um inside
 it. Every signal pin is on the west, north or south edge of the top region, at
 the block's west end, and the slices have no pins at the block boundary.
 
-The figures here come from the sign-off build of commit ``6fccbf6`` (release
-1.1), a fresh clone in which ``make signoff`` built both levels from an empty
+The figures here come from the sign-off build of commit ``07824cb`` (release
+1.2), a fresh clone in which ``make signoff`` built both levels from an empty
 build folder, signed off each (SIGNOFF PASS for both) and ran the project's
-own checks, and in which ``make handoff`` and ``make handoff-checks`` then ran
-on the same databases (run record ``2026-12-22-release-1.1``), unless a row
-names another source.
+own checks, and in which ``make handoff``, ``make handoff-checks`` and ``make
+handoff-cases`` then ran on the same databases (run record
+``2026-12-23-release-1.2``), unless a row names another source.
 
 Hand-off views
 --------------
@@ -57,8 +57,8 @@ are taken from that build as they are and no layout step runs. Nothing in
 The flow's own ``6_final.spef`` is not shipped. It comes from the layout
 tool's extractor, which splits the slice's wires differently from sign-off's
 extraction (224,128 pieces of metal and 130,248 coupling capacitors against
-147,383 segments and 201,582 coupling capacitors on the routed slice of the
-build below).
+147,383 segments and 201,582 coupling capacitors on the routed slice of
+release 1.1; not counted again since).
 
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -77,7 +77,7 @@ input delay is the budget plus that arrival and a written output delay is the
 budget minus it. The first line of each file names the corner and the
 arrivals it was resolved at, for example::
 
-  # fct_slice func, budgets resolved at SS from clk 189.1/222.6 ps (early/late clock arrival)
+  # fct_slice func, budgets resolved at SS from clk 195.8/230.9 ps (early/late clock arrival)
 
 A file holds for its own corner only. The slice's clock arrives about 80 ps
 earlier at FF than at SS, so the SS file at FF would give inputs that much
@@ -93,9 +93,9 @@ the first hand-off files). Each port that such a crossing reaches therefore
 gets the crossing's maximum delay of its own, moved by the arrival, at the end
 of the file::
 
-  set_max_delay -ignore_clock_latency 492.221 -from [get_clocks {pclk}] -to [get_ports {scan_out[8]}]
+  set_max_delay -ignore_clock_latency 521.259 -from [get_clocks {pclk}] -to [get_ports {scan_out[8]}]
 
-which is the crossing's 941 ps less the 448.8 ps late arrival of ``clk`` at
+which is the crossing's 941 ps less the 419.7 ps late arrival of ``clk`` at
 the reference register (``func`` at SS).
 
 Slice timing views
@@ -201,30 +201,30 @@ Results on the sign-off layout
 
 ``make handoff`` and ``make handoff-checks`` ran on the routed levels of the
 release build and passed every check, with no pending row. ``make
-handoff-cases``, with the bad inputs of commit ``0e113e9``, showed each check
-failing on each of its bad inputs as planned.
+handoff-cases`` showed each check failing on each of its seven bad inputs as
+planned.
 
 The stand-alone constraints give the same worst slacks as the committed ones
 at every level, mode and corner, the same worst setup and hold slack for every
 pair of clocks, and the same setup and hold slack at every port, within
-0.01 ps. The worst slacks equal sign-off's own figures (slice +22.6 ps setup
-at SS and +7.3 ps hold at FF, top +32.3 and +16.0 ps).
+0.01 ps. The worst slacks equal sign-off's own figures (slice +45.6 ps setup
+at SS and +8.6 ps hold at FF, top +45.0 and +10.5 ps).
 
 =========  =====  ======  =================================  ==============  =============
 Level      Mode   Corner  Arrival, early/late (ps)           Worst setup     Worst hold
 =========  =====  ======  =================================  ==============  =============
-fct_slice  func   SS      ``clk`` 194.4 / 226.7              +22.6           +30.0
-fct_slice  func   TT      ``clk`` 142.4 / 166.8              +115.1          +16.4
-fct_slice  func   FF      ``clk`` 113.8 / 132.2              +153.1          +7.3
-fct_slice  shift  SS      ``clk`` 199.0 / 226.1              +9,135.3        +65.1
-fct_top    func   SS      ``clk`` 391.7 / 448.8,             +32.3           +39.2
-                          ``pclk`` 111.6 / 130.2
-fct_top    func   TT      ``clk`` 290.1 / 331.8,             +173.5          +26.3
-                          ``pclk`` 82.9 / 96.0
-fct_top    func   FF      ``clk`` 232.9 / 265.3,             +242.8          +16.0
-                          ``pclk`` 66.4 / 76.7
-fct_top    shift  SS      ``clk`` 394.1 / 447.7,             +3,486.0        +46.3
-                          ``pclk`` 111.6 / 130.2
+fct_slice  func   SS      ``clk`` 195.8 / 230.9              +45.6           +12.5
+fct_slice  func   TT      ``clk`` 144.9 / 169.7              +133.1          +11.3
+fct_slice  func   FF      ``clk`` 116.2 / 135.1              +164.2          +8.6
+fct_slice  shift  SS      ``clk`` 199.7 / 227.0              +9,128.8        +85.7
+fct_top    func   SS      ``clk`` 364.7 / 419.7,             +45.0           +32.1
+                          ``pclk`` 105.8 / 123.5
+fct_top    func   TT      ``clk`` 272.1 / 312.1,             +179.4          +22.7
+                          ``pclk`` 78.9 / 91.6
+fct_top    func   FF      ``clk`` 219.4 / 251.1,             +243.0          +10.5
+                          ``pclk`` 63.5 / 73.4
+fct_top    shift  SS      ``clk`` 371.2 / 421.6,             +3,416.6        +35.9
+                          ``pclk`` 105.8 / 123.5
 =========  =====  ======  =================================  ==============  =============
 
 The top's arrivals are those of its register nearest the mean, behind its
@@ -236,7 +236,8 @@ at every one of the 1,168 ports with arcs, at SS, TT and FF. Their
 clock-to-output figures, 1,134 latest and 1,134 earliest a corner, differ
 from the routed slice by less than 0.001 ps. The latest arcs read 0 to
 +0.001 ps above it and the earliest 0 to 0.001 ps below it, except for
-differences under 0.0005 ps that the check prints as +0.000 (TT and FF). The
+differences under 0.0005 ps that the check prints as +0.000 (at all three
+corners). The
 slice abstract matches the routed slice in every pin, its outline and its
 supply pins, and blocks M1 to M6 over the whole outline.
 
@@ -246,17 +247,17 @@ Pins
 =====  ======================================  =====  ==================  ======================
 Edge   Ports                                   Pins   Layers              Span (um)
 =====  ======================================  =====  ==================  ======================
-west   ``desc0`` to ``desc3``: ``tvalid``,     392    227 M4, 165 M6      y = 2.27 to 148.37,
+west   ``desc0`` to ``desc3``: ``tvalid``,     392    227 M4, 165 M6      y = 2.27 to 147.02,
        ``tdata``, ``tready``                                              ``desc0`` at the north
-north  ``done_*``, ``exp_*``                   195    72 M5, 123 M7       x = 1.74 to 64.28
-south  APB, ``clk``, ``pclk``, ``rst_n``,      106    36 M5, 70 M7        x = 1.88 to 64.14
+north  ``done_*``, ``exp_*``                   195    69 M5, 126 M7       x = 1.74 to 64.19
+south  APB, ``clk``, ``pclk``, ``rst_n``,      106    38 M5, 68 M7        x = 1.88 to 64.08
        ``presetn``, ``scan_en``, ``scan_*``
 east   none                                    0
 =====  ======================================  =====  ==================  ======================
 
 On the south edge APB takes the west part, ``pclk``, ``presetn``, ``clk`` and
-``rst_n`` stand at x = 49.9 to 51.7 um, and the scan ports run east from
-x = 52.3 um. M7 alone is used above the top region's SRAM column, where its
+``rst_n`` stand at x = 49.9 to 51.6 um, and the scan ports run east from
+x = 52.2 um. M7 alone is used above the top region's SRAM column, where its
 own M5 straps would block M5 pins. The ports and their behaviour are specified
 in the interface specification.
 
@@ -391,10 +392,10 @@ this worst slack across its edges:
 ==========  ==========  ==========  ===========  ===========
 Slice       In, setup   In, hold    Out, setup   Out, hold
 ==========  ==========  ==========  ===========  ===========
-u_slice0    +224.7      +47.4       +50.8        +45.6
-u_slice1    +139.9      +45.6       +126.2       +39.8
-u_slice2    +126.2      +39.8       +161.4       +43.3
-u_slice3    +160.4      +43.3       +274.3       +57.6
+u_slice0    +269.0      +47.6       +51.7        +36.0
+u_slice1    +137.1      +36.0       +126.0       +26.9
+u_slice2    +126.0      +26.9       +144.0       +34.6
+u_slice3    +144.0      +34.6       +271.2       +49.3
 ==========  ==========  ==========  ===========  ===========
 
 Slacks are in ps. ``u_slice0``'s outputs are the tightest, because its record
@@ -404,19 +405,20 @@ were measured with:
 ==========  ===========================  ===========================
 Slice       SS: pin / mean register      FF: pin / mean register
 ==========  ===========================  ===========================
-u_slice0    233.8 / 448.3 ps             140.7 / 264.8 ps
-u_slice1    231.6 / 446.1 ps             138.6 / 262.6 ps
-u_slice2    234.0 / 448.4 ps             140.0 / 264.1 ps
-u_slice3    236.0 / 450.4 ps             142.2 / 266.2 ps
+u_slice0    195.3 / 414.8 ps             114.5 / 241.9 ps
+u_slice1    194.8 / 414.3 ps             114.0 / 241.4 ps
+u_slice2    202.1 / 421.5 ps             125.9 / 253.3 ps
+u_slice3    203.1 / 422.6 ps             127.0 / 254.4 ps
 ==========  ===========================  ===========================
 
-The top's registers have a mean arrival of 438.1 ps at SS and 255.6 ps at FF,
-and its 1,396 port registers lie within 13.5 ps (SS) and 7.2 ps (FF) of it.
-The slices' registers now come 8 to 12 ps after the top's at SS and 7 to 11 ps
+The top's registers have a mean arrival of 408.7 ps at SS and 240.0 ps at FF,
+and its 1,396 port registers lie within 10.0 ps (SS) and 10.8 ps (FF) of it.
+The slices' registers now come 6 to 14 ps after the top's at SS and 1 to 14 ps
 at FF (26 to 39 and 14 to 24 ps before them in release 1.1), and between
-neighbouring slices the means are 2.0 to 2.3 ps apart at SS and 1.5 to 2.2 ps
-at FF. The slice's own insertion from its ``clk`` pin is 211.5 ps at SS,
-155.4 ps at TT and 123.6 ps at FF (mean over its registers), and its views
+neighbouring slices the means are 0.5 to 7.2 ps apart at SS and 0.5 to
+11.9 ps at FF, ``u_slice2`` and ``u_slice3`` being the later pair. The slice's
+own insertion from its ``clk`` pin is 213.4 ps at SS, 157.3 ps at TT and
+125.7 ps at FF (sign-off's mean over its registers), and its views
 carry it as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 Clock tree
@@ -453,8 +455,8 @@ the slice pins.
 ==========  =============  =======  ============================  ===============
 Chains      Through        Flops    Order                         At ``scan_out``
 ==========  =============  =======  ============================  ===============
-0, 2, 4, 6  slice chain 0  1,411    by clock leaf, 43 changes     inverted
-1, 3, 5, 7  slice chain 1  1,411    by clock leaf, 42 changes     inverted
+0, 2, 4, 6  slice chain 0  1,411    by clock leaf, 42 changes     inverted
+1, 3, 5, 7  slice chain 1  1,411    by clock leaf, 46 changes     inverted
 8           top            2,384    2,191 ``clk`` flops by clock  not inverted
                                     leaf, lockup latch, 160
                                     ``pclk`` flops
@@ -472,7 +474,7 @@ full load takes 2,385 shift cycles, 23.85 us at 10 ns.
 Slices in the block
 -------------------
 
-The slices stand at x = 77.040 + 93.456k um and y = 12.864 um, with 11.970 um
+The slices stand at x = 76.896 + 92.496k um and y = 12.864 um, with 11.982 um
 channels between them, 11.988 um between the top region and ``u_slice0``, and
 11.952 um east of ``u_slice3``. Each origin lies on a common multiple of the
 M4, M5 and M6 pitches, so that the slices' lane pins fall on the top's tracks.
@@ -492,7 +494,7 @@ Moving a slice means keeping:
 - channels and corridor of at most 12 um, since the lane hops and the ingress
   path were timed with that wire;
 - its clock pin on the top's tree so that its mean register arrival stays
-  within 40 ps of its neighbours' and of the top's port registers (32.6 ps at
+  within 40 ps of its neighbours' and of the top's port registers (4.1 ps at
   SS now between the top and ``u_slice0``);
 - the same number of reset stages to every slice;
 - the tie cells on every unsourced lane input;
@@ -517,10 +519,10 @@ top. With the workload's activity:
 ====================  ==========  ==========  =================================
 Figure                Slice       Top         Source
 ====================  ==========  ==========  =================================
-power at TT           14.84 mW    68.67 mW    sign-off, power (the top counts
+power at TT           14.85 mW    68.76 mW    sign-off, power (the top counts
                                               the slices as their own runs)
-drop, sign-off        0.16%       0.84%       sign-off, ir
-drop, own check       0.28%       0.73%       ``make checks``, both levels
+drop, sign-off        0.13%       0.84%       sign-off, ir
+drop, own check       0.25%       0.73%       ``make checks``, both levels
                                               0.99% on ``VDD`` and ``VSS``
 ====================  ==========  ==========  =================================
 

@@ -515,7 +515,8 @@ and keeps the slice's aspect: 133.11 um (493 rows) high and 78.354 um wide on
 the site grid, a slice die of 80.514 x 135.27 um (10,891 um2). The top
 follows as below: its core is 445.770 x 147.15 um and its die 447.930 x
 149.31 um (66,880 um2, aspect 3.000), and the region, 63.774 um wide, holds
-its synthesized cells and SRAMs at 52.4%. The slice routes at 52.8%.
+its synthesized cells and SRAMs at 52.4%. The slice routes at 52.7%
+(52.69%, release build of ``07824cb``).
 
 The paragraphs below give the derivation of release 1.1. The height then
 follows from the strip. The top's die is three times as wide
@@ -542,11 +543,11 @@ Item                                     Plan            Routed
 cells a slice (synthesized)              21,000          10,247
 cells of the top (synthesized)           14,000          19,549
 slice core                               95 x 148 um     78.354 x 133.11 um
-slice utilization, routed                53%             52.8%
+slice utilization, routed                53%             52.7%
 top core                                 480 x 160 um    445.770 x 147.15 um
 top die and aspect                       3:1             447.930 x 149.31 um, 3.000
 top region width                         52 um           63.774 um
-channels between slices                  12 um           11.970 um
+channels between slices                  12 um           11.982 um
 channel between region and ``u_slice0``  12 um           11.988 um
 channel east of ``u_slice3``             none            11.952 um
 corridor under the slices                12 um           11.784 um
@@ -562,8 +563,10 @@ The floorplan check holds the placed slice to the same content. From placement
 to routing the slice's cells grew by 2.1% in the run that sized the core
 (1,896.6 to 1,936.9 um2; 7.8% in release 1.1, with its hold buffers), so a
 placed slice fails when its cells, grown by 2.1%, with the SRAMs and taps
-would exceed 53% of the core. Release 1.2's slice placed at 52.3% against a
-placed limit of 52.6%, and its cells then grew by 2.8% to route at 52.8%.
+would exceed 53% of the core. The first release 1.2 candidate (``46dcca2``)
+placed at 52.3% against a placed limit of 52.6%, and its cells then grew by
+2.8% to route at 52.8%. The release build of ``07824cb`` placed 1,893.0 um2 of
+cells, which grew by 2.4% to 1,937.8 um2 and route at 52.7%.
 
 The corridor east of ``u_slice0``'s channel carries a soft placement blockage.
 Without it the placer spread about 3,100 of the top's cells along the whole
@@ -871,8 +874,8 @@ largest 957, for the same hold-cell area (about 79 um2).
 
 Every buffer that the flow puts on a port is now kept from timing repair
 after global placement (``flow/port_buffers.tcl``), so the slice's outputs
-keep their ``BUFx2``. The release layout holds 349 hold cells in the slice and
-1,069 at the top.
+keep their ``BUFx2``. The release layout (``07824cb``) holds 337 hold cells in
+the slice and 1,077 at the top.
 
 The repair's margin (``HOLD_SLACK_MARGIN``) is what the layout timer misses at
 FF against sign-off, measured on the routed levels of release 1.1 over the

@@ -21,8 +21,12 @@ Run                     Stage            WNS     TNS       Hold   Overflow  DRC 
 2026-12-23-hold         top, T7          +21.4   0         +10.6  5*        0    4,110.7   30,944
 2026-12-23-hold         slice, run 10    +36.6   0         +9.0   --        0    1,937.8   12,346
 2026-12-23-hold         top, T8          +39.8   0         +9.7   --        0    4,101.3   30,946
-2026-12-23-release-1.2  slice GDS        +39.9   0         +10.1  --        0    1,949.7   12,483
-2026-12-23-release-1.2  top GDS          +23.6   0         +10.1  --        0    4,110.7   30,944
+2026-12-23-release-1.2  slice, 46dcca2   +39.9   0         +10.1  --        0    1,949.7   12,483
+2026-12-23-release-1.2  top, 46dcca2     +23.6   0         +10.1  --        0    4,110.7   30,944
+2026-12-23-release-1.2  slice, 07824cb   +45.6   0         +8.6   --        0    1,937.8   12,346
+2026-12-23-release-1.2  top, 07824cb     +45.0   0         +10.5  --        0    4,101.3   30,946
+2026-12-23-release-1.2  flat, 07824cb    +46.7   0         +9.2   --        --   --        --
+2026-12-23-release-1.2  top, X1          +39.1   0         +10.7  5*        0    3,668.1   25,716
 2026-12-22-closure      slice, stitched  +31.8   0         +11.5  0         0    2,015.1   13,289
 2026-12-22-closure      slice, leaf      +38.2   0         +12.4  0         0    2,011.1   13,250
 2026-12-22-closure      top, no block    +12.0   0         +15.2  1*        0    4,369.8   33,200
