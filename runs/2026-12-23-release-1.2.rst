@@ -22,7 +22,11 @@ handoff-checks`` and ``make handoff-cases`` then passed (every check, and each
 of the seven bad inputs failing on its planned line), and ``signoff run
 --release`` gave SIGNOFF PASS at both levels (exit 0). The whole sequence
 took 135 minutes on 8 threads. ``doc/layout.png`` is the routed top of this build
-(``make top-final-picture``). The layout equals the working tree's build of
+(``make top-final-picture``).
+
+The records of this build went into commit ``e1761dd``, tagged ``v1.2``. Its
+CI rehearsal (``.ci/run`` in a fresh clone of ``e1761dd`` with an empty HOME)
+passed all five steps in 12.3 minutes. The layout equals the working tree's build of
 ``58a92f5`` in every figure below, and the bus and record reports of the two
 are the same file.
 
