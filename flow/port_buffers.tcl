@@ -93,3 +93,75 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "Ports: $kept port buffers kept from timing repair"
+
+# Port buffers beside their pins
+# Global placement draws each port buffer towards the logic that it serves, so that the wire
+# between pin and buffer becomes part of the port: on the slice of release 1.2 the lane inputs
+# that cross an interval SRAM had their buffers up to 60 um east of it, 12 to 18 fF at the
+# pin, and edges of 90 to 145 ps at the next slice's input, which the top's repair then
+# buffered in the channel (doc/bus_plan.rst, "Channel links"). With PORT_BUFFERS_AT_PINS = 1
+# each port buffer of the lane edges goes back to its pin's height, just inside the core or
+# just past a macro and its pin halo where one stands between the pin and the rows; detailed
+# placement then legalizes it there.
+if { [info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS) } {
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr { round($::env(MACRO_PIN_HALO) * $dbu) }]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend macros [list [expr { [$box xMin] - $halo }] [$box yMin] [expr { [$box xMax] + $halo }] [$box yMax]]
+    }
+  }
+  set die [$block getDieArea]
+  set moved 0
+  set longest 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    set box [$bterm getBBox]
+    # lane edges only: west and east
+    if { [$box xMin] == [$die xMin] } {
+      set inward 1
+    } elseif { [$box xMax] == [$die xMax] } {
+      set inward -1
+    } else {
+      continue
+    }
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![is_buffer $inst] } {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      if { $inward > 0 } {
+        set x [$core xMin]
+      } else {
+        set x [expr { [$core xMax] - $width }]
+      }
+      # step past every macro (with its halo) that the buffer would overlap at this height
+      set again 1
+      while { $again } {
+        set again 0
+        foreach macro $macros {
+          lassign $macro mx0 my0 mx1 my1
+          if { $y + $height / 2 > $my0 && $y - $height / 2 < $my1 && $x + $width > $mx0 && $x < $mx1 } {
+            set x [expr { $inward > 0 ? $mx1 : $mx0 - $width }]
+            set again 1
+          }
+        }
+      }
+      lassign [$inst getLocation] old_x old_y
+      set distance [expr { abs($old_x - $x) + abs($old_y - ($y - $height / 2)) }]
+      set longest [expr { max($longest, $distance) }]
+      $inst setLocation $x [expr { $y - $height / 2 }]
+      incr moved
+    }
+  }
+  puts [format "Ports: %d lane port buffers moved beside their pins, the farthest by %.1f um" $moved \
+    [expr { $longest / double($dbu) }]]
+}

@@ -98,6 +98,8 @@ export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_OUTPUT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_BALANCE = 1.05
 export TNS_END_PERCENT = 100
+# lane port buffers at their pins' height, past the interval SRAMs (flow/port_buffers.tcl)
+export PORT_BUFFERS_AT_PINS = 1
 
 # clock tree
 # The tree is built of BUFx12 and estimated on M5, where it is routed. The SRAM clock pins are
