@@ -177,8 +177,10 @@ top_SETTINGS = SLICE_VIEWS=$(SLICE_VIEWS)
 top_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,top/floorplan.tcl top/pins.tcl pin_tracks.tcl top/macros.tcl macro_rows.tcl macro_tracks.tcl \
   tapcell.tcl top/pdn.tcl scan_swap.tcl)
 top_PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl port_buffers.tcl)
-top_CTS_INPUTS = $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl scan_order.tcl)
-top_ROUTE_INPUTS = $(FLOW_DIR)/global_route_pre.tcl
+top_CTS_INPUTS = $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl top/cts_post.tcl scan_order.tcl) \
+  $(PROJECT_DIR)/tools/hold_repair.tcl
+top_ROUTE_INPUTS = $(FLOW_DIR)/global_route_pre.tcl $(FLOW_DIR)/top/global_route_pre.tcl \
+  $(PROJECT_DIR)/tools/noise_cures.tcl $(PROJECT_DIR)/tools/hold_repair.tcl
 top_FINAL_INPUTS = $(FLOW_DIR)/report_route.tcl $(FLOW_DIR)/top/layer_rc.tcl
 top_IMAGE_WIDTH = 1200
 
@@ -219,11 +221,47 @@ top-record-report: $(BUILD_DIR)/$(TOP_DESIGN)/final.odb
 	$(top_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_records.tcl RUN_LOG_NAME_STEM=6_report_records \
 	  REPORT=$(BUILD_DIR)/$(TOP_DESIGN)/records
 
-# Bus figures of the routed top (lanes, lane ends, north pins, corridor nets, tie cells), for the bus plan
+# Bus figures of the routed top (lanes, lane ends, north pins, corridor nets, tie cells), for the bus plan.
+# The report fails on a channel link with more than LINK_MAX_UM of wire or LINK_MAX_BUFFERS
+# buffers, or with a buffer outside the channel between its two slices (doc/bus_plan.rst,
+# "Channel links").
+LINK_MAX_UM := 25
+LINK_MAX_BUFFERS := 1
+BUS_LIMITS = LINK_MAX_UM=$(LINK_MAX_UM) LINK_MAX_BUFFERS=$(LINK_MAX_BUFFERS)
 .PHONY: top-bus-report
 top-bus-report: $(BUILD_DIR)/$(TOP_DESIGN)/final.odb
 	$(top_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_buses.tcl RUN_LOG_NAME_STEM=6_report_buses \
-	  REPORT=$(BUILD_DIR)/$(TOP_DESIGN)/buses
+	  REPORT=$(BUILD_DIR)/$(TOP_DESIGN)/buses $(BUS_LIMITS)
+
+# The bus report must fail on each bad input of tests/cases, on the planned line: a case and the
+# start of the FAIL line that it must give.
+BUS_CASES := top_link_detour:link.length top_link_buffer_far:link.place
+.PHONY: check-bus-cases
+check-bus-cases: $(BUILD_DIR)/$(TOP_DESIGN)/final.odb
+	@mkdir -p $(BUILD_DIR)/$(TOP_DESIGN)/cases
+	@for entry in $(BUS_CASES); do \
+	  case=$${entry%%:*}; reason=$${entry#*:}; db=$(BUILD_DIR)/$(TOP_DESIGN)/cases/$$case.odb; \
+	  $(top_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/$$case.tcl RUN_LOG_NAME_STEM=case_$$case \
+	    STAGE_DB=$(BUILD_DIR)/$(TOP_DESIGN)/final.odb CASE_DB=$$db > $$db.case.log 2>&1 \
+	    || { tail -n 20 $$db.case.log; exit 1; }; \
+	  if $(top_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_buses.tcl RUN_LOG_NAME_STEM=case_buses_$$case \
+	    REPORT=$(BUILD_DIR)/$(TOP_DESIGN)/cases/$$case.buses BUS_CASE_DB=$$db $(BUS_LIMITS) > $$db.log 2>&1; then \
+	    echo "$$case: the bus report passed a bad input"; exit 1; \
+	  elif grep -q "^  FAIL $$reason" $(BUILD_DIR)/$(TOP_DESIGN)/cases/$$case.buses.txt; then \
+	    echo "$$case: failed as planned"; grep "^  FAIL" $(BUILD_DIR)/$(TOP_DESIGN)/cases/$$case.buses.txt; \
+	  else \
+	    echo "$$case: failed for another reason"; tail -n 5 $$db.log; exit 1; \
+	  fi; \
+	done
+
+# The global-route repair's buffers of the routed top by class of net: those of the repair against
+# switching neighbours and those of the limits, as the routing stage listed them
+.PHONY: top-cure-report
+top-cure-report: $(BUILD_DIR)/$(TOP_DESIGN)/final.odb
+	$(top_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_cures.tcl RUN_LOG_NAME_STEM=6_report_cures \
+	  BUFFER_LIST=$(top_RESULTS)/5_1_grt.cures.txt REPORT=$(BUILD_DIR)/$(TOP_DESIGN)/cures
+	$(top_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_cures.tcl RUN_LOG_NAME_STEM=6_report_limits \
+	  BUFFER_LIST=$(top_RESULTS)/5_1_grt.limits.txt REPORT=$(BUILD_DIR)/$(TOP_DESIGN)/limits
 
 # Where the hold buffers of each routed level stand
 .PHONY: slice-hold-report top-hold-report

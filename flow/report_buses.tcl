@@ -1,7 +1,14 @@
 # Bus figures of the routed top, for the bus plan
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+if { [info exists ::env(BUS_CASE_DB)] && $::env(BUS_CASE_DB) ne "" } {
+  # a bad input of tests/cases, written from the routed top
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(BUS_CASE_DB)
+  read_sdc $::env(RESULTS_DIR)/6_final.sdc
+} else {
+  load_design 6_final.odb 6_final.sdc
+}
 
 set block [ord::get_db_block]
 set dbu [expr { double([$block getDbUnitsPerMicron]) }]
@@ -401,6 +408,15 @@ foreach { bus width count edge } $lanes {
 say ""
 say "Channel links (routed wire per bit from pin to pin, buffers included; vias add no length)"
 say "  %-34s %4s  %-30s %-10s %-8s %s" link bits "wire um" "vias a bit" buffers "bits buffered"
+# Limits of the channel links (doc/bus_plan.rst, "Channel links"): LINK_MAX_UM of routed wire from
+# pin to pin, LINK_MAX_BUFFERS buffers, and every buffer in the channel between the two slices.
+# A link that breaks one is listed with a FAIL line, and the report fails after it is written.
+foreach name { LINK_MAX_UM LINK_MAX_BUFFERS } {
+  if { ![info exists ::env($name)] || ![string is double -strict $::env($name)] } {
+    fail "$name is not set to a number."
+  }
+}
+set link_faults {}
 set straight 0
 set links 0
 set link_buffers 0
@@ -428,6 +444,24 @@ for { set index 0 } { $index < 3 } { incr index } {
         fail "[pin_name $source] reaches [lmap pin $ends { pin_name $pin }], not $target alone."
       }
       lappend lengths [length_of $nets]
+      if { [lindex $lengths end] > $::env(LINK_MAX_UM) } {
+        lappend link_faults [format "FAIL link.length %s to %s: %.2f um of wire, limit %s um" \
+          [pin_name $source] $target [lindex $lengths end] $::env(LINK_MAX_UM)]
+      }
+      if { [llength $repeaters] > $::env(LINK_MAX_BUFFERS) } {
+        lappend link_faults [format "FAIL link.buffers %s to %s: %d buffers, limit %s" \
+          [pin_name $source] $target [llength $repeaters] $::env(LINK_MAX_BUFFERS)]
+      }
+      set own_channel "channel west of [$to getName]"
+      if { $name eq "records" } {
+        set own_channel "channel west of [$from getName]"
+      }
+      foreach inst $repeaters {
+        if { [inst_zone $inst] ne $own_channel } {
+          lappend link_faults [format "FAIL link.place %s to %s: %s stands in the %s, not the %s" \
+            [pin_name $source] $target [$inst getName] [inst_zone $inst] $own_channel]
+        }
+      }
       if { [llength $repeaters] } {
         lappend buffered [lindex $lengths end]
       } else {
@@ -476,6 +510,11 @@ say "  %d links, %d with both pins at one height and on one layer" $links $strai
 say "  %d buffers on the links: %s" $link_buffers [counts $link_masters]
 say "  buffers named %s" [counts $link_names]
 say "  buffers stand in: %s" [counts $link_zones]
+say "  limits: %s um of wire, %s buffers, in the link's own channel; %d links break them" \
+  $::env(LINK_MAX_UM) $::env(LINK_MAX_BUFFERS) [llength $link_faults]
+foreach line $link_faults {
+  say "  %s" $line
+}
 
 # Lane ends at u_slice0
 say ""
@@ -786,3 +825,6 @@ set out [open $report w]
 puts $out [join $lines \n]
 close $out
 puts [join $lines \n]
+if { [llength $link_faults] } {
+  fail "[llength $link_faults] channel links break their limits (see the FAIL lines above)."
+}

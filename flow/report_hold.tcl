@@ -104,8 +104,57 @@ proc start_class { inst } {
   return "undriven"
 }
 
+# The units whose pins a buffer's chain feeds: the first level of the end's instance name (the
+# generate loop's name without its index), with the SRAM and the hardened blocks by their own
+# name. A chain that feeds several units counts once under their joined names.
+proc unit_of { inst } {
+  set name [string map { \\ "" } [$inst getName]]
+  if { [[$inst getMaster] isBlock] } {
+    regsub {\.u_macro$} $name "" name
+    regsub {\[[0-9]+\]} $name "" name
+    return $name
+  }
+  set first [lindex [split $name .] 0]
+  regsub {\[[0-9]+\]$} $first "" first
+  return $first
+}
+
+proc end_units { inst } {
+  set frontier [list $inst 0]
+  set units {}
+  while { [llength $frontier] > 0 } {
+    set frontier [lassign $frontier current depth]
+    set net [output_net $current]
+    if { $net eq "NULL" } {
+      continue
+    }
+    if { [llength [$net getBTerms]] > 0 } {
+      lappend units "output port"
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if { [is_hold $load] } {
+        lappend frontier $load $depth
+      } elseif { [$master isBlock] || [$master isSequential] } {
+        lappend units [unit_of $load]
+      } elseif { $depth < 4 } {
+        lappend frontier $load [expr { $depth + 1 }]
+      }
+    }
+  }
+  if { [llength $units] == 0 } {
+    return "logic beyond four gates"
+  }
+  return [join [lsort -unique $units] " + "]
+}
+
 set ends [dict create]
 set starts [dict create]
+set units [dict create]
 set total 0
 foreach inst [$block getInsts] {
   if { ![is_hold $inst] } {
@@ -114,6 +163,7 @@ foreach inst [$block getInsts] {
   incr total
   dict incr ends [end_class $inst]
   dict incr starts [start_class $inst]
+  dict incr units [end_units $inst]
 }
 if { $total == 0 } {
   utl::error FLW 975 "No hold buffers found; the repair names them hold*."
@@ -126,6 +176,9 @@ foreach { kind count } [lsort -stride 2 -index 1 -integer -decreasing $ends] {
 }
 foreach { kind count } [lsort -stride 2 -index 1 -integer -decreasing $starts] {
   puts $report [format "starts %5d  %s" $count $kind]
+}
+foreach { kind count } [lsort -stride 2 -index 1 -integer -decreasing $units] {
+  puts $report [format "unit   %5d  %s" $count $kind]
 }
 close $report
 puts [exec cat $::env(REPORT).txt]

@@ -86,7 +86,8 @@ include $(PROJECT_DIR)/tools/gate_check.mk
 
 .PHONY: checks checks-views check-flat-timing check-targets check-idle-ratio check-ir check-cases
 
-checks: check-flat-timing check-targets check-scan check-four-state check-gates check-idle-ratio check-ir
+checks: check-flat-timing check-targets check-scan check-four-state check-gates check-idle-ratio check-ir \
+  top-bus-report check-bus-cases
 
 # Netlist and parasitics of each level, written from its DEF
 $(VIEWS_DIR)/fct_slice.stage: $(SLICE_DEF) $(CHECKS_MK_DIR)/level_views.tcl

@@ -112,12 +112,19 @@ export SRAM_CLOCK_BUFFER = $(CTS_BUF_LIST)
 export MACRO_CLOCK_BUFFERS = u_slice* 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
+# Hold repair to HOLD_SLACK_MARGIN alone, after the tree and at global route (doc/plan.rst,
+# "Hold cells").
+export HOLD_REPAIR_TCL = $(PROJECT_DIR)/tools/hold_repair.tcl
 
 # routing
 # M6 holds no cell pins here either: it carries the region's long wires and the channels.
 export GRT_LAYER_ADJUSTMENTS = M6 0.15
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_pre.tcl
+# The repair against switching neighbours stays on for asynchronous set and reset inputs and
+# for wires over the slices alone (doc/bus_plan.rst, "Repair against switching neighbours").
+export NOISE_CURE_CLASSES = reset slices
+export NOISE_CURE_TCL = $(PROJECT_DIR)/tools/noise_cures.tcl
 export SKIP_REPORT_METRICS = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
