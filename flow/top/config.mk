@@ -40,9 +40,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* $(XP_CELLS) ICG* DFFHQx4* DFFLQx4*
 # The hold margin is the layout timer's optimism at FF: on the routed top of release 1.1,
 # sign-off's hold slack (routed, its own extraction, the slice views) read at most 6.1 ps
 # less than the layout timer's at global route, over the 4,400 endpoints within 30 ps of the
-# margin (runs/2026-12-23-hold.rst). The margin covers it, on top of the SDC's 8 ps uncertainty.
+# margin (runs/2026-12-23-hold.rst). Since the hold repair pads no end beyond the margin
+# (HOLD_REPAIR_TCL), the ends sit at the margin after global route: with 7 ps, sign-off read
+# +3.1 ps on the ingress (run Y3, runs/2026-12-23-release-1.3.rst). 11 ps leaves about 7 ps
+# at sign-off, on top of the SDC's 8 ps uncertainty.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 7
+export HOLD_SLACK_MARGIN = 11
 
 # layers
 export MIN_ROUTING_LAYER = M2
