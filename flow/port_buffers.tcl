@@ -100,9 +100,11 @@ puts "Ports: $kept port buffers kept from timing repair"
 # that cross an interval SRAM had their buffers up to 60 um east of it, 12 to 18 fF at the
 # pin, and edges of 90 to 145 ps at the next slice's input, which the top's repair then
 # buffered in the channel (doc/bus_plan.rst, "Channel links"). With PORT_BUFFERS_AT_PINS = 1
-# each port buffer of the lane edges goes back to its pin's height, just inside the core or
+# each input buffer of the lane edges goes back to its pin's height, just inside the core or
 # just past a macro and its pin halo where one stands between the pin and the rows; detailed
-# placement then legalizes it there.
+# placement then legalizes it there. Output buffers stay where placement put them: beside the
+# pin, 170 east lane outputs below the SRAM ran 10 to 15 ps faster and missed the lanes' hold
+# budget, and an output's wire adds only to the load of its own buffer.
 if { [info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS) } {
   set dbu [$block getDbUnitsPerMicron]
   set halo [expr { round($::env(MACRO_PIN_HALO) * $dbu) }]
@@ -119,6 +121,9 @@ if { [info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS) }
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if { $net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    if { [$bterm getIoType] ne "INPUT" } {
       continue
     }
     set box [$bterm getBBox]
@@ -162,6 +167,6 @@ if { [info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS) }
       incr moved
     }
   }
-  puts [format "Ports: %d lane port buffers moved beside their pins, the farthest by %.1f um" $moved \
+  puts [format "Ports: %d lane input buffers moved beside their pins, the farthest by %.1f um" $moved \
     [expr { $longest / double($dbu) }]]
 }
