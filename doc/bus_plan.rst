@@ -14,8 +14,9 @@ The figures come from three sources:
 
 - Cycles from the testbench: the latency run of ``make bench`` on the RTL and
   testbench as of commit ``037701e``.
-- The layout of the routed top of release 1.2, built from a fresh clone of
-  commit ``07824cb`` (record ``2026-12-23-release-1.2``). It was measured by
+- The layout of the routed top of release 1.3: run Y4 of record
+  ``2026-12-23-release-1.3``, the working tree's build of the flow that
+  release 1.3 holds (the README names the commit). It was measured by
   ``make top-bus-report``. Its script reads the routed database of
   the top, with the slice abstract as the top sees it, and writes
   ``build/fct_top/buses.txt``. It stops with an error where a figure cannot be
@@ -53,26 +54,27 @@ Summary
      - k
      - k + 1 from the ingress register to the lane 0 register of
        ``u_slicek``
-     - channel links 11.45 to 578.61 um (median 12.17 to 12.34), no
-       register in any channel
+     - channel links 12.02 to 12.80 um (median 12.03 to 12.09), no
+       buffer and no register in any channel
    * - record lane from ``u_slicek``
      - 67
      - back through ``u_slicek-1`` to ``u_slice0``, then the record FIFO
      - k
      - k + 1 from the lane 0 output register to the table read
-     - channel links 12.02 to 55.37 um, no register in any channel
+     - channel links 12.02 to 12.86 um, no buffer and no register in any
+       channel
    * - ``done_valid``, ``done_data``
      - 65
      - table register to north pins of the top region, M5 and M7
      - none
      - 1, register to pin, inside the measured done latency
-     - pin nets 1.43 to 36.47 um
+     - pin nets 1.13 to 17.33 um
    * - ``exp_*``
      - 130
      - export FIFO to north pins, M5 and M7
      - none
      - 1, register to pin, from the RTL (not counted by the testbench)
-     - pin nets 1.15 to 49.18 um
+     - pin nets 1.15 to 45.14 um
    * - clock, reset, ``scan_en``, scan
      - 7 a slice
      - south corridor to the slices' south pins (M5)
@@ -172,67 +174,134 @@ column gives the fewest and most vias on one bit.
      - Layers
    * - ``u_slice0`` to ``u_slice1``, descriptors
      - 297
-     - 11.45 to 557.04 (median 12.17)
-     - 0 to 168
-     - 410 on 185 bits
-     - M4 25%, M6 23%, M7 15%, M5 14%, M2 12%, M3 11%
+     - 12.03 to 12.67 (median 12.03)
+     - 0 to 4
+     - none
+     - M6 59%, M4 31%, M2 10%
    * - ``u_slice1`` to ``u_slice0``, records
      - 201
-     - 12.03 to 55.37 (median 12.04)
-     - 0 to 22
-     - 38 on 34 bits
-     - M6 44%, M4 39%, M2 13%, M3 3%, M5 1%
+     - 12.03 to 12.14 (median 12.04)
+     - 0 to 4
+     - none
+     - M6 49%, M4 42%, M2 8%
    * - ``u_slice1`` to ``u_slice2``, descriptors
      - 297
-     - 11.45 to 578.61 (median 12.34)
-     - 0 to 168
-     - 378 on 200 bits
-     - M4 31%, M6 28%, M7 13%, M2 12%, M5 9%, M3 7%
+     - 12.02 to 12.80 (median 12.03)
+     - 0 to 6
+     - none
+     - M6 58%, M4 36%, M2 5%
    * - ``u_slice2`` to ``u_slice1``, records
      - 201
-     - 12.02 to 16.71 (median 12.03)
-     - 0 to 14
-     - 37 on 34 bits
-     - M6 48%, M4 41%, M2 8%, M3 2%, M5 1%
+     - 12.02 to 12.23 (median 12.03)
+     - 0 to 4
+     - none
+     - M6 50%, M4 45%, M2 4%
    * - ``u_slice2`` to ``u_slice3``, descriptors
      - 297
-     - 11.51 to 537.24 (median 12.19)
-     - 0 to 154
-     - 373 on 185 bits
-     - M4 27%, M6 27%, M7 15%, M5 12%, M2 10%, M3 9%
+     - 12.03 to 12.20 (median 12.09)
+     - 0 to 4
+     - none
+     - M6 60%, M4 33%, M2 7%
    * - ``u_slice3`` to ``u_slice2``, records
      - 201
-     - 12.03 to 17.16 (median 12.09)
-     - 0 to 14
-     - 36 on 33 bits
-     - M6 45%, M4 38%, M2 14%, M3 2%, M5 1%
+     - 12.03 to 12.86 (median 12.09)
+     - 0 to 6
+     - none
+     - M6 49%, M4 40%, M2 11%
 
-A link without a buffer is 12.02 to 12.86 um long, about the 11.982 um
-channel: 97 to 112 descriptor bits and 167 or 168 record bits of each
-channel. Most buffered links stay within a few um of that, but in each
-descriptor channel some are far longer, up to 537 to 579 um. A scratch walk
-of the routed DEF of the first release 1.2 candidate (``46dcca2``), from each
-of ``u_slice0``'s descriptor outputs, found point-to-point links with up to
-19 buffers in series, laid out along detours through the channel, the
-corridor and the top region; the walk was not repeated on this layout.
-Release 1.1 had at most 16 buffers on a descriptor link and 18.8 um of wire.
-The slice's 565 outputs are all driven by ``BUFx2`` cells, kept from timing
-repair (557 of them in release 1.1). The links meet timing in the flat check
-(integration notes).
+Every link is 12.02 to 12.86 um long, about the 11.982 um channel plus the
+pins, and none holds a buffer, a register or any other gate (the report fails
+on a link that passes anything but buffers). So no buffer stays on a link to
+be counted by class. The M2 share is the short drops from the M4 pins.
 
-The 1,272 buffers on these links (963 in release 1.1) are 535 ``BUFx2``,
-440 ``BUFx3``, 230 ``BUFx4f``, 56 ``BUFx5``, 9 ``BUFx6f`` and 2
-``HB1xp67`` cells. 1,050 stand in the channels (40 west of ``u_slice0``, 339
-west of ``u_slice1``, 362 west of ``u_slice2``, 309 west of ``u_slice3``), 204
-in the corridor and 18 in the top region. None of the links holds a register
-or any other gate, since the report fails on a link that does. By their names
-the buffers come from the repair of slew and load (1,208 ``load_slew``), from
-setup repair (49 ``rebuffer``) and from hold repair (15 ``hold``). Run X1
-(run record ``2026-12-23-release-1.2``) shows where most of the first kind
-come from: with the router's repair of nets into and over the hardened blocks
-against switching neighbours turned off at the top's global route, the
-channels held 551 link buffers in place of 1,272, but links of 551 to 586 um
-remained. Which repair lays out the detours was not found.
+The report fails on a link with more than 25 um of wire
+(``LINK_MAX_UM``), more than one buffer (``LINK_MAX_BUFFERS``) or a buffer
+outside the channel between its two slices, after it has written its
+figures and one ``FAIL link.*`` line for each such link. ``make
+check-bus-cases`` runs it on two bad inputs written from the routed top:
+``tests/cases/top_link_detour.tcl`` gives one descriptor link a 40 um detour
+(``FAIL link.length``, 52.48 um), and ``tests/cases/top_link_buffer_far.tcl``
+puts a buffer on one record link in the corridor under ``u_slice0`` (``FAIL
+link.place``, with ``link.length`` at 133.59 um). Both fail as planned; the
+buffer count alone has no bad input. Both targets are part of ``make
+checks``.
+
+Why the links of release 1.2 were long
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In release 1.2 the channels held 1,272 link buffers and links of up to
+578.61 um with 19 buffers in series. Their cause was the slice's lane input
+buffers (record ``2026-12-23-release-1.3``, Trace of the channel links):
+
+- Global placement of the slice drew the input buffers of the lanes that cross
+  an interval SRAM towards their station registers, up to 60 um past the
+  SRAM: ``desc_in[235]`` had 91.7 um of wire from its pin to its ``BUFx2``.
+  The slice's view therefore gave 444 of its 599 lane inputs more than 3 fF,
+  up to 17.8 fF.
+- The top saw the next slice's ``BUFx2`` output reach such an input with an
+  edge of up to 145 ps at SS over 12 um of its own wire. The timing-driven
+  global placement's repair put a buffer on 208 links and placed all of them
+  outside the channel, in the top region or over ``u_slice0``; the design
+  repair after placement (386 slew violations, 460 long wires) then strung
+  these links through the corridor to the region and back, with up to 19
+  buffers. Timing repair removed most of them, and the router's repair at
+  global route (its cure of nets into blocks) took the count back to 1,234.
+- The fix is in the slice (``PORT_BUFFERS_AT_PINS``, ``flow/port_buffers.tcl``):
+  after global placement each lane input buffer goes back to its pin's
+  height, just inside the core or just past the SRAM and its pin halo. The
+  same inputs now have 24.5 to 24.7 um of wire to their buffers (1.8 um below
+  the SRAMs), and the top's placement repair finds 7 slew violations and 132
+  long wires and buffers no link (run Y0). Output buffers stay where
+  placement puts them: moved to their pins they ran 10 to 15 ps faster than
+  the lanes' hold budget allows and took 170 hold cells (run Y0).
+
+Repair against switching neighbours
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's design repair at global route also buffers nets into or over
+blocks whose edges a switching neighbour could push out or flip. No limit of
+the specification and no sign-off check asks for it. In release 1.2 it took
+6,054 buffers in 5,741 nets; by the class of the net (record
+``2026-12-23-release-1.3``, from ``flow/report_cures.tcl`` on its routed
+database): 450 channel links, 571 nets into the slices' lanes, 188 out of
+them, 14 into the slices' scan and reset pins, 144 SRAM pin nets, 536 nets
+over the top's SRAM column, 133 corridor nets, none over a slice and 3,199
+others in the region.
+
+The top's global-route hook (``flow/top/global_route_pre.tcl``, with the
+layout tool's part in ``tools/noise_cures.tcl``) now runs that repair in two
+rounds: first every net's limits of slew, load, fanout and length, then the
+cure on the kept classes alone (``NOISE_CURE_CLASSES``), with every other net
+and cell held. The classes and their reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Class
+     - Cure
+     - Reason
+   * - asynchronous set and reset inputs, and the slices' ``rst_n``
+     - kept
+     - A glitch there is a reset, and no clock edge filters it; no timing
+       check sees it.
+   * - wires over a slice
+     - kept
+     - The top sees none of the slice's own wires beneath it, and neither
+       level's timing holds their coupling. The top has no such wire: the
+       slices' abstract blocks every layer up to M7.
+   * - channel links, lane inputs and outputs, scan pins, SRAM pins, nets
+       over the SRAM column, corridor and region nets
+     - off
+     - Their neighbours are the top's own wires, in the top's extraction that
+       sign-off times, and every clocked input among them is checked for
+       setup and hold there. The SRAM abstract leaves M5 and above free for
+       routing over the array.
+
+On the routed top the limits round needed no buffer and the cure kept 8 reset
+nets and buffered 3 of them (``make top-cure-report``: one buffer in front
+of each of ``u_slice1`` to ``u_slice3``'s ``rst_n``, on nets of 55.4 um median
+and 61.4 um at most, mostly M2). The top has 24,375 cells in place of 30,946.
 
 Ingress and record FIFO ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,11 +313,15 @@ driven by a buffer, and the last net before the pin is as follows.
 =====  ====================================  ==================
 Lane   Last net (um)                         Driving buffers
 =====  ====================================  ==================
-0      1.26 to 52.02 (median 20.70)          x = 32.4 to 75.6 um
-1      1.18 to 22.36 (median 3.81)           x = 54.4 to 75.6 um
-2      1.66 to 32.26 (median 2.81)           x = 45.5 to 75.5 um
-3      1.33 to 27.84 (median 2.30)           x = 49.0 to 75.6 um
+0      14.14 to 80.10 (median 64.02)         x = 5.2 to 67.3 um
+1      9.79 to 83.43 (median 69.67)          x = 7.6 to 67.4 um
+2      1.23 to 70.51 (median 55.45)          x = 6.8 to 75.7 um
+3      1.23 to 72.07 (median 61.50)          x = 9.5 to 75.7 um
 =====  ====================================  ==================
+
+Without the cure the last nets into ``u_slice0`` are longer than in release
+1.2 (medians 2.3 to 20.7 um), where the cure had put a buffer near most
+pins.
 
 The record lanes leave ``u_slice0`` westward into buffers and the record
 FIFOs' other cells. Record lane j of ``u_slice0`` carries the records of
@@ -257,14 +330,14 @@ FIFOs' other cells. Record lane j of ``u_slice0`` carries the records of
 =====  ====================================  ==============================
 Lane   Net out of the pin (um)               Loads
 =====  ====================================  ==============================
-0      1.65 to 36.01 (median 23.40)          71 buffers, 14 other cells,
-                                             x = 41.6 to 76.2 um
-1      1.49 to 28.10 (median 15.10)          67 buffers, 3 other cells,
-                                             x = 49.1 to 75.6 um
-2      1.22 to 50.00 (median 24.31)          67 buffers, 3 other cells,
-                                             x = 46.5 to 75.6 um
-3      1.54 to 31.67 (median 2.52)           67 buffers, no other cells,
-                                             x = 49.8 to 75.6 um
+0      4.06 to 54.41 (median 42.40)          51 buffers, 225 other cells,
+                                             x = 23.7 to 78.1 um
+1      1.22 to 46.17 (median 29.11)          51 buffers, 161 other cells,
+                                             x = 45.1 to 78.1 um
+2      1.27 to 63.02 (median 43.27)          55 buffers, 131 other cells,
+                                             x = 19.0 to 77.2 um
+3      1.22 to 50.21 (median 28.77)          67 buffers, no other cells,
+                                             x = 45.1 to 75.6 um
 =====  ====================================  ==============================
 
 Only these last nets were measured, not the whole path from the ingress
@@ -323,19 +396,19 @@ Each slice's ``clk`` pin hangs on a ``BUFx12`` of its own
 once the tree stands (``flow/cts_post.tcl``, ``MACRO_CLOCK_BUFFERS``), so
 that the slices' registers are not clocked before the top's (integration
 notes, Clock tree). Every one stands in the corridor under its own slice, so
-the nets to the pins are short (2.4 to 2.5 um) and run mostly on M3.
+the nets to the pins are short (2.0 to 3.1 um).
 
 ==============  ===================  ===============================  ==========  =======================
 Slice           Buffer at the pin    Stands at (um), in the corridor  Pin net     Layers
 ==============  ===================  ===============================  ==========  =======================
-``u_slice0``    ``macro_clkbuf_0``   100.3, 10.9, under ``u_slice0``  2.4 um      M3 68%, M4 19%, M5 10%,
+``u_slice0``    ``macro_clkbuf_0``   100.4, 11.5, under ``u_slice0``  2.0 um      M3 53%, M4 31%, M5 12%,
                                                                                   M2 4%
-``u_slice1``    ``macro_clkbuf_1``   193.1, 11.2, under ``u_slice1``  2.5 um      M3 55%, M4 31%, M5 10%,
-                                                                                  M2 4%
-``u_slice2``    ``macro_clkbuf_2``   285.3, 10.9, under ``u_slice2``  2.4 um      M3 67%, M4 22%, M5 10%,
+``u_slice1``    ``macro_clkbuf_1``   193.5, 10.9, under ``u_slice1``  3.1 um      M5 41%, M4 39%, M3 19%,
                                                                                   M2 1%
-``u_slice3``    ``macro_clkbuf_3``   378.0, 11.2, under ``u_slice3``  2.4 um      M3 57%, M4 30%, M5 10%,
+``u_slice2``    ``macro_clkbuf_2``   285.6, 11.5, under ``u_slice2``  2.1 um      M3 50%, M4 35%, M5 11%,
                                                                                   M2 3%
+``u_slice3``    ``macro_clkbuf_3``   378.1, 11.5, under ``u_slice3``  2.2 um      M3 51%, M4 37%, M5 11%,
+                                                                                  M2 1%
 ==============  ===================  ===============================  ==========  =======================
 
 Slice reset
@@ -350,26 +423,28 @@ and finds the register's D fed from ``u_core_reset_sync.stage2``.
 ================  ==================  ==============================  ==========  ======================
 Slice             Register at (um)    Corridor part                   Wire        Buffers, inverters
 ================  ==================  ==============================  ==========  ======================
-``u_slice0``      114.9, 2.3          under ``u_slice0``              26.7 um     1, 1
-``u_slice1``      142.4, 1.8          under ``u_slice0``              58.8 um     1, 1
-``u_slice2``      144.5, 1.5          under ``u_slice0``              149.1 um    5, 1
-``u_slice3``      145.4, 1.2          under ``u_slice0``              257.0 um    7, 1
+``u_slice0``      101.8, 2.6          under ``u_slice0``              91.3 um     0, 1
+``u_slice1``      154.1, 2.6          under ``u_slice0``              95.2 um     1, 1
+``u_slice2``      190.7, 10.9         under ``u_slice1``              93.3 um     2, 1
+``u_slice3``      191.2, 11.5         under ``u_slice1``              321.7 um    4, 1
 ================  ==================  ==============================  ==========  ======================
 
 The reset has the same number of stages to every slice but not the same wire.
-All four registers stand together under ``u_slice0``, between x = 114.9 and
-145.4 um and west of the blocked part, so the reset of ``u_slice3`` runs
-257.0 um east through seven buffers and an inverter. It is timed as a normal
-``clk`` path.
+The registers of ``u_slice0`` and ``u_slice1`` stand under ``u_slice0`` and
+those of ``u_slice2`` and ``u_slice3`` under ``u_slice1``, so the reset of
+``u_slice3`` runs 321.7 um through four buffers and an inverter. One buffer
+in front of each of ``u_slice1`` to ``u_slice3``'s ``rst_n`` is the kept cure
+(Repair against switching neighbours). The reset is timed as a normal ``clk``
+path.
 
 Scan
 ~~~~
 
-``scan_en`` drives a tree of 615 buffers, without inverters, to 4,774 loads
-across the top. 566 of the buffers stand in the top region, 30 in the
-corridor (7 under the channel west of ``u_slice0``, 16 under ``u_slice0`` and
-7 beyond it) and 19 in the channels. The nets at the slice pins are 1.6,
-1.6, 40.0 and 21.2 um (``u_slice0`` to ``u_slice3``).
+``scan_en`` drives a tree of 320 buffers (615 in release 1.2), without
+inverters, to 4,774 loads across the top. 283 of the buffers stand in the top
+region, 22 in the corridor (2 under the channel west of ``u_slice0``, 14
+under ``u_slice0`` and 6 beyond it) and 15 in the channels. The nets at the
+slice pins are 22.5, 50.8, 32.7 and 18.0 um (``u_slice0`` to ``u_slice3``).
 
 The top's ten scan ports are on the south edge of the top region between
 x = 52.8 and 64.1 um. ``scan_in`` uses M5 for nine pins and M7 for one, and
@@ -381,37 +456,37 @@ hold buffers only.
 =====  ============  =====================  =====================
 Chain  Slice         ``scan_in`` to pin     pin to ``scan_out``
 =====  ============  =====================  =====================
-0      ``u_slice0``  56.5 um, 2 buffers     56.1 um, 2 buffers
-1      ``u_slice0``  91.2 um, 3 buffers     91.1 um, 3 buffers
-2      ``u_slice1``  148.3 um, 5 buffers    149.9 um, 4 buffers
-3      ``u_slice1``  179.8 um, 5 buffers    180.7 um, 5 buffers
-4      ``u_slice2``  238.1 um, 8 buffers    237.4 um, 6 buffers
-5      ``u_slice2``  268.9 um, 9 buffers    270.4 um, 7 buffers
-6      ``u_slice3``  325.6 um, 9 buffers    327.1 um, 9 buffers
-7      ``u_slice3``  358.3 um, 7 buffers    361.8 um, 7 buffers
+0      ``u_slice0``  54.9 um, 1 buffer      56.0 um, 1 buffer
+1      ``u_slice0``  87.7 um, 1 buffer      88.9 um, 1 buffer
+2      ``u_slice1``  144.7 um, 2 buffers    146.1 um, 2 buffers
+3      ``u_slice1``  177.8 um, 2 buffers    178.5 um, 3 buffers
+4      ``u_slice2``  236.4 um, 3 buffers    235.8 um, 4 buffers
+5      ``u_slice2``  267.9 um, 3 buffers    268.6 um, 4 buffers
+6      ``u_slice3``  325.3 um, 4 buffers    325.6 um, 5 buffers
+7      ``u_slice3``  357.0 um, 5 buffers    358.5 um, 5 buffers
 =====  ============  =====================  =====================
 
 Top logic in the corridor
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The corridor holds 1,042 cells of the top, counted without taps, fill and
-decaps.
+The corridor holds 734 cells of the top (1,042 in release 1.2), counted
+without taps, fill and decaps.
 
 ===============================  =====  =====  ===========  ==================  ===========
 Part of the corridor             Cells  Flops  Clock tree   Buffers, inverters  Other logic
 ===============================  =====  =====  ===========  ==================  ===========
-under the channel west of        266    42     2            146                 76
+under the channel west of        185    35     0            60                  90
 ``u_slice0``
-under ``u_slice0``               580    96     22           335                 127
-beyond ``u_slice0``              196    0      5            191                 0
+under ``u_slice0``               493    124    9            205                 155
+beyond ``u_slice0``              56     2      16           38                  0
 ===============================  =====  =====  ===========  ==================  ===========
 
-Beyond ``u_slice0`` the corridor holds only clock tree cells and buffers. The
-flops west of and under ``u_slice0`` are 134 record FIFO flops (40 of
-``g_record[1]``, 90 of ``g_record[2]`` and 4 of ``g_record[3]``) and the
-reset registers of all four slices. The corridor beyond ``u_slice0`` holds
-three times the buffers of release 1.1 (191 against 62), most of them on the
-long descriptor links above.
+Beyond ``u_slice0`` the corridor holds the reset registers of ``u_slice2``
+and ``u_slice3``, clock tree cells and buffers (38 against 191 in release
+1.2, whose long descriptor links ran there). The flops west of and under
+``u_slice0`` are 155 record FIFO flops (52 of ``g_record[1]``, 97 of
+``g_record[2]`` and 6 of ``g_record[3]``), 2 of ``u_table`` and the reset
+registers of ``u_slice0`` and ``u_slice1``.
 
 Some top logic stays in the corridor under ``u_slice0`` because the plan fills
 the top region with its synthesized cells and SRAMs to 52.4% (see the plan,
@@ -432,29 +507,28 @@ only to the run's log.
 ====  =====  ===========  ============  ===============  ==========  ======================================
 FIFO  Flops  In corridor  Mean (um)     Farthest (um)    Setup (ps)  Endpoint of the worst path
 ====  =====  ===========  ============  ===============  ==========  ======================================
-0     527    0            63.2          101.7            +61.6       ``u_collective_ram`` ``addr_in[0]``
-1     527    40           60.8          110.0            +84.3       ``u_collective_ram`` ``addr_in[0]``
-2     527    90           59.3          126.0            +67.1       ``u_collective_ram`` ``addr_in[0]``
-3     527    4            58.9          104.7            +102.8      ``u_collective_ram`` ``addr_in[0]``
+0     527    0            64.9          105.1            +119.5      ``u_collective_ram`` ``addr_in[1]``
+1     527    52           63.0          112.5            +121.9      ``u_collective_ram`` ``addr_in[0]``
+2     527    97           63.0          138.8            +111.4      ``u_collective_ram`` ``addr_in[1]``
+3     527    6            59.5          108.4            +128.7      ``u_collective_ram`` ``addr_in[1]``
 ====  =====  ===========  ============  ===============  ==========  ======================================
 
-FIFO 0 has the least setup slack (+61.6 ps) and FIFO 2 the next least
-(+67.1 ps). FIFO 2 has the most flops in the corridor and the farthest flop
-of all; FIFO 3 has 4 there and keeps +102.8 ps. Every worst path now ends at
-the address of the collective table SRAM
-(``u_table.u_collective_ram.u_macro/addr_in[0]``); on the layout of the
-first release 1.2 candidate they ended at ``u_table.read_record``. Why the
-end moved was not read.
+FIFO 2 has the least setup slack (+111.4 ps), the most flops in the corridor
+and the farthest flop of all; every FIFO keeps over 110 ps (61.6 to 102.8 ps
+in release 1.2). Every worst path ends at the address of the collective table
+SRAM (``u_table.u_collective_ram.u_macro/addr_in``). Why the slack rose by
+some 25 to 60 ps was not read; the table SRAM's inputs hold 120 hold cells in
+place of 139.
 
-The corridor flops of the FIFOs match the corridor table above (22 + 18 = 40
-for FIFO 1, 16 + 74 = 90 for FIFO 2, 4 for FIFO 3, all west of or under
+The corridor flops of the FIFOs match the corridor table above (14 + 38 = 52
+for FIFO 1, 13 + 84 = 97 for FIFO 2, 6 for FIFO 3, all west of or under
 ``u_slice0``), and neither table finds a flop of FIFO 0 there.
 
 Tie-offs
 --------
 
 The top ties to 0 every lane input that has no source, one ``TIELOx1`` cell
-per pin, on a net of 1.17 to 1.81 um (median 1.35).
+per pin, on a net of 1.17 to 1.83 um (median 1.28).
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +554,7 @@ The 498 tie cells all stand in channels, although the plan also allowed the
 corridor. The east descriptor outputs of ``u_slice3`` (``desc_out``, 297 pins)
 and west record lane 3 of ``u_slice1`` to ``u_slice3`` (67 pins each) are
 left open. The top also holds 43 ``TIELOx1`` and 4 ``TIEHIx1`` cells of its
-own logic, all in the top region, on nets of 0.18 to 1.39 um (median 0.63).
+own logic, all in the top region, on nets of 0.16 to 1.46 um (median 0.34).
 Fifteen of them drive ``exp_tdata[126:112]``, which the export FIFO holds at
 zero.
 
@@ -493,9 +567,9 @@ edge between x = 1.74 and 64.19 um, ``done_*`` west of ``exp_*``.
 ==========  =====  ============  ============================  ================================
 Bus         Pins   Layers        Pin net (um)                  Source
 ==========  =====  ============  ============================  ================================
-``done_*``  65     34 M5, 31 M7  1.43 to 36.47 (median 3.78)   65 registers, each behind a
+``done_*``  65     34 M5, 31 M7  1.13 to 17.33 (median 9.11)   65 registers, each behind a
                                                                buffer
-``exp_*``   130    35 M5, 95 M7  1.15 to 49.18 (median 15.55)  114 registers behind buffers,
+``exp_*``   130    35 M5, 95 M7  1.15 to 45.14 (median 16.24)  114 registers behind buffers,
                                                                15 tie cells, 1 input
                                                                (``exp_tready``)
 ==========  =====  ============  ============================  ================================
@@ -512,5 +586,6 @@ top, and is given in the integration notes. The clock arrival at each
 station register across two slices, the crosstalk on the parallel channel
 wires and the IR drop of the top's grid were not measured. The paths from the
 ingress registers to ``u_slice0`` and from ``u_slice0`` to the record FIFOs
-were measured only as their last nets. Which repair limit each link buffer
-met was not read.
+were measured only as their last nets. Whether the global routes of the
+3,199 cured "region" nets of release 1.2 crossed an SRAM before the repair
+was not read.

@@ -515,8 +515,9 @@ and keeps the slice's aspect: 133.11 um (493 rows) high and 78.354 um wide on
 the site grid, a slice die of 80.514 x 135.27 um (10,891 um2). The top
 follows as below: its core is 445.770 x 147.15 um and its die 447.930 x
 149.31 um (66,880 um2, aspect 3.000), and the region, 63.774 um wide, holds
-its synthesized cells and SRAMs at 52.4%. The slice routes at 52.7%
-(52.69%, release build of ``07824cb``).
+its synthesized cells and SRAMs at 52.4%. The slice routes at 52.8%
+(52.78%, run Y4 of record ``2026-12-23-release-1.3``, the flow of release
+1.3; 52.69% in release 1.2).
 
 The paragraphs below give the derivation of release 1.1. The height then
 follows from the strip. The top's die is three times as wide
@@ -535,7 +536,7 @@ The top's own flow sets the region's width from the aspect. The slices stand
 on the track grid as below, which leaves the region 63.972 um wide and the
 top's core 449.766 x 148.5 um (die 451.926 x 150.66 um, aspect 3.000).
 
-The figures of the routed databases below are those of release 1.2.
+The figures of the routed databases below are those of release 1.3 (run Y4).
 
 =======================================  ==============  =================
 Item                                     Plan            Routed
@@ -543,7 +544,7 @@ Item                                     Plan            Routed
 cells a slice (synthesized)              21,000          10,247
 cells of the top (synthesized)           14,000          19,549
 slice core                               95 x 148 um     78.354 x 133.11 um
-slice utilization, routed                53%             52.7%
+slice utilization, routed                53%             52.8%
 top core                                 480 x 160 um    445.770 x 147.15 um
 top die and aspect                       3:1             447.930 x 149.31 um, 3.000
 top region width                         52 um           63.774 um
@@ -566,7 +567,9 @@ placed slice fails when its cells, grown by 2.1%, with the SRAMs and taps
 would exceed 53% of the core. The first release 1.2 candidate (``46dcca2``)
 placed at 52.3% against a placed limit of 52.6%, and its cells then grew by
 2.8% to route at 52.8%. The release build of ``07824cb`` placed 1,893.0 um2 of
-cells, which grew by 2.4% to 1,937.8 um2 and route at 52.7%.
+cells, which grew by 2.4% to 1,937.8 um2 and route at 52.7%. Release 1.3's
+slice (run Y4) places 1,894.2 um2, which grows by 2.8% to 1,948.0 um2 and
+routes at 52.8%.
 
 The corridor east of ``u_slice0``'s channel carries a soft placement blockage.
 Without it the placer spread about 3,100 of the top's cells along the whole
@@ -872,16 +875,38 @@ port buffers down to HB1xp67, whose weak drive then took the top's repair to
 HB2xp67 to HB4xp67 free the top took 1,130 hold cells, and with the two
 largest 957, for the same hold-cell area (about 79 um2).
 
-Every buffer that the flow puts on a port is now kept from timing repair
-after global placement (``flow/port_buffers.tcl``), so the slice's outputs
-keep their ``BUFx2``. The release layout (``07824cb``) holds 337 hold cells in
-the slice and 1,077 at the top.
+Every buffer that the flow puts on a port is kept from timing repair after
+global placement (``flow/port_buffers.tcl``), so the slice's outputs keep
+their ``BUFx2``. Since release 1.3 the lane input buffers also go back to
+their pins' height after global placement (bus plan, Channel links); the
+output buffers stay where placement puts them, since at their pins 170 east
+lane outputs below the SRAM missed the lanes' hold budget (run Y0 of record
+``2026-12-23-release-1.3``).
 
 The repair's margin (``HOLD_SLACK_MARGIN``) is what the layout timer misses at
 FF against sign-off, measured on the routed levels of release 1.1 over the
 endpoints within 30 ps of the margin: 11.5 ps at most in the slice, hence
 12 ps, and 6.1 ps at the top, hence 7 ps. Both come on top of the SDC's 8 ps
 hold uncertainty.
+
+At the top, release 1.3 holds the repair to that margin alone
+(``HOLD_REPAIR_TCL``, after the tree and at global route). The layout tool's
+repair otherwise pads ends that already meet the margin narrowly, and aims
+the ends that miss past it: without the router's cure, whose buffers had
+padded many hold paths by chance, that took 606 hold cells at global route
+for 18 ends that missed the margin, and the ingress data registers then stood
+25 to 54 ps above their requirement after routing (run Y1). Held to the
+margin, the ends sit at it after global route and lose up to 3.9 ps to
+sign-off, so the top's margin is now 11 ps: sign-off reads +8.8 ps. The
+slice keeps the stock repair and its 12 ps.
+
+Release 1.3's layout (run Y4) holds 380 hold cells in the slice (337 in
+release 1.2) and 581 at the top (1,077): 438 in front of the ingress
+registers, 120 at the table SRAM, 3 at the record FIFOs. Each of the 384 lane
+data inputs needs about 46 ps at FF from the port budgets' reference edge to
+the ingress register, of which the path gives about 47 ps, so about one hold
+cell an input closes the margin (record ``2026-12-23-release-1.3``, Ingress
+hold).
 
 Verification
 ------------

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record of the same name beside this table. WNS, TNS
-and hold are at the stage reached, in ps, hold at the worst corner. Overflow is that of a
+and hold are at the stage reached, in ps, hold at the worst corner; for a routed run they are
+sign-off's where it ran (release 1.3's Y0 and Y1: the layout tool's final report). Overflow is that of a
 trial global route of the placed design after its rounds, in tracks, and for a routed run
 that of the flow's global route after its repairs. DRC counts the router's markers. Area is the
 standard-cell area without taps. A dash marks a check that was not run. An
@@ -11,6 +12,14 @@ asterisk marks gcell edges over the router's reserve that still had free tracks.
 ======================  ===============  ======  ========  =====  ========  ===  ========  ======
 Run                     Stage            WNS     TNS       Hold   Overflow  DRC  Area um2  Cells
 ======================  ===============  ======  ========  =====  ========  ===  ========  ======
+2026-12-23-release-1.3  top, Y0          +34.3   0         +7.7   --        0    3,970.0   29,392
+2026-12-23-release-1.3  top, Y1          +23.3   0         +12.5  --        0    3,620.6   25,111
+2026-12-23-release-1.3  top, Y2          +25.9   0         +7.3   --        0    3,560.8   24,326
+2026-12-23-release-1.3  slice, Y2        +30.6   0         +10.7  --        0    1,948.4   12,484
+2026-12-23-release-1.3  top, Y3          +27.6   0         +3.1   --        0    3,558.5   24,294
+2026-12-23-release-1.3  slice, Y3, Y4    +33.8   0         +10.1  --        0    1,948.0   12,408
+2026-12-23-release-1.3  top, Y4          +24.4   0         +8.8   --        0    3,585.0   24,375
+2026-12-23-release-1.3  flat, Y4         +24.6   0         +8.8   --        --   --        --
 2026-12-23-hold         slice, run 1     +25.7   0         +5.5   --        0    1,960.5   12,894
 2026-12-23-hold         slice, run 5     +18.3   0         +11.7  --        0    1,936.9   12,544
 2026-12-23-hold         slice, run 6     +29.3   0         +11.6  --        0    1,934.6   12,516
