@@ -250,8 +250,9 @@ buffers (record ``2026-12-23-release-1.3``, Trace of the channel links):
   after global placement each lane input buffer goes back to its pin's
   height, just inside the core or just past the SRAM and its pin halo. The
   same inputs now have 24.5 to 24.7 um of wire to their buffers (1.8 um below
-  the SRAMs), and the top's placement repair finds 7 slew violations and 132
-  long wires and buffers no link (run Y0). Output buffers stay where
+  the SRAMs), the slice's view gives its lane inputs 0.9 fF at the median and
+  7.1 fF at most, and the top's placement repair finds 7 slew violations and
+  132 long wires and buffers no link (run Y0). Output buffers stay where
   placement puts them: moved to their pins they ran 10 to 15 ps faster than
   the lanes' hold budget allows and took 170 hold cells (run Y0).
 
@@ -288,8 +289,8 @@ and cell held. The classes and their reasons:
    * - wires over a slice
      - kept
      - The top sees none of the slice's own wires beneath it, and neither
-       level's timing holds their coupling. The top has no such wire: the
-       slices' abstract blocks every layer up to M7.
+       level's timing holds their coupling. The hook found no such net on
+       the routed top.
    * - channel links, lane inputs and outputs, scan pins, SRAM pins, nets
        over the SRAM column, corridor and region nets
      - off

@@ -392,10 +392,10 @@ this worst slack across its edges:
 ==========  ==========  ==========  ===========  ===========
 Slice       In, setup   In, hold    Out, setup   Out, hold
 ==========  ==========  ==========  ===========  ===========
-u_slice0    +269.0      +47.6       +51.7        +36.0
-u_slice1    +137.1      +36.0       +126.0       +26.9
-u_slice2    +126.0      +26.9       +144.0       +34.6
-u_slice3    +144.0      +34.6       +271.2       +49.3
+u_slice0    +280.4      +41.7       +91.2        +35.3
+u_slice1    +364.3      +41.6       +376.7       +31.7
+u_slice2    +337.5      +31.7       +297.1       +42.4
+u_slice3    +281.0      +42.4       +308.2       +46.2
 ==========  ==========  ==========  ===========  ===========
 
 Slacks are in ps. ``u_slice0``'s outputs are the tightest, because its record
@@ -405,18 +405,18 @@ were measured with:
 ==========  ===========================  ===========================
 Slice       SS: pin / mean register      FF: pin / mean register
 ==========  ===========================  ===========================
-u_slice0    195.3 / 414.8 ps             114.5 / 241.9 ps
-u_slice1    194.8 / 414.3 ps             114.0 / 241.4 ps
-u_slice2    202.1 / 421.5 ps             125.9 / 253.3 ps
-u_slice3    203.1 / 422.6 ps             127.0 / 254.4 ps
+u_slice0    192.3 / 404.7 ps             114.2 / 237.6 ps
+u_slice1    193.3 / 405.8 ps             115.2 / 238.6 ps
+u_slice2    198.2 / 410.7 ps             121.6 / 245.0 ps
+u_slice3    198.7 / 411.2 ps             122.2 / 245.5 ps
 ==========  ===========================  ===========================
 
-The top's registers have a mean arrival of 408.7 ps at SS and 240.0 ps at FF,
-and its 1,396 port registers lie within 10.0 ps (SS) and 10.8 ps (FF) of it.
-The slices' registers now come 6 to 14 ps after the top's at SS and 1 to 14 ps
-at FF (26 to 39 and 14 to 24 ps before them in release 1.1), and between
-neighbouring slices the means are 0.5 to 7.2 ps apart at SS and 0.5 to
-11.9 ps at FF, ``u_slice2`` and ``u_slice3`` being the later pair. The slice's
+The top's registers have a mean arrival of 402.8 ps at SS and 236.3 ps at FF,
+and its 1,396 port registers lie within 20.1 ps (SS) and 10.9 ps (FF) of it.
+The slices' registers come 2 to 8 ps after the top's at SS and 1 to 9 ps at
+FF (26 to 39 and 14 to 24 ps before them in release 1.1), and between
+neighbouring slices the means are 0.5 to 4.9 ps apart at SS and 0.5 to
+6.4 ps at FF, ``u_slice2`` and ``u_slice3`` being the later pair. The slice's
 own insertion from its ``clk`` pin is 213.4 ps at SS, 157.3 ps at TT and
 125.7 ps at FF (sign-off's mean over its registers), and its views
 carry it as ``min_clock_tree_path`` and ``max_clock_tree_path``.
@@ -485,7 +485,11 @@ the slice chains to the slices' south pins on M5. A soft placement blockage
 keeps the top's own logic out of the corridor east of ``u_slice0``'s channel.
 The 498 lane inputs without a source (west lane 3 of ``u_slice1`` to
 ``u_slice3`` and the east record lanes of ``u_slice3``) are tied to 0 by one
-``TIELOx1`` each in the channels. The bus plan gives the wire of every link.
+``TIELOx1`` each in the channels. Every channel link runs straight with no
+buffer, 12.02 to 12.86 um of wire; the bus plan gives the wire of every link.
+The slice's lane input buffers stand at their pins' height, so its lane
+inputs present the top 0.9 fF at the median and 7.1 fF at most (17.8 fF in
+release 1.2).
 
 Moving a slice means keeping:
 
@@ -494,7 +498,7 @@ Moving a slice means keeping:
 - channels and corridor of at most 12 um, since the lane hops and the ingress
   path were timed with that wire;
 - its clock pin on the top's tree so that its mean register arrival stays
-  within 40 ps of its neighbours' and of the top's port registers (4.1 ps at
+  within 40 ps of its neighbours' and of the top's port registers (5.4 ps at
   SS now between the top and ``u_slice0``);
 - the same number of reset stages to every slice;
 - the tie cells on every unsourced lane input;

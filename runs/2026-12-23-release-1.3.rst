@@ -17,25 +17,25 @@ from ``signoff run --only slack`` on the same build.
 Trace of the channel links
 --------------------------
 
-A scratch script (not kept in the project) walked every descriptor and
-record link of the top back from the input pin of ``u_sliceN+1`` (or
-``u_sliceN``) through buffers to the other slice's output, in each saved
-database of the fresh-clone build of ``07824cb``, and counted the buffers and
-where they stood.
+A scratch script (not kept in the project) walked the channel links of the
+top back from each slice input pin through buffers to the other slice's
+output, in each saved database of the fresh-clone build of ``07824cb``, and
+counted the buffers and where they stood.
 
-==================================  =================  ===========  ===================
-Stage database (top)                Buffers on links   Most a link  Names
-==================================  =================  ===========  ===================
-``3_3_place_gp`` (global placement) 208                1            208 ``rebuffer``
-``3_4_place_resized`` (repair)      1,990              19           1,782 ``load_slew``
-``3_6_place_repair_timing``         593                14           532 ``load_slew``
-``4_1_cts``                         506                11           453 ``load_slew``
-``5_1_grt`` (global route, repair)  1,234              18           1,172 ``load_slew``
-``6_final``                         1,234              18           1,172 ``load_slew``
-==================================  =================  ===========  ===================
+===================================  =================  ===========  ===================
+Stage database (top)                 Buffers on links   Most a link  Names
+===================================  =================  ===========  ===================
+``3_3_place_gp`` (global placement)  208                1            208 ``rebuffer``
+``3_4_place_resized`` (repair)       1,990              19           1,782 ``load_slew``
+``3_6_place_repair_timing``          593                14           532 ``load_slew``
+``4_1_cts``                          506                11           453 ``load_slew``
+``5_1_grt`` (global route, repair)   1,234              18           1,172 ``load_slew``
+``6_final``                          1,234              18           1,172 ``load_slew``
+===================================  =================  ===========  ===================
 
-(The walk counted 1,791 links: the 1,494 of the bus report and the tied west
-lane 3 inputs of ``u_slice1`` to ``u_slice3``, which carry no buffer.)
+(The walk started from the input pins of ``u_slice1`` to ``u_slice3``:
+1,293 of the bus report's 1,494 links, without the 201 record links into
+``u_slice0``, and 498 tied inputs, which carry no buffer.)
 
 The timing-driven global placement's own repair put a ``rebuffer`` on 208
 links and placed every one of them outside the channel, most in the top region
@@ -64,7 +64,9 @@ slice's global placement every lane input buffer goes back to its pin's
 height, just inside the core or just past the interval SRAM and its 6 um pin
 halo (``PORT_BUFFERS_AT_PINS`` in ``flow/slice/config.mk``). In run Y0 the
 same inputs had 24.7 and 24.5 um of wire to their buffers (at x = 24.7 and
-24.3 um), ``desc_in[0]`` 1.8 um, and the top's placement repair found 7 slew
+24.3 um), ``desc_in[0]`` 1.8 um; in the views of Y3 and Y4 the lane inputs
+carry 0.9 fF at the median and 7.1 fF at most, 231 of them over 3 fF (the
+lanes beside the SRAMs). The top's placement repair in Y0 found 7 slew
 violations and 132 long wires (386 and 460 before) and put no buffer on any
 link through placement, tree and timing repair.
 
@@ -81,9 +83,10 @@ The list of the global-route repair's buffers of release 1.2 is the
 its ``4_1_cts.odb`` lacks (5,758, made by a scratch diff of the two instance
 lists); ``flow/report_cures.tcl`` then classed the nets that they hang on in
 the routed database (``6_final.odb``). The layout tool's log gave 6,054
-buffers in 5,741 nets; 5,758 of them were still in the routed top on 5,235
-nets (timing repair at global route removed 531 buffers). A class is the
-first that matches the net's ends, or failing that its routed wire.
+buffers in 5,741 nets for the design repair; the timing repair after it
+removed 531 buffers of all kinds, and the routed top held 5,758 of the listed
+ones, on 5,235 nets. A class is the first that matches the net's ends, or
+failing that its routed wire.
 
 ==================  =====  =======  =======================  ===========================================
 Class               Nets   Buffers  Routed um (median, max)  Layers
@@ -99,8 +102,8 @@ over slices         0      0        --                       --
 region              3,199  3,476    27.6, 247.1              M5 27%, M3 25%, M4 17%, M7 14%, M2 10%, M6 7%
 ==================  =====  =======  =======================  ===========================================
 
-No top net runs over a slice: the slices' abstract blocks every layer up to
-M7, the top's highest. The "region" class holds the nets with no end on a
+No cured net ran over a slice, and in Y1 to Y4 the global-route hook found no
+net whose global route lies over one. The "region" class holds the nets with no end on a
 slice or an SRAM and no routed wire over an SRAM after the repair; whether
 their global routes crossed an SRAM before it was not read.
 
@@ -124,7 +127,7 @@ hold cells                                  1,077     1,034     1,166     515   
   record FIFOs                              195       --        24        4         3         3
   table SRAM (``u_collective_ram``)         139       --        262       122       109       120
 buffers on channel links                    1,272     0         0         0         0         0
-longest channel link (um)                   578.61    12.86     12.86     --        12.86     12.86
+longest channel link (um)                   578.61    12.86     12.86     12.86     12.86     12.86
 global-route repair: buffers, nets          6,054,    4,810,    3, 3      3, 3      3, 3      3, 3
                                             5,741     4,585
 setup WNS at SS, layout timer (ps)          +39.8     +34.3     +23.3     +20.3     +21.2     +20.5
@@ -134,16 +137,20 @@ setup / hold WNS, sign-off (ps)             +45.0 /   --        --        +25.9 
 workload std-cell power at TT (mW)          6.84      --        --        6.50      --        6.53
 ==========================================  ========  ========  ========  ========  ========  ========
 
-==========================================  ========  ========  ========  ========  ========
-fct_slice, routed                           1.2       Y0-Y2     Y3, Y4
-==========================================  ========  ========  ========  ========  ========
-cells                                       12,346    12,484    12,408
-standard-cell area (um2)                    1,937.8   1,948.4   1,948.0
-hold cells                                  337       467       380
-  feeding output ports                      64        226       74
-setup / hold WNS, sign-off (ps)             +45.6 /   +30.6 /   +33.8 /
-                                            +8.6      +10.7     +10.1
-==========================================  ========  ========  ========  ========  ========
+==========================================  =========  =========  =========
+fct_slice, routed                           1.2        Y0-Y2      Y3, Y4
+==========================================  =========  =========  =========
+cells                                       12,346     12,484     12,408
+standard-cell area (um2)                    1,937.8    1,948.4    1,948.0
+hold cells                                  337        467        380
+  feeding output ports                      64         226        74
+setup / hold WNS, sign-off (ps)             +45.6 /    +30.6 /    +33.8 /
+                                            +8.6       +10.7      +10.1
+workload power a copy at TT (mW)            4.23-5.39  4.19-5.35  4.27-5.44
+whole block, workload power at TT (mW)      27.06      26.50      26.90
+==========================================  =========  =========  =========
+
+The slice's columns Y0-Y2 hold the Y2 power figures, and Y3, Y4 those of Y4.
 
 Y0: the slice with every lane port buffer at its pin, its views, and the top
 with release 1.2's flow. The links carry no buffer and are 12.02 to 12.86 um
@@ -154,8 +161,8 @@ Y1: Y0 with the top's global-route design repair split
 the cure on the kept classes alone (8 reset nets, 3 buffers). The area falls
 by 350 um2, but hold cells rise to 1,166: the repair now adds 606 at global
 route for 18 ends that missed the margin (WNS +2.5 ps against the 7 ps
-margin), because it pads ends that meet the margin narrowly "for coupling and
-variation" and aims past the margin. After routing the ingress data
+margin), because it also pads ends that meet the margin narrowly, against
+coupling and variation, and aims the ends that miss past the margin. After routing the ingress data
 registers stood 25 to 54 ps above their hold requirement at FF.
 
 Y2: Y1 with the hold repair keeping nothing beyond the margin
@@ -213,3 +220,17 @@ keep +47.2 ps and the worst is ``exp_tready`` into the export FIFO (+20.5 ps).
 An earlier ingress clock was not tried in release 1.3, and about one hold
 cell stays on each of the 384 lane data inputs (438 ingress hold cells in
 Y4).
+
+Record FIFOs and table SRAM
+---------------------------
+
+The record FIFOs' hold cells fell from 195 (release 1.2) and 307 (X1, the
+cure off in release 1.2's flow) to 24 in Y1 and 3 in Y4. In Y4 the record
+lanes of ``u_slice0`` load 517 cells other than buffers directly (20 in release 1.2) over
+nets of 29 to 43 um median (bus plan, Ingress and record FIFO ends); that
+these nets now give the FIFO entries their hold delay is a reading of the
+bus report, and no path was timed to show it. The table SRAM keeps its clock
+on its leaf (plan, SRAM clocks), because its write side is the record path
+into its address; its inputs hold 120 hold cells in Y4 (139 in release 1.2,
+262 in Y1 with the stock hold padding). No clock change was tried for either
+in release 1.3.
