@@ -7,12 +7,12 @@ is 447.930 x 149.31 um (66,880 um2, aspect 3.000) with the core 1.08 um inside
 it. Every signal pin is on the west, north or south edge of the top region, at
 the block's west end, and the slices have no pins at the block boundary.
 
-The figures here come from the sign-off build of commit ``07824cb`` (release
-1.2), a fresh clone in which ``make signoff`` built both levels from an empty
+The figures here come from the sign-off build of commit ``e1eaf81`` (release
+1.3), a fresh clone in which ``make signoff`` built both levels from an empty
 build folder, signed off each (SIGNOFF PASS for both) and ran the project's
 own checks, and in which ``make handoff``, ``make handoff-checks`` and ``make
 handoff-cases`` then ran on the same databases (run record
-``2026-12-23-release-1.2``), unless a row names another source.
+``2026-12-23-release-1.3``), unless a row names another source.
 
 Hand-off views
 --------------
@@ -207,24 +207,24 @@ planned.
 The stand-alone constraints give the same worst slacks as the committed ones
 at every level, mode and corner, the same worst setup and hold slack for every
 pair of clocks, and the same setup and hold slack at every port, within
-0.01 ps. The worst slacks equal sign-off's own figures (slice +45.6 ps setup
-at SS and +8.6 ps hold at FF, top +45.0 and +10.5 ps).
+0.01 ps. The worst slacks equal sign-off's own figures (slice +33.8 ps setup
+at SS and +10.1 ps hold at FF, top +24.4 and +8.8 ps).
 
 =========  =====  ======  =================================  ==============  =============
 Level      Mode   Corner  Arrival, early/late (ps)           Worst setup     Worst hold
 =========  =====  ======  =================================  ==============  =============
-fct_slice  func   SS      ``clk`` 195.8 / 230.9              +45.6           +12.5
-fct_slice  func   TT      ``clk`` 144.9 / 169.7              +133.1          +11.3
-fct_slice  func   FF      ``clk`` 116.2 / 135.1              +164.2          +8.6
-fct_slice  shift  SS      ``clk`` 199.7 / 227.0              +9,128.8        +85.7
-fct_top    func   SS      ``clk`` 364.7 / 419.7,             +45.0           +32.1
-                          ``pclk`` 105.8 / 123.5
-fct_top    func   TT      ``clk`` 272.1 / 312.1,             +179.4          +22.7
-                          ``pclk`` 78.9 / 91.6
-fct_top    func   FF      ``clk`` 219.4 / 251.1,             +243.0          +10.5
-                          ``pclk`` 63.5 / 73.4
-fct_top    shift  SS      ``clk`` 371.2 / 421.6,             +3,416.6        +35.9
-                          ``pclk`` 105.8 / 123.5
+fct_slice  func   SS      ``clk`` 192.6 / 227.0              +33.8           +20.2
+fct_slice  func   TT      ``clk`` 142.1 / 166.5              +119.0          +16.3
+fct_slice  func   FF      ``clk`` 113.6 / 132.3              +157.7          +10.1
+fct_slice  shift  SS      ``clk`` 199.4 / 226.6              +9,133.2        +85.2
+fct_top    func   SS      ``clk`` 362.2 / 411.5,             +24.4           +32.1
+                          ``pclk`` 112.9 / 131.8
+fct_top    func   TT      ``clk`` 268.6 / 306.9,             +167.8          +21.6
+                          ``pclk`` 83.8 / 97.3
+fct_top    func   FF      ``clk`` 216.1 / 247.0,             +241.4          +8.8
+                          ``pclk`` 67.1 / 77.5
+fct_top    shift  SS      ``clk`` 362.2 / 411.6,             +3,637.9        +40.2
+                          ``pclk`` 112.9 / 131.8
 =========  =====  ======  =================================  ==============  =============
 
 The top's arrivals are those of its register nearest the mean, behind its
@@ -232,12 +232,9 @@ own tree only. Figures whose path crosses an SRAM rest on
 the SRAMs' typical-only views and are estimates.
 
 The slice timing views agree with the routed slice within the check's limits
-at every one of the 1,168 ports with arcs, at SS, TT and FF. Their
-clock-to-output figures, 1,134 latest and 1,134 earliest a corner, differ
-from the routed slice by less than 0.001 ps. The latest arcs read 0 to
-+0.001 ps above it and the earliest 0 to 0.001 ps below it, except for
-differences under 0.0005 ps that the check prints as +0.000 (at all three
-corners). The
+at every one of the 1,168 ports with arcs, at SS, TT and FF: 4,676 figures a
+corner, the insertion among them, within 1% or 0.5 ps. The finer spread of
+release 1.2's figures (under 0.001 ps) was not read again. The
 slice abstract matches the routed slice in every pin, its outline and its
 supply pins, and blocks M1 to M6 over the whole outline.
 
@@ -523,11 +520,11 @@ top. With the workload's activity:
 ====================  ==========  ==========  =================================
 Figure                Slice       Top         Source
 ====================  ==========  ==========  =================================
-power at TT           14.85 mW    68.76 mW    sign-off, power (the top counts
+power at TT           14.88 mW    68.79 mW    sign-off, power (the top counts
                                               the slices as their own runs)
-drop, sign-off        0.13%       0.84%       sign-off, ir
-drop, own check       0.25%       0.73%       ``make checks``, both levels
-                                              0.99% on ``VDD`` and ``VSS``
+drop, sign-off        0.14%       0.85%       sign-off, ir
+drop, own check       0.29%       0.74%       ``make checks``, both levels
+                                              1.03% on ``VDD``, 0.99% on ``VSS``
 ====================  ==========  ==========  =================================
 
 The drop of the top is fed over all its M9 straps, not over real bumps, and the

@@ -234,3 +234,34 @@ on its leaf (plan, SRAM clocks), because its write side is the record path
 into its address; its inputs hold 120 hold cells in Y4 (139 in release 1.2,
 262 in Y1 with the stock hold padding). No clock change was tried for either
 in release 1.3.
+
+Release build
+-------------
+
+Commit ``e1eaf81`` (the flow of Y4, with these records up to Y4) was cloned
+into a new folder beside the locked limits, so that sign-off's lock check
+runs, with ``build`` linked to an empty folder. In that clone ``make signoff``
+built both levels from synthesis to GDS, ran the whole sign-off of each and
+then ``make checks`` (exit 0)::
+
+  SIGNOFF PASS fct_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fct_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``lock`` and ``record`` passed at both levels; the top's power, with the
+slices counted from the slice's whole run, read 68.79 mW against the
+recorded 68.73 mW. The layout tool's final reports and the bus report of the
+clone equal those of Y4 byte for byte, and every own check gave Y4's figures
+(flat timing +24.6 ps setup and +8.8 ps hold, the bus report and its two bad
+inputs, scan, four-state, the gate watch, idle ratio 7.41%, drop 1.03% and
+0.99%). Sign-off's other figures: DRC and LVS clean at both levels, IR drop
+0.14% (slice) and 0.85% (top), power at TT 14.88 mW and 68.79 mW, mutants
+96.7% and 90% (slice) and 96.7% and 100% (top), by the design's own bench
+alone 93.3% and 85%, and 90% and 100%, coverage 100% and 100% (slice) and
+100% and 99.1% (top). ``make handoff``, ``make handoff-checks`` (12 SDC
+sessions, the abstract, the views at SS, TT and FF) and ``make handoff-cases``
+(each of the seven bad inputs failing on its planned line) exited 0, and
+``signoff run --release`` gave SIGNOFF PASS at both levels (exit 0). The whole
+sequence took 167 minutes on 8 threads.
+
+The records of this build went into the commit tagged ``v1.3``, whose layout
+inputs equal ``e1eaf81``'s.

@@ -12,6 +12,9 @@ asterisk marks gcell edges over the router's reserve that still had free tracks.
 ======================  ===============  ======  ========  =====  ========  ===  ========  ======
 Run                     Stage            WNS     TNS       Hold   Overflow  DRC  Area um2  Cells
 ======================  ===============  ======  ========  =====  ========  ===  ========  ======
+2026-12-23-release-1.3  slice, e1eaf81   +33.8   0         +10.1  --        0    1,948.0   12,408
+2026-12-23-release-1.3  top, e1eaf81     +24.4   0         +8.8   --        0    3,585.0   24,375
+2026-12-23-release-1.3  flat, e1eaf81    +24.6   0         +8.8   --        --   --        --
 2026-12-23-release-1.3  top, Y0          +34.3   0         +7.7   --        0    3,970.0   29,392
 2026-12-23-release-1.3  top, Y1          +23.3   0         +12.5  --        0    3,620.6   25,111
 2026-12-23-release-1.3  top, Y2          +25.9   0         +7.3   --        0    3,560.8   24,326
