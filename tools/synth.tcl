@@ -46,6 +46,14 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# The metal revision's tie cells (fct_revision) stay, both polarities of each bit, and the
+# logic reads their nets rather than the constants, so that a metal change moves a bit.
+set revision_ties [get_cells -hierarchical -filter {ref_name =~ TIE*}]
+if {[llength $revision_ties]} {
+    set_dont_touch $revision_ties
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_ties -filter {direction == output}]]
+}
+
 synthesize -stages $out/stages
 
 # reports
