@@ -4,6 +4,7 @@
     "rtl/fct_pkg.sv",
     "rtl/fct_clock_gate.sv",
     "rtl/fct_reset_sync.sv",
+    "rtl/fct_revision.sv",
     "rtl/fct_slice.sv",
     "rtl/fct_slice_credits.sv",
     "rtl/fct_slice_merge.sv",

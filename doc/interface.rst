@@ -453,7 +453,8 @@ completes with ``apb_pslverr`` = 1 and reads as 0. ``apb_prdata`` and
 =======  ========  ======  ========================================================
 Address  Register  Access  Contents
 =======  ========  ======  ========================================================
-0x000    ID        RO      0x46435401; writes are ignored without error
+0x000    ID        RO      0x46435401: [31:8] 0x464354, [7:0] metal revision (0x01);
+                           writes are ignored without error
 0x004    INDEX     RW      [7:0] entry, [9:8] table, other bits 0
 0x008    ARG       RW      [15:0] expected message count for an arm, other bits 0
 0x010    DATA0     RW      entry image bits [31:0]
@@ -464,6 +465,11 @@ Address  Register  Access  Contents
 =======  ========  ======  ========================================================
 
 INDEX, ARG and DATA0 to DATA3 reset to 0 with ``presetn``.
+
+ID[7:0] is the metal revision. It starts at 0x01 and changes only with a
+revision of the metal layers, when a change is made without new base layers;
+ID[31:8] stays 0x464354. Each bit comes from a tie cell, beside which stands
+a tie cell of the other polarity.
 
 ================  ======================  =====================================
 INDEX[9:8]        Table and entries       Image

@@ -33,7 +33,8 @@ module fct_top_apb (
   input  logic         response_error
 );
 
-  localparam logic [31:0] ID = 32'h4643_5401;
+  // ID[31:8] is the part number; ID[7:0] is the metal revision, which comes from tie cells
+  localparam logic [23:0] ID_PART = 24'h46_4354;
   localparam logic [1:0] CODE_READ = 2'd1;
 
   typedef enum logic [1:0] {
@@ -43,7 +44,15 @@ module fct_top_apb (
     DRAIN
   } state_t;
 
-  state_t state;
+  state_t       state;
+  logic [7:0]   revision;
+
+  fct_revision #(
+    .REVISION (8'h01)
+  ) u_revision (
+    .revision (revision)
+  );
+
   logic   ack_sync;
   logic   busy_sync;
   logic   ready_sync;
@@ -202,7 +211,7 @@ module fct_top_apb (
   always_comb begin
     read_value = 32'd0;
     if (is_id) begin
-      read_value = ID;
+      read_value = {ID_PART, revision};
     end else if (is_index) begin
       read_value = {22'd0, index};
     end else if (is_arg) begin
