@@ -166,9 +166,11 @@ slice-ir: $(BUILD_DIR)/$(SLICE_DESIGN)/place.odb
 
 slice_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,slice/floorplan.tcl slice/pins.tcl pin_tracks.tcl slice/macros.tcl macro_rows.tcl macro_tracks.tcl \
   tapcell.tcl slice/pdn.tcl scan_swap.tcl)
-slice_PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl port_buffers.tcl)
-slice_CTS_INPUTS = $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl scan_order.tcl)
-slice_ROUTE_INPUTS = $(FLOW_DIR)/global_route_pre.tcl
+slice_PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,global_place_post.tcl spares.tcl scan_stitch.tcl port_buffers.tcl)
+slice_CTS_INPUTS = $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl slice/cts_post.tcl scan_order.tcl) \
+  $(PROJECT_DIR)/tools/hold_repair.tcl
+slice_ROUTE_INPUTS = $(FLOW_DIR)/global_route_pre.tcl $(FLOW_DIR)/slice/global_route_pre.tcl \
+  $(PROJECT_DIR)/tools/hold_repair.tcl
 slice_FINAL_INPUTS = $(FLOW_DIR)/report_route.tcl
 slice_IMAGE_WIDTH = 400
 top_IMPORT_INPUTS = $(SLICE_VIEWS)/views.digest
@@ -176,7 +178,7 @@ top_IMPORT_VIEWS = $(SLICE_VIEWS)/fct_slice.lef
 top_SETTINGS = SLICE_VIEWS=$(SLICE_VIEWS)
 top_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,top/floorplan.tcl top/pins.tcl pin_tracks.tcl top/macros.tcl macro_rows.tcl macro_tracks.tcl \
   tapcell.tcl top/pdn.tcl scan_swap.tcl)
-top_PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl port_buffers.tcl)
+top_PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,global_place_post.tcl spares.tcl scan_stitch.tcl port_buffers.tcl)
 top_CTS_INPUTS = $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl top/cts_post.tcl scan_order.tcl) \
   $(PROJECT_DIR)/tools/hold_repair.tcl
 top_ROUTE_INPUTS = $(FLOW_DIR)/global_route_pre.tcl $(FLOW_DIR)/top/global_route_pre.tcl \

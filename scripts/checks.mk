@@ -87,7 +87,52 @@ include $(PROJECT_DIR)/tools/gate_check.mk
 .PHONY: checks checks-views check-flat-timing check-targets check-idle-ratio check-ir check-cases
 
 checks: check-flat-timing check-targets check-scan check-four-state check-gates check-idle-ratio check-ir \
-  top-bus-report check-bus-cases
+  top-bus-report check-bus-cases check-spares check-spare-cases
+
+# Spare cells and the metal revision of each routed level, from its DEF (scripts/report_spares.tcl):
+# at least 1% of the standard cells, at most 3% of their area, every kind within 30 um of each
+# cell of the spare area, inputs tied, outputs open, flip-flops on the chains and the planned
+# clock gate, and each revision bit's open tie cell within 2 um of the driving one.
+SPARE_LIMITS := SPARE_RADIUS_MAX=30 SPARE_MIN_SHARE=1.0 SPARE_MAX_AREA_SHARE=3.0 REVISION_PAIR_MAX=2.0 \
+  REVISION_BITS=8
+SPARES_DIR := $(CHECKS_DIR)/spares
+.PHONY: check-spares check-spare-cases
+check-spares: $(SLICE_DEF) $(TOP_DEF)
+	@mkdir -p $(SPARES_DIR)
+	@failed=0; \
+	for level in slice top; do \
+	  def=$$([ $$level = slice ] && echo $(SLICE_DEF) || echo $(TOP_DEF)); \
+	  flow=$$([ $$level = slice ] && echo '$(slice_FLOW)' || echo '$(top_FLOW)'); \
+	  if $$flow OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(CHECKS_MK_DIR)/report_spares.tcl RUN_LOG_NAME_STEM=report_spares \
+	    STAGE_DEF=$$def $(SPARE_LIMITS) > $(SPARES_DIR)/$$level.log 2>&1; then :; else failed=1; fi; \
+	  sed -n '/^cells /,/^SPARES/p' $(SPARES_DIR)/$$level.log > $(SPARES_DIR)/$$level.txt; \
+	  echo "== $$level"; cat $(SPARES_DIR)/$$level.txt; \
+	  grep -q '^SPARES PASS' $(SPARES_DIR)/$$level.txt || failed=1; \
+	done; \
+	exit $$failed
+
+# The spare report must fail on each bad input of tests/cases, on the planned line: level, case and
+# the start of the FAIL line.
+SPARE_CASES := slice:slice_spare_gap:spares.distance slice:slice_spare_output_used:spares.tied \
+  top:top_revision_apart:revision.pair
+check-spare-cases: $(SLICE_DEF) $(TOP_DEF)
+	@mkdir -p $(SPARES_DIR)/cases
+	@for entry in $(SPARE_CASES); do \
+	  level=$${entry%%:*}; rest=$${entry#*:}; case=$${rest%%:*}; reason=$${rest#*:}; \
+	  def=$$([ $$level = slice ] && echo $(SLICE_DEF) || echo $(TOP_DEF)); \
+	  flow=$$([ $$level = slice ] && echo '$(slice_FLOW)' || echo '$(top_FLOW)'); \
+	  out=$(SPARES_DIR)/cases/$$case; \
+	  $$flow OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/$$case.tcl RUN_LOG_NAME_STEM=case_$$case \
+	    STAGE_DEF=$$def CASE_DEF=$$out.def > $$out.case.log 2>&1 || { tail -n 20 $$out.case.log; exit 1; }; \
+	  if $$flow OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(CHECKS_MK_DIR)/report_spares.tcl RUN_LOG_NAME_STEM=case_spares_$$case \
+	    STAGE_DEF=$$out.def $(SPARE_LIMITS) > $$out.log 2>&1; then \
+	    echo "$$case: the spare report passed a bad input"; exit 1; \
+	  elif grep -q "^FAIL $$reason" $$out.log; then \
+	    echo "$$case: failed as planned"; grep "^FAIL" $$out.log; \
+	  else \
+	    echo "$$case: failed for another reason"; grep "^FAIL" $$out.log; exit 1; \
+	  fi; \
+	done
 
 # Netlist and parasitics of each level, written from its DEF
 $(VIEWS_DIR)/fct_slice.stage: $(SLICE_DEF) $(CHECKS_MK_DIR)/level_views.tcl

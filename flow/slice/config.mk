@@ -91,7 +91,22 @@ export REMOVE_ABC_BUFFERS = 0
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
+# Spare cells for a metal-only change of the merge, stamp or record logic (doc/plan.rst, "Spare
+# cells"): a cluster on a 22 um checkerboard over the core, each of the cells below in LVT, as
+# the logic around them, inputs on the cluster's tie cell. The flip-flop is clocked behind the
+# slice's own-logic gate, which clocks the merge and stamp registers.
+export SPARE_CLUSTER = INVx2 2 BUFx2 1 NAND2x1 1 NOR2x1 1 AOI22x1 1 OAI22x1 1 XOR2x1 1 XNOR2x1 1 \
+  HB3xp67 1 SDFHx1 1
+export SPARE_VT = L
+export SPARE_TIE = TIELOx1_ASAP7_75t_L L
+export SPARE_PITCH = 22
+export SPARE_PLAN_RADIUS = 24
+export SPARE_CLUSTER_WIDTH = 3.0
+export SPARE_MACRO_HALO = 6.5
+export SPARE_CLOCK_GATE = *u_own_gate.u_icg
+export SPARE_WEST_OF =
+export SPARE_CHANNEL = 0
 export SCAN_CHAIN_PORTS = 0 1
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_$(PRIMARY_VT_TAG)
@@ -115,11 +130,14 @@ export SRAM_CLOCK_TAP = *u_interval_ram0* 1 *u_interval_ram1* 1 *u_stamp_ram* 2
 export SRAM_CLOCK_BUFFER = $(CTS_BUF_LIST)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export POST_CTS_TCL = $(SLICE_DIR)/cts_post.tcl
+# The layout tool's hold repair holds to HOLD_SLACK_MARGIN alone, as at the top (doc/plan.rst,
+# "Hold cells"): without it, 14 ends missing the margin at global route took 433 hold buffers.
+export HOLD_REPAIR_TCL = $(PROJECT_DIR)/tools/hold_repair.tcl
 
 # routing
 # The lanes cross the slice on M6, which holds no cell pins.
 export GRT_LAYER_ADJUSTMENTS = M6 0.15
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/global_route_pre.tcl
 export SKIP_REPORT_METRICS = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -92,7 +92,24 @@ export SCAN_WRAPPERS = fct_sync fct_reset_sync
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
+# Spare cells for a metal-only change of the table, done, export or APB logic (doc/plan.rst,
+# "Spare cells"): a cluster on a 22 um checkerboard over the top region, west of u_slice0's
+# channel, each of the cells below in LVT, inputs on the cluster's tie cell. The flip-flops are
+# clocked behind the top's clock gate, which clocks the table, done and export registers. The
+# metal revision's open tie cells move beside the ones that drive ID[7:0].
+export SPARE_CLUSTER = INVx2 4 BUFx2 1 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 \
+  XOR2x1 1 XNOR2x1 1 HB3xp67 1 SDFHx1 1
+export SPARE_VT = L
+export SPARE_TIE = TIELOx1_ASAP7_75t_L L
+export SPARE_PITCH = 22
+export SPARE_PLAN_RADIUS = 24
+export SPARE_CLUSTER_WIDTH = 3.0
+export SPARE_MACRO_HALO = 4.0
+export SPARE_CLOCK_GATE = u_clock_gate.u_icg
+export SPARE_WEST_OF = u_slice*
+export SPARE_CHANNEL = 12.0
+export REVISION_TIES = *u_revision.g_bit*
 export SCAN_CHAIN_PORTS = 8 9
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_$(PRIMARY_VT_TAG)
