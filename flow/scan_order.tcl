@@ -175,6 +175,24 @@ proc link_buffers_of { iterm } {
   return $found
 }
 
+# The cell that drives a scan input, through the buffers and inverters on the link
+proc link_source { iterm } {
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver [$candidate getInst]
+      }
+    }
+    if { $driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]] } {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
 set link_buffers {}
 dict for { port flops } $chains {
   # the flops ahead of the lockup latch, if any
@@ -182,13 +200,16 @@ dict for { port flops } $chains {
   set main $flops
   set rest {}
   if { $lockup ne "NULL" } {
-    set lockup_net [[$lockup findITerm Q] getNet]
+    # The first flop behind the latch, also where placement's repair has buffered the link
     for { set index 0 } { $index < [llength $flops] } { incr index } {
-      if { [[[lindex $flops $index] findITerm SI] getNet] eq $lockup_net } {
+      if { [link_source [[lindex $flops $index] findITerm SI]] eq $lockup } {
         set main [lrange $flops 0 [expr { $index - 1 }]]
         set rest [lrange $flops $index end]
         break
       }
+    }
+    if { [llength $rest] == 0 } {
+      utl::error FLW 962 "Scan chain $port has a lockup latch but no flop behind it."
     }
     set tail [$lockup findITerm D]
   } else {
