@@ -117,6 +117,23 @@ proc window_power { window saif expected_ns } {
     set power($group) $found
   }
   set cells [expr { $power(total) - $power(macro) - $power(pad) }]
+  # the spare cells' own share (spare_* and their ties, at every level)
+  set scene [sta::cmd_scene]
+  set spare 0.0
+  set spares 0
+  foreach inst [get_cells -hierarchical spare_*] {
+    if { [get_property $inst is_hierarchical] } {
+      continue
+    }
+    set spare [expr { $spare + [lindex [sta::instance_power $inst $scene] 3] }]
+    incr spares
+  }
+  if { $spares == 0 } {
+    puts "FAIL input: no spare cells found"
+    exit 1
+  }
+  figure $window.spare_cells $spares
+  figure $window.spare_uw [format %.2f [expr { $spare * 1e6 }]]
   figure $window.total_mw [format %.4f [expr { $power(total) * 1e3 }]]
   figure $window.macro_mw [format %.4f [expr { $power(macro) * 1e3 }]]
   figure $window.cells_mw [format %.4f [expr { $cells * 1e3 }]]

@@ -1,5 +1,7 @@
 # Standard-cell power of each level in the workload's sustained window, at TT with the
-# testbench's activity, and the share of the hold buffers (cells named hold* by the repair)
+# testbench's activity, and the share of the hold buffers (cells named hold* by the repair) and
+# of the spare cells (spare_*, their tie cells included; the clock tree's extra load from the
+# spare flip-flops is in the tree's buffers, not here)
 
 proc need { name } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
@@ -57,7 +59,7 @@ set report_cells [expr { $total - $macro }]
 
 set scene [sta::cmd_scene]
 foreach group [concat $slices top] {
-  foreach kind { cells hold } {
+  foreach kind { cells hold spare } {
     set power($group.$kind) 0.0
     set count($group.$kind) 0
   }
@@ -86,6 +88,10 @@ foreach inst [get_cells -hierarchical *] {
     set power($group.hold) [expr { $power($group.hold) + $value }]
     incr count($group.hold)
   }
+  if { [string match spare_* $leaf] } {
+    set power($group.spare) [expr { $power($group.spare) + $value }]
+    incr count($group.spare)
+  }
 }
 
 set sum 0.0
@@ -96,6 +102,8 @@ foreach group [concat $slices top] {
   figure $group.hold_buffers $count($group.hold)
   figure $group.hold_mw [format %.4f [expr { $power($group.hold) * 1e3 }]]
   figure $group.hold_share_pct [format %.2f [expr { 100.0 * $power($group.hold) / max(1e-12, $power($group.cells)) }]]
+  figure $group.spare_cells $count($group.spare)
+  figure $group.spare_uw [format %.2f [expr { $power($group.spare) * 1e6 }]]
 }
 figure design.cells_mw [format %.4f [expr { $sum * 1e3 }]]
 figure report.cells_mw [format %.4f [expr { $report_cells * 1e3 }]]

@@ -1,0 +1,1 @@
+cells/TIEHIx1_ASAP7_75t_R.sv

@@ -1,0 +1,1 @@
+cells/TIELOx1_ASAP7_75t_R.sv
