@@ -12,6 +12,14 @@ if { [info commands ::stock_repair_timing_helper] eq "" } {
   rename ::repair_timing_helper ::stock_repair_timing_helper
 }
 
+# With REPAIR_SKIP_CELL_MOVES = 1 the repair also moves no cell (-skip_cell_moves). Otherwise
+# laypnr moves cells "off the supply rails that sag most" (RSZ-9496), port buffers that are kept
+# from timing repair among them: in the slice with spare cells it took the input buffer of
+# rec_in[66] 24 um from its pin, and the top then buffered that bit's link in each channel.
 proc ::repair_timing_helper { args } {
-  ::stock_repair_timing_helper -hold_missed_only -hold_beyond 0 {*}$args
+  set extra {}
+  if { [info exists ::env(REPAIR_SKIP_CELL_MOVES)] && $::env(REPAIR_SKIP_CELL_MOVES) } {
+    lappend extra -skip_cell_moves
+  }
+  ::stock_repair_timing_helper -hold_missed_only -hold_beyond 0 {*}$extra {*}$args
 }
