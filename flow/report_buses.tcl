@@ -721,6 +721,20 @@ foreach inst [$block getInsts] {
   set master [regsub {_ASAP7.*} [[$inst getMaster] getName] {}]
   dict incr tie_masters $master
   set net [[output_of $inst] getNet]
+  # a tie cell with its output open (the metal revision's other polarity) has nothing to measure
+  set loads 0
+  if { $net ne "NULL" } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] eq "INPUT" } {
+        incr loads
+      }
+    }
+    incr loads [llength [$net getBTerms]]
+  }
+  if { $loads == 0 } {
+    dict incr own_ties "$master open in [inst_zone $inst]"
+    continue
+  }
   set to_slice 0
   foreach iterm [$net getITerms] {
     if { [$iterm getIoType] eq "INPUT" && [string match u_slice* [[$iterm getInst] getName]] } {

@@ -134,6 +134,9 @@ export POST_CTS_TCL = $(SLICE_DIR)/cts_post.tcl
 # The layout tool's hold repair holds to HOLD_SLACK_MARGIN alone, as at the top (doc/plan.rst,
 # "Hold cells"): without it, 14 ends missing the margin at global route took 433 hold buffers.
 export HOLD_REPAIR_TCL = $(PROJECT_DIR)/tools/hold_repair.tcl
+# The repairs move no cell, so that the lane input buffers stay at their pins (doc/bus_plan.rst,
+# "Channel links"): moved off a sagging rail, one stood 24 um inside and its link took a buffer.
+export REPAIR_SKIP_CELL_MOVES = 1
 
 # routing
 # The lanes cross the slice on M6, which holds no cell pins.
