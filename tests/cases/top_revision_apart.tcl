@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set moved 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if { [string match {*u_revision.g_bit[[]0[]].u_*} $name] } {
+  if { [regexp {u_revision\.g_bit\[0\]\.u_(hi|lo)$} $name] } {
     set net [[lindex [$inst getITerms] 0] getNet]
     set open 1
     foreach iterm [$inst getITerms] {
@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
     }
     if { $open } {
       lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
       $inst setLocation [expr { $x - 10000 }] $y
       incr moved
     }
