@@ -452,13 +452,16 @@ the slice pins.
 ==========  =============  =======  ============================  ===============
 Chains      Through        Flops    Order                         At ``scan_out``
 ==========  =============  =======  ============================  ===============
-0, 2, 4, 6  slice chain 0  1,411    by clock leaf, 42 changes     inverted
-1, 3, 5, 7  slice chain 1  1,411    by clock leaf, 46 changes     inverted
-8           top            2,384    2,191 ``clk`` flops by clock  not inverted
-                                    leaf, lockup latch, 160
+0, 2, 4, 6  slice chain 0  1,419    by clock leaf, 44 changes     inverted
+1, 3, 5, 7  slice chain 1  1,420    by clock leaf, 48 changes     not inverted
+8           top            2,393    2,200 ``clk`` flops by clock  inverted
+                                    leaf, lockup latch, 193
                                     ``pclk`` flops
-9           top            2,385    by clock leaf                 inverted
+9           top            2,393    by clock leaf                 inverted
 ==========  =============  =======  ============================  ===============
+
+Each level's spare flip-flops (17 in a slice, 17 at the top) are on these
+chains like any other flop, so a chain's length and polarity count them.
 
 The chains are stitched by location after global placement and walked again
 leaf by leaf once the clock tree stands, so the order in the flow's
@@ -466,7 +469,7 @@ leaf by leaf once the clock tree stands, so the order in the flow's
 one after the tree. The polarity is what the project's shift check measured
 by shifting a pattern through every chain of the routed netlists (``make
 checks``, all ten chains passed). The synchroniser flops are on no chain. A
-full load takes 2,385 shift cycles, 23.85 us at 10 ns.
+full load takes 2,393 shift cycles, 23.93 us at 10 ns.
 
 Slices in the block
 -------------------

@@ -451,9 +451,10 @@ armed bits 256, the rest in the record pipeline and APB). That gives about
 1,300 and 2,250 flops a chain. The ``pclk`` flops close one of the top's
 chains behind a lockup latch.
 
-As built, each slice chain holds 1,411 flops, and the top's chains 8 and 9
-hold 2,384 and 2,385 (the flow's chain lists of the closure record
-``2026-12-22-closure``). The 160 ``pclk`` flops and the lockup latch are on chain 8.
+As built in release 1.4, the slice's chains hold 1,419 and 1,420 flops, and
+the top's chains 8 and 9 hold 2,393 each, the spare flops included (the
+flow's chain lists). The 193 ``pclk`` flops and the lockup latch are on
+chain 8.
 Every scan flop stores the inverse of ``SI``, so a chain inverts a shifted bit
 once per flop and once per inverter on it. The integration notes give the
 polarity of each chain.
@@ -897,16 +898,136 @@ padded many hold paths by chance, that took 606 hold cells at global route
 for 18 ends that missed the margin, and the ingress data registers then stood
 25 to 54 ps above their requirement after routing (run Y1). Held to the
 margin, the ends sit at it after global route and lose up to 3.9 ps to
-sign-off, so the top's margin is now 11 ps: sign-off reads +8.8 ps. The
-slice keeps the stock repair and its 12 ps.
+sign-off, so the top's margin is now 11 ps: sign-off reads +8.8 ps. Since
+release 1.4 the slice takes the same rule with its 12 ps: with the spare
+cells, the stock repair put 433 hold cells at global route for 14 ends that
+missed the margin (702 in all); held to the margin it needs 119. The slice's
+repairs also move no cell (``REPAIR_SKIP_CELL_MOVES``): the layout tool moves
+cells off the supply rails that sag most, and took a lane input buffer 24 um
+from its pin, whose link the top then buffered.
 
-Release 1.3's layout (run Y4) holds 380 hold cells in the slice (337 in
-release 1.2) and 581 at the top (1,077): 438 in front of the ingress
+Release 1.4's layout holds 119 hold cells in the slice and 302 at the top
+(record ``2026-12-24-release-1.4``). Release 1.3's layout (run Y4) held 380
+hold cells in the slice (337 in release 1.2) and 581 at the top (1,077): 438 in front of the ingress
 registers, 120 at the table SRAM, 3 at the record FIFOs. Each of the 384 lane
 data inputs needs about 46 ps at FF from the port budgets' reference edge to
 the ingress register, of which the path gives about 47 ps, so about one hold
 cell an input closes the margin (record ``2026-12-23-release-1.3``, Ingress
 hold).
+
+Spare cells
+~~~~~~~~~~~
+
+A late change of function should cost new metal masks only. Each level
+therefore carries spare cells in clusters, placed after global placement by
+``flow/spares.tcl`` (a hook of the flow, so that the layout rebuilds
+exactly), and the top carries the metal revision (below).
+
+What an ECO here needs. The top's likely changes are in the collective
+table, the done event, the export beat and the APB registers: a field taken
+from a register that already exists (a mux on a register's input, an enable,
+a term of a compare), a bit of a read mux, a polarity. That asks for
+two-input NAND and NOR, AOI and OAI gates (an ``OAI22`` is a 2:1 mux on the
+registers' ``QN`` outputs, which is what every scan flop here gives),
+inverters to make the polarity, XOR/XNOR for compares and parity, a buffer
+for a long new wire and a hold cell for a short one. The slice's likely
+changes are in the merge and the stamp logic, where the same kinds serve. A
+new register is rarer; a scan flop a cluster allows one without touching the
+tree or the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Level
+     - A cluster (LVT, as the logic around it)
+     - Where
+   * - slice
+     - 2 ``INVx2``, 1 each of ``BUFx2``, ``NAND2x1``, ``NOR2x1``,
+       ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``XNOR2x1``, ``HB3xp67``,
+       ``SDFHx1``; 11 cells and a ``TIELOx1``
+     - the core
+   * - top
+     - 4 ``INVx2``, 2 each of ``NAND2x1`` and ``NOR2x1``, 1 each of
+       ``BUFx2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``,
+       ``XOR2x1``, ``XNOR2x1``, ``HB3xp67``, ``SDFHx1``; 17 cells and a
+       ``TIELOx1``
+     - the top region west of ``u_slice0``'s channel; the corridor and the
+       channels hold only tree, repair, reset and tie cells
+
+Placement. The clusters stand on a checkerboard of 22 um over the area, so
+that a point of the area is within 22 um (Manhattan) of a grid point. Grid
+points on a macro or its halo are left out, and while a point off the macros
+(on a 2 um grid) is farther than 24 um from every cluster, a cluster is added
+at the free point that covers most such points. The plan covers wherever a
+cell may stand, not where global placement happened to put cells: planned on
+the placed cells, the first runs came out at 29.3 and 33.1 um after
+legalisation and repair. The 6 um between the plan's 24 um and the limit of
+30 um cover the cluster's own extent (each cluster is centred on its point,
+3 um wide) and legalisation. Both levels get 17 clusters: in the slice 6 on
+the grid and 11 added around the three SRAMs, at the top 8 and 9 around the
+SRAM column.
+
+Connection. Every input of a cluster's cells is on the cluster's tie cell,
+outputs are open, and the combinational spares and the tie nets are
+``dont_touch``. The flip-flop is a scan flop like every other flop of the
+level (only ``SDFH`` is used; no level has a falling-edge flop): ``D`` on the
+tie cell, ``SE`` on ``scan_en``, ``CLK`` on the output of the gate that clocks
+the logic an ECO would join (the slice's own-logic gate, which clocks the
+merge and stamp registers, and the top's gate, which clocks the table, done
+and export registers), and ``SI``/``QN`` on the chains, which the scan stitch
+that follows takes them into. An ECO that uses the flop moves its ``D`` and
+``QN`` nets only; the tree and the chains stay. Both gates are open whenever
+their logic works (Clock gating), so a spare flop clocks in the workload and
+rests in the idle window.
+
+Cost. ``make check-spares`` measures the routed levels, and ``make
+report-power-levels`` and the idle-ratio check give their power (the cells'
+own power; the clock tree's extra load from the 17 and 4 x 17 spare flops is in
+the tree's buffers). Figures of release 1.4 (record
+``2026-12-24-release-1.4``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Figure
+     - Slice (each copy)
+     - Top
+   * - spares
+     - 187 (1.50% of 12,462 cells)
+     - 289 (1.20% of 24,170 cells)
+   * - area
+     - 24.79 um2 (1.27% of 1,959.0 um2)
+     - 33.83 um2 (0.95% of 3,556.3 um2)
+   * - farthest cell from a kind
+     - 25.9 um
+     - 27.2 um (the corridor's and channels' cells, not held: up to 395 um)
+   * - power, workload and idle
+     - 22.0 uW in the workload (0.41% of the copy's 5.38 mW); all 1,122 spare
+       and tie cells of the block 1.04 uW idle
+     - 13.1 uW in the workload (0.20% of the top's 6.558 mW)
+
+Limits that the report holds: at least 1% of the standard cells, at most 3%
+of their area, each kind within 30 um of every cell of the area, inputs
+tied, outputs open, flip-flops on a chain and behind the planned gate. It
+fails on three bad inputs under ``tests/cases`` (``make check-spare-cases``).
+
+Metal revision
+~~~~~~~~~~~~~~
+
+ID[7:0] is the metal revision (0x01 in release 1.4). ``fct_revision`` gives
+each bit a ``TIEHIx1_ASAP7_75t_R`` and a ``TIELOx1_ASAP7_75t_R``, instantiated
+in the RTL, and takes the bit from one of them; the other's output is open.
+Synthesis keeps both cells and the nets that they drive (``dont_touch``), so
+the ID read logic reads the tie nets, not constants. After global placement
+the spare stage puts each bit's two cells side by side on legal sites where
+the driving cell was placed and makes them ``FIRM``, so that legalisation
+moves the logic around them and not the pair apart (one pair ended 4.4 um
+apart before). The RVT tie cells are not the platform's tie cell (LVT), so
+the floorplan's tie repair leaves them alone. A change of the revision moves
+a bit's net from one cell of its pair to the other, in metal alone. The spare
+report checks that each of the eight bits has its pair within 2 um.
 
 Verification
 ------------

@@ -12,6 +12,13 @@ asterisk marks gcell edges over the router's reserve that still had free tracks.
 ======================  ===============  ======  ========  =====  ========  ===  ========  ======
 Run                     Stage            WNS     TNS       Hold   Overflow  DRC  Area um2  Cells
 ======================  ===============  ======  ========  =====  ========  ===  ========  ======
+2026-12-24-release-1.4  slice, e21c3ad   +18.1   0         +10.5  --        0    1,959.0   12,462
+2026-12-24-release-1.4  top, e21c3ad     +13.7   0         +11.3  --        0    3,556.3   24,170
+2026-12-24-release-1.4  flat, e21c3ad    +13.6   0         +11.3  --        --   --        --
+2026-12-24-release-1.4  slice, S4        +36.4   0         +9.8   --        0    1,966.3   12,609
+2026-12-24-release-1.4  top, S4          +41.1   0         +7.4   --        0    3,566.0   24,252
+2026-12-24-release-1.4  slice, S5        +18.1   0         +10.5  --        0    1,959.0   12,462
+2026-12-24-release-1.4  top, S5          +13.7   0         +11.3  --        0    3,556.3   24,170
 2026-12-23-release-1.3  slice, e1eaf81   +33.8   0         +10.1  --        0    1,948.0   12,408
 2026-12-23-release-1.3  top, e1eaf81     +24.4   0         +8.8   --        0    3,585.0   24,375
 2026-12-23-release-1.3  flat, e1eaf81    +24.6   0         +8.8   --        --   --        --
