@@ -357,7 +357,9 @@ Bits       Field               Meaning
 [8]        time saturated      entry bit 97
 [9]        overflow seen       entry bit 98
 [10]       duplicate seen      entry bit 99
-[15:11]    zero
+[12:11]    closing port        port (0 to 3) of the record that made the
+                               collective done
+[15:13]    zero
 [47:16]    collective time     32 bits, 0xFFFFFFFF when saturated
 [63:48]    completed           completed message count (equal to expected)
 =========  ==================  ================================================
@@ -421,7 +423,9 @@ Bits       Contents
 
 Records of one slice are exported in the order in which the slice made them.
 The order between slices is free. A collective beat directly follows the
-message beat of the record that made the collective done.
+message beat of the record that made the collective done, so bits [12:11] of
+the collective beat (the done event word's closing port) equal bits [65:64]
+of the message beat before it.
 
 The export FIFO holds 8 beats. The top takes a record only while the FIFO has
 room for the two beats that the record can push. While the FIFO is full, the
@@ -453,7 +457,7 @@ completes with ``apb_pslverr`` = 1 and reads as 0. ``apb_prdata`` and
 =======  ========  ======  ========================================================
 Address  Register  Access  Contents
 =======  ========  ======  ========================================================
-0x000    ID        RO      0x46435401: [31:8] 0x464354, [7:0] metal revision (0x01);
+0x000    ID        RO      0x46435402: [31:8] 0x464354, [7:0] metal revision (0x02);
                            writes are ignored without error
 0x004    INDEX     RW      [7:0] entry, [9:8] table, other bits 0
 0x008    ARG       RW      [15:0] expected message count for an arm, other bits 0
@@ -466,9 +470,10 @@ Address  Register  Access  Contents
 
 INDEX, ARG and DATA0 to DATA3 reset to 0 with ``presetn``.
 
-ID[7:0] is the metal revision. It starts at 0x01 and changes only with a
-revision of the metal layers, when a change is made without new base layers;
-ID[31:8] stays 0x464354. Each bit comes from a tie cell, beside which stands
+ID[7:0] is the metal revision. It started at 0x01 (release 1.4) and changes
+only with a revision of the metal layers, when a change is made without new
+base layers; ID[31:8] stays 0x464354. Revision 0x02 (release 1.4.1) adds the
+closing port to the done event word. Each bit comes from a tie cell, beside which stands
 a tie cell of the other polarity.
 
 ================  ======================  =====================================
