@@ -92,17 +92,6 @@ $(BUILD_DIR)/$(2)/route.odb: $(BUILD_DIR)/$(2)/route.digest $(BUILD_DIR)/$(2)/ct
 	cp $$($(1)_RESULTS)/5_route.odb $$@
 	$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/write_def.tcl RUN_LOG_NAME_STEM=5_def STAGE_DB=$$@
 
-# final database, extraction, GDS and the routed figures
-$(BUILD_DIR)/$(2)/final.digest: $(BUILD_DIR)/$(2)/route.digest FORCE
-	$$(call write_digest,$$< $$($(1)_FINAL_INPUTS),final,$$($(1)_CONFIG))
-$(BUILD_DIR)/$(2)/final.odb: $(BUILD_DIR)/$(2)/final.digest $(BUILD_DIR)/$(2)/route.odb
-	$$($(1)_FLOW) $(FINAL_STEPS)
-	cp $$($(1)_RESULTS)/6_final.def $(BUILD_DIR)/$(2)/final.def
-	cp $$($(1)_RESULTS)/6_final.gds $(BUILD_DIR)/$(2)/final.gds
-	cp $$($(1)_RESULTS)/6_final.odb $$@
-	$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_route.tcl RUN_LOG_NAME_STEM=6_report_route \
-	  REPORT=$(BUILD_DIR)/$(2)/final
-
 # picture and floorplan check of the placed level, in OpenROAD from the DEF
 $(BUILD_DIR)/$(2)/place.png: $(BUILD_DIR)/$(2)/place.odb
 	QT_QPA_PLATFORM=offscreen $$($(1)_FLOW) OPENROAD_EXE=$$(OPENROAD) run RUN_SCRIPT=$(FLOW_DIR)/picture.tcl \
@@ -124,6 +113,19 @@ $(1)-final-picture: $(BUILD_DIR)/$(2)/final.png
 $(1)-check: $(BUILD_DIR)/$(2)/place.odb
 	$$($(1)_FLOW) OPENROAD_EXE=$$(OPENROAD) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=3_check STAGE_DEF=$(BUILD_DIR)/$(2)/place.def PROJECT_DIR=$(PROJECT_DIR)
+endef
+
+define level_final
+# final database, extraction, GDS and the routed figures
+$(BUILD_DIR)/$(2)/final.digest: $(BUILD_DIR)/$(2)/route.digest FORCE
+	$$(call write_digest,$$< $$($(1)_FINAL_INPUTS),final,$$($(1)_CONFIG))
+$(BUILD_DIR)/$(2)/final.odb: $(BUILD_DIR)/$(2)/final.digest $(BUILD_DIR)/$(2)/route.odb
+	$$($(1)_FLOW) $(FINAL_STEPS)
+	cp $$($(1)_RESULTS)/6_final.def $(BUILD_DIR)/$(2)/final.def
+	cp $$($(1)_RESULTS)/6_final.gds $(BUILD_DIR)/$(2)/final.gds
+	cp $$($(1)_RESULTS)/6_final.odb $$@
+	$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_route.tcl RUN_LOG_NAME_STEM=6_report_route \
+	  REPORT=$(BUILD_DIR)/$(2)/final
 endef
 
 OPENROAD ?= openroad
@@ -188,6 +190,14 @@ top_IMAGE_WIDTH = 1200
 
 $(eval $(call level_stages,slice,$(SLICE_DESIGN)))
 $(eval $(call level_stages,top,$(TOP_DESIGN)))
+$(eval $(call level_final,slice,$(SLICE_DESIGN)))
+
+# The top's final stage is the routed flow's, or with eco/eco.mk a metal-only change of a routed
+# base (flow/eco.tcl)
+-include $(PROJECT_DIR)/eco/eco.mk
+ifeq ($(TOP_ECO_BASE),)
+$(eval $(call level_final,top,$(TOP_DESIGN)))
+endif
 
 # The floorplan check must fail on each bad input of tests/cases, and for the planned reason.
 # An entry names the level, the case and the start of the line that must fail.

@@ -113,7 +113,7 @@ check-spares: $(SLICE_DEF) $(TOP_DEF)
 
 # The spare report must fail on each bad input of tests/cases, on the planned line: level, case and
 # the start of the FAIL line.
-SPARE_CASES := slice:slice_spare_gap:spares.distance slice:slice_spare_output_used:spares.tied \
+SPARE_CASES := slice:slice_spare_gap:spares.distance slice:slice_spare_input_moved:spares.tied \
   top:top_revision_apart:revision.pair
 check-spare-cases: $(SLICE_DEF) $(TOP_DEF)
 	@mkdir -p $(SPARES_DIR)/cases
@@ -181,7 +181,7 @@ $(FLAT_DIR)/%.log: $(CHECK_VIEWS) $(CHECKS_MK_DIR)/flat_timing.tcl $(PROJECT_DIR
 	  FLAT_LIBERTY="$(call check_liberty,$(call flat_corner,$*))" \
 	  SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	  SLICE_SPEF=$(VIEWS_DIR)/fct_slice.spef TOP_SPEF=$(VIEWS_DIR)/fct_top.spef \
-	  FLAT_SDC=constraints/fct_top.$(firstword $(subst _, ,$*)).sdc \
+	  FLAT_SDC=constraints/fct_top.$(firstword $(subst _, ,$*)).sdc FLAT_REPORT_NETS="$(FLAT_REPORT_NETS)" \
 	  timeout 1800 $(STA) -no_init -no_splash -exit $(CHECKS_MK_DIR)/flat_timing.tcl 2>&1 \
 	  | grep -v '^Warning 1212' > $@.new; mv $@.new $@ || true
 

@@ -213,6 +213,29 @@ if { $stage eq "routed" && $mode eq "func" } {
   figure clock.top.port_registers_count [llength $arrivals]
 }
 
+# paths through the nets that a metal change added (FLAT_REPORT_NETS), for its notes
+# Only func times them: in shift, scan_en selects the scan input of every flop.
+if { [info exists ::env(FLAT_REPORT_NETS)] && $::env(FLAT_REPORT_NETS) ne "" && $mode ne "func" } {
+  puts "INFO eco: the nets $::env(FLAT_REPORT_NETS) reach flop data inputs, which shift does not time"
+} elseif { [info exists ::env(FLAT_REPORT_NETS)] && $::env(FLAT_REPORT_NETS) ne "" } {
+  foreach name $::env(FLAT_REPORT_NETS) {
+    set net [get_nets -quiet $name]
+    if { [llength $net] == 0 } {
+      puts "FAIL input: no net $name to report"
+      exit 1
+    }
+    foreach delay { max min } {
+      set path_end [lindex [find_timing_paths -through $net -path_delay $delay] 0]
+      if { $path_end eq "" } {
+        result 0 eco.$name "no $delay path through $name"
+        continue
+      }
+      figure eco.$name.$delay.slack_ps [format %.1f [get_property $path_end slack]]
+      report_checks -through $net -path_delay $delay -fields {capacitance slew} -digits 1
+    }
+  }
+}
+
 close $figures
 if { $failures > 0 } {
   puts "FLAT TIMING FAIL $mode $corner ($stage): $failures misses"

@@ -6,10 +6,12 @@
 #   spares.area      their area exceeds SPARE_MAX_AREA_SHARE % of the standard-cell area,
 #   spares.kinds     a kind of SPARE_CLUSTER is missing,
 #   spares.distance  a standard cell of the spare area lies more than SPARE_RADIUS_MAX um
-#                    (Manhattan, centre to centre) from the nearest spare of some kind,
-#   spares.tied      a spare input is not on a tie cell (scan and clock pins of the flip-flops
-#                    aside), a combinational spare output is connected, or a spare flip-flop
-#                    lacks its clock, scan input or scan output,
+#                    (Manhattan, centre to centre) from the nearest spare of some kind, used
+#                    ones included (the distance over the unused ones is printed),
+#   spares.tied      an unused spare has an input off its tie cell (scan and clock pins of the
+#                    flip-flops aside), or a spare flip-flop lacks its clock, scan input or scan
+#                    output. A spare whose output (a flip-flop's D) a change connected is used:
+#                    it is listed, and the count, area and distances take the unused ones alone,
 #   spares.clock     a spare flip-flop is not clocked from the clock gate SPARE_CLOCK_GATE,
 #   revision.pair    a bit of the metal revision lacks its open tie cell of the other polarity
 #                    within REVISION_PAIR_MAX um.
@@ -85,6 +87,7 @@ set cells {}
 set cell_count 0
 set cell_area 0.0
 set spares [dict create]
+set candidates {}
 set spare_area 0.0
 set ties [dict create]
 foreach inst [$block getInsts] {
@@ -100,16 +103,40 @@ foreach inst [$block getInsts] {
   if { [regexp {^spare_[0-9]+_tie$} $name] } {
     dict set ties [[$inst findITerm [lindex [split [setting SPARE_TIE]] 1]] getNet] 1
   } elseif { [regexp {^spare_[0-9]+_} $name] } {
-    dict lappend spares [stem $master] $inst
-    set spare_area [expr { $spare_area + $area }]
+    lappend candidates $inst
   }
   lappend cells [list $inst {*}[centre $inst]]
+}
+
+# A change uses a spare by connecting its output, or for a flip-flop its D. Used spares are
+# listed, and neither counted nor held to the rules of the unused ones.
+set used {}
+foreach inst $candidates {
+  set master [$inst getMaster]
+  set flop [expr { [$inst findITerm SI] ne "NULL" }]
+  set in_use 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $flop && [[$iterm getMTerm] getName] eq "D" && $net ne "NULL" && ![dict exists $ties $net] } {
+      set in_use 1
+    }
+    if { !$flop && [$iterm isOutputSignal] && $net ne "NULL" } {
+      set in_use 1
+    }
+  }
+  if { $in_use } {
+    lappend used $inst
+    continue
+  }
+  dict lappend spares [stem $master] $inst
+  set spare_area [expr { $spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
 }
 set spare_count 0
 dict for { kind list } $spares {
   incr spare_count [llength $list]
 }
 puts [format "cells %d, cell area %.1f um2, spares %d, spare area %.2f um2" $cell_count $cell_area $spare_count $spare_area]
+puts "used spares [llength $used][expr { [llength $used] ? ": [lsort [lmap inst $used { $inst getName }]]" : "" }]"
 puts "kind               count   area_um2  cells"
 dict for { kind list } $spares {
   set area 0.0
@@ -142,67 +169,84 @@ foreach kind $kinds {
 result [expr { [llength $missing] == 0 && [llength $kinds] > 0 }] spares.kinds \
   "[llength $kinds] kinds planned, missing: [expr { [llength $missing] ? $missing : {none} }]"
 
-# distance from each cell to the nearest spare of each kind
-set positions [dict create]
-dict for { kind list } $spares {
-  set points {}
-  foreach inst $list {
-    lappend points [centre $inst]
-  }
-  dict set positions $kind $points
+# distance from each cell to the nearest spare of each kind, as the clusters stand (used spares
+# included: the plan's figure, which the limit holds) and over the unused spares alone (what a
+# further change has left, printed only)
+set used_kinds [dict create]
+foreach inst $used {
+  dict lappend used_kinds [stem [$inst getMaster]] $inst
 }
-set inside 0
-set outside 0
-set worst_inside 0
-set worst_outside 0
-set worst_cell ""
-set worst_kind ""
-set beyond 0
-foreach cell $cells {
-  lassign $cell inst cx cy
-  set in_area [expr { $cx >= $area_x0 && $cx <= $area_x1 && $cy >= $area_y0 && $cy <= $area_y1 }]
-  set cell_worst 0
-  set cell_kind ""
-  foreach kind $kinds {
-    set nearest -1
-    if { [dict exists $positions $kind] } {
-      foreach point [dict get $positions $kind] {
-        lassign $point px py
-        set distance [expr { abs($px - $cx) + abs($py - $cy) }]
-        if { $nearest < 0 || $distance < $nearest } {
-          set nearest $distance
-        }
+foreach pass { placed unused } {
+  set positions [dict create]
+  dict for { kind list } $spares {
+    foreach inst $list {
+      dict lappend positions $kind [centre $inst]
+    }
+  }
+  if { $pass eq "placed" } {
+    dict for { kind list } $used_kinds {
+      foreach inst $list {
+        dict lappend positions $kind [centre $inst]
       }
     }
-    if { $nearest < 0 } {
-      set nearest [expr { 1 << 40 }]
+  }
+  set inside 0
+  set outside 0
+  set worst_inside 0
+  set worst_outside 0
+  set worst_cell ""
+  set worst_kind ""
+  set beyond 0
+  foreach cell $cells {
+    lassign $cell inst cx cy
+    set in_area [expr { $cx >= $area_x0 && $cx <= $area_x1 && $cy >= $area_y0 && $cy <= $area_y1 }]
+    set cell_worst 0
+    set cell_kind ""
+    foreach kind $kinds {
+      set nearest -1
+      if { [dict exists $positions $kind] } {
+        foreach point [dict get $positions $kind] {
+          lassign $point px py
+          set distance [expr { abs($px - $cx) + abs($py - $cy) }]
+          if { $nearest < 0 || $distance < $nearest } {
+            set nearest $distance
+          }
+        }
+      }
+      if { $nearest < 0 } {
+        set nearest [expr { 1 << 40 }]
+      }
+      if { $nearest > $cell_worst } {
+        set cell_worst $nearest
+        set cell_kind $kind
+      }
     }
-    if { $nearest > $cell_worst } {
-      set cell_worst $nearest
-      set cell_kind $kind
+    if { $in_area } {
+      incr inside
+      if { $cell_worst > $radius_max } {
+        incr beyond
+      }
+      if { $cell_worst > $worst_inside } {
+        set worst_inside $cell_worst
+        set worst_cell [format "%s at %.1f %.1f" [$inst getName] [expr { $cx / double($dbu) }] [expr { $cy / double($dbu) }]]
+        set worst_kind $cell_kind
+      }
+    } else {
+      incr outside
+      set worst_outside [expr { max($worst_outside, $cell_worst) }]
     }
   }
-  if { $in_area } {
-    incr inside
-    if { $cell_worst > $radius_max } {
-      incr beyond
-    }
-    if { $cell_worst > $worst_inside } {
-      set worst_inside $cell_worst
-      set worst_cell [format "%s at %.1f %.1f" [$inst getName] [expr { $cx / double($dbu) }] [expr { $cy / double($dbu) }]]
-      set worst_kind $cell_kind
-    }
-  } else {
-    incr outside
-    set worst_outside [expr { max($worst_outside, $cell_worst) }]
+  set text [format "%d of %d cells beyond %.1f um; worst %.1f um (%s to the nearest %s)" $beyond $inside \
+    [setting SPARE_RADIUS_MAX] [expr { $worst_inside / double($dbu) }] $worst_cell $worst_kind]
+  if { $pass eq "placed" } {
+    puts [format "spare area %.3f %.3f %.3f %.3f um: %d cells; outside it %d cells, worst %.1f um (not held)" \
+      [expr { $area_x0 / double($dbu) }] [expr { $area_y0 / double($dbu) }] [expr { $area_x1 / double($dbu) }] \
+      [expr { $area_y1 / double($dbu) }] $inside $outside [expr { $worst_outside / double($dbu) }]]
+    result [expr { $inside > 0 && $beyond == 0 }] spares.distance $text
+  } elseif { [llength $used] > 0 } {
+    puts "unused spares alone: $text"
   }
 }
-puts [format "spare area %.3f %.3f %.3f %.3f um: %d cells; outside it %d cells, worst %.1f um (not held)" \
-  [expr { $area_x0 / double($dbu) }] [expr { $area_y0 / double($dbu) }] [expr { $area_x1 / double($dbu) }] \
-  [expr { $area_y1 / double($dbu) }] $inside $outside [expr { $worst_outside / double($dbu) }]]
-result [expr { $inside > 0 && $beyond == 0 }] spares.distance \
-  [format "%d of %d cells beyond %.1f um; worst %.1f um (%s to the nearest %s)" $beyond $inside \
-     [setting SPARE_RADIUS_MAX] [expr { $worst_inside / double($dbu) }] $worst_cell $worst_kind]
 
 # ties, open outputs, flip-flop pins
 set untied {}

@@ -177,3 +177,10 @@ plusargs = [
   "+test=idle +gate_station_only=7 +gate_station3_optional",
   "+test=init +gate_station3_optional"
 ]
+
+# Release 1.4.1 changes the routed top of release 1.4 in metal alone (eco/eco.mk): the cells,
+# fill included, stand as they were, and the grid's own layers above the top's signals (M7) stay.
+[frozen]
+start = "build/fct_top/eco_base.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
