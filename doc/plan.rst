@@ -1010,7 +1010,11 @@ the tree's buffers). Figures of release 1.4 (record
 
 Limits that the report holds: at least 1% of the standard cells, at most 3%
 of their area, each kind within 30 um of every cell of the area, inputs
-tied, outputs open, flip-flops on a chain and behind the planned gate. It
+tied, outputs open, flip-flops on a chain and behind the planned gate. A
+spare whose output (a flip-flop's ``D``) a change has connected counts as
+used: the report lists it, counts only the unused ones, and measures the
+distance as the clusters stand, printing the distance over the unused ones
+beside it. It
 fails on three bad inputs under ``tests/cases`` (``make check-spare-cases``).
 
 Metal revision
@@ -1028,6 +1032,7 @@ apart before). The RVT tie cells are not the platform's tie cell (LVT), so
 the floorplan's tie repair leaves them alone. A change of the revision moves
 a bit's net from one cell of its pair to the other, in metal alone. The spare
 report checks that each of the eight bits has its pair within 2 um.
+Release 1.4.1 took the revision to 0x02 in this way (``doc/eco.rst``).
 
 Verification
 ------------

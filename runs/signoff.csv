@@ -35,8 +35,8 @@ fct_top,exceptions,10
 fct_top,hold_slack_ns,0.011312
 fct_top,max_delays_ns,10.941
 fct_top,period_ns,0.941
-fct_top,power_mw,68.6439
-fct_top,setup_slack_ns,0.013655
-fct_top,synth_cells,19456
+fct_top,power_mw,68.6458
+fct_top,setup_slack_ns,0.013556
+fct_top,synth_cells,19457
 fct_top,timed_endpoints,23788
-fct_top,wire_length_um,266428
+fct_top,wire_length_um,266758
