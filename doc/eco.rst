@@ -114,12 +114,12 @@ top sign-off setup / hold                  +13.6 / +11.3 ps (+13.7 / +11.3
 Timing of the new paths in the flat timing of both levels (func mode; shift
 times no data input):
 
-==================  ============  ============  ============  ============
-End                 Setup at SS   Hold at SS    Setup at FF   Hold at FF
-==================  ============  ============  ============  ============
-``done_data_q[11]`` +212.6 ps     +193.9 ps     +540.4 ps     +89.3 ps
-``done_data_q[12]`` +233.0 ps     +144.4 ps     +550.5 ps     +64.2 ps
-==================  ============  ============  ============  ============
+=====================  ============  ============  ============  ============
+End                    Setup at SS   Hold at SS    Setup at FF   Hold at FF
+=====================  ============  ============  ============  ============
+``done_data_q[11]``    +212.6 ps     +193.9 ps     +540.4 ps     +89.3 ps
+``done_data_q[12]``    +233.0 ps     +144.4 ps     +550.5 ps     +64.2 ps
+=====================  ============  ============  ============  ============
 
 The worst setup path starts at the table entry's image register and runs
 through the load enable; the worst hold path is the register's own value

@@ -940,7 +940,8 @@ tree or the chains.
    :widths: 16 44 40
 
    * - Level
-     - A cluster (LVT, as the logic around it)
+     - A cluster (LVT; timing repair takes the flip-flops to RVT, as the
+       level's other flops)
      - Where
    * - slice
      - 2 ``INVx2``, 1 each of ``BUFx2``, ``NAND2x1``, ``NOR2x1``,

@@ -129,6 +129,29 @@ channel links                               12.02-12.86 um  12.02-12.33 um
                                             no buffer       no buffer
 ==========================================  ==============  ==============
 
+Spares by kind in the release build (``make check-spares``). The flip-flops
+were created in LVT like the gates; timing repair, which may size them (they
+are not dont_touch, so that the tree builder takes them), moved them to RVT
+as it did the level's other flops, and sized three of the top's up.
+
+==============  ==================  ==================
+Kind            Slice (um2)         Top (um2)
+==============  ==================  ==================
+INVx2           34 (1.983)          68 (3.966)
+BUFx2           17 (1.239)          17 (1.239)
+NAND2x1         17 (1.487)          34 (2.974)
+NOR2x1          17 (1.487)          34 (2.974)
+AOI21x1         --                  17 (1.983)
+OAI21x1         --                  17 (1.983)
+AOI22x1         17 (2.479)          17 (2.479)
+OAI22x1         17 (2.479)          17 (2.479)
+XOR2x1          17 (2.974)          17 (2.974)
+XNOR2x1         17 (2.974)          17 (2.974)
+HB3xp67         17 (1.487)          17 (1.487)
+SDFH            17 (6.196)          17 (6.313; 14 x1, 2 x2, 1 x4)
+all             187 (24.79)         289 (33.83)
+==============  ==================  ==================
+
 The spare cells cost 0.41% of a slice copy's workload power and 0.20% of the
 top's; idle, all 1,122 spare and tie cells of the block draw 1.04 uW.
 
