@@ -28,13 +28,15 @@ help:
 	@echo "make handoff          the hand-off views of both levels into build/handoff"
 	@echo "make handoff-checks   the hand-off views against the routed levels (handoff-cases: bad inputs)"
 	@echo "make checks           the project's own checks on the routed levels"
+	@echo "make top-eco          the top's metal-only change on the rebuilt base (also eco-sources)"
 	@echo "make signoff          every level from a clean checkout to GDS, sign-off, then the checks"
 
 # Landing checks
 #
-# The testbench, coverage and mutants on the RTL of both levels, the slice's
-# flow through global placement with its own checks, equivalence of the placed
-# slice netlist, the early sign-off of both levels and the floorplan check.
+# The testbench of every level, coverage and mutants of the slice and the
+# changed top, the slice's flow through global placement with its own checks,
+# equivalence of the placed slice netlist, the early sign-off of both levels and
+# the floorplan check.
 CI_DIR := $(BUILD)/ci
 CI_SLICE_PLACED := $(BUILD)/fct_slice/place.def
 CI_SLICE_NETLIST := $(BUILD)/fct_slice/place.v
@@ -52,9 +54,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function:
-	$(SIGNOFF) run signoff/fct_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/fct_top.function
+# The levels that ship, the slice and the changed top (on the patched copies of the RTL and
+# testbench), with coverage and mutants; the base top on its frozen sources
+ci-function: eco-sources
+	$(SIGNOFF) run signoff/fct_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/fct_top_eco.function
 	$(SIGNOFF) run signoff/fct_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/fct_slice.function
+	$(SIGNOFF) run signoff/fct_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_DIR)/fct_top.function
 
 ci-flow: slice-place
 	$(MAKE) --no-print-directory slice-flow-checks check-flow-cases
@@ -93,15 +98,16 @@ check-flow-cases: slice-place
 
 # Sign-off
 #
-# Every level from synthesis to GDS, then one whole sign-off run a level, the
-# slice first because the top's run reads the slice's report, then the
-# project's own checks on the routed levels.
+# Every level from synthesis to GDS, the top's metal-only change included, then one whole
+# sign-off run a level, the slice first because the tops' runs read the slice's report, and the
+# project's own checks on the levels that ship: the slice and the changed top.
 # Every step runs even when an earlier one fails, so that one run shows every miss.
 .PHONY: signoff signoff-slice signoff-top
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
@@ -115,18 +121,24 @@ signoff-top: top-final
 #
 # GDS of the top (with the slices merged) and of the slice, the slice's abstract and timing
 # views, the final netlists, parasitics of both levels extracted with sign-off's rules, and
-# stand-alone constraints of each level, mode and corner. HANDOFF_FROM can name another
-# finished build to take the views from as they are. Left at the project's own build, it
-# brings the layout up to date first.
+# stand-alone constraints of each level, mode and corner. The top is the one that ships, the
+# metal-only change of eco/eco.mk. HANDOFF_FROM can name another finished build to take the
+# views from as they are. Left at the project's own build, it brings the layout up to date
+# first.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_FROM ?= $(BUILD_DIR)
 HANDOFF_CORNERS ?= SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_LEVELS ?= fct_slice fct_top
-handoff_layout := $(if $(filter $(abspath $(HANDOFF_FROM)),$(abspath $(BUILD_DIR))),slice-final slice-views top-final)
+handoff_layout := $(if $(filter $(abspath $(HANDOFF_FROM)),$(abspath $(BUILD_DIR))),slice-final slice-views $(SHIPPED_TOP_GOAL))
 handoff_results = $(HANDOFF_FROM)/$(1)/work/results/asap7/$(1)/base
 HANDOFF_VIEWS ?= $(HANDOFF_FROM)/fct_slice/views
+HANDOFF_TOP_DIR ?= $(HANDOFF_FROM)/fct_top
+HANDOFF_TOP_NETLIST ?= $(call handoff_results,fct_top)/6_final.v
+# $(1) level: its routed folder and final netlist
+handoff_dir = $(if $(filter fct_top,$(1)),$(HANDOFF_TOP_DIR),$(HANDOFF_FROM)/$(1))
+handoff_netlist = $(if $(filter fct_top,$(1)),$(HANDOFF_TOP_NETLIST),$(call handoff_results,$(1))/6_final.v)
 
 # $(1) corner: SS, TT or FF
 corner_name = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
@@ -138,14 +150,17 @@ handoff_liberty_fct_top = $(call check_liberty,$(1)) $(HANDOFF_VIEWS)/fct_slice_
 HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF)/$(level)/$(level).$(mode).$(call corner_name,$(corner)).sdc)))
 
-# parasitics
-$(HANDOFF_WORK)/%.spef: $(HANDOFF_FROM)/%/final.def scripts/handoff_extract.tcl | $(handoff_layout)
-	@mkdir -p $(@D)
-	HANDOFF_LEFS="$(handoff_lefs_$*)" LEVEL_DEF=$< RC_SCRIPT=$(CHECK_RC_SCRIPT) RCX_RULES=$(CHECK_RCX_RULES) \
-	  OUT_SPEF=$@.new timeout 3600 $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/handoff_extract.tcl \
-	  > $(HANDOFF_WORK)/$*.extract.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/$*.extract.log; exit 1; }
-	@grep '^INFO' $(HANDOFF_WORK)/$*.extract.log
-	@mv $@.new $@
+# parasitics: $(1) level
+define handoff_spef
+$(HANDOFF_WORK)/$(1).spef: $(call handoff_dir,$(1))/final.def scripts/handoff_extract.tcl | $(handoff_layout)
+	@mkdir -p $$(@D)
+	HANDOFF_LEFS="$(handoff_lefs_$(1))" LEVEL_DEF=$$< RC_SCRIPT=$(CHECK_RC_SCRIPT) RCX_RULES=$(CHECK_RCX_RULES) \
+	  OUT_SPEF=$$@.new timeout 3600 $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/handoff_extract.tcl \
+	  > $(HANDOFF_WORK)/$(1).extract.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/$(1).extract.log; exit 1; }
+	@grep '^INFO' $(HANDOFF_WORK)/$(1).extract.log
+	@mv $$@.new $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spef,$(level))))
 
 # Stand-alone SDC: $(1) level, $(2) mode, $(3) corner
 define handoff_sdc
@@ -153,7 +168,7 @@ $(HANDOFF_WORK)/$(1).$(2).$(call corner_name,$(3)).sdc: $(HANDOFF_WORK)/$(1).spe
     scripts/handoff_sdc.tcl | $(handoff_layout)
 	@rm -f $$@
 	HANDOFF_LEFS="$(handoff_lefs_$(1))" HANDOFF_LIBERTY="$(call handoff_liberty_$(1),$(3))" \
-	  LEVEL_DEF=$(HANDOFF_FROM)/$(1)/final.def LEVEL_SPEF=$(HANDOFF_WORK)/$(1).spef LEVEL_SDC=constraints/$(1).$(2).sdc \
+	  LEVEL_DEF=$(call handoff_dir,$(1))/final.def LEVEL_SPEF=$(HANDOFF_WORK)/$(1).spef LEVEL_SDC=constraints/$(1).$(2).sdc \
 	  HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) OUT_SDC=$$@ OUT_FIGURES=$$(@:.sdc=.figures) \
 	  timeout 3600 $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/handoff_sdc.tcl \
 	  > $$(@:.sdc=.log) 2>&1 || { grep -v 'STA-1212' $$(@:.sdc=.log) | tail -n 20; rm -f $$@; exit 1; }
@@ -174,14 +189,14 @@ handoff: $(handoff_layout)
 
 handoff-files: $(HANDOFF_SDC) $(HANDOFF_WORK)/fct_slice.spef $(HANDOFF_WORK)/fct_top.spef
 	mkdir -p $(HANDOFF)/fct_slice $(HANDOFF)/fct_top
-	cp $(HANDOFF_FROM)/fct_slice/final.gds $(HANDOFF)/fct_slice/fct_slice.gds
-	cp $(HANDOFF_FROM)/fct_slice/final.def $(HANDOFF)/fct_slice/fct_slice.def
-	cp $(call handoff_results,fct_slice)/6_final.v $(HANDOFF)/fct_slice/fct_slice.v
+	cp $(call handoff_dir,fct_slice)/final.gds $(HANDOFF)/fct_slice/fct_slice.gds
+	cp $(call handoff_dir,fct_slice)/final.def $(HANDOFF)/fct_slice/fct_slice.def
+	cp $(call handoff_netlist,fct_slice) $(HANDOFF)/fct_slice/fct_slice.v
 	cp $(HANDOFF_WORK)/fct_slice.spef $(HANDOFF)/fct_slice/fct_slice.spef
 	cp $(HANDOFF_VIEWS)/fct_slice.lef $(foreach corner,slow typ fast,$(HANDOFF_VIEWS)/fct_slice_$(corner).lib) $(HANDOFF)/fct_slice/
-	cp $(HANDOFF_FROM)/fct_top/final.gds $(HANDOFF)/fct_top/fct_top.gds
-	cp $(HANDOFF_FROM)/fct_top/final.def $(HANDOFF)/fct_top/fct_top.def
-	cp $(call handoff_results,fct_top)/6_final.v $(HANDOFF)/fct_top/fct_top.v
+	cp $(call handoff_dir,fct_top)/final.gds $(HANDOFF)/fct_top/fct_top.gds
+	cp $(call handoff_dir,fct_top)/final.def $(HANDOFF)/fct_top/fct_top.def
+	cp $(call handoff_netlist,fct_top) $(HANDOFF)/fct_top/fct_top.v
 	cp $(HANDOFF_WORK)/fct_top.spef $(HANDOFF)/fct_top/fct_top.spef
 
 # Checks of the hand-off views

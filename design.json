@@ -55,6 +55,8 @@
   "bench": {
     "top": "fct_tb",
     "files": [
+      "tb/cells/TIEHIx1_ASAP7_75t_R.sv",
+      "tb/cells/TIELOx1_ASAP7_75t_R.sv",
       "tb/fct_ref_pkg.sv",
       "tb/fct_stimulus_pkg.sv",
       "tb/fct_tb.sv"

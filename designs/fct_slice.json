@@ -32,6 +32,8 @@
   "bench": {
     "top": "fct_tb",
     "files": [
+      "tb/cells/TIEHIx1_ASAP7_75t_R.sv",
+      "tb/cells/TIELOx1_ASAP7_75t_R.sv",
       "rtl/fct_reset_sync.sv",
       "rtl/fct_sram_256x32.sv",
       "rtl/fct_sync.sv",

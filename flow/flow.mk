@@ -191,13 +191,14 @@ top_IMAGE_WIDTH = 1200
 $(eval $(call level_stages,slice,$(SLICE_DESIGN)))
 $(eval $(call level_stages,top,$(TOP_DESIGN)))
 $(eval $(call level_final,slice,$(SLICE_DESIGN)))
-
-# The top's final stage is the routed flow's, or with eco/eco.mk a metal-only change of a routed
-# base (flow/eco.tcl)
--include $(PROJECT_DIR)/eco/eco.mk
-ifeq ($(TOP_ECO_BASE),)
 $(eval $(call level_final,top,$(TOP_DESIGN)))
-endif
+
+# The top that ships, which the reports below read: the routed top, or with eco/eco.mk its
+# metal-only change
+SHIPPED_TOP_DIR := $(BUILD_DIR)/$(TOP_DESIGN)
+shipped_top_FLOW = $(top_FLOW)
+SHIPPED_TOP_GOAL := top-final
+-include $(PROJECT_DIR)/eco/eco.mk
 
 # The floorplan check must fail on each bad input of tests/cases, and for the planned reason.
 # An entry names the level, the case and the start of the line that must fail.
@@ -229,9 +230,9 @@ check-floorplan-cases: $(foreach level,$(CHECK_LEVELS),$(BUILD_DIR)/fct_$(level)
 
 # Record FIFO placement and the FIFO to arbiter paths of the routed top, for the bus plan
 .PHONY: top-record-report
-top-record-report: $(BUILD_DIR)/$(TOP_DESIGN)/final.odb
-	$(top_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_records.tcl RUN_LOG_NAME_STEM=6_report_records \
-	  REPORT=$(BUILD_DIR)/$(TOP_DESIGN)/records
+top-record-report: $(SHIPPED_TOP_DIR)/final.odb
+	$(shipped_top_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_records.tcl RUN_LOG_NAME_STEM=6_report_records \
+	  REPORT=$(SHIPPED_TOP_DIR)/records
 
 # Bus figures of the routed top (lanes, lane ends, north pins, corridor nets, tie cells), for the bus plan.
 # The report fails on a channel link with more than LINK_MAX_UM of wire or LINK_MAX_BUFFERS
@@ -241,25 +242,25 @@ LINK_MAX_UM := 25
 LINK_MAX_BUFFERS := 1
 BUS_LIMITS = LINK_MAX_UM=$(LINK_MAX_UM) LINK_MAX_BUFFERS=$(LINK_MAX_BUFFERS)
 .PHONY: top-bus-report
-top-bus-report: $(BUILD_DIR)/$(TOP_DESIGN)/final.odb
-	$(top_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_buses.tcl RUN_LOG_NAME_STEM=6_report_buses \
-	  REPORT=$(BUILD_DIR)/$(TOP_DESIGN)/buses $(BUS_LIMITS)
+top-bus-report: $(SHIPPED_TOP_DIR)/final.odb
+	$(shipped_top_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_buses.tcl RUN_LOG_NAME_STEM=6_report_buses \
+	  REPORT=$(SHIPPED_TOP_DIR)/buses $(BUS_LIMITS)
 
 # The bus report must fail on each bad input of tests/cases, on the planned line: a case and the
 # start of the FAIL line that it must give.
 BUS_CASES := top_link_detour:link.length top_link_buffer_far:link.place
 .PHONY: check-bus-cases
-check-bus-cases: $(BUILD_DIR)/$(TOP_DESIGN)/final.odb
-	@mkdir -p $(BUILD_DIR)/$(TOP_DESIGN)/cases
+check-bus-cases: $(SHIPPED_TOP_DIR)/final.odb
+	@mkdir -p $(SHIPPED_TOP_DIR)/cases
 	@for entry in $(BUS_CASES); do \
-	  case=$${entry%%:*}; reason=$${entry#*:}; db=$(BUILD_DIR)/$(TOP_DESIGN)/cases/$$case.odb; \
-	  $(top_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/$$case.tcl RUN_LOG_NAME_STEM=case_$$case \
-	    STAGE_DB=$(BUILD_DIR)/$(TOP_DESIGN)/final.odb CASE_DB=$$db > $$db.case.log 2>&1 \
+	  case=$${entry%%:*}; reason=$${entry#*:}; db=$(SHIPPED_TOP_DIR)/cases/$$case.odb; \
+	  $(shipped_top_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/$$case.tcl RUN_LOG_NAME_STEM=case_$$case \
+	    STAGE_DB=$(SHIPPED_TOP_DIR)/final.odb CASE_DB=$$db > $$db.case.log 2>&1 \
 	    || { tail -n 20 $$db.case.log; exit 1; }; \
-	  if $(top_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_buses.tcl RUN_LOG_NAME_STEM=case_buses_$$case \
-	    REPORT=$(BUILD_DIR)/$(TOP_DESIGN)/cases/$$case.buses BUS_CASE_DB=$$db $(BUS_LIMITS) > $$db.log 2>&1; then \
+	  if $(shipped_top_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/report_buses.tcl RUN_LOG_NAME_STEM=case_buses_$$case \
+	    REPORT=$(SHIPPED_TOP_DIR)/cases/$$case.buses BUS_CASE_DB=$$db $(BUS_LIMITS) > $$db.log 2>&1; then \
 	    echo "$$case: the bus report passed a bad input"; exit 1; \
-	  elif grep -q "^  FAIL $$reason" $(BUILD_DIR)/$(TOP_DESIGN)/cases/$$case.buses.txt; then \
+	  elif grep -q "^  FAIL $$reason" $(SHIPPED_TOP_DIR)/cases/$$case.buses.txt; then \
 	    echo "$$case: failed as planned"; grep "^  FAIL" $(BUILD_DIR)/$(TOP_DESIGN)/cases/$$case.buses.txt; \
 	  else \
 	    echo "$$case: failed for another reason"; tail -n 5 $$db.log; exit 1; \

@@ -33,10 +33,16 @@ CHECK_RCX_RULES := $(CHECK_PLATFORM)/rcx_patterns.rules
 CHECK_RC_SCRIPT := $(CHECK_PLATFORM)/setRC.tcl
 CHECK_KIT_MODELS := $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
-# levels
+# levels, and the sources that the simulations read; a metal-only change of the top names its
+# own (eco/eco.mk)
+CHECK_TOP_DIR ?= $(BUILD_DIR)/fct_top
+CHECK_RTL_DIR ?= $(PROJECT_DIR)/rtl
+CHECK_TB_DIR ?= $(PROJECT_DIR)/tb
+CHECK_TOP_CONFIG ?= $(PROJECT_DIR)/signoff/fct_top.toml
+CHECK_SOURCES ?=
 level_def = $(firstword $(wildcard $(BUILD_DIR)/$(1)/final.def) $(BUILD_DIR)/$(1)/place.def)
 SLICE_DEF ?= $(call level_def,fct_slice)
-TOP_DEF ?= $(call level_def,fct_top)
+TOP_DEF ?= $(firstword $(wildcard $(CHECK_TOP_DIR)/final.def) $(BUILD_DIR)/fct_top/place.def)
 SLICE_LEF ?= $(firstword $(wildcard $(BUILD_DIR)/fct_slice/views/fct_slice.lef) $(BUILD_DIR)/fct_slice/abstract/fct_slice.lef)
 SLICE_CHAINS ?= $(BUILD_DIR)/fct_slice/work/results/asap7/fct_slice/base/scan_chains.txt
 TOP_CHAINS ?= $(BUILD_DIR)/fct_top/work/results/asap7/fct_top/base/scan_chains.txt
@@ -59,19 +65,19 @@ GATE_CELL_MODELS := $(CHECKS_DIR)/cells/liberty_cells.v
 GATE_LIBERTY := $(filter-out $(CHECK_LIB_DIR)/fakeram%,$(call check_liberty,TT))
 GATE_SLICE_SYNTH := $(BUILD_DIR)/fct_slice/synth/fct_slice.v
 GATE_SLICE_FINAL := $(BUILD_DIR)/fct_slice/work/results/asap7/fct_slice/base/6_final.v
-GATE_TOP_SYNTH := $(BUILD_DIR)/fct_top/synth/fct_top.v
-GATE_TOP_FINAL := $(BUILD_DIR)/fct_top/work/results/asap7/fct_top/base/6_final.v
-GATE_BENCH := $(PROJECT_DIR)/tb/fct_ref_pkg.sv $(PROJECT_DIR)/tb/fct_stimulus_pkg.sv $(PROJECT_DIR)/tb/fct_tb.sv \
+GATE_TOP_SYNTH ?= $(BUILD_DIR)/fct_top/synth/fct_top.v
+GATE_TOP_FINAL ?= $(BUILD_DIR)/fct_top/work/results/asap7/fct_top/base/6_final.v
+GATE_BENCH := $(CHECK_TB_DIR)/fct_ref_pkg.sv $(CHECK_TB_DIR)/fct_stimulus_pkg.sv $(CHECK_TB_DIR)/fct_tb.sv \
   $(PROJECT_DIR)/tests/gate_watch.sv
-# $(1) level whose RTL the netlist replaces, $(2) netlist
-gate_sources = $(GATE_CELL_MODELS) $(CHECK_SRAM_MODELS) $(PROJECT_DIR)/rtl/fct_pkg.sv \
-  $(filter-out $(PROJECT_DIR)/rtl/fct_pkg.sv $(PROJECT_DIR)/rtl/$(1).sv $(PROJECT_DIR)/rtl/$(1)_%,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))) \
-  $(2) $(GATE_BENCH)
+# $(1) level whose RTL the netlist replaces, $(2) netlist. The RTL's file names are those of rtl/.
+gate_rtl = $(patsubst $(PROJECT_DIR)/rtl/%,$(CHECK_RTL_DIR)/%,$(PROJECT_DIR)/rtl/fct_pkg.sv \
+  $(filter-out $(PROJECT_DIR)/rtl/fct_pkg.sv $(PROJECT_DIR)/rtl/$(1).sv $(PROJECT_DIR)/rtl/$(1)_%,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))))
+gate_sources = $(GATE_CELL_MODELS) $(CHECK_SRAM_MODELS) $(call gate_rtl,$(1)) $(2) $(GATE_BENCH)
 GATE_RUNS = $(PYTHON) -c 'import sys, tomllib; \
   benches = tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []); \
   print(*[run.replace(" +gate_station3_optional", "") for bench in benches if "tests/gate_watch.sv" in bench["files"] \
     for run in bench["plusargs"]], sep="\n")' \
-  $(PROJECT_DIR)/signoff/fct_top.toml
+  $(CHECK_TOP_CONFIG)
 
 $(GATE_CELL_MODELS): $(GATE_LIBERTY) $(CHECKS_MK_DIR)/liberty_models.py
 	@mkdir -p $(@D)
@@ -83,6 +89,10 @@ include $(PROJECT_DIR)/tools/scan.mk
 include $(PROJECT_DIR)/tools/four_state.mk
 include $(PROJECT_DIR)/tools/activity.mk
 include $(PROJECT_DIR)/tools/gate_check.mk
+
+# the simulations of the RTL and testbench wait for their sources' copies
+four-state-top-rtl four-state-slice-rtl check-four-state-case gates-slice-synth gates-slice-final gates-top-synth \
+  gates-top-final gates-case-run $(ACTIVITY_DIR)/files.f: $(CHECK_SOURCES)
 
 .PHONY: checks checks-views check-flat-timing check-targets check-idle-ratio check-ir check-cases
 

@@ -107,6 +107,8 @@ files = [
   "rtl/fct_top_record_fifo.sv",
   "rtl/fct_top_request.sv",
   "rtl/fct_top_table.sv",
+  "tb/cells/TIEHIx1_ASAP7_75t_R.sv",
+  "tb/cells/TIELOx1_ASAP7_75t_R.sv",
   "tb/fct_ref_pkg.sv",
   "tb/fct_stimulus_pkg.sv",
   "tb/fct_tb.sv",

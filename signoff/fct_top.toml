@@ -164,7 +164,14 @@ lib = { slow = "build/fct_slice/views/fct_slice_slow.lib", typical = "build/fct_
 # these runs accept its absence.
 [[extra_bench]]
 top = "fct_tb"
-files = ["tb/fct_ref_pkg.sv", "tb/fct_stimulus_pkg.sv", "tb/fct_tb.sv", "tests/gate_watch.sv"]
+files = [
+  "tb/cells/TIEHIx1_ASAP7_75t_R.sv",
+  "tb/cells/TIELOx1_ASAP7_75t_R.sv",
+  "tb/fct_ref_pkg.sv",
+  "tb/fct_stimulus_pkg.sv",
+  "tb/fct_tb.sv",
+  "tests/gate_watch.sv"
+]
 plusargs = [
   "+test=workload +gate_station3_optional",
   "+test=latency +gate_station_only=7 +gate_station3_optional",
@@ -177,10 +184,3 @@ plusargs = [
   "+test=idle +gate_station_only=7 +gate_station3_optional",
   "+test=init +gate_station3_optional"
 ]
-
-# Release 1.4.1 changes the routed top of release 1.4 in metal alone (eco/eco.mk): the cells,
-# fill included, stand as they were, and the grid's own layers above the top's signals (M7) stay.
-[frozen]
-start = "build/fct_top/eco_base.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
