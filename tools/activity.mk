@@ -10,8 +10,8 @@ ACTIVITY_SEED ?= 1
 ACTIVITY_TIMEOUT_S ?= 3600
 ACTIVITY_PERIOD_NS ?= 0.941
 ACTIVITY_SCOPE := power_window_tb.bench.dut
-ACTIVITY_TB_DIR ?= $(PROJECT_DIR)/tb
-ACTIVITY_BENCH := $(PROJECT_DIR)/rtl/fct_pkg.sv $(ACTIVITY_TB_DIR)/fct_ref_pkg.sv $(ACTIVITY_TB_DIR)/fct_stimulus_pkg.sv \
+ACTIVITY_TB_DIR ?= $(CHECK_TB_DIR)
+ACTIVITY_BENCH := $(CHECK_RTL_DIR)/fct_pkg.sv $(ACTIVITY_TB_DIR)/fct_ref_pkg.sv $(ACTIVITY_TB_DIR)/fct_stimulus_pkg.sv \
   $(ACTIVITY_TB_DIR)/fct_tb.sv $(PROJECT_DIR)/tests/power_window_tb.sv
 
 ACTIVITY_POPPY = timeout $(ACTIVITY_TIMEOUT_S) $(POPPY) sim -f $(ACTIVITY_DIR)/files.f --top power_window_tb -nospecify \

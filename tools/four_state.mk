@@ -10,7 +10,8 @@ FOUR_STATE_TIMEOUT_S ?= 1800
 # $(1) RTL folder
 four_state_rtl_in = $(1)/fct_pkg.sv $(filter-out $(1)/fct_pkg.sv,$(sort $(wildcard $(1)/*.sv))) \
   $(CHECK_SRAM_MODELS) $(sort $(wildcard $(PROJECT_DIR)/tb/cells/*.sv))
-four_state_rtl = $(call four_state_rtl_in,$(PROJECT_DIR)/rtl)
+# the RTL that the checks name (CHECK_RTL_DIR), whose file names are those of rtl/
+four_state_rtl = $(patsubst $(PROJECT_DIR)/rtl/%,$(CHECK_RTL_DIR)/%,$(call four_state_rtl_in,$(PROJECT_DIR)/rtl))
 FOUR_STATE_NETLISTS = $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)
 
 # $(1) run name, $(2) sources, $(3) harness module, $(4) extra options
@@ -49,10 +50,10 @@ four-state-slice-netlist: $(CHECK_VIEWS) $(CHECK_CELL_MODELS)
 FOUR_STATE_CASE_RTL := $(FOUR_STATE_DIR)/case_rtl
 check-four-state-case:
 	@rm -rf $(FOUR_STATE_CASE_RTL); mkdir -p $(FOUR_STATE_CASE_RTL)
-	@cp $(PROJECT_DIR)/rtl/*.sv $(FOUR_STATE_CASE_RTL)/
-	@sed -f $(PROJECT_DIR)/tests/cases/four_state_credits_unreset.sed $(PROJECT_DIR)/rtl/fct_top_ingress.sv \
+	@cp $(CHECK_RTL_DIR)/*.sv $(FOUR_STATE_CASE_RTL)/
+	@sed -f $(PROJECT_DIR)/tests/cases/four_state_credits_unreset.sed $(CHECK_RTL_DIR)/fct_top_ingress.sv \
 	  > $(FOUR_STATE_CASE_RTL)/fct_top_ingress.sv
-	@! cmp -s $(PROJECT_DIR)/rtl/fct_top_ingress.sv $(FOUR_STATE_CASE_RTL)/fct_top_ingress.sv \
+	@! cmp -s $(CHECK_RTL_DIR)/fct_top_ingress.sv $(FOUR_STATE_CASE_RTL)/fct_top_ingress.sv \
 	  || { echo "four_state_credits_unreset: the edit matched nothing in rtl/fct_top_ingress.sv"; exit 1; }
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) four-state-case-run \
 	    > $(FOUR_STATE_DIR)/case.out 2>&1; then \

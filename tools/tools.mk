@@ -56,35 +56,37 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-# Synthesis of one level into $(BUILD)/LEVEL/synth/LEVEL.v
+# Synthesis of one level into $(BUILD)/FOLDER/synth/LEVEL.v: $(1) folder, $(2) level, $(3) RTL
+# folder, whose files carry the names of those in rtl/
 define synth_level
 SYNTH_DIR_$(1) := $(BUILD)/$(1)/synth
-SYNTH_INPUTS_$(1) = $$(SYNTH_RTL) $$(SYNTH_SDC_$(1)) $$(wildcard constraints/$(1).sdc) /opt/signoff/sdc.tcl \
-  tools/synth.tcl $$(SYNTH_LIBERTY) $$(SYNTH_MACRO_LIBERTY) $$(SYNTH_EXTRA_LIBERTY_$(1)) $$(SYNTH_LEF)
-SYNTH_SETTINGS_$(1) = $$(shell $(GATESYN) --version) threads=$(TOOL_THREADS) dont_use=$$(SYNTH_DONT_USE) blackbox=$$(SYNTH_BLACKBOX_$(1))
+SYNTH_RTL_$(1) = $$(patsubst $(RTL_DIR)/%,$(3)/%,$$(SYNTH_RTL))
+SYNTH_INPUTS_$(1) = $$(SYNTH_RTL_$(1)) $$(SYNTH_SDC_$(2)) $$(wildcard constraints/$(2).sdc) /opt/signoff/sdc.tcl \
+  tools/synth.tcl $$(SYNTH_LIBERTY) $$(SYNTH_MACRO_LIBERTY) $$(SYNTH_EXTRA_LIBERTY_$(2)) $$(SYNTH_LEF)
+SYNTH_SETTINGS_$(1) = $$(shell $(GATESYN) --version) threads=$(TOOL_THREADS) dont_use=$$(SYNTH_DONT_USE) blackbox=$$(SYNTH_BLACKBOX_$(2))
 
 $$(SYNTH_DIR_$(1))/inputs.sha256: FORCE
 	$$(call content_stamp,$$@,$$(SYNTH_INPUTS_$(1)),$$(SYNTH_SETTINGS_$(1)))
 
 # The lock keeps two builds in one tree from writing the same folder at once.
-$$(SYNTH_DIR_$(1))/$(1).v: $$(SYNTH_DIR_$(1))/inputs.sha256
-	@echo "synthesizing $(1) into $$@"
+$$(SYNTH_DIR_$(1))/$(2).v: $$(SYNTH_DIR_$(1))/inputs.sha256
+	@echo "synthesizing $(2) into $$@"
 	@exec 9> $$(SYNTH_DIR_$(1))/.lock; flock 9; \
 	rm -rf $$@ $$(SYNTH_DIR_$(1))/stages; \
-	SYNTH_TOP=$(1) SYNTH_OUT=$$(SYNTH_DIR_$(1)) SYNTH_THREADS=$(TOOL_THREADS) \
-	SYNTH_LIBERTY="$$(SYNTH_LIBERTY)" SYNTH_MACRO_LIBERTY="$$(SYNTH_MACRO_LIBERTY) $$(SYNTH_EXTRA_LIBERTY_$(1))" \
-	SYNTH_LEF="$$(SYNTH_LEF)" SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" SYNTH_BLACKBOX="$$(SYNTH_BLACKBOX_$(1))" \
-	SYNTH_RTL="$$(SYNTH_RTL)" SYNTH_SDC=$$(SYNTH_SDC_$(1)) \
-	$(GATESYN) tools/synth.tcl > $$(SYNTH_DIR_$(1))/$(1).log 2>&1 \
-	  || { tail -n 30 $$(SYNTH_DIR_$(1))/$(1).log; exit 1; }
-	@grep -a -h 'FLOW-040' $$(SYNTH_DIR_$(1))/$(1).log
-	@cat $$(SYNTH_DIR_$(1))/$(1).summary.txt
+	SYNTH_TOP=$(2) SYNTH_OUT=$$(SYNTH_DIR_$(1)) SYNTH_THREADS=$(TOOL_THREADS) \
+	SYNTH_LIBERTY="$$(SYNTH_LIBERTY)" SYNTH_MACRO_LIBERTY="$$(SYNTH_MACRO_LIBERTY) $$(SYNTH_EXTRA_LIBERTY_$(2))" \
+	SYNTH_LEF="$$(SYNTH_LEF)" SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" SYNTH_BLACKBOX="$$(SYNTH_BLACKBOX_$(2))" \
+	SYNTH_RTL="$$(SYNTH_RTL_$(1))" SYNTH_SDC=$$(SYNTH_SDC_$(2)) \
+	$(GATESYN) tools/synth.tcl > $$(SYNTH_DIR_$(1))/$(2).log 2>&1 \
+	  || { tail -n 30 $$(SYNTH_DIR_$(1))/$(2).log; exit 1; }
+	@grep -a -h 'FLOW-040' $$(SYNTH_DIR_$(1))/$(2).log
+	@cat $$(SYNTH_DIR_$(1))/$(2).summary.txt
 
 .PHONY: synth-$(1)
-synth-$(1): $$(SYNTH_DIR_$(1))/$(1).v
+synth-$(1): $$(SYNTH_DIR_$(1))/$(2).v
 endef
 
-$(foreach level,fct_slice fct_top,$(eval $(call synth_level,$(level))))
+$(foreach level,fct_slice fct_top,$(eval $(call synth_level,$(level),$(level),$(RTL_DIR))))
 
 include tools/eqcheck.mk
 
