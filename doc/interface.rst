@@ -693,7 +693,7 @@ write-back and lane 0 output register                              23
 stations in slices 2, 1 and 0                                      24 to 26
 record taken by the top, behind at most three records of the       33
 other slices
-record credit through the stations in slices 0, 1 and 2           34 to 36
+record credit through the stations in slices 0, 1 and 2            34 to 36
 record credit counted in ``u_slice3`` (last own gate edge)         38
 =================================================================  =======
 

@@ -46,11 +46,16 @@ DRC, LVS                                 pass, pass     pass, pass
 mutants, all benches / own bench alone   96.7% / 93.3%  96.7% / 90.0%
 control mutants, the same                90% / 85%      100% / 100%
 lines, branches                          100%, 100%     100%, 99.1%
+=======================================  =============  =============
+
+=======================================  ====================================
+Own checks                               Both levels
+=======================================  ====================================
 flat timing (func and shift, SS, FF)     setup +46.7 ps, hold +9.2 ps
 slice budgets, four positions            setup >= +51.7 ps, hold >= +26.9 ps
 idle ratio                               7.39% (2.00 against 27.06 mW)
 drop, both levels                        0.99% on VDD, 0.97% on VSS
-=======================================  =============  =============
+=======================================  ====================================
 
 The workload's standard-cell power at TT by level (``make
 report-power-levels``, run on the working tree's identical build): each
@@ -142,11 +147,16 @@ power at TT                              14.85 mW       68.76 mW
 IR drop                                  0.13%          0.84%
 DRC, LVS                                 pass, pass     pass, pass
 utilization, routed                      52.69%         --
+=======================================  =============  =============
+
+=======================================  ====================================
+Own checks                               Both levels
+=======================================  ====================================
 flat timing (func and shift, SS, FF)     setup +46.7 ps, hold +9.2 ps
 slice budgets, four positions            setup >= +51.7 ps, hold >= +26.9 ps
 idle ratio                               7.39%
 drop, both levels                        0.99% on VDD, 0.97% on VSS
-=======================================  =============  =============
+=======================================  ====================================
 
 The CI rehearsal of ``58a92f5`` (``.ci/run`` in a fresh clone, empty HOME)
 passed all five steps in 13.2 minutes.
