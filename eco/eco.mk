@@ -21,7 +21,8 @@ top_ECO_INPUTS = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/repor
 # Patched sources
 #
 # Copies of rtl/ and tb/ with the change's patches applied. A patch that does not apply exactly
-# (no fuzz) stops make.
+# (no fuzz) stops make. --forward keeps patch from taking a patch that is already in the sources
+# as reversed and undoing it, which --batch alone would do.
 ECO_SOURCES := $(BUILD_DIR)/eco
 ECO_RTL := $(ECO_SOURCES)/rtl
 ECO_TB := $(ECO_SOURCES)/tb
@@ -36,7 +37,7 @@ $(ECO_SOURCES)/applied: $(ECO_SOURCES)/sources.digest
 	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(ECO_SOURCES)/
 	chmod -R u+w $(ECO_RTL) $(ECO_TB)
 	for patch in $(ECO_SOURCE_PATCHES); do \
-	  patch -d $(ECO_SOURCES) -p1 -F 0 --batch --no-backup-if-mismatch < $$patch \
+	  patch -d $(ECO_SOURCES) -p1 -F 0 --batch --forward --no-backup-if-mismatch < $$patch \
 	    || { echo "$$patch does not apply to rtl/ and tb/"; exit 1; }; \
 	done
 	touch $@
