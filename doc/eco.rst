@@ -32,17 +32,38 @@ the other tie cell of their pair.
 The flow
 --------
 
-``eco/eco.mk`` replaces the top's final stage. It unpacks
-``eco/base/fct_top.def.xz``, the routed top DEF that release 1.4's build
-wrote at commit ``e21c3ad``, and stops unless its sha256 is that build's
-(``9f2ed537...``). ``flow/eco.tcl`` then reads it with the kit's LEFs,
-checks every edit of ``eco/patch.txt`` against the base (the pin must be on
-the named old net), makes the edits in an incremental global route, takes the
-wires of each net whose pins changed, and routes those nets in detail. It
-stops if any cell was added, removed, moved, flipped or resized. The flow's
-final report and GDS follow in a flow variant of their own (``eco``), and
-``make top-eco-xor`` streams the base the same way (variant ``eco_base``)
-and compares the two GDS by layer. The slice is built as in release 1.4.
+The frozen design is release 1.4 as it stands in the repository: ``rtl/``,
+``tb/``, the constraints and the layout scripts. make builds the top from
+them to its routed, filled DEF (``build/fct_top/final.def``) and checks that
+its sha256 is release 1.4's (``9f2ed537...``). A mismatch stops make before
+the change runs. The base's scan chain list is the one that this build
+writes, since the change leaves the chains as they are.
+
+The change's RTL and testbench are patches, ``eco/rtl.patch`` and
+``eco/tb.patch``, which make applies to copies of ``rtl/`` and ``tb/`` in
+``build/eco``. Synthesis of the patched RTL gives
+``build/fct_top_eco/synth/fct_top.v``, the netlist that sign-off's
+equivalence check compares the changed layout with.
+
+``flow/eco.tcl`` reads the base DEF with the kit's LEFs, checks every edit of
+``eco/patch.txt`` against the base (the pin must be on the named old net),
+makes the edits in an incremental global route, takes the wires of each net
+whose pins changed, and routes those nets in detail. It stops if any cell was
+added, removed, moved, flipped or resized. The flow's final report and GDS
+follow in a flow variant of their own (``eco``), and the changed top lands in
+``build/fct_top_eco`` (``make top-eco``). ``make top-eco-xor`` streams the
+base the same way (variant ``eco_base``) and compares the two GDS by layer.
+The slice is built as in release 1.4.
+
+Two sign-off configurations share the top's limits. ``signoff/fct_top.toml``
+signs off the base on the frozen sources. ``signoff/fct_top_eco.toml`` signs
+off the change: its design is the patched RTL, its bench and the gate watch
+run the patched testbench, ``equiv`` reads the resynthesized netlist, and its
+``[frozen]`` table compares the changed top with the base (base layers,
+ports, pins, pin order, outline, and the layers M8, M9, V7 and V8). Its own
+goals hold ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized`` at 0. The own checks and the hand-off read the changed top,
+the design that ships.
 
 ``eco/patch.txt`` is the list of edits, one a line: instance, pin, old net,
 new net (``-`` for none).
@@ -93,8 +114,10 @@ crosses about 120 um of the region. No buffer and no hold cell was needed.
 Results
 -------
 
-Figures of the working-tree build of this flow; the release build of
-release 1.4.1 repeats them (record ``2026-12-24-release-1.4.1``).
+Figures of the working-tree build of this flow (record
+``2026-12-24-release-1.4.1``). The release builds of releases 1.4.1 and
+1.4.2 repeat them, the latter on the base rebuilt from the frozen sources
+(record ``2026-12-24-release-1.4.2``).
 
 =========================================  ==================================
 Figure                                     Value

@@ -14,12 +14,38 @@ own checks, and in which ``make handoff``, ``make handoff-checks`` and ``make
 handoff-cases`` then ran on the same databases (run record
 ``2026-12-23-release-1.3``), unless a row names another source.
 
+What is handed off
+------------------
+
+The block that ships is release 1.4.2: release 1.4's routed top with the
+metal-only change of release 1.4.1, and release 1.4's slice. make builds the
+base top from the frozen sources (``rtl/``, ``tb/``, the constraints and the
+layout scripts), and stops unless its routed DEF has release 1.4's sha256.
+It then applies the change's RTL and testbench patches in ``eco/`` to copies
+in ``build/eco``, synthesizes the patched RTL, and edits the routed base in
+metal alone into ``build/fct_top_eco`` (``doc/eco.rst``).
+
+===============================  ==========================  ===================
+Configuration                    Signs off                   Sources
+===============================  ==========================  ===================
+``signoff/fct_slice.toml``       the slice                   ``rtl/``, ``tb/``
+``signoff/fct_top.toml``         the base top                ``rtl/``, ``tb/``
+``signoff/fct_top_eco.toml``     the changed top, against    ``build/eco/rtl``,
+                                 the base in its frozen      ``build/eco/tb``
+                                 table
+===============================  ==========================  ===================
+
+The hand-off, the own checks and the bus reports read the changed top. Its
+cells, fill and scan chains are the base's, and its function is that of the
+patched RTL: the done event word carries the closing port in bits [12:11] and
+the ID reads 0x46435402.
+
 Hand-off views
 --------------
 
-``make handoff`` brings the layout of both levels and the slice's views up to
-date, then fills ``build/handoff`` with a folder for each level and a checksum
-list. With ``HANDOFF_FROM`` set to another finished build folder, the views
+``make handoff`` brings the layout of the slice and of the changed top and
+the slice's views up to date, then fills ``build/handoff`` with a folder for
+each level and a checksum list. With ``HANDOFF_FROM`` set to another finished build folder, the views
 are taken from that build as they are and no layout step runs. Nothing in
 ``build/handoff`` is committed.
 

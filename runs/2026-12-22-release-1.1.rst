@@ -112,7 +112,7 @@ that run, gave::
   SIGNOFF PASS fct_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS fct_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Release 1.1 carries the tag ``v1.1``. Its commit differs from ``6fccbf6`` in
+Release 1.1 is commit ``2a4a8eb``, which differs from ``6fccbf6`` in
 documents, run records and the hand-off bad inputs of ``0e113e9``.
 
 The run took 48.6 minutes to the end of ``make signoff``, and 89 minutes with
@@ -120,13 +120,13 @@ the hand-off and the release runs. A rehearsal of CI (``.ci/run`` in a fresh
 clone of ``51aa213`` with an empty ``HOME``) gave 5 passed and 0 failed in
 9.1 minutes.
 
-Not run: CI's own landing run on the tagged commit happens when the work
+Not run: CI's own landing run on the release commit happens when the work
 lands. The figures of SRAM paths rest on typical-only views.
 
-Run at the tag
---------------
+Run at the release commit
+-------------------------
 
-After tagging, the tagged commit ``2a4a8eb`` was cloned the same way beside
+The release commit ``2a4a8eb`` was then cloned the same way beside
 the locked limits and built from an empty folder. ``make signoff`` ended with
 exit 0 in 49.8 minutes::
 
@@ -136,6 +136,6 @@ exit 0 in 49.8 minutes::
 Every own check passed, ``make handoff-checks`` reported 0 failed checks and
 ``make handoff-cases`` showed all seven bad inputs failing as planned. The
 routed DEF of each level is the same byte for byte as that of the run at
-``6fccbf6``. ``signoff run --release`` was not repeated at the tag. CI's
-rehearsal on the tag (``.ci/run``, fresh clone, empty ``HOME``) gave 5 passed
+``6fccbf6``. ``signoff run --release`` was not repeated at ``2a4a8eb``. CI's
+rehearsal on ``2a4a8eb`` (``.ci/run``, fresh clone, empty ``HOME``) gave 5 passed
 and 0 failed in 9.4 minutes.

@@ -77,7 +77,7 @@ of that run, gave::
   SIGNOFF PASS fct_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS fct_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-Commit ``3e53d1a`` carries the tag ``v1.0``.
+Release 1.0 is commit ``3e53d1a``.
 
 Hand-off
 --------

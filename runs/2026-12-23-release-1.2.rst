@@ -24,7 +24,7 @@ of the seven bad inputs failing on its planned line), and ``signoff run
 took 135 minutes on 8 threads. ``doc/layout.png`` is the routed top of this build
 (``make top-final-picture``).
 
-The records of this build went into commit ``e1761dd``, tagged ``v1.2``. Its
+The records of this build went into commit ``e1761dd``, release 1.2. Its
 CI rehearsal (``.ci/run`` in a fresh clone of ``e1761dd`` with an empty HOME)
 passed all five steps in 12.3 minutes. The layout equals the working tree's build of
 ``58a92f5`` in every figure below, and the bus and record reports of the two

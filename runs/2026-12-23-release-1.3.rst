@@ -263,5 +263,5 @@ sessions, the abstract, the views at SS, TT and FF) and ``make handoff-cases``
 ``signoff run --release`` gave SIGNOFF PASS at both levels (exit 0). The whole
 sequence took 167 minutes on 8 threads.
 
-The records of this build went into the commit tagged ``v1.3``, whose layout
+The records of this build went into commit ``1fb590a``, release 1.3, whose layout
 inputs equal ``e1eaf81``'s.
