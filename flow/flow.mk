@@ -261,7 +261,7 @@ check-bus-cases: $(SHIPPED_TOP_DIR)/final.odb
 	    REPORT=$(SHIPPED_TOP_DIR)/cases/$$case.buses BUS_CASE_DB=$$db $(BUS_LIMITS) > $$db.log 2>&1; then \
 	    echo "$$case: the bus report passed a bad input"; exit 1; \
 	  elif grep -q "^  FAIL $$reason" $(SHIPPED_TOP_DIR)/cases/$$case.buses.txt; then \
-	    echo "$$case: failed as planned"; grep "^  FAIL" $(BUILD_DIR)/$(TOP_DESIGN)/cases/$$case.buses.txt; \
+	    echo "$$case: failed as planned"; grep "^  FAIL" $(SHIPPED_TOP_DIR)/cases/$$case.buses.txt; \
 	  else \
 	    echo "$$case: failed for another reason"; tail -n 5 $$db.log; exit 1; \
 	  fi; \
