@@ -7,12 +7,13 @@ is 447.930 x 149.31 um (66,880 um2, aspect 3.000) with the core 1.08 um inside
 it. Every signal pin is on the west, north or south edge of the top region, at
 the block's west end, and the slices have no pins at the block boundary.
 
-The figures here come from the sign-off build of commit ``e1eaf81`` (release
-1.3), a fresh clone in which ``make signoff`` built both levels from an empty
-build folder, signed off each (SIGNOFF PASS for both) and ran the project's
-own checks, and in which ``make handoff``, ``make handoff-checks`` and ``make
-handoff-cases`` then ran on the same databases (run record
-``2026-12-23-release-1.3``), unless a row names another source.
+The figures here come from the release builds of release 1.4.2 (run record
+``2026-12-24-release-1.4.2``), unless the text names another run. They were
+read from the fresh-clone build of commit ``fece027``, whose routed DEFs, views
+and hand-off files equal those of the release commit ``7a10366`` (GDS and SPEF
+apart from their time stamps). ``7a10366`` differs from ``fece027`` only in
+the bus report's bad-input rule, which had made ``make signoff`` exit 2 on
+``fece027`` after every check had passed.
 
 What is handed off
 ------------------
@@ -84,7 +85,7 @@ The flow's own ``6_final.spef`` is not shipped. It comes from the layout
 tool's extractor, which splits the slice's wires differently from sign-off's
 extraction (224,128 pieces of metal and 130,248 coupling capacitors against
 147,383 segments and 201,582 coupling capacitors on the routed slice of
-release 1.1; not counted again since).
+release 1.1, not counted again since).
 
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -103,7 +104,7 @@ input delay is the budget plus that arrival and a written output delay is the
 budget minus it. The first line of each file names the corner and the
 arrivals it was resolved at, for example::
 
-  # fct_slice func, budgets resolved at SS from clk 195.8/230.9 ps (early/late clock arrival)
+  # fct_slice func, budgets resolved at SS from clk 191.2/225.1 ps (early/late clock arrival)
 
 A file holds for its own corner only. The slice's clock arrives about 80 ps
 earlier at FF than at SS, so the SS file at FF would give inputs that much
@@ -114,14 +115,14 @@ leaves out a budget's reference arrival as it leaves out the clocks' latency.
 In the top this happens on one port, ``scan_out[8]``, whose chain ends on
 ``pclk`` flops behind the lockup latch. On its ``pclk`` to ``clk`` path the
 committed constraints count the budget from the ideal edge, and a resolved
-number would add the arrival back (1,005.6 against 579.8 ps of slack at SS in
-the first hand-off files). Each port that such a crossing reaches therefore
-gets the crossing's maximum delay of its own, moved by the arrival, at the end
-of the file::
+number would add the arrival back (1,008.8 against 580.7 ps of slack at SS,
+read on the bad input ``sdc_crossing_port_limits_dropped.awk`` below). Each
+port that such a crossing reaches therefore gets the crossing's maximum delay
+of its own, moved by the arrival, at the end of the file::
 
-  set_max_delay -ignore_clock_latency 521.259 -from [get_clocks {pclk}] -to [get_ports {scan_out[8]}]
+  set_max_delay -ignore_clock_latency 512.934 -from [get_clocks {pclk}] -to [get_ports {scan_out[8]}]
 
-which is the crossing's 941 ps less the 419.7 ps late arrival of ``clk`` at
+which is the crossing's 941 ps less the 428.1 ps late arrival of ``clk`` at
 the reference register (``func`` at SS).
 
 Slice timing views
@@ -131,22 +132,23 @@ Each view is written by the layout tool's timing model in a session of its
 own corner, from the routed slice with sign-off's parasitics, and is then
 finished in two steps.
 
-The model gives each output the capacitance of the slice's own wire (up to
-4.5 fF) as pin capacitance and indexes the output's tables by the total
-load. OpenSTA adds an output pin's capacitance to the net, but a timer that
-leaves it out would read up to 3% too little delay at an output with a long
-wire. We fold the wire into the tables, so each output's load axis is moved
-down by its pin capacitance, which then reads 0.
+The model gives each output the capacitance of the slice's own wire as pin
+capacitance and indexes the output's tables by the total load. OpenSTA adds
+an output pin's capacitance to the net, but a timer that leaves it out reads
+too little delay at an output with a long wire (up to 4.5 fF of wire and 3%
+of delay on the routed slice of release 1.1). We fold the wire into the
+tables, so each output's load axis is moved down by its pin capacitance,
+which then reads 0.
 
 The model also times the outputs with the layout tool's own timer, which
-reads up to 6 ps (2%) less than OpenSTA at the tables' largest load (92 fF),
-where the output wire's resistance works against the load outside. Every
-output's clock-to-output and transition tables are therefore set to OpenSTA's
-figures on the routed slice at each of their load points, with all arcs of an
-output on one load axis. The latest arc takes the latest figure, rounded up
-to 0.001 ps, and the earliest arc the earliest figure, rounded down. The rows
-for a slower edge at the slice's ``clk`` pin move by the same amount as the
-ideal edge's row.
+read up to 6 ps (2%) less than OpenSTA at the tables' largest load (92 fF) on
+the routed slice of release 1.1, where the output wire's resistance works
+against the load outside. Every output's clock-to-output and transition
+tables are therefore set to OpenSTA's figures on the routed slice at each of
+their load points, with all arcs of an output on one load axis. The latest
+arc takes the latest figure, rounded up to 0.001 ps, and the earliest arc the
+earliest figure, rounded down. The rows for a slower edge at the slice's
+``clk`` pin move by the same amount as the ideal edge's row.
 
 Hand-off checks
 ---------------
@@ -225,32 +227,33 @@ fails.
 Results on the sign-off layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` and ``make handoff-checks`` ran on the routed levels of the
-release build and passed every check, with no pending row. ``make
+``make handoff`` and ``make handoff-checks`` ran on the slice and the changed
+top of the release build and passed every check, the comparison of the
+slice's 14 hand-off files with release 1.4's among them. ``make
 handoff-cases`` showed each check failing on each of its seven bad inputs as
 planned.
 
 The stand-alone constraints give the same worst slacks as the committed ones
 at every level, mode and corner, the same worst setup and hold slack for every
 pair of clocks, and the same setup and hold slack at every port, within
-0.01 ps. The worst slacks equal sign-off's own figures (slice +33.8 ps setup
-at SS and +10.1 ps hold at FF, top +24.4 and +8.8 ps).
+0.01 ps. The worst slacks equal sign-off's own figures (slice +18.1 ps setup
+at SS and +10.5 ps hold at FF, changed top +13.6 and +11.3 ps).
 
 =========  =====  ======  =================================  ==============  =============
 Level      Mode   Corner  Arrival, early/late (ps)           Worst setup     Worst hold
 =========  =====  ======  =================================  ==============  =============
-fct_slice  func   SS      ``clk`` 192.6 / 227.0              +33.8           +20.2
-fct_slice  func   TT      ``clk`` 142.1 / 166.5              +119.0          +16.3
-fct_slice  func   FF      ``clk`` 113.6 / 132.3              +157.7          +10.1
-fct_slice  shift  SS      ``clk`` 199.4 / 226.6              +9,133.2        +85.2
-fct_top    func   SS      ``clk`` 362.2 / 411.5,             +24.4           +32.1
-                          ``pclk`` 112.9 / 131.8
-fct_top    func   TT      ``clk`` 268.6 / 306.9,             +167.8          +21.6
-                          ``pclk`` 83.8 / 97.3
-fct_top    func   FF      ``clk`` 216.1 / 247.0,             +241.4          +8.8
-                          ``pclk`` 67.1 / 77.5
-fct_top    shift  SS      ``clk`` 362.2 / 411.6,             +3,637.9        +40.2
-                          ``pclk`` 112.9 / 131.8
+fct_slice  func   SS      ``clk`` 191.2 / 225.1              +18.1           +14.7
+fct_slice  func   TT      ``clk`` 141.5 / 165.7              +121.5          +12.1
+fct_slice  func   FF      ``clk`` 113.6 / 132.2              +157.0          +10.5
+fct_slice  shift  SS      ``clk`` 197.4 / 224.4              +9,132.4        +84.7
+fct_top    func   SS      ``clk`` 371.5 / 428.1,             +13.6           +28.8
+                          ``pclk`` 134.5 / 155.1
+fct_top    func   TT      ``clk`` 277.3 / 318.5,             +161.0          +18.7
+                          ``pclk`` 100.6 / 115.7
+fct_top    func   FF      ``clk`` 224.0 / 255.9,             +240.1          +11.3
+                          ``pclk`` 81.3 / 93.0
+fct_top    shift  SS      ``clk`` 372.4 / 424.8,             +3,825.4        +31.8
+                          ``pclk`` 134.5 / 155.1
 =========  =====  ======  =================================  ==============  =============
 
 The top's arrivals are those of its register nearest the mean, behind its
@@ -259,8 +262,9 @@ the SRAMs' typical-only views and are estimates.
 
 The slice timing views agree with the routed slice within the check's limits
 at every one of the 1,168 ports with arcs, at SS, TT and FF: 4,676 figures a
-corner, the insertion among them, within 1% or 0.5 ps. The finer spread of
-release 1.2's figures (under 0.001 ps) was not read again. The
+corner, the insertion among them, within 1% or 0.5 ps. The 1,134
+clock-to-output figures a corner of the latest arcs, and as many of the
+earliest, are within 0.001 ps of the routed slice. The
 slice abstract matches the routed slice in every pin, its outline and its
 supply pins, and blocks M1 to M6 over the whole outline.
 
@@ -408,40 +412,40 @@ mean arrival at the slice's registers and assume at most 40 ps between the
 mean arrivals of neighbouring slices, and of the top's port registers and
 ``u_slice0``.
 
-The flat timing of the routed block (``make checks``, both netlists with their
-own parasitics, ``func`` at SS for setup and FF for hold) gives each position
-this worst slack across its edges:
+The flat timing of the routed block (``make checks`` on the changed top and the
+slice, both netlists with their own parasitics, ``func`` at SS for setup and FF
+for hold) gives each position this worst slack across its edges:
 
 ==========  ==========  ==========  ===========  ===========
 Slice       In, setup   In, hold    Out, setup   Out, hold
 ==========  ==========  ==========  ===========  ===========
-u_slice0    +280.4      +41.7       +91.2        +35.3
-u_slice1    +364.3      +41.6       +376.7       +31.7
-u_slice2    +337.5      +31.7       +297.1       +42.4
-u_slice3    +281.0      +42.4       +308.2       +46.2
+u_slice0    +324.1      +37.3       +39.9        +37.5
+u_slice1    +340.1      +39.6       +348.4       +33.3
+u_slice2    +302.5      +33.3       +288.8       +39.0
+u_slice3    +239.2      +39.0       +291.2       +47.7
 ==========  ==========  ==========  ===========  ===========
 
-Slacks are in ps. ``u_slice0``'s outputs are the tightest, because its record
-lanes end in the top's record FIFOs and arbiter. The clock that these figures
-were measured with:
+Slacks are in ps. ``u_slice0``'s outputs are the tightest in setup, because
+its record lanes end in the top's record FIFOs and arbiter. The clock that
+these figures were measured with:
 
 ==========  ===========================  ===========================
 Slice       SS: pin / mean register      FF: pin / mean register
 ==========  ===========================  ===========================
-u_slice0    192.3 / 404.7 ps             114.2 / 237.6 ps
-u_slice1    193.3 / 405.8 ps             115.2 / 238.6 ps
-u_slice2    198.2 / 410.7 ps             121.6 / 245.0 ps
-u_slice3    198.7 / 411.2 ps             122.2 / 245.5 ps
+u_slice0    209.0 / 423.2 ps             124.5 / 249.3 ps
+u_slice1    209.1 / 423.2 ps             124.6 / 249.3 ps
+u_slice2    209.0 / 423.1 ps             125.5 / 250.3 ps
+u_slice3    209.3 / 423.5 ps             125.9 / 250.6 ps
 ==========  ===========================  ===========================
 
-The top's registers have a mean arrival of 402.8 ps at SS and 236.3 ps at FF,
-and its 1,396 port registers lie within 20.1 ps (SS) and 10.9 ps (FF) of it.
-The slices' registers come 2 to 8 ps after the top's at SS and 1 to 9 ps at
-FF (26 to 39 and 14 to 24 ps before them in release 1.1), and between
-neighbouring slices the means are 0.5 to 4.9 ps apart at SS and 0.5 to
-6.4 ps at FF, ``u_slice2`` and ``u_slice3`` being the later pair. The slice's
-own insertion from its ``clk`` pin is 213.4 ps at SS, 157.3 ps at TT and
-125.7 ps at FF (sign-off's mean over its registers), and its views
+The top's registers have a mean arrival of 417.7 ps at SS and 246.3 ps at FF,
+and its 1,396 port registers lie within 14.7 ps (SS) and 8.9 ps (FF) of it.
+The slices' registers come 5.4 to 5.8 ps after the top's at SS and 3.0 to
+4.3 ps at FF (26 to 39 and 14 to 24 ps before them in release 1.1), and
+between neighbouring slices the means are 0.0 to 0.4 ps apart at SS and 0.0
+to 1.0 ps at FF, where ``u_slice2`` and ``u_slice3`` are the later pair. The
+slice's own insertion from its ``clk`` pin is 208.2 ps at SS, 153.6 ps at TT
+and 122.9 ps at FF (sign-off's mean over its registers), and its views
 carry it as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 Clock tree
@@ -512,10 +516,10 @@ keeps the top's own logic out of the corridor east of ``u_slice0``'s channel.
 The 498 lane inputs without a source (west lane 3 of ``u_slice1`` to
 ``u_slice3`` and the east record lanes of ``u_slice3``) are tied to 0 by one
 ``TIELOx1`` each in the channels. Every channel link runs straight with no
-buffer, 12.02 to 12.86 um of wire; the bus plan gives the wire of every link.
-The slice's lane input buffers stand at their pins' height, so its lane
-inputs present the top 0.9 fF at the median and 7.1 fF at most (17.8 fF in
-release 1.2).
+buffer, 12.02 to 12.33 um of wire, and the bus plan gives the wire of every
+link. The slice's lane input buffers stand at their pins' height, so its 597
+lane inputs present the top 0.9 fF at the median and 5.7 fF at most in the
+three views (17.8 fF in release 1.2).
 
 Moving a slice means keeping:
 
@@ -524,8 +528,8 @@ Moving a slice means keeping:
 - channels and corridor of at most 12 um, since the lane hops and the ingress
   path were timed with that wire;
 - its clock pin on the top's tree so that its mean register arrival stays
-  within 40 ps of its neighbours' and of the top's port registers (5.4 ps at
-  SS now between the top and ``u_slice0``);
+  within 40 ps of its neighbours' and of the top's port registers (1.9 ps at
+  SS now between the top's port registers and ``u_slice0``);
 - the same number of reset stages to every slice;
 - the tie cells on every unsourced lane input;
 - the M7 straps over its M6 supply pins, at the pitch that the slice's drop
@@ -549,11 +553,11 @@ top. With the workload's activity:
 ====================  ==========  ==========  =================================
 Figure                Slice       Top         Source
 ====================  ==========  ==========  =================================
-power at TT           14.88 mW    68.79 mW    sign-off, power (the top counts
+power at TT           14.88 mW    68.64 mW    sign-off, power (the top counts
                                               the slices as their own runs)
-drop, sign-off        0.14%       0.85%       sign-off, ir
-drop, own check       0.29%       0.74%       ``make checks``, both levels
-                                              1.03% on ``VDD``, 0.99% on ``VSS``
+drop, sign-off        0.13%       0.85%       sign-off, ir
+drop, own check       0.26%       0.74%       ``make checks``, both levels
+                                              1.00% on ``VDD``, 0.97% on ``VSS``
 ====================  ==========  ==========  =================================
 
 The drop of the top is fed over all its M9 straps, not over real bumps, and the

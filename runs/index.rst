@@ -12,6 +12,10 @@ asterisk marks gcell edges over the router's reserve that still had free tracks.
 ========================  ===============  ======  ========  =====  ========  ===  ========  ======
 Run                       Stage            WNS     TNS       Hold   Overflow  DRC  Area um2  Cells
 ========================  ===============  ======  ========  =====  ========  ===  ========  ======
+2026-12-24-release-1.4.2  slice, 7a10366   +18.1   0         +10.5  --        0    1,959.0   12,462
+2026-12-24-release-1.4.2  top, 7a10366     +13.7   0         +11.3  --        0    3,556.3   24,170
+2026-12-24-release-1.4.2  change, 7a10366  +13.6   0         +11.3  --        0    3,556.3   24,170
+2026-12-24-release-1.4.2  flat, 7a10366    +13.7   0         +11.3  --        --   --        --
 2026-12-24-release-1.4.1  top, e005bf8     +13.6   0         +11.3  --        0    3,556.3   24,170
 2026-12-24-release-1.4.1  flat, e005bf8    +13.7   0         +11.3  --        --   --        --
 2026-12-24-release-1.4    slice, e21c3ad   +18.1   0         +10.5  --        0    1,959.0   12,462
