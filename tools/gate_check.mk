@@ -6,7 +6,7 @@
 
 GATE_DIR := $(CHECKS_DIR)/gates
 GATE_SEED ?= 1
-GATE_PERIOD_NS ?= 0.941
+GATE_PERIOD_NS ?= 0.888
 GATE_TIMEOUT_S ?= 900
 
 # A run passes when Poppy exits 0 (it exits 1 on $error) and the log holds BENCH PASS, no BENCH

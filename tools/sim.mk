@@ -6,7 +6,7 @@ POPPY_THREADS ?= 4
 POPPY_DIR := build/bench/poppy
 POPPY_RUNS ?= workload latency short backpressure resets apb overflow duplicates idle init meetings \
   reset_window
-POPPY_PERIOD_NS ?= 0.941
+POPPY_PERIOD_NS ?= 0.888
 POPPY_FILES := rtl/fct_pkg.sv \
   $(filter-out rtl/fct_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
   $(sort $(wildcard macros/*.sv)) \

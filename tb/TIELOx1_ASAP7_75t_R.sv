@@ -1,1 +1,0 @@
-cells/TIELOx1_ASAP7_75t_R.sv
