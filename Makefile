@@ -12,6 +12,9 @@ top_NETLIST := $(BUILD)/fct_top/synth/fct_top.v
 
 include tools/tools.mk
 include flow/flow.mk
+
+# the 1.125 GHz grade; the testbench's own default is the 941 ps bin
+BENCH_PERIOD_NS := 0.888
 include tb/bench.mk
 include tools/sim.mk
 include model/model.mk
@@ -28,13 +31,11 @@ help:
 	@echo "make handoff          the hand-off views of both levels into build/handoff"
 	@echo "make handoff-checks   the hand-off views against the routed levels (handoff-cases: bad inputs)"
 	@echo "make checks           the project's own checks on the routed levels"
-	@echo "make top-eco          the top's metal-only change on the rebuilt base (also eco-sources)"
 	@echo "make signoff          every level from a clean checkout to GDS, sign-off, then the checks"
 
 # Landing checks
 #
-# The testbench of every level, coverage and mutants of the slice and the
-# changed top, the slice's flow through global placement with its own checks,
+# The testbench, coverage and mutants of both levels, the slice's flow through global placement with its own checks,
 # equivalence of the placed slice netlist, the early sign-off of both levels and
 # the floorplan check.
 CI_DIR := $(BUILD)/ci
@@ -54,12 +55,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The levels that ship, the slice and the changed top (on the patched copies of the RTL and
-# testbench), with coverage and mutants; the base top on its frozen sources
-ci-function: eco-sources
-	$(SIGNOFF) run signoff/fct_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/fct_top_eco.function
+ci-function:
+	$(SIGNOFF) run signoff/fct_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/fct_top.function
 	$(SIGNOFF) run signoff/fct_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/fct_slice.function
-	$(SIGNOFF) run signoff/fct_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_DIR)/fct_top.function
 
 ci-flow: slice-place
 	$(MAKE) --no-print-directory slice-flow-checks check-flow-cases
@@ -98,16 +96,14 @@ check-flow-cases: slice-place
 
 # Sign-off
 #
-# Every level from synthesis to GDS, the top's metal-only change included, then one whole
-# sign-off run a level, the slice first because the tops' runs read the slice's report, and the
-# project's own checks on the levels that ship: the slice and the changed top.
+# Every level from synthesis to GDS, then one whole sign-off run a level, the slice first
+# because the top's run reads the slice's report, and the project's own checks.
 # Every step runs even when an earlier one fails, so that one run shows every miss.
 .PHONY: signoff signoff-slice signoff-top
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
@@ -121,8 +117,7 @@ signoff-top: top-final
 #
 # GDS of the top (with the slices merged) and of the slice, the slice's abstract and timing
 # views, the final netlists, parasitics of both levels extracted with sign-off's rules, and
-# stand-alone constraints of each level, mode and corner. The top is the one that ships, the
-# metal-only change of eco/eco.mk. HANDOFF_FROM can name another finished build to take the
+# stand-alone constraints of each level, mode and corner. HANDOFF_FROM can name another finished build to take the
 # views from as they are. Left at the project's own build, it brings the layout up to date
 # first.
 HANDOFF := $(BUILD)/handoff

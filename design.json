@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.888,
+      "target_ns": 0.888
     },
     {
       "port": "pclk",
@@ -66,18 +66,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=short",
-      "+test=backpressure",
-      "+test=resets",
-      "+test=apb",
-      "+test=overflow",
-      "+test=duplicates",
-      "+test=idle",
-      "+test=init",
-      "+test=meetings",
-      "+test=reset_window"
+      "+test=workload +period_ns=0.888",
+      "+test=latency +period_ns=0.888",
+      "+test=short +period_ns=0.888",
+      "+test=backpressure +period_ns=0.888",
+      "+test=resets +period_ns=0.888",
+      "+test=apb +period_ns=0.888",
+      "+test=overflow +period_ns=0.888",
+      "+test=duplicates +period_ns=0.888",
+      "+test=idle +period_ns=0.888",
+      "+test=init +period_ns=0.888",
+      "+test=meetings +period_ns=0.888",
+      "+test=reset_window +period_ns=0.888"
     ]
   },
   "spec": "doc/interface.rst",

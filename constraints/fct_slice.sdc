@@ -10,7 +10,7 @@ if {![info exists timing_mode]} {
 if {$timing_mode eq "shift"} {
     set clock_period 10000
 } else {
-    set clock_period 941
+    set clock_period 888
 }
 create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]

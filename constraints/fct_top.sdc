@@ -10,7 +10,7 @@ if {![info exists timing_mode]} {
 if {$timing_mode eq "shift"} {
     set core_period 10000
 } else {
-    set core_period 941
+    set core_period 888
 }
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]

@@ -19,8 +19,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.888,
+      "target_ns": 0.888
     }
   ],
   "reset": {
@@ -55,18 +55,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=short",
-      "+test=backpressure",
-      "+test=resets",
-      "+test=apb",
-      "+test=overflow",
-      "+test=duplicates",
-      "+test=idle",
-      "+test=init",
-      "+test=meetings",
-      "+test=reset_window"
+      "+test=workload +period_ns=0.888",
+      "+test=latency +period_ns=0.888",
+      "+test=short +period_ns=0.888",
+      "+test=backpressure +period_ns=0.888",
+      "+test=resets +period_ns=0.888",
+      "+test=apb +period_ns=0.888",
+      "+test=overflow +period_ns=0.888",
+      "+test=duplicates +period_ns=0.888",
+      "+test=idle +period_ns=0.888",
+      "+test=init +period_ns=0.888",
+      "+test=meetings +period_ns=0.888",
+      "+test=reset_window +period_ns=0.888"
     ]
   },
   "spec": "doc/interface.rst",

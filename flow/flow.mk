@@ -193,12 +193,10 @@ $(eval $(call level_stages,top,$(TOP_DESIGN)))
 $(eval $(call level_final,slice,$(SLICE_DESIGN)))
 $(eval $(call level_final,top,$(TOP_DESIGN)))
 
-# The top that ships, which the reports below read: the routed top, or with eco/eco.mk its
-# metal-only change
+# The top that ships, which the reports below read
 SHIPPED_TOP_DIR := $(BUILD_DIR)/$(TOP_DESIGN)
 shipped_top_FLOW = $(top_FLOW)
 SHIPPED_TOP_GOAL := top-final
--include $(PROJECT_DIR)/eco/eco.mk
 
 # The floorplan check must fail on each bad input of tests/cases, and for the planned reason.
 # An entry names the level, the case and the start of the line that must fail.

@@ -48,7 +48,7 @@ module fct_top_apb (
   logic [7:0]   revision;
 
   fct_revision #(
-    .REVISION (8'h01)
+    .REVISION (8'h02)
   ) u_revision (
     .revision (revision)
   );

@@ -248,7 +248,7 @@ module fct_top_table
 
   always_ff @(posedge clk) begin
     if (entry_valid & entry_armed & close) begin
-      done_data_q <= {new_completed, collective_time, 5'd0, new_duplicate, new_overflow, new_saturated, entry_record[7:0]};
+      done_data_q <= {new_completed, collective_time, 3'd0, entry_slice, new_duplicate, new_overflow, new_saturated, entry_record[7:0]};
       done_expected_q <= old_expected;
       done_first_q <= new_first;
     end

@@ -33,8 +33,7 @@ CHECK_RCX_RULES := $(CHECK_PLATFORM)/rcx_patterns.rules
 CHECK_RC_SCRIPT := $(CHECK_PLATFORM)/setRC.tcl
 CHECK_KIT_MODELS := $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
-# levels, and the sources that the simulations read; a metal-only change of the top names its
-# own (eco/eco.mk)
+# levels, and the sources that the simulations read
 CHECK_TOP_DIR ?= $(BUILD_DIR)/fct_top
 CHECK_RTL_DIR ?= $(PROJECT_DIR)/rtl
 CHECK_TB_DIR ?= $(PROJECT_DIR)/tb

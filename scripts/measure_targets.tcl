@@ -29,7 +29,7 @@ proc need { name } {
 # derived with (constraints/fct_slice.sdc), and the port registers keep within 5% of the
 # period of the mean, as at each level.
 set stage [need CHECK_STAGE]
-set period_ps 941.0
+set period_ps 888.0
 set channel_limit_um 12.0
 set slvt_limit_pct 32.0
 set utilization_target_pct [need UTILIZATION_TARGET]

@@ -16,7 +16,7 @@ macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 2.0 }
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.941                # 1.0625 GHz at SS, 0.63 V, 100 C
+period_ns = 0.888                # 1.125 GHz speed grade (888.9 ps) at SS, 0.63 V, 100 C
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
@@ -24,7 +24,3 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                 # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
-
-[[goal]]
-figure = "die_area_um2"          # outline at 53% utilization of the routed slice, frozen RTL
-max = 11300

@@ -115,14 +115,14 @@ files = [
   "tests/gate_watch.sv"
 ]
 plusargs = [
-  "+test=workload",
-  "+test=latency +gate_station_only=7",
-  "+test=short",
-  "+test=backpressure",
-  "+test=resets",
-  "+test=apb +gate_station_only=7",
-  "+test=overflow",
-  "+test=duplicates",
-  "+test=idle +gate_station_only=7",
-  "+test=init"
+  "+test=workload +period_ns=0.888",
+  "+test=latency +gate_station_only=7 +period_ns=0.888",
+  "+test=short +period_ns=0.888",
+  "+test=backpressure +period_ns=0.888",
+  "+test=resets +period_ns=0.888",
+  "+test=apb +gate_station_only=7 +period_ns=0.888",
+  "+test=overflow +period_ns=0.888",
+  "+test=duplicates +period_ns=0.888",
+  "+test=idle +gate_station_only=7 +period_ns=0.888",
+  "+test=init +period_ns=0.888"
 ]

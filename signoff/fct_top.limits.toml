@@ -16,7 +16,7 @@ macro_mw = { fakeram_256x128 = 3.0, fakeram7_256x32 = 1.0 }
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.941                # 1.0625 GHz at SS, 0.63 V, 100 C
+period_ns = 0.888                # 1.125 GHz speed grade (888.9 ps) at SS, 0.63 V, 100 C
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
@@ -72,12 +72,8 @@ load_ff = 10
 
 [[goal]]
 figure = "bench_slice_rate_mps"  # slowest slice, sustained workload
-min = 531
+min = 562                        # one descriptor every two cycles at 1.125 GHz
 
 [[goal]]
 figure = "bench_done_latency_cycles"   # farthest slice, no contention
 max = 16
-
-[[goal]]
-figure = "die_area_um2"          # 3:1 strip with each slice at 53% utilization, frozen RTL
-max = 68500

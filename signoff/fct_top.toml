@@ -173,14 +173,14 @@ files = [
   "tests/gate_watch.sv"
 ]
 plusargs = [
-  "+test=workload +gate_station3_optional",
-  "+test=latency +gate_station_only=7 +gate_station3_optional",
-  "+test=short +gate_station3_optional",
-  "+test=backpressure +gate_station3_optional",
-  "+test=resets +gate_station3_optional",
-  "+test=apb +gate_station_only=7 +gate_station3_optional",
-  "+test=overflow +gate_station3_optional",
-  "+test=duplicates +gate_station3_optional",
-  "+test=idle +gate_station_only=7 +gate_station3_optional",
-  "+test=init +gate_station3_optional"
+  "+test=workload +gate_station3_optional +period_ns=0.888",
+  "+test=latency +gate_station_only=7 +gate_station3_optional +period_ns=0.888",
+  "+test=short +gate_station3_optional +period_ns=0.888",
+  "+test=backpressure +gate_station3_optional +period_ns=0.888",
+  "+test=resets +gate_station3_optional +period_ns=0.888",
+  "+test=apb +gate_station_only=7 +gate_station3_optional +period_ns=0.888",
+  "+test=overflow +gate_station3_optional +period_ns=0.888",
+  "+test=duplicates +gate_station3_optional +period_ns=0.888",
+  "+test=idle +gate_station_only=7 +gate_station3_optional +period_ns=0.888",
+  "+test=init +gate_station3_optional +period_ns=0.888"
 ]

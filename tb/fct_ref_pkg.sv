@@ -14,7 +14,7 @@ package fct_ref_pkg;
   localparam bit [11:0] ADDR_ARG = 12'h008;
   localparam bit [11:0] ADDR_DATA0 = 12'h010;
   localparam bit [11:0] ADDR_COMMAND = 12'h020;
-  localparam bit [31:0] ID_VALUE = 32'h4643_5401;
+  localparam bit [31:0] ID_VALUE = 32'h4643_5402;
 
   localparam int TABLE_COLLECTIVE = 0;
   localparam int TABLE_MESSAGE_BINS = 1;
@@ -296,8 +296,11 @@ package fct_ref_pkg;
     return e.saturated ? 32'hFFFF_FFFF : e.last_stamp - e.first_stamp;
   endfunction
 
-  function automatic bit [63:0] done_word(bit [7:0] c, entry_t e);
-    return {e.completed, collective_time(e), 5'b0, e.duplicate_seen, e.overflow_seen, e.saturated, c};
+  // closing port field of the done word
+  localparam bit [63:0] CLOSING_PORT_BITS = 64'h0000_0000_0000_1800;
+
+  function automatic bit [63:0] done_word(bit [7:0] c, entry_t e, bit [1:0] port);
+    return {e.completed, collective_time(e), 3'b0, port, e.duplicate_seen, e.overflow_seen, e.saturated, c};
   endfunction
 
   function automatic bit [127:0] message_beat(int port, bit [63:0] record);
@@ -307,9 +310,9 @@ package fct_ref_pkg;
     return beat;
   endfunction
 
-  function automatic bit [127:0] collective_beat(bit [7:0] c, entry_t e);
+  function automatic bit [127:0] collective_beat(bit [7:0] c, entry_t e, bit [1:0] port);
     bit [127:0] beat = '0;
-    beat[63:0] = done_word(c, e);
+    beat[63:0] = done_word(c, e, port);
     beat[95:64] = e.first_stamp;
     beat[111:96] = e.expected;
     beat[127] = 1;
@@ -399,10 +402,17 @@ package fct_ref_pkg;
     bit armed[COLLECTIVES];
 
     // Collective results are predicted as records are made, because they do
-    // not depend on the order in which the top serves the slices.
+    // not depend on the order in which the top serves the slices. The closing
+    // port does, so the predicted done word carries 0 there and we only know
+    // the ports that can close the collective.
     entry_t    predicted[COLLECTIVES];
     bit [63:0] pending_records[PORTS][$];
     bit [63:0] pending_done[int];
+    bit [PORTS-1:0] contributors[COLLECTIVES];
+    bit [PORTS-1:0] closing_candidates[int];
+
+    // closing ports named by done events, until their collective beats leave
+    int        done_ports[COLLECTIVES][$];
 
     // table as served, in export order
     entry_t    served[COLLECTIVES];
@@ -449,10 +459,13 @@ package fct_ref_pkg;
         served[c] = '{default: '0};
         served_history[c].delete();
         served_records[c].delete();
+        contributors[c] = 0;
+        done_ports[c].delete();
       end
       foreach (pending_records[p])
         pending_records[p].delete();
       pending_done.delete();
+      closing_candidates.delete();
       pending_collective_beat.delete();
       message_bins = '{default: 0};
       collective_bins = '{default: 0};
@@ -469,6 +482,7 @@ package fct_ref_pkg;
         slice[p].clear(c);
       armed[c] = 1;
       predicted[c] = armed_entry(expected);
+      contributors[c] = 0;
       served[c] = armed_entry(expected);
       served_history[c].delete();
       served_history[c].push_back(pack_entry(served[c]));
@@ -535,10 +549,13 @@ package fct_ref_pkg;
       end
 
       pending_records[p].push_back(record);
+      contributors[c][p] = 1;
       if (apply_record(predicted[c], record)) begin
         if (pending_done.exists(c))
           fail($sformatf("collective %0d done twice", c));
-        pending_done[c] = done_word(c, predicted[c]);
+        pending_done[c] = done_word(c, predicted[c], 2'd0);
+        closing_candidates[c] = contributors[c];
+        contributors[c] = 0;
         predicted[c].armed = 0;
       end
     endfunction
@@ -549,9 +566,15 @@ package fct_ref_pkg;
         fail($sformatf("done event %016h for collective %0d that is not due", word, c));
         return;
       end
-      if (pending_done[c] !== word)
-        fail($sformatf("done event of collective %0d: expected %016h, seen %016h", c, pending_done[c], word));
+      if (pending_done[c] !== (word & ~CLOSING_PORT_BITS))
+        fail($sformatf("done event of collective %0d: expected %016h outside bits [12:11], seen %016h",
+                       c, pending_done[c], word));
+      if (!closing_candidates[c][word[12:11]])
+        fail($sformatf("done event of collective %0d names closing port %0d, but only ports %b sent its records",
+                       c, word[12:11], closing_candidates[c]));
+      done_ports[c].push_back(int'(word[12:11]));
       pending_done.delete(c);
+      closing_candidates.delete(c);
       armed[c] = 0;
     endfunction
 
@@ -580,6 +603,7 @@ package fct_ref_pkg;
         bit [127:0] expected = pending_collective_beat.pop_front();
         if (beat !== expected)
           fail($sformatf("collective beat: expected %032h, seen %032h", expected, beat));
+        check_done_port(expected[7:0], int'(expected[12:11]));
         return;
       end
       if (beat[127]) begin
@@ -589,6 +613,20 @@ package fct_ref_pkg;
       if (beat[126:66] != 0)
         fail($sformatf("message beat %032h has nonzero reserved bits", beat));
       message_served(int'(beat[65:64]), beat[63:0]);
+    endfunction
+
+    // The done event always comes ahead of its collective beat, which carries
+    // the port of the closing message beat.
+    function void check_done_port(bit [7:0] c, int port);
+      int named;
+      if (done_ports[c].size() == 0) begin
+        fail($sformatf("collective beat of collective %0d without a done event ahead of it", c));
+        return;
+      end
+      named = done_ports[c].pop_front();
+      if (named != port)
+        fail($sformatf("done event of collective %0d names closing port %0d, its closing record came from port %0d",
+                       c, named, port));
     endfunction
 
     function void message_served(int p, bit [63:0] record);
@@ -613,7 +651,7 @@ package fct_ref_pkg;
       if (apply_record(served[c], record)) begin
         served[c].armed = 0;
         count_bin(collective_bins[bin_of(collective_time(served[c]), collective_shift, served[c].saturated)]);
-        pending_collective_beat.push_back(collective_beat(c, served[c]));
+        pending_collective_beat.push_back(collective_beat(c, served[c], p[1:0]));
       end
       served_history[c].push_back(pack_entry(served[c]));
       served_count++;
@@ -625,6 +663,8 @@ package fct_ref_pkg;
       int count = pending_done.size() + pending_collective_beat.size();
       foreach (pending_records[p])
         count += pending_records[p].size();
+      foreach (done_ports[c])
+        count += done_ports[c].size();
       return count;
     endfunction
 
@@ -636,6 +676,10 @@ package fct_ref_pkg;
         fail($sformatf("no done event for collective %0d (expected %016h)", c, pending_done[c]));
       foreach (pending_collective_beat[i])
         fail($sformatf("collective beat %032h never exported", pending_collective_beat[i]));
+      foreach (done_ports[c])
+        foreach (done_ports[c][i])
+          fail($sformatf("done event of collective %0d (closing port %0d) without its collective beat",
+                         c, done_ports[c][i]));
     endfunction
 
     function void check(string message);

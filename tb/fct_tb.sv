@@ -143,6 +143,7 @@ module fct_tb;
   longint due_cycle [COLLECTIVES];
   int     latency [COLLECTIVES];
   int     worst_latency = -1;
+  int     closing_port [COLLECTIVES] = '{default: -1};
 
   always @(negedge rst_n) begin
     #0.05;
@@ -265,6 +266,7 @@ module fct_tb;
     int c = done_data[7:0];
     done_events++;
     done_edges.push_back(cycle - 1);
+    closing_port[c] = int'(done_data[12:11]);
     if (model.pending_done.exists(c)) begin
       latency[c] = int'(cycle - due_cycle[c] - 1);
       if (latency[c] > worst_latency)
@@ -736,6 +738,8 @@ module fct_tb;
 
   task automatic run_latency();
     int c = 40;
+    int closer [COLLECTIVES];
+    bit [PORTS-1:0] named = '0;
     power_up();
 
     // each port alone: a one-packet message, a two-packet message whose
@@ -745,6 +749,7 @@ module fct_tb;
       wait_cycles(40);
       stimulus.offer(p, stimulus.packet(3, c, 0, 8, 8));
       wait_quiet(2000, "latency");
+      closer[c] = p;
       c++;
 
       arm(c, 1);
@@ -752,6 +757,7 @@ module fct_tb;
       wait_cycles(60);
       stimulus.offer(p, stimulus.packet(4, c, 0, 4, 8));
       wait_quiet(2000, "latency");
+      closer[c] = p;
       c++;
 
       arm(c, 2);
@@ -760,6 +766,7 @@ module fct_tb;
       stimulus.offer(p, stimulus.packet(6, c, 8, 4, 12));
       stimulus.offer(p, stimulus.packet(6, c, 0, 8, 12));
       wait_quiet(2000, "latency");
+      closer[c] = p;
       c++;
     end
 
@@ -770,9 +777,24 @@ module fct_tb;
     wait_cycles(80);
     stimulus.offer(3, stimulus.packet(7, c, 0, 2, 2));
     wait_quiet(2000, "latency");
+    closer[c] = 3;
 
     for (int k = 40; k <= c; k++)
       $display("collective %0d: done %0d cycles after its last descriptor", k, latency[k]);
+
+    // closing port of every done event
+    for (int k = 40; k <= c; k++) begin
+      $display("collective %0d: closed from port %0d, done event names port %0d", k, closer[k], closing_port[k]);
+      if (closing_port[k] < 0)
+        fail($sformatf("collective %0d closed from port %0d without a done event", k, closer[k]));
+      else if (closing_port[k] != closer[k])
+        fail($sformatf("collective %0d closed from port %0d, done event names port %0d", k, closer[k],
+                       closing_port[k]));
+      else
+        named[closer[k]] = 1;
+    end
+    if (named != '1)
+      fail($sformatf("closing ports named correctly by done events: %b, expected all four", named));
     $display("FIGURE done_latency_cycles %0d", worst_latency);
     if (worst_latency < 0 || worst_latency > 16)
       fail($sformatf("done latency %0d cycles, limit 16", worst_latency));

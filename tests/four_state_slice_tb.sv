@@ -18,7 +18,7 @@ module four_state_slice_tb;
   localparam int RL_CLEAR_DONE = 65;
   localparam int RL_CREDIT = 66;
 
-  real period_ns = 0.941;
+  real period_ns = 0.888;
 
   logic clk = 0;
   logic rst_n = 0;

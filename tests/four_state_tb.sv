@@ -10,7 +10,7 @@ module four_state_tb;
   localparam int WATCHDOG_CYCLES = 6000;
   localparam int COLLECTIVE = 5;
 
-  real period_ns = 0.941;
+  real period_ns = 0.888;
 
   logic clk = 0;
   logic pclk = 0;
