@@ -190,7 +190,7 @@ $(FLAT_DIR)/%.log: $(CHECK_VIEWS) $(CHECKS_MK_DIR)/flat_timing.tcl $(PROJECT_DIR
 	  FLAT_LIBERTY="$(call check_liberty,$(call flat_corner,$*))" \
 	  SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	  SLICE_SPEF=$(VIEWS_DIR)/fct_slice.spef TOP_SPEF=$(VIEWS_DIR)/fct_top.spef \
-	  FLAT_SDC=constraints/fct_top.$(firstword $(subst _, ,$*)).sdc FLAT_REPORT_NETS="$(FLAT_REPORT_NETS)" \
+	  FLAT_SDC=constraints/fct_top.$(firstword $(subst _, ,$*)).sdc FLAT_REPORT_NETS="$(FLAT_REPORT_NETS)" FLAT_LIST_SLACK_PS=$(FLAT_LIST_SLACK_PS) \
 	  timeout 1800 $(STA) -no_init -no_splash -exit $(CHECKS_MK_DIR)/flat_timing.tcl 2>&1 \
 	  | grep -v '^Warning 1212' > $@.new; mv $@.new $@ || true
 

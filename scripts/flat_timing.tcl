@@ -95,6 +95,19 @@ result [expr { $setup_wns >= 0 }] "setup $mode $corner" "WNS [ps $setup_wns] ps,
 result [expr { $hold_wns >= 0 }] "hold $mode $corner" "WNS [ps $hold_wns] ps, TNS [ps $hold_tns] ps"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout}
+
+# every setup end under FLAT_LIST_SLACK_PS, for the run records
+if { [info exists ::env(FLAT_LIST_SLACK_PS)] && $::env(FLAT_LIST_SLACK_PS) ne "" } {
+  set list_slack [sta::time_sta_ui [expr { $::env(FLAT_LIST_SLACK_PS) * 1e-12 }]]
+  set listed 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $list_slack -group_path_count 100000 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    puts [format "LIST %8s ps  %s  <-  %s" [ps [$path_end slack]] \
+      [get_full_name [get_property $path_end endpoint]] [get_full_name [get_property $path_end startpoint]]]
+    incr listed
+  }
+  figure listed_ends $listed
+}
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay min
 

@@ -41,7 +41,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* $(XP_CELLS) ICG* DFFHQx4* DFFLQx4*
 # sign-off's hold slack (routed, its own extraction) read at most 11.5 ps less than the
 # layout timer's at global route, over the 2,865 endpoints within 30 ps of the margin
 # (runs/2026-12-23-hold.rst). The margin covers it, on top of the SDC's 8 ps uncertainty.
-export SETUP_SLACK_MARGIN = 0
+# The setup margin keeps the repairs from sizing cells on met paths down to the layout timer's
+# zero: at release 1.4 the repair before detailed routing took the worst ends of both levels
+# from SLVT to LVT or RVT, and the top's worst end then read 24 ps less at routing than the
+# repair's estimate (runs/2026-12-24-release-1.4.2.rst). 30 ps covers that gap.
+export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 12
 
 # layers

@@ -44,7 +44,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* $(XP_CELLS) ICG* DFFHQx4* DFFLQx4*
 # (HOLD_REPAIR_TCL), the ends sit at the margin after global route: with 7 ps, sign-off read
 # +3.1 ps on the ingress (run Y3, runs/2026-12-23-release-1.3.rst). 11 ps leaves about 7 ps
 # at sign-off, on top of the SDC's 8 ps uncertainty.
-export SETUP_SLACK_MARGIN = 0
+# The setup margin keeps the repairs from sizing cells on met paths down to the layout timer's
+# zero: at release 1.4 the repair before detailed routing took the worst ends of both levels
+# from SLVT to LVT or RVT, and the top's worst end then read 24 ps less at routing than the
+# repair's estimate (runs/2026-12-24-release-1.4.2.rst). 30 ps covers that gap.
+export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 11
 
 # layers
@@ -116,6 +120,9 @@ export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_OUTPUT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_BALANCE = 1.05
 export TNS_END_PERCENT = 100
+# descriptor input buffers at their pins' height on the west edge (flow/port_buffers.tcl): at
+# release 1.4 lane 3's buffer stood 49 um from its pin, and its port paths lost 32 to 37 ps
+export PORT_BUFFERS_AT_PINS = 1
 
 # clock tree
 # As in the slice: a BUFx12 tree estimated on M5, the SRAM clock pins hung on its leaves after
