@@ -92,6 +92,13 @@ module fct_top
   logic [DESC_W-1:0]   tdata [LANES];
   logic [LANES-1:0]    tready;
   logic [SLOTS-1:0]    armed;
+  logic                armed_write;
+  logic [7:0]          armed_index;
+  logic                armed_old;
+  logic                armed_written;
+  logic [7:0]          armed_written_index;
+  logic                armed_written_old;
+  logic [LANES-1:0]    taken;
   logic [LANES-1:0]    record_credit;
   logic [LANES-1:0]    clear_request;
   logic [7:0]          clear_collective;
@@ -110,21 +117,40 @@ module fct_top
 
   for (genvar k = 0; k < LANES; k++) begin : g_ingress
     fct_top_ingress u_ingress (
-      .clk               (clk),
-      .reset             (reset),
-      .reset_sync_n      (core_reset_n),
-      .tvalid            (tvalid[k]),
-      .tdata             (tdata[k]),
-      .tready            (tready[k]),
-      .armed             (armed),
-      .descriptor_credit (descriptor_credit[k]),
-      .record_credit     (record_credit[k]),
-      .clear_request     (clear_request[k]),
-      .clear_collective  (clear_collective),
-      .clear_sent        (clear_sent[k]),
-      .dropped           (dropped[k]),
-      .lane              (east_descriptors[k*DW +: DW])
+      .clk                 (clk),
+      .reset               (reset),
+      .reset_sync_n        (core_reset_n),
+      .tvalid              (tvalid[k]),
+      .tdata               (tdata[k]),
+      .tready              (tready[k]),
+      .armed               (armed),
+      .armed_written       (armed_written),
+      .armed_written_index (armed_written_index),
+      .armed_written_old   (armed_written_old),
+      .descriptor_credit   (descriptor_credit[k]),
+      .record_credit       (record_credit[k]),
+      .clear_request       (clear_request[k]),
+      .clear_collective    (clear_collective),
+      .clear_sent          (clear_sent[k]),
+      .taken               (taken[k]),
+      .dropped             (dropped[k]),
+      .lane                (east_descriptors[k*DW +: DW])
     );
+  end
+
+  // The ingress looks the armed bits up a cycle after the transfer, so the
+  // write of the edge between is kept on the free-running clock for it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      armed_written <= 1'b0;
+    end else begin
+      armed_written <= armed_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    armed_written_index <= armed_index;
+    armed_written_old <= armed_old;
   end
 
   // clock gate of the record, table, histogram and export logic
@@ -136,7 +162,7 @@ module fct_top
   logic             export_busy;
   logic             command_pending;
 
-  assign gate_enable = reset | (fifo_busy != '0) | arbiter_busy | table_busy | export_busy | command_pending | (dropped != '0);
+  assign gate_enable = reset | (fifo_busy != '0) | arbiter_busy | table_busy | export_busy | command_pending | (taken != '0);
 
   fct_clock_gate u_clock_gate (
     .clk       (clk),
@@ -178,6 +204,7 @@ module fct_top
   logic                export_room;
   logic                walk_end;
   logic                walk_done;
+  logic                issue_open;
   logic                issue_record;
   logic [1:0]          issue_slice;
   logic [RECORD_W-1:0] issue_data;
@@ -192,6 +219,7 @@ module fct_top
     .export_room     (export_room),
     .command_pending (command_pending),
     .walk_end        (walk_end),
+    .issue_open      (issue_open),
     .issue_record    (issue_record),
     .issue_slice     (issue_slice),
     .issue_data      (issue_data),
@@ -215,6 +243,7 @@ module fct_top
   fct_top_table u_table (
     .clk             (gated_clk),
     .reset           (reset),
+    .issue_open      (issue_open),
     .issue_record    (issue_record),
     .issue_slice     (issue_slice),
     .issue_data      (issue_data),
@@ -227,6 +256,9 @@ module fct_top
     .command_result  (command_result),
     .dropped         (dropped),
     .armed           (armed),
+    .armed_write     (armed_write),
+    .armed_index     (armed_index),
+    .armed_old       (armed_old),
     .walk_done       (walk_done),
     .walk_end        (walk_end),
     .done_valid      (done_valid),
@@ -242,6 +274,7 @@ module fct_top
   fct_top_export u_export (
     .clk             (gated_clk),
     .reset           (reset),
+    .reset_sync_n    (core_reset_n),
     .reserve         (issue_record),
     .release_count   (export_release),
     .room            (export_room),

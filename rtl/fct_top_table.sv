@@ -13,6 +13,7 @@ module fct_top_table
   input  logic                  reset,
 
   // record issue
+  input  logic                  issue_open,
   input  logic                  issue_record,
   input  logic [1:0]            issue_slice,
   input  logic [RECORD_W-1:0]   issue_data,
@@ -28,6 +29,9 @@ module fct_top_table
 
   input  logic [LANES-1:0]      dropped,
   output logic [SLOTS-1:0]      armed,
+  output logic                  armed_write,
+  output logic [7:0]            armed_index,
+  output logic                  armed_old,
 
   output logic                  walk_done,
   output logic                  walk_end,
@@ -279,6 +283,10 @@ module fct_top_table
   assign flag_index = command_flag ? command_index : entry_record[7:0];
   assign flag_value = command_flag & (command_arm | (command_write & command_data[96]));
 
+  assign armed_write = flag_write;
+  assign armed_index = flag_index;
+  assign armed_old = armed[flag_index];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       armed <= '0;
@@ -291,18 +299,21 @@ module fct_top_table
   assign table_ce = walking | issue_record | command_collective | table_write;
   assign table_we = walking | table_write | (command_collective & ~command_read);
 
+  // The record address is selected by the issue window, which comes from
+  // registers, and not by issue_record, which waits for the FIFO heads. In an
+  // open window without a record the port is idle, because the window rules
+  // out a write-back and a command.
   always_comb begin
     table_address = command_index;
     table_wdata = command_image;
     if (walking) begin
       table_address = walk_address;
       table_wdata = '0;
+    end else if (issue_open) begin
+      table_address = issue_data[7:0];
     end else if (table_write) begin
       table_address = update_record[7:0];
       table_wdata = update_entry;
-    end
-    if (issue_record) begin
-      table_address = issue_data[7:0];
     end
   end
 
