@@ -21,6 +21,7 @@ module fct_top_arbiter
   input  logic                      walk_end,
 
   // issue
+  output logic                      issue_open,
   output logic                      issue_record,
   output logic [1:0]                issue_slice,
   output logic [RECORD_W-1:0]       issue_data,
@@ -32,28 +33,23 @@ module fct_top_arbiter
 
   logic [3:0]       history;
   logic [1:0]       last_slice;
-  logic [1:0]       pick;
+  logic [LANES-1:0] ahead [LANES];
+  logic [LANES-1:0] grant;
   logic             any_head;
   logic             slot_free;
   logic             drained;
-  logic [LANES-1:0] rotated;
   logic [3:0]       owed [LANES];
   logic [LANES-1:0] owing;
 
-  // round robin from the slice after the last one served
-  assign rotated = LANES'({head_valid, head_valid} >> (last_slice + 2'd1));
-
-  always_comb begin
-    pick = last_slice + 2'd1;
-    if (rotated[0]) begin
-      pick = last_slice + 2'd1;
-    end else if (rotated[1]) begin
-      pick = last_slice + 2'd2;
-    end else if (rotated[2]) begin
-      pick = last_slice + 2'd3;
-    end else if (rotated[3]) begin
-      pick = last_slice;
+  // Round robin from the slice after the last one served. The order masks
+  // come from last_slice alone and the grant is one-hot, so a record that
+  // bypasses an empty FIFO passes only an AND-OR on its way to the table.
+  for (genvar k = 0; k < LANES; k++) begin : g_grant
+    for (genvar j = 0; j < LANES; j++) begin : g_order
+      assign ahead[k][j] = (2'(j) - last_slice - 2'd1) < (2'(k) - last_slice - 2'd1);
     end
+
+    assign grant[k] = head_valid[k] & ((head_valid & ahead[k]) == '0);
   end
 
   assign any_head = head_valid != '0;
@@ -62,14 +58,20 @@ module fct_top_arbiter
   assign slot_free = ~history[0] & ~history[2];
   assign drained = history == 4'd0;
 
-  assign issue_record = any_head & slot_free & export_room & ~command_pending;
+  assign issue_open = slot_free & export_room & ~command_pending;
+  assign issue_record = any_head & issue_open;
   assign issue_command = command_pending & drained;
-  assign issue_slice = pick;
-  assign issue_data = head_records[pick*RECORD_W +: RECORD_W];
+  assign pop = grant & {LANES{issue_open}};
 
   always_comb begin
-    pop = '0;
-    pop[pick] = issue_record;
+    issue_slice = 2'd0;
+    issue_data = '0;
+    for (int k = 0; k < LANES; k++) begin
+      if (grant[k]) begin
+        issue_slice = issue_slice | 2'(k);
+        issue_data = issue_data | head_records[k*RECORD_W +: RECORD_W];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -79,7 +81,7 @@ module fct_top_arbiter
     end else begin
       history <= {history[2:0], issue_record};
       if (issue_record) begin
-        last_slice <= pick;
+        last_slice <= issue_slice;
       end
     end
   end
