@@ -202,6 +202,13 @@ back-to-back descriptors of one message.
 and returned its credits to the top. It is also low for a few cycles while the
 top sends a clear command to the slice (see Arming).
 
+Each port is registered as it enters the top, and the armed check and the
+credit count work on that register in the next cycle. While ``tready`` is high
+the top therefore keeps one credit back for a descriptor that may have been
+transferred at the last edge, so ``tready`` falls one edge earlier when the
+credits run low than it would with the check on the port side. A port still
+sustains one descriptor every two cycles with the slice's 8 credits.
+
 Armed check
 ~~~~~~~~~~~
 
@@ -371,7 +378,7 @@ We count latency from the rising edge at which the collective's last
 descriptor is transferred on its port to the rising edge that sets
 ``done_valid``. A bench that samples on rising edges sees ``done_valid`` high
 one edge later, so it must subtract that edge. The limit is 16 cycles from any
-port with no other traffic or APB access in flight. The design gives 14 or 15
+port with no other traffic or APB access in flight. The design gives 15 or 16
 cycles from ``desc3`` (the farthest slice), depending on the read phase of
 the slice, and fewer from the nearer ports.
 
@@ -427,8 +434,11 @@ message beat of the record that made the collective done, so bits [12:11] of
 the collective beat (the done event word's closing port) equal bits [65:64]
 of the message beat before it.
 
-The export FIFO holds 8 beats. The top takes a record only while the FIFO has
-room for the two beats that the record can push. While the FIFO is full, the
+The export FIFO holds 8 beats, six in a ring and two in the output stage
+that drives ``exp_*``. The top takes a record only while the FIFO has room for
+the two beats that the record can push. A beat taken at an edge counts as
+room from that edge on, as before, but ``exp_tready`` itself reaches only the
+output stage. While the FIFO is full, the
 top stops taking records, the slices then stop sending records and, once their
 queues are full, the ports hold ``tready`` low. No record, beat or descriptor
 is lost under backpressure, and done events stop with the records.
@@ -585,8 +595,8 @@ Resets
 
 A reset of ``clk`` alone (``rst_n`` low, ``presetn`` high):
 
-- ``descN_tready`` falls with ``rst_n``, and ``exp_tvalid`` and ``done_valid``
-  are 0 from the second rising edge of ``clk`` after ``rst_n`` falls until
+- ``descN_tready`` and ``exp_tvalid`` fall with ``rst_n``, and ``done_valid``
+  is 0 from the second rising edge of ``clk`` after ``rst_n`` falls until
   after the reset. Descriptors, records and export beats in flight are lost.
 - Every slot, the collective table (so every armed bit), both histograms, both
   counters and both shifts are cleared. The slices and the top restart their
@@ -686,21 +696,22 @@ descriptor on ``desc3`` at edge 0 that completes a message:
 =================================================================  =======
 Step                                                               Edge
 =================================================================  =======
-lane 0 register in ``u_slice3``                                    4
-slot read, behind at most 7 descriptors (the 8 credits) at one     20
+lane 0 register in ``u_slice3``                                    5
+slot read, behind at most 7 descriptors (the 8 credits) at one     21
 read every two cycles
-write-back and lane 0 output register                              23
-stations in slices 2, 1 and 0                                      24 to 26
-record taken by the top, behind at most three records of the       33
+write-back and lane 0 output register                              24
+stations in slices 2, 1 and 0                                      25 to 27
+record taken by the top, behind at most three records of the       34
 other slices
-record credit through the stations in slices 0, 1 and 2            34 to 36
-record credit counted in ``u_slice3`` (last own gate edge)         38
+record credit through the stations in slices 0, 1 and 2            35 to 37
+record credit counted in ``u_slice3`` (last own gate edge)         39
 =================================================================  =======
 
-The message beat of that record is on ``exp_tvalid`` from edge 37, or later
+The message beat of that record is on ``exp_tvalid`` from edge 38, or later
 when another beat is ahead of it, and every edge after the beat has the beat
-as its last event. The top's last edge before the beat is 36. That leaves 2
-cycles of the 40 to spare. Records that wait longer wait behind other beats,
+as its last event. The top's last edge before the beat is 37. That leaves 1
+cycle of the 40 to spare. The port register at the ingress added one edge to
+every step of this table. Records that wait longer wait behind other beats,
 behind a stalled export or behind a COMMAND, which are port events
 themselves.
 
@@ -858,9 +869,11 @@ Ingress and counters
      - ``meetings``, at the edges of a table write, of the disarm and the
        arm of a re-arm, and of a done event
    * - a clear command and descriptors on one port
-     - The port holds ``tready`` low while the clear waits. The clear enters
-       the lane behind every descriptor already accepted and uses a
-       descriptor credit. No descriptor is lost.
+     - The port holds ``tready`` low while the clear waits, for two edges
+       when the port is idle or its last descriptor is dropped, and for
+       three when a descriptor transferred at the edge before is still
+       forwarded. The clear enters the lane behind every descriptor already
+       accepted and uses a descriptor credit. No descriptor is lost.
      - ``apb``
 
 Record path

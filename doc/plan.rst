@@ -201,9 +201,15 @@ Each port has an ingress register that drives the port's eastbound lane into
 for its slice. ``descN_tready`` comes from a register and is ANDed with the
 synchronised reset, so it falls as soon as ``rst_n`` is asserted.
 
-The top keeps one armed bit per collective in 256 ``clk`` flops. The ingress
-looks up the collective on the port side of its register, so the check adds
-no latency. A descriptor whose collective is not armed is accepted, counted
+The top keeps one armed bit per collective in 256 ``clk`` flops. Each port is
+registered as it enters the top, so ``tvalid`` and ``tdata`` reach nothing but
+that register, and the armed lookup and the credit check run on it in the next
+cycle. The lookup undoes the armed write of the transfer edge, so a descriptor
+is still checked against the bit as it stood when it was transferred, and its
+drop still counts at the edge after the transfer. While ``tready`` is high one
+credit is kept back for a descriptor that may sit in the port register. A
+clear takes the lane only in a cycle where ``tready`` is low and no
+descriptor is forwarded. A descriptor whose collective is not armed is accepted, counted
 in the dropped-descriptor counter and not sent, and it uses no credit. This
 keeps late duplicates of a done collective out of the slots. The ingress also
 inserts the clear commands of an arm into the lane, each using a descriptor
@@ -213,7 +219,11 @@ Record FIFOs and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The westbound lanes from ``u_slice0`` end in four record FIFOs of 8 entries,
-bypassed when empty. The arbiter reads them round robin and takes at most one
+bypassed when empty. The arbiter reads them round robin with a one-hot grant
+whose order masks come from the last slice served, and the table address is
+selected by the issue window (slot free, export room, no command), which
+comes from registers. A record that bypasses an empty FIFO therefore passes
+only an AND-OR on its way to the table address. The arbiter and takes at most one
 record every two cycles, because each record is a read-modify-write of the
 collective table and of the message histogram. A record issued at edge t
 reads its entry at t, reads its message bin at t + 1 and writes it at t + 2,
@@ -249,8 +259,11 @@ only has to take one a cycle.
 Export
 ~~~~~~
 
-The export FIFO holds 8 beats of 128 bits and drives ``exp_*`` as an
-AXI4-Stream source. When it is full, record processing stops, so credits stop
+The export FIFO holds 8 beats of 128 bits, six in a ring and two in an output
+stage that drives ``exp_*`` as an AXI4-Stream source. The stage is filled by
+its occupancy at the start of the cycle and a taken beat returns its room
+through a popped flag, so ``exp_tready`` reaches only the stage's read index,
+its valid flags and that flag. When it is full, record processing stops, so credits stop
 and the ports hold ``tready`` low. Nothing is dropped.
 
 APB and the request handshake
@@ -717,23 +730,25 @@ in flight, the edges after its transfer are:
 ========================================  ========  ========
 Step                                      Best      Worst
 ========================================  ========  ========
-transfer into the ingress register        0         0
-stations in slices 0, 1 and 2             1 to 3    1 to 3
-lane 0 register in ``u_slice3``           4         4
-slot read R, queue bypassed               5         6
-merge stages 1 and 2                      6, 7      7, 8
-write-back, lane 0 output register        8         9
-stations in slices 2, 1 and 0             9 to 11   10 to 12
-collective table read (record issue)      12        13
-``done_valid`` register                   14        15
+transfer into the port register           0         0
+armed check, ingress lane register        1         1
+stations in slices 0, 1 and 2             2 to 4    2 to 4
+lane 0 register in ``u_slice3``           5         5
+slot read R, queue bypassed               6         7
+merge stages 1 and 2                      7, 8      8, 9
+write-back, lane 0 output register        9         10
+stations in slices 2, 1 and 0             10 to 12  11 to 13
+collective table read (record issue)      13        14
+``done_valid`` register                   15        16
 ========================================  ========  ========
 
-That is 14 or 15 cycles against the limit of 16, depending on the slice's read
+That is 15 or 16 cycles against the limit of 16, depending on the slice's read
 phase. The top has no fixed phase, so a record from an idle top issues in the
-cycle after it leaves ``u_slice0``. The armed check adds nothing, because it
-sits before the ingress register. The testbench's latency run measures 14 and
-15 cycles from ``desc3`` and reports 15 (``done_latency_cycles``), and each
-port nearer the top is two cycles shorter. The bus plan gives the table with
+cycle after it leaves ``u_slice0``, through the FIFO bypass with no register.
+The port register adds one cycle, and nothing else on this path may add one.
+The testbench's latency run (``signoff run signoff/fct_top.toml --only
+design,bench``, release 2.0 RTL) reports 16 (``done_latency_cycles``), and
+each port nearer the top is two cycles shorter. The bus plan gives the table with
 the RTL's register names. Any register added to this path needs a new table.
 
 Record rate
@@ -757,10 +772,13 @@ one record every two cycles.
 Queue depth and the credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For ``u_slice3`` a credit used at the ingress at edge 0 returns as follows:
-lane 0 register at 4, read at 5 or 6 (the queue entry is freed), credit
-register at 6 or 7, stations at 7 to 9 or 8 to 10, the top's counter at 10 or
-11 and ``tready`` at 11 or 12. A loop of 12 cycles at one descriptor every two
+For ``u_slice3`` a descriptor transferred at edge 0 uses its credit at the
+ingress at edge 1, and the credit returns as follows: lane 0 register at 5,
+read at 6 or 7 (the queue entry is freed), credit register at 7 or 8,
+stations at 8 to 10 or 9 to 11, the top's counter at 11 or 12 and ``tready``
+at 12 or 13. The credit kept back for the port register takes one more. The
+testbench's workload run still measures 563.06 M/s for the slowest slice. A
+loop of 12 cycles at one descriptor every two
 cycles needs 6 credits in flight. The queue holds 8, which leaves 2 for the
 clear steps and the slice's read phase. The record loop from ``u_slice3`` is
 one cycle shorter, about 11 cycles, so at one record every two cycles the 8
