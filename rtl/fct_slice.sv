@@ -50,6 +50,8 @@ module fct_slice
   logic [7:0]           op_collective;
   logic [GRANULE_W-1:0] op_offset;
   logic [GRANULE_W-1:0] op_length;
+  logic [GRANULE_W-1:0] op_end;
+  logic [GRANULE_W-1:0] op_span_length;
   logic [GRANULE_W-1:0] op_message_length;
   logic [STAMP_W-1:0]   op_stamp;
   logic                 old_empty;
@@ -172,6 +174,8 @@ module fct_slice
     .op_collective     (op_collective),
     .op_offset         (op_offset),
     .op_length         (op_length),
+    .op_end            (op_end),
+    .op_span_length    (op_span_length),
     .op_message_length (op_message_length),
     .op_stamp          (op_stamp),
     .old_empty         (old_empty),
@@ -193,6 +197,8 @@ module fct_slice
     .forward           (op_forward),
     .op_offset         (op_offset),
     .op_length         (op_length),
+    .op_end            (op_end),
+    .op_span_length    (op_span_length),
     .op_message_length (op_message_length),
     .old_empty         (old_empty),
     .old_complete      (old_complete),

@@ -1,8 +1,10 @@
 // Interval merge, in two stages between the SRAM read and the write-back.
 // The first stage compares the packet with every interval, read or forwarded,
-// and takes their lengths. The second coalesces the intervals that the packet
-// overlaps or touches, enters or updates overflow mode and decides completion.
-// The write-back stage writes a completed slot as a bare complete marker.
+// and takes their lengths, with prefix trees for every compare and subtraction
+// so that it fits behind the SRAM's clock-to-q. The second coalesces the
+// intervals that the packet overlaps or touches, enters or updates overflow
+// mode and decides completion. The write-back stage writes a completed slot as
+// a bare complete marker.
 module fct_slice_merge
   import fct_pkg::*;
 (
@@ -13,6 +15,8 @@ module fct_slice_merge
   input  logic                 forward,
   input  logic [GRANULE_W-1:0] op_offset,
   input  logic [GRANULE_W-1:0] op_length,
+  input  logic [GRANULE_W-1:0] op_end,
+  input  logic [GRANULE_W-1:0] op_span_length,
   input  logic [GRANULE_W-1:0] op_message_length,
   output logic                 old_empty,
   output logic                 old_complete,
@@ -35,7 +39,7 @@ module fct_slice_merge
   localparam int USED_W = INTERVALS * ENTRY_W;
   localparam int LAST = INTERVALS - 1;
   localparam int COUNT_W = $clog2(INTERVALS + 1);
-  localparam int TOTAL_W = GRANULE_W + $clog2(INTERVALS + 2);
+  localparam int BALANCE_W = GRANULE_W + $clog2(INTERVALS + 2) + 1;
 
   // An entry holds start in its low half and end in its high half, and
   // reads as empty while its end is 0. Overflow mode puts 0xFFFF in the last
@@ -46,13 +50,41 @@ module fct_slice_merge
 
   typedef logic [GRANULE_W-1:0] granule_t;
 
+  // Carries of a - b, taken as a + ~b + 1, from a Kogge-Stone tree. Element k
+  // is the carry into bit k, and the top one is set when a >= b. A compare
+  // keeps only the top carry, which leaves a binary tree of four levels.
+  function automatic logic [GRANULE_W:0] subtract_carries(input granule_t a, input granule_t b);
+    granule_t generates;
+    granule_t propagates;
+    generates = a & ~b;
+    propagates = a | ~b;
+    for (int distance = 1; distance < GRANULE_W; distance = distance * 2) begin
+      for (int k = GRANULE_W - 1; k >= distance; k--) begin
+        generates[k] = generates[k] | (propagates[k] & generates[k-distance]);
+        propagates[k] = propagates[k] & propagates[k-distance];
+      end
+    end
+    return {generates | propagates, 1'b1};
+  endfunction
+
+  function automatic logic less_than(input granule_t a, input granule_t b);
+    logic [GRANULE_W:0] carries;
+    carries = subtract_carries(a, b);
+    return !carries[GRANULE_W];
+  endfunction
+
+  function automatic granule_t difference(input granule_t a, input granule_t b);
+    logic [GRANULE_W:0] carries;
+    carries = subtract_carries(a, b);
+    return a ^ ~b ^ carries[GRANULE_W-1:0];
+  endfunction
+
   // read stage
   logic [STATE_W-1:0] old_state;
   granule_t           old_start [INTERVALS];
   granule_t           old_end [INTERVALS];
-  logic [GRANULE_W:0] packet_sum;
-  granule_t           packet_end;
-  granule_t           packet_length;
+  granule_t           read_length [INTERVALS];
+  granule_t           forward_length [INTERVALS];
   logic               old_overflow;
   logic               old_is_complete;
 
@@ -70,7 +102,7 @@ module fct_slice_merge
   granule_t             offset;
   granule_t             span_end;
   granule_t             span_length;
-  granule_t             message_length;
+  logic [GRANULE_W:0]   excess;
   logic                 offset_zero;
   logic                 span_covers;
 
@@ -96,7 +128,7 @@ module fct_slice_merge
   logic [GRANULE_W:0]   count_sum;
   granule_t             count_next;
   logic [USED_W-1:0]    counted;
-  logic [TOTAL_W-1:0]   total;
+  logic [BALANCE_W-1:0] balance;
   logic                 complete_coalesced;
   logic                 complete_merge;
   logic                 complete_new;
@@ -105,15 +137,18 @@ module fct_slice_merge
   // write-back stage register
   logic [USED_W-1:0] state_entries;
 
-  // read stage, the packet end is clipped to the granule range
+  // read stage
   assign old_state = forward ? write_entries : read_entries;
-  assign packet_sum = {1'b0, op_offset} + {1'b0, op_length};
-  assign packet_end = packet_sum[GRANULE_W] ? '1 : packet_sum[GRANULE_W-1:0];
-  assign packet_length = packet_end - op_offset;
 
+  // The lengths are the deepest logic behind the SRAM, so they are taken from
+  // the SRAM data and from the forwarded state side by side, and the bypass
+  // selects afterwards. A forwarded complete slot has only zero lengths, so
+  // the forwarded side starts from the stage 2 register ahead of the marker.
   for (genvar k = 0; k < INTERVALS; k++) begin : g_read
     assign old_start[k] = old_state[k*ENTRY_W +: GRANULE_W];
     assign old_end[k] = old_state[k*ENTRY_W+GRANULE_W +: GRANULE_W];
+    assign read_length[k] = difference(read_entries[k*ENTRY_W+GRANULE_W +: GRANULE_W], read_entries[k*ENTRY_W +: GRANULE_W]);
+    assign forward_length[k] = complete ? '0 : difference(state_entries[k*ENTRY_W+GRANULE_W +: GRANULE_W], state_entries[k*ENTRY_W +: GRANULE_W]);
   end
 
   assign old_overflow = (old_start[LAST] == OVERFLOW_MARK);
@@ -123,12 +158,12 @@ module fct_slice_merge
     entries <= old_state[USED_W-1:0];
     for (int k = 0; k < INTERVALS; k++) begin
       valid[k] <= (old_end[k] != '0);
-      end_below[k] <= (old_end[k] < op_offset);
-      start_above[k] <= (old_start[k] > packet_end);
-      start_within[k] <= (old_start[k] <= op_offset);
-      end_within[k] <= (old_end[k] >= packet_end);
-      end_covers[k] <= (old_end[k] >= op_message_length);
-      lengths[k] <= old_end[k] - old_start[k];
+      end_below[k] <= less_than(old_end[k], op_offset);
+      start_above[k] <= less_than(op_end, old_start[k]);
+      start_within[k] <= !less_than(op_offset, old_start[k]);
+      end_within[k] <= !less_than(old_end[k], op_end);
+      end_covers[k] <= !less_than(old_end[k], op_message_length);
+      lengths[k] <= forward ? forward_length[k] : read_length[k];
     end
     if (old_overflow) begin
       lengths[LAST] <= old_end[LAST];
@@ -138,11 +173,11 @@ module fct_slice_merge
     old_complete <= old_is_complete;
     old_empty <= (old_end[0] == '0) && !old_is_complete;
     offset <= op_offset;
-    span_end <= packet_end;
-    span_length <= packet_length;
-    message_length <= op_message_length;
+    span_end <= op_end;
+    span_length <= op_span_length;
+    excess <= {less_than(op_span_length, op_message_length), difference(op_span_length, op_message_length)};
     offset_zero <= (op_offset == '0);
-    span_covers <= (packet_end >= op_message_length);
+    span_covers <= !less_than(op_end, op_message_length);
     span_empty <= (op_length == '0) || (op_offset == '1);
   end
 
@@ -227,11 +262,13 @@ module fct_slice_merge
     counted[LAST*ENTRY_W +: ENTRY_W] = {count_next, OVERFLOW_MARK};
   end
 
-  // granules held by the kept intervals and the count
+  // Granules held by the kept intervals and the count, less those still
+  // missing. The packet length less the message length comes from the first
+  // stage, so only the sign of this sum decides completion.
   always_comb begin
-    total = TOTAL_W'(span_length);
+    balance = BALANCE_W'(signed'(excess));
     for (int k = 0; k < INTERVALS; k++) begin
-      total = total + TOTAL_W'(lengths[k]);
+      balance = balance + BALANCE_W'(lengths[k]);
     end
   end
 
@@ -239,7 +276,7 @@ module fct_slice_merge
   assign complete_coalesced = insert_here[0]
                             ? ((offset_zero | (touch[0] & start_zero)) & (span_covers | |(last_touch & end_covers)))
                             : (start_zero & end_covers[0]);
-  assign complete_merge = !duplicate & (overflow_added ? (total >= TOTAL_W'(message_length)) : complete_coalesced);
+  assign complete_merge = !duplicate & (overflow_added ? !balance[BALANCE_W-1] : complete_coalesced);
   assign complete_new = offset_zero & span_covers;
 
   always_comb begin

@@ -29,6 +29,8 @@ module fct_slice_slot_control
   output logic [7:0]                      op_collective,
   output logic [GRANULE_W-1:0]            op_offset,
   output logic [GRANULE_W-1:0]            op_length,
+  output logic [GRANULE_W-1:0]            op_end,
+  output logic [GRANULE_W-1:0]            op_span_length,
   output logic [GRANULE_W-1:0]            op_message_length,
   output logic [STAMP_W-1:0]              op_stamp,
 
@@ -53,17 +55,22 @@ module fct_slice_slot_control
 
   localparam int ROOM_W = SLICE_RECORD_COUNT_W + 1;
 
-  logic [SLOT_W-1:0] head_slot;
-  logic [7:0]        head_collective;
-  logic              read_turn;
-  logic              room;
-  logic              descriptor_ready;
-  logic              clear_start;
-  logic              clear_last;
-  logic              clear_step;
-  logic              issue_descriptor;
-  logic              issue;
-  logic [SLOT_W-1:0] issue_slot;
+  logic [SLOT_W-1:0]    head_slot;
+  logic [7:0]           head_collective;
+  logic [GRANULE_W-1:0] head_offset;
+  logic [GRANULE_W-1:0] head_length;
+  logic [GRANULE_W:0]   head_sum;
+  logic [GRANULE_W-1:0] head_end;
+  logic [GRANULE_W-1:0] head_span_length;
+  logic                 read_turn;
+  logic                 room;
+  logic                 descriptor_ready;
+  logic                 clear_start;
+  logic                 clear_last;
+  logic                 clear_step;
+  logic                 issue_descriptor;
+  logic                 issue;
+  logic [SLOT_W-1:0]    issue_slot;
 
   logic              clear_busy;
   logic [7:0]        clear_collective;
@@ -85,6 +92,15 @@ module fct_slice_slot_control
   // descriptor fields
   assign head_slot = head_desc[7:0];
   assign head_collective = head_desc[15:8];
+  assign head_offset = head_desc[31:16];
+  assign head_length = head_desc[47:32];
+
+  // The packet end and length are registered with the descriptor, because the
+  // first merge stage has no time for an adder ahead of its compares. The end
+  // is clipped to 0xFFFF, and a clipped packet is then ~offset long.
+  assign head_sum = {1'b0, head_offset} + {1'b0, head_length};
+  assign head_end = head_sum[GRANULE_W] ? '1 : head_sum[GRANULE_W-1:0];
+  assign head_span_length = head_sum[GRANULE_W] ? ~head_offset : head_length;
 
   // read phase
   always_ff @(posedge clk) begin
@@ -146,8 +162,10 @@ module fct_slice_slot_control
     if (issue) begin
       op_forward <= merge_valid && (merge_slot == issue_slot);
       op_collective <= clear_step ? clear_collective : head_collective;
-      op_offset <= head_desc[31:16];
-      op_length <= head_desc[47:32];
+      op_offset <= head_offset;
+      op_length <= head_length;
+      op_end <= head_end;
+      op_span_length <= head_span_length;
       op_message_length <= head_desc[63:48];
       op_stamp <= head_desc[95:64];
       read_clear <= clear_step;
