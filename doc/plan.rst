@@ -99,7 +99,8 @@ operation every two cycles never collides with another on the SRAM port.
 ================  =========================================================
 Edge              Step
 ================  =========================================================
-R                 read the slot (address from the queue head or the bypass)
+R                 read the slot (address from the queue head or the bypass),
+                  register the descriptor with its packet end and length
 R + 1             merge stage 1: compare the packet with every interval
 R + 2             merge stage 2: new intervals, counts, completion known
 R + 3             write back, record to the lane 0 output register
@@ -110,6 +111,31 @@ slot matches, stage 1 takes the slot state from stage 2 of the operation
 ahead instead. That is the only bypass, because every older write has landed
 by R + 2. The slot compare is registered, so the bypass select is ready early
 in the read stage.
+
+Stage 1 is the longest single-cycle path of the slice, because it starts
+behind the SRAM's clock-to-q. At SS the interval SRAM takes about 240 ps (its
+view carries a 10% derate), and its clock tap launches about 48 ps after the
+clock of the registers that capture stage 1. With the 28 ps setup uncertainty
+and about 30 ps of register setup, about 540 ps of the 888 ps cycle remain for
+the bypass select, the compares and the lengths. Ripple carries took about
+580 ps for a 16-bit length alone, so stage 1 is built as follows:
+
+* The packet end (offset plus length, clipped to 0xFFFF) and the span length
+  are computed at issue and registered with the descriptor at R, so no adder
+  sits ahead of the compares.
+* Every compare with an interval end and every interval length uses a
+  four-level prefix (Kogge-Stone) carry tree instead of a ripple carry.
+* The lengths, the deepest logic, are taken from the SRAM data and from the
+  forwarded state side by side, and the bypass selects afterwards. The
+  compares take the selected state, since a compare tree has room for the
+  select.
+* Stage 1 also registers the span length less the message length. Stage 2
+  then decides completion in overflow mode from the sign of that difference
+  plus the kept lengths, with no compare after the sum.
+
+For example, the sign-off timing of the routed slice at 888 ps (SS, the
+``parasitics,slack`` run on commit 498e667) gives the worst stage 1 end
++73 ps of slack, against +31 ps for the same flow with ripple logic.
 
 Interval merge
 ~~~~~~~~~~~~~~
