@@ -52,12 +52,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 #   ingress: the top's ingress register (the armed lookup lies before it),
 #   then the top region and a channel into the west lanes of u_slice0
 #
-# With P = 941 and U = 28 ps, an input budget I leaves the slice P - U - I
+# With P = 888 and U = 28 ps, an input budget I leaves the slice P - U - I
 # behind its input pins, and an output budget O leaves it P - U - O ahead of
 # its output pins. A hop between two slices that each just meet their budgets
 # closes when
 #
-#   I + O >= P - U + channel + skew = 941 - 28 + 20 + 40 = 973 ps
+#   I + O >= P - U + channel + skew = 888 - 28 + 20 + 40 = 920 ps
 #
 # with 20 ps for the channel and its via stacks, and 40 ps for the clock skew
 # between two slices (the top's tree and 5% OCV on its unshared branches).
@@ -69,9 +69,14 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 # register's clock-to-output (75 ps at SS) and at most about 100 um to the
 # edge, about 200 ps with the derate.
 #
-#   I = 440  leaves 473 ps inside for the 330 ps input path
-#   O = 660  leaves 253 ps inside for the 200 ps output path
-#   I + O = 1100 >= 973, so a hop keeps 127 ps beyond both budgets
+#   I = 440  leaves 420 ps inside for the 330 ps input path
+#   O = 660  leaves 200 ps inside for the 200 ps output path
+#   I + O = 1100 >= 920, so a hop keeps 180 ps beyond both budgets
+#
+# The budgets are those of the 941 ps clock. The outputs leave the registers inside with the
+# least room, and the trial at 888 ps met them with 38 ps at placement
+# (runs/2026-12-24-trial-888.rst), so the 53 ps that the period lost is taken from the hop's
+# spare time and from the inside of the inputs.
 #
 # The ingress path then has I - 40 = 400 ps from the clock at the top's
 # ingress register to the pin of u_slice0, for about 240 um at most. The

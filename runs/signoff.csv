@@ -40,24 +40,3 @@ fct_top,setup_slack_ns,0.013655
 fct_top,synth_cells,19456
 fct_top,timed_endpoints,23788
 fct_top,wire_length_um,266428
-fct_top_eco,bench_done_latency_cycles,15
-fct_top_eco,bench_idle_end_ns,10537.3
-fct_top_eco,bench_idle_start_ns,9125.8
-fct_top_eco,bench_short_rate_mps,132.2
-fct_top_eco,bench_short_total_rate_mps,530.5
-fct_top_eco,bench_slice_rate_mps,531.35
-fct_top_eco,bench_workload_end_ns,9043
-fct_top_eco,bench_workload_start_ns,5659.2
-fct_top_eco,cell_area_um2,3556.28
-fct_top_eco,core_area_um2,65595.1
-fct_top_eco,die_area_um2,66880.4
-fct_top_eco,excepted_endpoints,1180
-fct_top_eco,exceptions,10
-fct_top_eco,hold_slack_ns,0.011312
-fct_top_eco,max_delays_ns,10.941
-fct_top_eco,period_ns,0.941
-fct_top_eco,power_mw,68.6458
-fct_top_eco,setup_slack_ns,0.013556
-fct_top_eco,synth_cells,19457
-fct_top_eco,timed_endpoints,23788
-fct_top_eco,wire_length_um,266758

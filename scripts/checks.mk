@@ -96,7 +96,7 @@ four-state-top-rtl four-state-slice-rtl check-four-state-case gates-slice-synth 
 .PHONY: checks checks-views check-flat-timing check-targets check-idle-ratio check-ir check-cases
 
 checks: check-flat-timing check-targets check-scan check-four-state check-gates check-idle-ratio check-ir \
-  top-bus-report check-bus-cases check-spares check-spare-cases
+  top-bus-report check-bus-cases check-spares check-spare-cases report-power-levels check-power-case
 
 # Spare cells and the metal revision of each routed level, from its DEF (scripts/report_spares.tcl):
 # at least 1% of the standard cells, at most 3% of their area, every kind within 30 um of each
@@ -244,19 +244,31 @@ check-idle-ratio: $(CHECK_VIEWS) $(PIN_SAIF) $(ACTIVITY_DIR)/windows.txt
 	grep '^FIGURE\|^PASS\|^FAIL' $(POWER_DIR)/idle_ratio.log; \
 	grep -q '^PASS idle ratio' $(POWER_DIR)/idle_ratio.log
 
-# Standard-cell power of each level in the sustained window, and the hold buffers' share: a
-# report for the run records, not a check of a limit
-.PHONY: report-power-levels
+# Standard-cell power of each level in the sustained window, and the hold buffers' share. The
+# top's own cells are held to TOP_POWER_LIMIT_MW, the grade's 7.20 mW (release 1.3's 6.60 mW
+# at 941 ps scaled to 888 ps, with room for the grade's new registers).
+TOP_POWER_LIMIT_MW ?= 7.20
+.PHONY: report-power-levels check-power-case
 report-power-levels: $(CHECK_VIEWS) $(ACTIVITY_DIR)/workload.pins.saif
 	@mkdir -p $(POWER_DIR)
 	@cd $(PROJECT_DIR) && POWER_FIGURES=$(POWER_DIR)/levels.figures POWER_LIBERTY="$(call check_liberty,TT)" \
 	  SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_SPEF=$(VIEWS_DIR)/fct_slice.spef \
 	  TOP_SPEF=$(VIEWS_DIR)/fct_top.spef POWER_SDC=constraints/fct_top.func.sdc \
 	  WORKLOAD_SAIF=$(ACTIVITY_DIR)/workload.pins.saif SAIF_SCOPE=$(ACTIVITY_SAIF_SCOPE) \
+	  TOP_POWER_LIMIT_MW=$(TOP_POWER_LIMIT_MW) \
 	  timeout 1800 $(STA) -no_init -no_splash -exit $(CHECKS_MK_DIR)/power_levels.tcl 2>&1 \
 	  | grep -v '^Warning 1212' > $(POWER_DIR)/levels.log; \
-	grep '^FIGURE\|^FAIL' $(POWER_DIR)/levels.log; \
+	grep '^FIGURE\|^PASS\|^FAIL' $(POWER_DIR)/levels.log; \
 	grep -q '^POWER LEVELS DONE' $(POWER_DIR)/levels.log
+
+# bad input: a limit of 1 mW must fail on the top's power
+check-power-case:
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) report-power-levels TOP_POWER_LIMIT_MW=1.0 \
+	    POWER_DIR=$(POWER_DIR)/case > /dev/null 2>&1; then \
+	  echo "power_limit_low: the power check passed a bad input"; exit 1; \
+	elif grep -q '^FAIL top power' $(POWER_DIR)/case/levels.log; then \
+	  echo "power_limit_low: failed as planned"; grep '^FAIL' $(POWER_DIR)/case/levels.log; \
+	else echo "power_limit_low: failed for another reason"; tail -n 5 $(POWER_DIR)/case/levels.log; exit 1; fi
 
 # Static drop per rail: the slice on its own grid, then the top with the slices' powers
 IR_DIR := $(CHECKS_DIR)/ir

@@ -117,4 +117,13 @@ if { abs($sum - $report_cells) > 0.001 * $report_cells } {
     [expr { $sum * 1e3 }] [expr { $report_cells * 1e3 }]]
   exit 1
 }
+# the top's own cells against the limit of the grade (TOP_POWER_LIMIT_MW)
+if { [info exists ::env(TOP_POWER_LIMIT_MW)] && $::env(TOP_POWER_LIMIT_MW) ne "" } {
+  set top_mw [expr { $power(top.cells) * 1e3 }]
+  if { $top_mw > $::env(TOP_POWER_LIMIT_MW) } {
+    puts [format "FAIL top power: %.3f mW of standard cells in the workload, limit %s mW" $top_mw $::env(TOP_POWER_LIMIT_MW)]
+    exit 1
+  }
+  puts [format "PASS top power: %.3f mW of standard cells in the workload, limit %s mW" $top_mw $::env(TOP_POWER_LIMIT_MW)]
+}
 puts "POWER LEVELS DONE"

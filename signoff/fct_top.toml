@@ -80,6 +80,12 @@ name = "presetn"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# The grade's ceiling on the top's own standard cells, routed, without taps and fill: release
+# 1.4.2's 3,556.3 um2 and room for the descriptor port registers and the export output stage
+[[goal]]
+figure = "cell_area_um2"
+max = 3900
+
 # crossings
 [[crossing]]
 scheme = "reset"

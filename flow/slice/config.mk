@@ -53,15 +53,16 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # floorplan
-# The core is sized from the routed slice's content (doc/plan.rst, "Outline"): the
-# synthesized cells grow by 20.4% to routing (1,936.9 um2 routed for 1,609.0 synthesized, in
-# runs/2026-12-23-hold.rst) and taps take 0.45% of the core. The sizing aims 0.3 points under
-# the 53% target, for the spread of hold and timing repair from run to run. 133.11 um (493
-# rows) keeps the slice's aspect, and the top a 3:1 strip.
-export SLICE_CORE_HEIGHT = 133.11
+# The core is sized from the routed slice's content (doc/plan.rst, "Outline"): at 888 ps the
+# synthesized cells grow by 25.8% to routing (2,270.1 um2 routed for 1,804.3 synthesized, in
+# runs/2026-12-24-release-2.0.rst) and taps take 0.45% of the core. The sizing aims 0.3 points
+# under the 53% target, for the spread of hold and timing repair from run to run. The height
+# is the least on the row grid at which the top region, in a 3:1 strip around four slices,
+# holds its synthesized content at 53% or less: 507 rows, 136.89 um (52.0%; 506 rows give 53.2%).
+export SLICE_CORE_HEIGHT = 136.89
 export UTILIZATION_TARGET = 53
 export UTILIZATION_SIZING = 52.7
-export SLICE_CELL_GROWTH = 20.4
+export SLICE_CELL_GROWTH = 25.8
 export SLICE_TAP_SHARE = 0.45
 export MACRO_PIN_HALO_MASTERS = fakeram*
 export MACRO_PIN_HALO = 6.0
@@ -70,10 +71,10 @@ export MACRO_ROWS_HALO_Y = 2.0
 # intent, also held by the floorplan check: macro, orientation, side its pins face
 export MACRO_PLAN = *u_interval_ram0* MY east *u_interval_ram1* R0 west *u_stamp_ram* R0 west
 export PIN_SIDES = desc_in* west rec_out* west desc_out* east rec_in* east clk south rst_n south scan_* south
-# The floorplan check expects the placed cells to grow by this much to routing (1,896.6 um2
-# placed, 1,936.9 um2 routed in runs/2026-12-23-hold.rst), and fails a placed slice that
-# would then route above the target.
-export UTILIZATION_ROUTE_GROWTH = 2.1
+# The floorplan check expects the placed cells to grow by this much to routing (2,168.0 um2
+# placed, 2,270.1 um2 routed at 888 ps, runs/2026-12-24-release-2.0.rst), and fails a placed
+# slice that would then route above the target.
+export UTILIZATION_ROUTE_GROWTH = 4.7
 export PRE_FLOORPLAN_TCL = $(SLICE_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(SLICE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
