@@ -92,13 +92,6 @@ module fct_top
   logic [DESC_W-1:0]   tdata [LANES];
   logic [LANES-1:0]    tready;
   logic [SLOTS-1:0]    armed;
-  logic                armed_write;
-  logic [7:0]          armed_index;
-  logic                armed_old;
-  logic                armed_written;
-  logic [7:0]          armed_written_index;
-  logic                armed_written_old;
-  logic [LANES-1:0]    taken;
   logic [LANES-1:0]    record_credit;
   logic [LANES-1:0]    clear_request;
   logic [7:0]          clear_collective;
@@ -117,40 +110,21 @@ module fct_top
 
   for (genvar k = 0; k < LANES; k++) begin : g_ingress
     fct_top_ingress u_ingress (
-      .clk                 (clk),
-      .reset               (reset),
-      .reset_sync_n        (core_reset_n),
-      .tvalid              (tvalid[k]),
-      .tdata               (tdata[k]),
-      .tready              (tready[k]),
-      .armed               (armed),
-      .armed_written       (armed_written),
-      .armed_written_index (armed_written_index),
-      .armed_written_old   (armed_written_old),
-      .descriptor_credit   (descriptor_credit[k]),
-      .record_credit       (record_credit[k]),
-      .clear_request       (clear_request[k]),
-      .clear_collective    (clear_collective),
-      .clear_sent          (clear_sent[k]),
-      .taken               (taken[k]),
-      .dropped             (dropped[k]),
-      .lane                (east_descriptors[k*DW +: DW])
+      .clk               (clk),
+      .reset             (reset),
+      .reset_sync_n      (core_reset_n),
+      .tvalid            (tvalid[k]),
+      .tdata             (tdata[k]),
+      .tready            (tready[k]),
+      .armed             (armed),
+      .descriptor_credit (descriptor_credit[k]),
+      .record_credit     (record_credit[k]),
+      .clear_request     (clear_request[k]),
+      .clear_collective  (clear_collective),
+      .clear_sent        (clear_sent[k]),
+      .dropped           (dropped[k]),
+      .lane              (east_descriptors[k*DW +: DW])
     );
-  end
-
-  // The ingress looks the armed bits up a cycle after the transfer, so the
-  // write of the edge between is kept on the free-running clock for it.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      armed_written <= 1'b0;
-    end else begin
-      armed_written <= armed_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    armed_written_index <= armed_index;
-    armed_written_old <= armed_old;
   end
 
   // clock gate of the record, table, histogram and export logic
@@ -162,7 +136,7 @@ module fct_top
   logic             export_busy;
   logic             command_pending;
 
-  assign gate_enable = reset | (fifo_busy != '0) | arbiter_busy | table_busy | export_busy | command_pending | (taken != '0);
+  assign gate_enable = reset | (fifo_busy != '0) | arbiter_busy | table_busy | export_busy | command_pending | (dropped != '0);
 
   fct_clock_gate u_clock_gate (
     .clk       (clk),
@@ -256,9 +230,6 @@ module fct_top
     .command_result  (command_result),
     .dropped         (dropped),
     .armed           (armed),
-    .armed_write     (armed_write),
-    .armed_index     (armed_index),
-    .armed_old       (armed_old),
     .walk_done       (walk_done),
     .walk_end        (walk_end),
     .done_valid      (done_valid),

@@ -1,10 +1,8 @@
 // Descriptor ingress of one port.
-// The port is registered first, and the armed lookup and credit check work on
-// that copy in the next cycle, with the armed bit as it stood at the transfer.
-// tready is granted only while a credit is left for the descriptor that may
-// still sit in the port register. A descriptor of an unarmed collective is
-// dropped without using a credit, and a clear command takes the lane only
-// when tready is low and no descriptor is forwarded in that cycle.
+// The port register drives the slice lane directly, so the armed lookup and
+// the credit check sit on the input side. A descriptor of an unarmed
+// collective is taken and dropped without using a credit. A clear command
+// from the arming logic takes the lane in a cycle where tready is held low.
 module fct_top_ingress
   import fct_pkg::*;
 (
@@ -17,11 +15,8 @@ module fct_top_ingress
   input  logic [DESC_W-1:0]      tdata,
   output logic                   tready,
 
-  // armed bits, indexed by collective, and the write of the last edge
+  // armed bits, indexed by collective
   input  logic [SLOTS-1:0]       armed,
-  input  logic                   armed_written,
-  input  logic [7:0]             armed_written_index,
-  input  logic                   armed_written_old,
 
   // credits
   input  logic                   descriptor_credit,
@@ -32,17 +27,17 @@ module fct_top_ingress
   input  logic [7:0]             clear_collective,
   output logic                   clear_sent,
 
-  output logic                   taken,
   output logic                   dropped,
   output logic [DESC_LANE_W-1:0] lane
 );
 
   logic              ready;
-  logic              accepted;
-  logic [DESC_W-1:0] port_data;
-  logic [7:0]        collective;
   logic [3:0]        credits;
+  logic [3:0]        credits_returned;
   logic [3:0]        credits_next;
+  logic              ready_if_used;
+  logic              ready_if_idle;
+  logic              accept;
   logic              armed_hit;
   logic              forward;
   logic              clear_send;
@@ -51,34 +46,26 @@ module fct_top_ingress
   logic              lane_clear;
   logic              lane_credit;
   logic [DESC_W-1:0] lane_data;
+  logic              drop;
 
-  // port register
+  // transfer and armed lookup
   assign tready = ready & reset_sync_n;
+  assign accept = tvalid & tready;
+  assign armed_hit = armed[tdata[15:8]];
+  assign forward = accept & armed_hit;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      accepted <= 1'b0;
-    end else begin
-      accepted <= tvalid & tready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    port_data <= tdata;
-  end
-
-  // armed lookup, undoing a write at the transfer edge
-  assign collective = port_data[15:8];
-  assign armed_hit = (armed_written & (armed_written_index == collective)) ? armed_written_old : armed[collective];
-  assign forward = accepted & armed_hit;
-
-  // clears go out only while the port is stopped and the lane is free
-  assign clear_send = clear_request & ~ready & ~forward & (credits != 4'd0);
+  // clears go out only while tready is held low
+  assign clear_send = clear_request & ~ready & (credits != 4'd0);
   assign clear_sent = clear_send;
 
   // descriptor credits
   assign used = forward | clear_send;
-  assign credits_next = credits + {3'd0, descriptor_credit} - {3'd0, used};
+  assign credits_returned = credits + {3'd0, descriptor_credit};
+  assign credits_next = credits_returned - {3'd0, used};
+
+  // the late armed lookup only picks between two early results
+  assign ready_if_used = credits_returned > 4'd1;
+  assign ready_if_idle = credits_returned != 4'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -86,9 +73,7 @@ module fct_top_ingress
       ready <= 1'b0;
     end else begin
       credits <= credits_next;
-      // A descriptor taken in this cycle is looked up only in the next one,
-      // so while tready is up one more credit is kept back for it.
-      ready <= ~clear_request & (credits_next > {3'd0, ready});
+      ready <= ~clear_request & (used ? ready_if_used : ready_if_idle);
     end
   end
 
@@ -98,26 +83,25 @@ module fct_top_ingress
       lane_valid <= 1'b0;
       lane_clear <= 1'b0;
       lane_credit <= 1'b0;
+      drop <= 1'b0;
     end else begin
       lane_valid <= used;
       lane_clear <= clear_send;
       lane_credit <= record_credit;
+      drop <= accept & ~armed_hit;
     end
   end
 
   // a clear carries only its collective
   always_ff @(posedge clk) begin
-    if (accepted) begin
-      lane_data <= port_data;
+    if (accept) begin
+      lane_data <= tdata;
     end else if (clear_send) begin
       lane_data <= {{(DESC_W-16){1'b0}}, clear_collective, 8'd0};
     end
   end
 
-  // Drops go to the counter unregistered, so they count at the same edge
-  // after the transfer as when the lookup sat before the port register.
-  assign taken = accepted;
-  assign dropped = accepted & ~armed_hit;
+  assign dropped = drop;
   assign lane = {lane_credit, lane_clear, lane_data, lane_valid};
 
 endmodule

@@ -29,9 +29,6 @@ module fct_top_table
 
   input  logic [LANES-1:0]      dropped,
   output logic [SLOTS-1:0]      armed,
-  output logic                  armed_write,
-  output logic [7:0]            armed_index,
-  output logic                  armed_old,
 
   output logic                  walk_done,
   output logic                  walk_end,
@@ -282,10 +279,6 @@ module fct_top_table
   assign flag_write = command_flag | (entry_valid & entry_armed & close);
   assign flag_index = command_flag ? command_index : entry_record[7:0];
   assign flag_value = command_flag & (command_arm | (command_write & command_data[96]));
-
-  assign armed_write = flag_write;
-  assign armed_index = flag_index;
-  assign armed_old = armed[flag_index];
 
   always_ff @(posedge clk) begin
     if (reset) begin
