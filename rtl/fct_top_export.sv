@@ -128,8 +128,10 @@ module fct_top_export
     end
   end
 
-  // A beat popped at the last edge counts as room already.
+  // A beat popped at the last edge counts as room already. The popped flag
+  // keeps no clock running: with the top's gate stopped it holds, and room
+  // still counts it, until the next gated edge adds it to free.
   assign room = (free + {3'd0, popped}) > 4'd1;
-  assign busy = (stage_full != '0) | ~ring_empty | popped;
+  assign busy = (stage_full != '0) | ~ring_empty;
 
 endmodule

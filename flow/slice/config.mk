@@ -59,7 +59,7 @@ export MAX_ROUTING_LAYER = M6
 # under the 53% target, for the spread of hold and timing repair from run to run. The height
 # is the least on the row grid at which the top region, in a 3:1 strip around four slices,
 # holds its synthesized content at 53% or less: 507 rows, 136.89 um (52.0%; 506 rows give 53.2%).
-export SLICE_CORE_HEIGHT = 136.89
+export SLICE_CORE_HEIGHT = 136.35
 export UTILIZATION_TARGET = 53
 export UTILIZATION_SIZING = 52.7
 export SLICE_CELL_GROWTH = 25.8
