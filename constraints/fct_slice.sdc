@@ -70,17 +70,18 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 # edge, about 200 ps with the derate.
 #
 #   I = 440  leaves 420 ps inside for the 330 ps input path
-#   O = 660  leaves 200 ps inside for the 200 ps output path
-#   I + O = 1100 >= 920, so a hop keeps 180 ps beyond both budgets
+#   O = 620  leaves 240 ps inside for the 200 ps output path
+#   I + O = 1060 >= 920, so a hop keeps 140 ps beyond both budgets
 #
-# The budgets are those of the 941 ps clock. The outputs leave the registers inside with the
-# least room, and the trial at 888 ps met them with 38 ps at placement
-# (runs/2026-12-24-trial-888.rst), so the 53 ps that the period lost is taken from the hop's
-# spare time and from the inside of the inputs.
+# At 941 ps the outputs had 660 ps, which at 888 ps leaves 200 ps inside, just the output
+# path. The repair, which aims 30 ps beyond that, then took 431 of the 497 station flops to
+# SLVT, and their fast clock-to-output made 406 hold buffers on the scan inputs that follow
+# them on the chains (runs/2026-12-24-release-2.0.rst). 40 ps of the hop's spare time moves
+# inside.
 #
 # The ingress path then has I - 40 = 400 ps from the clock at the top's
 # ingress register to the pin of u_slice0, for about 240 um at most. The
-# record leaving u_slice0 westward has O - 40 = 620 ps after the pin for the
+# record leaving u_slice0 westward has O - 40 = 580 ps after the pin for the
 # top's record FIFO bypass and arbiter up to the collective table address.
 #
 # The reset, scan_en and scan inputs come along the south corridor, up to
@@ -128,7 +129,7 @@ if {$timing_mode eq "flow"} {
     set lane_output_hold 36
 }
 set_input_delay {*}$core -min 19 $lane_inputs
-set_output_delay {*}$core -max 660 $lane_outputs
+set_output_delay {*}$core -max 620 $lane_outputs
 set_output_delay {*}$core -min [expr {-$lane_output_hold}] $lane_outputs
 
 # reset
