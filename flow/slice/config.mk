@@ -58,8 +58,8 @@ export MAX_ROUTING_LAYER = M6
 # runs/2026-12-24-release-2.0.rst) and taps take 0.45% of the core. The sizing aims 0.3 points
 # under the 53% target, for the spread of hold and timing repair from run to run. The height
 # is the least on the row grid at which the top region, in a 3:1 strip around four slices,
-# holds its synthesized content at 53% or less: 505 rows, 136.35 um (52.9%; 504 rows give 54.3%).
-export SLICE_CORE_HEIGHT = 136.35
+# holds its synthesized content at 53% or less: 506 rows, 136.62 um (51.9%; 505 rows give 53.2%).
+export SLICE_CORE_HEIGHT = 136.62
 export UTILIZATION_TARGET = 53
 export UTILIZATION_SIZING = 52.7
 export SLICE_CELL_GROWTH = 25.8
