@@ -33,13 +33,13 @@ load_ff = 10
 
 [[timing.port]]
 name = "desc_out*"
-output_ns = [-0.036, 0.66]
+output_ns = [-0.036, 0.62]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rec_out*"
-output_ns = [-0.036, 0.66]
+output_ns = [-0.036, 0.62]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
