@@ -18,7 +18,7 @@ Ports
 -----
 
 Every input has a minimum delay of 0 for hold. Budgets are the external delays
-within the 941 ps period of ``clk`` (input delay for inputs, output delay for
+within the 888 ps period of ``clk`` (input delay for inputs, output delay for
 outputs) and the 10 ns period of ``pclk``.
 
 .. list-table::
@@ -132,7 +132,7 @@ outputs) and the 10 ns period of ``pclk``.
      - 1 each
      - 
      - south
-     - 941 ps, 10 ns
+     - 888 ps, 10 ns
    * - ``rst_n``, ``presetn``
      - in
      - 1 each
@@ -194,20 +194,13 @@ Each ``descN`` port is an AXI4-Stream sink with ``tvalid``, ``tdata`` and
 or ``tdata``. It can be high in consecutive cycles, so a port accepts a burst
 of up to 8 descriptors (the queue depth) beyond those that its slice has
 processed. Sustained, a port accepts one descriptor every two cycles, which is
-531.25 M descriptors/s at 1.0625 GHz, with any mix of slots, including
+562.5 M descriptors/s at 1.125 GHz, with any mix of slots, including
 back-to-back descriptors of one message.
 
 ``descN_tready`` is 0 while ``rst_n`` is low (it falls combinationally with
 ``rst_n``) and stays 0 after reset until the slice has initialised its memory
 and returned its credits to the top. It is also low for a few cycles while the
 top sends a clear command to the slice (see Arming).
-
-Each port is registered as it enters the top, and the armed check and the
-credit count work on that register in the next cycle. While ``tready`` is high
-the top therefore keeps one credit back for a descriptor that may have been
-transferred at the last edge, so ``tready`` falls one edge earlier when the
-credits run low than it would with the check on the port side. A port still
-sustains one descriptor every two cycles with the slice's 8 credits.
 
 Armed check
 ~~~~~~~~~~~
@@ -378,7 +371,7 @@ We count latency from the rising edge at which the collective's last
 descriptor is transferred on its port to the rising edge that sets
 ``done_valid``. A bench that samples on rising edges sees ``done_valid`` high
 one edge later, so it must subtract that edge. The limit is 16 cycles from any
-port with no other traffic or APB access in flight. The design gives 15 or 16
+port with no other traffic or APB access in flight. The design gives 14 or 15
 cycles from ``desc3`` (the farthest slice), depending on the read phase of
 the slice, and fewer from the nearer ports.
 
@@ -436,17 +429,17 @@ of the message beat before it.
 
 The export FIFO holds 8 beats, six in a ring and two in the output stage
 that drives ``exp_*``. The top takes a record only while the FIFO has room for
-the two beats that the record can push. A beat taken at an edge counts as
-room from that edge on, as before, but ``exp_tready`` itself reaches only the
-output stage. While the FIFO is full, the
-top stops taking records, the slices then stop sending records and, once their
-queues are full, the ports hold ``tready`` low. No record, beat or descriptor
-is lost under backpressure, and done events stop with the records.
+the two beats that the record can push. A record that waits for room can be
+taken at the first edge after the transfer that frees the second place. While
+the FIFO is full, the top stops taking records, the slices then stop sending
+records and, once their queues are full, the ports hold ``tready`` low. No
+record, beat or descriptor is lost under backpressure, and done events stop
+with the records.
 
 Rates
 -----
 
-The top processes one record every two cycles (531.25 M records/s), because
+The top processes one record every two cycles (562.5 M records/s), because
 each record is a read-modify-write of the collective table and of the message
 histogram. Four ports at full rate make one record every two cycles when the
 messages average four packets. When APB commands take one turn in eight, the
@@ -696,22 +689,21 @@ descriptor on ``desc3`` at edge 0 that completes a message:
 =================================================================  =======
 Step                                                               Edge
 =================================================================  =======
-lane 0 register in ``u_slice3``                                    5
-slot read, behind at most 7 descriptors (the 8 credits) at one     21
+lane 0 register in ``u_slice3``                                    4
+slot read, behind at most 7 descriptors (the 8 credits) at one     20
 read every two cycles
-write-back and lane 0 output register                              24
-stations in slices 2, 1 and 0                                      25 to 27
-record taken by the top, behind at most three records of the       34
+write-back and lane 0 output register                              23
+stations in slices 2, 1 and 0                                      24 to 26
+record taken by the top, behind at most three records of the       33
 other slices
-record credit through the stations in slices 0, 1 and 2            35 to 37
-record credit counted in ``u_slice3`` (last own gate edge)         39
+record credit through the stations in slices 0, 1 and 2            34 to 36
+record credit counted in ``u_slice3`` (last own gate edge)         38
 =================================================================  =======
 
-The message beat of that record is on ``exp_tvalid`` from edge 38, or later
+The message beat of that record is on ``exp_tvalid`` from edge 37, or later
 when another beat is ahead of it, and every edge after the beat has the beat
-as its last event. The top's last edge before the beat is 37. That leaves 1
-cycle of the 40 to spare. The port register at the ingress added one edge to
-every step of this table. Records that wait longer wait behind other beats,
+as its last event. The top's last edge before the beat is 36. That leaves 2
+cycles of the 40 to spare. Records that wait longer wait behind other beats,
 behind a stalled export or behind a COMMAND, which are port events
 themselves.
 
@@ -750,8 +742,10 @@ Lanes
 -----
 
 The lanes are inside ``fct_top`` and are ports of ``fct_slice`` only. A bench
-of the top does not drive them, but a bench of one slice does. All lane ports
-of the slice are registered on the slice side.
+of the top does not drive them, but a bench of one slice does. Every lane
+output of the slice comes from a register and every lane input goes into one.
+The valid, clear and credit bits of the lane inputs also open the slice's two
+root clock gates, whose enables take them at the pins.
 
 Eastbound lane, 99 bits:
 
@@ -869,11 +863,9 @@ Ingress and counters
      - ``meetings``, at the edges of a table write, of the disarm and the
        arm of a re-arm, and of a done event
    * - a clear command and descriptors on one port
-     - The port holds ``tready`` low while the clear waits, for two edges
-       when the port is idle or its last descriptor is dropped, and for
-       three when a descriptor transferred at the edge before is still
-       forwarded. The clear enters the lane behind every descriptor already
-       accepted and uses a descriptor credit. No descriptor is lost.
+     - The port holds ``tready`` low while the clear waits. The clear enters
+       the lane behind every descriptor already accepted and uses a
+       descriptor credit. No descriptor is lost.
      - ``apb``
 
 Record path

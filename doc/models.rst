@@ -163,6 +163,24 @@ were added:
      - 156 s
      - 1.7 GB
 
+Release 2.0 restructured the merge's first stage but kept the stages, stalls
+and bypass that the slot pipeline model states. ``make model`` was run again for
+release 2.0's RTL (rumur v2025.02.02, 4 threads), and both models finished
+with no error and the same state counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+   * - ``slot_messages``
+     - 13,945,310
+     - 70 s
+   * - ``slot_pipeline``
+     - 29,392,605
+     - 128 s
+
 Faults found
 ------------
 

@@ -12,6 +12,9 @@ asterisk marks gcell edges over the router's reserve that still had free tracks.
 ========================  ===============  ======  ========  =====  ========  ===  ========  ======
 Run                       Stage            WNS     TNS       Hold   Overflow  DRC  Area um2  Cells
 ========================  ===============  ======  ========  =====  ========  ===  ========  ======
+2026-12-24-trial-888      slice, 7973737   +30.9   0         +7.8   --        0    1,997.6   12,910
+2026-12-24-trial-888      top, 7973737     +29.5   0         +9.0   --        0    3,574.8   23,990
+2026-12-24-trial-888      flat, 7973737    +24.3   0         +8.8   --        --   --        --
 2026-12-24-release-1.4.2  slice, 7a10366   +18.1   0         +10.5  --        0    1,959.0   12,462
 2026-12-24-release-1.4.2  top, 7a10366     +13.7   0         +11.3  --        0    3,556.3   24,170
 2026-12-24-release-1.4.2  change, 7a10366  +13.6   0         +11.3  --        0    3,556.3   24,170
