@@ -35,7 +35,7 @@ fct_top,exceptions,10
 fct_top,hold_slack_ns,0.00696
 fct_top,max_delays_ns,10.888
 fct_top,period_ns,0.888
-fct_top,power_mw,9.40857
+fct_top,power_mw,70.9032
 fct_top,setup_slack_ns,0.041957
 fct_top,synth_cells,19542
 fct_top,timed_endpoints,23808
