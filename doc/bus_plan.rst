@@ -12,11 +12,10 @@ the top region's north edge.
 
 The figures come from three sources:
 
-- Cycles from the testbench: the latency run of ``make bench`` on the RTL and
-  testbench as of commit ``037701e``.
-- The layout of the routed top of release 1.3: run Y4 of record
-  ``2026-12-23-release-1.3``, the working tree's build of the flow that
-  release 1.3 holds (the README names the commit). It was measured by
+- Cycles from the testbench: the latency run of ``make bench`` on release
+  2.0's RTL at 888 ps, which reports 15 cycles from ``desc3``.
+- The layout of the routed top of the release 2.0 build, the working build
+  whose routed DEFs the release run reproduces. It was measured by
   ``make top-bus-report``. Its script reads the routed database of
   the top, with the slice abstract as the top sees it, and writes
   ``build/fct_top/buses.txt``. It stops with an error where a figure cannot be
@@ -30,9 +29,9 @@ A wire length is the sum of the centre lines of a net's routed segments, on
 every layer. Vias add no length and are counted on their own. The length of a
 link runs from pin to pin and includes every net between its buffers.
 
-In this layout the slices stand at x = 76.896 + 92.496k um and y = 12.864 um,
-each 80.514 x 135.27 um. The top die is 447.930 x 149.31 um, and the top region
-ends at x = 64.908 um.
+In this layout the slices stand at x = 76.608 + 95.184k um and y = 12.864 um,
+each 83.214 x 138.78 um. The top die is 458.406 x 152.82 um, and the top region
+ends at x = 64.620 um.
 
 Summary
 -------
@@ -54,27 +53,28 @@ Summary
      - k
      - k + 1 from the ingress register to the lane 0 register of
        ``u_slicek``
-     - channel links 12.02 to 12.80 um (median 12.03 to 12.09), no
+     - channel links 12.00 to 12.68 um (median 12.04 to 12.05), no
        buffer and no register in any channel
    * - record lane from ``u_slicek``
      - 67
      - back through ``u_slicek-1`` to ``u_slice0``, then the record FIFO
      - k
      - k + 1 from the lane 0 output register to the table read
-     - channel links 12.02 to 12.86 um, no buffer and no register in any
+     - channel links 12.00 to 12.40 um, no buffer and no register in any
        channel
    * - ``done_valid``, ``done_data``
      - 65
      - table register to north pins of the top region, M5 and M7
      - none
      - 1, register to pin, inside the measured done latency
-     - pin nets 1.13 to 17.33 um
+     - pin nets 1.12 to 37.01 um
    * - ``exp_*``
      - 130
-     - export FIFO to north pins, M5 and M7
+     - export output stage to north pins, M5 and M7
      - none
-     - 1, register to pin, from the RTL (not counted by the testbench)
-     - pin nets 1.15 to 45.14 um
+     - 1, stage register through its read multiplexer to pin, from the RTL
+       (not counted by the testbench)
+     - pin nets 1.12 to 49.05 um
    * - clock, reset, ``scan_en``, scan
      - 7 a slice
      - south corridor to the slices' south pins (M5)
@@ -88,10 +88,11 @@ Summary
      - 
      - 498 ``TIELOx1`` cells, none in the corridor
 
-The testbench confirms the station count. From idle, done follows a port's
-last descriptor after 8 or 9 cycles on ``desc0``, 10 or 11 on ``desc1``, 12 or
-13 on ``desc2`` and 14 or 15 on ``desc3``, so each slice further east adds
-exactly one station each way.
+The station count follows from the latency table of the plan. From idle, done
+follows a port's last descriptor after 8 or 9 cycles on ``desc0``, 10 or 11 on
+``desc1``, 12 or 13 on ``desc2`` and 14 or 15 on ``desc3``, so each slice
+further east adds one station each way. The latency run at 888 ps reports the
+worst of these, 15 cycles from ``desc3``.
 
 Descriptor and record lanes
 ---------------------------
@@ -130,26 +131,26 @@ um in the top.
      - y (um)
    * - 3
      - 99 on M6, west only
-     - 105.81 to 133.07
+     - 108.50 to 136.53
      - 67 on M6, west only
-     - 87.38 to 105.42
+     - 88.53 to 108.30
    * - 2
      - 99 on M6
-     - 59.73 to 86.99
-     - 52 on M6, 15 on M4
-     - 44.75 to 59.34
+     - 59.92 to 88.14
+     - 42 on M6, 25 on M4
+     - 46.28 to 59.54
    * - 1
-     - 46 on M6, 53 on M4
-     - 32.27 to 44.56
+     - 43 on M6, 56 on M4
+     - 33.42 to 46.10
      - 31 on M6, 36 on M4
-     - 23.44 to 32.08
+     - 24.21 to 33.23
    * - 0
-     - 47 on M6, 52 on M4
-     - 10.96 to 23.25
-     - 29 on M6, 38 on M4
-     - 2.13 to 10.76
+     - 45 on M6, 54 on M4
+     - 11.15 to 24.20
+     - 31 on M6, 36 on M4
+     - 2.13 to 11.15
 
-West pins have their centres at x = 0.250 um and east pins at x = 80.264 um.
+West pins have their centres at x = 0.250 um and east pins at x = 82.964 um.
 The west edge holds 664 pins and the east edge 498. Beside the interval SRAMs
 only M6 is free, so lane 3 and the descriptor band of lane 2 use M6 alone
 (every third track). From the record band of lane 2 down, M4 joins on every
@@ -174,42 +175,42 @@ column gives the fewest and most vias on one bit.
      - Layers
    * - ``u_slice0`` to ``u_slice1``, descriptors
      - 297
-     - 12.03 to 12.67 (median 12.03)
+     - 12.00 to 12.15 (median 12.05)
      - 0 to 4
      - none
-     - M6 59%, M4 31%, M2 10%
+     - M6 56%, M4 35%, M2 9%
    * - ``u_slice1`` to ``u_slice0``, records
      - 201
-     - 12.03 to 12.14 (median 12.04)
+     - 12.00 to 12.15 (median 12.05)
      - 0 to 4
      - none
-     - M6 49%, M4 42%, M2 8%
+     - M6 48%, M4 39%, M2 12%
    * - ``u_slice1`` to ``u_slice2``, descriptors
      - 297
-     - 12.02 to 12.80 (median 12.03)
+     - 12.00 to 12.68 (median 12.04)
      - 0 to 6
      - none
-     - M6 58%, M4 36%, M2 5%
+     - M6 56%, M4 32%, M2 12%
    * - ``u_slice2`` to ``u_slice1``, records
      - 201
-     - 12.02 to 12.23 (median 12.03)
+     - 12.00 to 12.14 (median 12.04)
      - 0 to 4
      - none
-     - M6 50%, M4 45%, M2 4%
+     - M6 49%, M4 43%, M2 9%
    * - ``u_slice2`` to ``u_slice3``, descriptors
      - 297
-     - 12.03 to 12.20 (median 12.09)
+     - 12.00 to 12.66 (median 12.02)
      - 0 to 4
      - none
-     - M6 60%, M4 33%, M2 7%
+     - M6 56%, M4 38%, M2 6%
    * - ``u_slice3`` to ``u_slice2``, records
      - 201
-     - 12.03 to 12.86 (median 12.09)
-     - 0 to 6
+     - 12.00 to 12.40 (median 12.02)
+     - 0 to 4
      - none
-     - M6 49%, M4 40%, M2 11%
+     - M6 49%, M4 44%, M2 7%
 
-Every link is 12.02 to 12.86 um long, about the 11.982 um channel plus the
+Every link is 12.00 to 12.68 um long, about the 11.970 um channel plus the
 pins, and none holds a buffer, a register or any other gate (the report fails
 on a link that passes anything but buffers). So no buffer stays on a link to
 be counted by class. The M2 share is the short drops from the M4 pins.
@@ -220,10 +221,11 @@ outside the channel between its two slices, after it has written its
 figures and one ``FAIL link.*`` line for each such link. ``make
 check-bus-cases`` runs it on two bad inputs written from the routed top:
 ``tests/cases/top_link_detour.tcl`` gives one descriptor link a 40 um detour
-(``FAIL link.length``, 52.48 um), and ``tests/cases/top_link_buffer_far.tcl``
-puts a buffer on one record link in the corridor under ``u_slice0`` (``FAIL
-link.place``, with ``link.length`` at 133.59 um). Both fail as planned; the
-buffer count alone has no bad input. Both targets are part of ``make
+(``FAIL link.length``, 52.47 um), and
+``tests/cases/top_link_buffer_far.tcl`` puts a buffer on one record link in the
+corridor under ``u_slice0`` (``FAIL link.place``, with ``link.length`` at
+137.05 um). Both fail as planned on the release run.
+The buffer count alone has no bad input. Both targets are part of ``make
 checks``.
 
 Why the links of release 1.2 were long
@@ -299,10 +301,12 @@ and cell held. The classes and their reasons:
        setup and hold there. The SRAM abstract leaves M5 and above free for
        routing over the array.
 
-On the routed top the limits round needed no buffer and the cure kept 8 reset
-nets and buffered 3 of them (``make top-cure-report``: one buffer in front
-of each of ``u_slice1`` to ``u_slice3``'s ``rst_n``, on nets of 55.4 um median
-and 61.4 um at most, mostly M2). The top has 24,375 cells in place of 30,946.
+On the routed top of release 1.3 (run Y4) the limits round needed no buffer
+and the cure kept 8 reset nets and buffered 3 of them (``make
+top-cure-report``: one buffer in front of each of ``u_slice1`` to
+``u_slice3``'s ``rst_n``, on nets of 55.4 um median and 61.4 um at most,
+mostly M2). That top had 24,375 cells in place of 30,946. The cure report was
+not run again on the release 2.0 build.
 
 Ingress and record FIFO ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -314,10 +318,10 @@ driven by a buffer, and the last net before the pin is as follows.
 =====  ====================================  ==================
 Lane   Last net (um)                         Driving buffers
 =====  ====================================  ==================
-0      14.14 to 80.10 (median 64.02)         x = 5.2 to 67.3 um
-1      9.79 to 83.43 (median 69.67)          x = 7.6 to 67.4 um
-2      1.23 to 70.51 (median 55.45)          x = 6.8 to 75.7 um
-3      1.23 to 72.07 (median 61.50)          x = 9.5 to 75.7 um
+0      11.90 to 83.61 (median 64.37)         x = 7.0 to 66.7 um
+1      15.04 to 85.72 (median 59.17)         x = 3.0 to 65.6 um
+2      13.81 to 72.43 (median 53.42)         x = 4.9 to 66.6 um
+3      1.17 to 68.38 (median 38.95)          x = 9.4 to 75.4 um
 =====  ====================================  ==================
 
 Without the cure the last nets into ``u_slice0`` are longer than in release
@@ -331,14 +335,14 @@ FIFOs' other cells. Record lane j of ``u_slice0`` carries the records of
 =====  ====================================  ==============================
 Lane   Net out of the pin (um)               Loads
 =====  ====================================  ==============================
-0      4.06 to 54.41 (median 42.40)          51 buffers, 225 other cells,
-                                             x = 23.7 to 78.1 um
-1      1.22 to 46.17 (median 29.11)          51 buffers, 161 other cells,
-                                             x = 45.1 to 78.1 um
-2      1.27 to 63.02 (median 43.27)          55 buffers, 131 other cells,
-                                             x = 19.0 to 77.2 um
-3      1.22 to 50.21 (median 28.77)          67 buffers, no other cells,
-                                             x = 45.1 to 75.6 um
+0      1.44 to 61.72 (median 37.75)          61 buffers, 142 other cells,
+                                             x = 42.9 to 92.5 um
+1      11.26 to 51.70 (median 38.05)         48 buffers, 246 other cells,
+                                             x = 51.4 to 66.5 um
+2      11.15 to 70.08 (median 36.88)         13 buffers, 542 other cells,
+                                             x = 13.6 to 66.3 um
+3      1.49 to 56.54 (median 23.73)          64 buffers, 35 other cells,
+                                             x = 52.9 to 75.0 um
 =====  ====================================  ==============================
 
 Only these last nets were measured, not the whole path from the ingress
@@ -373,9 +377,10 @@ table data registered                      ``u_table.entry_valid``              
 ``done_valid`` register                    ``u_table.done_valid_q``              14    15
 =========================================  ====================================  ====  =====
 
-The latency run gives 14 and 15 for one-slot collectives on ``desc3``, 14 for
-a collective over all four ports closed from ``desc3``, and 15 as its worst
-figure. That leaves one cycle to the limit, so a register added anywhere on
+The arbiter's one-hot grant is decoded from registers, so a record from an
+idle top still issues in the cycle after it leaves ``u_slice0``, and the
+restructured first merge stage keeps its register. The latency run at 888 ps
+gives 15 as its worst figure. That leaves one cycle to the limit, so a register added anywhere on
 this path needs the table to be redone.
 
 South corridor
@@ -385,8 +390,8 @@ The corridor is the strip between the core's south edge (y = 1.08 um) and
 the slices (y = 12.864 um), 11.784 um high. It carries the clock, the slice
 resets, ``scan_en`` and the slice chains to the south pins of each slice,
 which are on M5. A soft placement blockage covers the corridor from
-x = 157.404 um, just inside the east edge of ``u_slice0`` (157.410 um), to
-the core's east edge at 446.850 um. It keeps global placement out, and the
+x = 159.804 um, just inside the east edge of ``u_slice0`` (159.822 um), to
+the core's east edge at 457.326 um. It keeps global placement out, and the
 clock tree, repair and legalization may still put cells there.
 
 Clock
@@ -397,19 +402,18 @@ Each slice's ``clk`` pin hangs on a ``BUFx12`` of its own
 once the tree stands (``flow/cts_post.tcl``, ``MACRO_CLOCK_BUFFERS``), so
 that the slices' registers are not clocked before the top's (integration
 notes, Clock tree). Every one stands in the corridor under its own slice, so
-the nets to the pins are short (2.0 to 3.1 um).
+the nets to the pins are short (2.1 to 3.3 um).
 
 ==============  ===================  ===============================  ==========  =======================
 Slice           Buffer at the pin    Stands at (um), in the corridor  Pin net     Layers
 ==============  ===================  ===============================  ==========  =======================
-``u_slice0``    ``macro_clkbuf_0``   100.4, 11.5, under ``u_slice0``  2.0 um      M3 53%, M4 31%, M5 12%,
+``u_slice0``    ``macro_clkbuf_0``   101.4, 11.5, under ``u_slice0``  2.7 um      M4 46%, M3 40%, M5 9%,
                                                                                   M2 4%
-``u_slice1``    ``macro_clkbuf_1``   193.5, 10.9, under ``u_slice1``  3.1 um      M5 41%, M4 39%, M3 19%,
-                                                                                  M2 1%
-``u_slice2``    ``macro_clkbuf_2``   285.6, 11.5, under ``u_slice2``  2.1 um      M3 50%, M4 35%, M5 11%,
+``u_slice1``    ``macro_clkbuf_1``   197.0, 11.2, under ``u_slice1``  3.3 um      M4 52%, M3 25%, M5 23%
+``u_slice2``    ``macro_clkbuf_2``   291.3, 11.5, under ``u_slice2``  2.1 um      M3 50%, M4 36%, M5 11%,
                                                                                   M2 3%
-``u_slice3``    ``macro_clkbuf_3``   378.1, 11.5, under ``u_slice3``  2.2 um      M3 51%, M4 37%, M5 11%,
-                                                                                  M2 1%
+``u_slice3``    ``macro_clkbuf_3``   386.5, 11.5, under ``u_slice3``  2.2 um      M3 50%, M4 35%, M5 11%,
+                                                                                  M2 4%
 ==============  ===================  ===============================  ==========  =======================
 
 Slice reset
@@ -424,32 +428,34 @@ and finds the register's D fed from ``u_core_reset_sync.stage2``.
 ================  ==================  ==============================  ==========  ======================
 Slice             Register at (um)    Corridor part                   Wire        Buffers, inverters
 ================  ==================  ==============================  ==========  ======================
-``u_slice0``      101.8, 2.6          under ``u_slice0``              91.3 um     0, 1
-``u_slice1``      154.1, 2.6          under ``u_slice0``              95.2 um     1, 1
-``u_slice2``      190.7, 10.9         under ``u_slice1``              93.3 um     2, 1
-``u_slice3``      191.2, 11.5         under ``u_slice1``              321.7 um    4, 1
+``u_slice0``      98.3, 9.3           under ``u_slice0``              67.3 um     0, 1
+``u_slice1``      147.8, 1.8          under ``u_slice0``              113.0 um    1, 1
+``u_slice2``      222.3, 11.2         under ``u_slice1``              98.1 um     2, 1
+``u_slice3``      223.9, 10.7         under ``u_slice1``              164.0 um    3, 1
 ================  ==================  ==============================  ==========  ======================
 
 The reset has the same number of stages to every slice but not the same wire.
 The registers of ``u_slice0`` and ``u_slice1`` stand under ``u_slice0`` and
 those of ``u_slice2`` and ``u_slice3`` under ``u_slice1``, so the reset of
-``u_slice3`` runs 321.7 um through four buffers and an inverter. One buffer
-in front of each of ``u_slice1`` to ``u_slice3``'s ``rst_n`` is the kept cure
-(Repair against switching neighbours). The reset is timed as a normal ``clk``
-path.
+``u_slice3`` runs 164.0 um through three buffers and an inverter. In release
+1.3 one buffer in front of each of ``u_slice1`` to ``u_slice3``'s ``rst_n``
+was the kept cure (Repair against switching neighbours). Which of these
+buffers are the cure's was not read on the release 2.0 build. The reset is
+timed as a normal ``clk`` path.
 
 Scan
 ~~~~
 
-``scan_en`` drives a tree of 320 buffers (615 in release 1.2), without
-inverters, to 4,774 loads across the top. 283 of the buffers stand in the top
-region, 22 in the corridor (2 under the channel west of ``u_slice0``, 14
-under ``u_slice0`` and 6 beyond it) and 15 in the channels. The nets at the
-slice pins are 22.5, 50.8, 32.7 and 18.0 um (``u_slice0`` to ``u_slice3``).
+``scan_en`` drives a tree of 305 buffers and 21 inverters (615 buffers in
+release 1.2) to 4,796 loads across the top. 300 of these cells stand in the
+top region, 19 in the corridor (3 under the channel west of ``u_slice0``, 10
+under ``u_slice0`` and 6 beyond it) and 7 in the channels. The nets at the
+slice pins are 99.5, 99.5, 1.5 and 63.0 um (``u_slice0`` to ``u_slice3``).
+``u_slice0`` and ``u_slice1`` hang on one net.
 
 The top's ten scan ports are on the south edge of the top region between
-x = 52.8 and 64.1 um. ``scan_in`` uses M5 for nine pins and M7 for one, and
-``scan_out`` uses M7 for eight and M5 for two. Pairs 2k+1:2k run through
+x = 52.5 and 63.8 um. ``scan_in`` uses M5 for nine pins and M7 for one, and
+``scan_out`` uses M7 for nine and M5 for one. Pairs 2k+1:2k run through
 ``u_slicek`` and pair 9:8 through the top's own flops (see the integration
 notes for the chain lengths). The paths between the ports and the slice pins
 hold buffers only.
@@ -457,40 +463,39 @@ hold buffers only.
 =====  ============  =====================  =====================
 Chain  Slice         ``scan_in`` to pin     pin to ``scan_out``
 =====  ============  =====================  =====================
-0      ``u_slice0``  54.9 um, 1 buffer      56.0 um, 1 buffer
-1      ``u_slice0``  87.7 um, 1 buffer      88.9 um, 1 buffer
-2      ``u_slice1``  144.7 um, 2 buffers    146.1 um, 2 buffers
-3      ``u_slice1``  177.8 um, 2 buffers    178.5 um, 3 buffers
-4      ``u_slice2``  236.4 um, 3 buffers    235.8 um, 4 buffers
-5      ``u_slice2``  267.9 um, 3 buffers    268.6 um, 4 buffers
-6      ``u_slice3``  325.3 um, 4 buffers    325.6 um, 5 buffers
-7      ``u_slice3``  357.0 um, 5 buffers    358.5 um, 5 buffers
+0      ``u_slice0``  55.2 um, 1 buffer      56.8 um, 1 buffer
+1      ``u_slice0``  92.4 um, 2 buffers     89.9 um, 1 buffer
+2      ``u_slice1``  150.3 um, 2 buffers    149.1 um, 2 buffers
+3      ``u_slice1``  183.0 um, 2 buffers    183.2 um, 3 buffers
+4      ``u_slice2``  241.7 um, 3 buffers    243.3 um, 3 buffers
+5      ``u_slice2``  275.2 um, 4 buffers    276.0 um, 4 buffers
+6      ``u_slice3``  333.6 um, 5 buffers    334.4 um, 5 buffers
+7      ``u_slice3``  367.1 um, 6 buffers    368.4 um, 5 buffers
 =====  ============  =====================  =====================
 
 Top logic in the corridor
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The corridor holds 734 cells of the top (1,042 in release 1.2), counted
+The corridor holds 737 cells of the top (1,042 in release 1.2), counted
 without taps, fill and decaps.
 
 ===============================  =====  =====  ===========  ==================  ===========
 Part of the corridor             Cells  Flops  Clock tree   Buffers, inverters  Other logic
 ===============================  =====  =====  ===========  ==================  ===========
-under the channel west of        185    35     0            60                  90
+under the channel west of        173    39     0            67                  67
 ``u_slice0``
-under ``u_slice0``               493    124    9            205                 155
-beyond ``u_slice0``              56     2      16           38                  0
+under ``u_slice0``               514    120    13           193                 188
+beyond ``u_slice0``              50     2      12           36                  0
 ===============================  =====  =====  ===========  ==================  ===========
 
 Beyond ``u_slice0`` the corridor holds the reset registers of ``u_slice2``
-and ``u_slice3``, clock tree cells and buffers (38 against 191 in release
+and ``u_slice3``, clock tree cells and buffers (36 against 191 in release
 1.2, whose long descriptor links ran there). The flops west of and under
-``u_slice0`` are 155 record FIFO flops (52 of ``g_record[1]``, 97 of
-``g_record[2]`` and 6 of ``g_record[3]``), 2 of ``u_table`` and the reset
-registers of ``u_slice0`` and ``u_slice1``.
+``u_slice0`` are 157 record FIFO flops (142 of ``g_record[0]`` and 15 of
+``g_record[1]``) and the reset registers of ``u_slice0`` and ``u_slice1``.
 
 Some top logic stays in the corridor under ``u_slice0`` because the plan fills
-the top region with its synthesized cells and SRAMs to 52.4% (see the plan,
+the top region with its synthesized cells and SRAMs to 51.9% (see the plan,
 Floorplan), and with the hold buffers, the clock tree and repair the placer
 needs room beyond it. The corridor east of ``u_slice0`` is blocked for global
 placement, so that room is found under ``u_slice0`` and its west channel.
@@ -500,7 +505,7 @@ Record FIFOs
 
 ``make top-record-report`` finds the 527 flops of each record FIFO and times
 the worst setup path that leaves them, at SS. A flop is in the corridor when
-its centre stands below the slices and east of x = 64.896 um, which is 12.0 um
+its centre stands below the slices and east of x = 64.608 um, which is 12.0 um
 west of ``u_slice0``. Distances are taken in x plus y from the mean centre of
 the arbiter's registers. The report does not print that centre, which goes
 only to the run's log.
@@ -508,28 +513,28 @@ only to the run's log.
 ====  =====  ===========  ============  ===============  ==========  ======================================
 FIFO  Flops  In corridor  Mean (um)     Farthest (um)    Setup (ps)  Endpoint of the worst path
 ====  =====  ===========  ============  ===============  ==========  ======================================
-0     527    0            64.9          105.1            +119.5      ``u_collective_ram`` ``addr_in[1]``
-1     527    52           63.0          112.5            +121.9      ``u_collective_ram`` ``addr_in[0]``
-2     527    97           63.0          138.8            +111.4      ``u_collective_ram`` ``addr_in[1]``
-3     527    6            59.5          108.4            +128.7      ``u_collective_ram`` ``addr_in[1]``
+0     527    142          75.3          174.8            +120.5      ``u_collective_ram`` ``addr_in[0]``
+1     527    15           62.6          84.6             +117.6      ``u_collective_ram`` ``addr_in[4]``
+2     527    0            67.8          101.8            +118.0      ``u_collective_ram`` ``addr_in[7]``
+3     527    0            83.1          117.5            +111.4      ``u_collective_ram`` ``addr_in[5]``
 ====  =====  ===========  ============  ===============  ==========  ======================================
 
-FIFO 2 has the least setup slack (+111.4 ps), the most flops in the corridor
-and the farthest flop of all; every FIFO keeps over 110 ps (61.6 to 102.8 ps
-in release 1.2). Every worst path ends at the address of the collective table
-SRAM (``u_table.u_collective_ram.u_macro/addr_in``). Why the slack rose by
-some 25 to 60 ps was not read; the table SRAM's inputs hold 120 hold cells in
-place of 139.
+FIFO 3 has the least setup slack (+111.4 ps). FIFO 0 has the most flops in
+the corridor and the farthest flop of all, and still keeps +120.5 ps. Every
+FIFO keeps over 110 ps at 888 ps (61.6 to 102.8 ps in release 1.2 at a
+longer period). Every worst path ends at the address of the collective table
+SRAM (``u_table.u_collective_ram.u_macro/addr_in``), whose inputs hold 130 of
+the top's 554 hold buffers (``build/fct_top/hold.txt``).
 
-The corridor flops of the FIFOs match the corridor table above (14 + 38 = 52
-for FIFO 1, 13 + 84 = 97 for FIFO 2, 6 for FIFO 3, all west of or under
-``u_slice0``), and neither table finds a flop of FIFO 0 there.
+The corridor flops of the FIFOs match the corridor table above (24 + 118 =
+142 for FIFO 0 and 15 for FIFO 1, all west of or under ``u_slice0``), and
+neither table finds a flop of FIFO 2 or 3 there.
 
 Tie-offs
 --------
 
 The top ties to 0 every lane input that has no source, one ``TIELOx1`` cell
-per pin, on a net of 1.17 to 1.83 um (median 1.28).
+per pin, on a net of 1.18 to 1.87 um (median 1.29).
 
 .. list-table::
    :header-rows: 1
@@ -554,29 +559,31 @@ per pin, on a net of 1.17 to 1.83 um (median 1.28).
 The 498 tie cells all stand in channels, although the plan also allowed the
 corridor. The east descriptor outputs of ``u_slice3`` (``desc_out``, 297 pins)
 and west record lane 3 of ``u_slice1`` to ``u_slice3`` (67 pins each) are
-left open. The top also holds 43 ``TIELOx1`` and 4 ``TIEHIx1`` cells of its
-own logic, all in the top region, on nets of 0.16 to 1.46 um (median 0.34).
-Fifteen of them drive ``exp_tdata[126:112]``, which the export FIFO holds at
-zero.
+left open. The top also holds 68 ``TIELOx1`` and 12 ``TIEHIx1`` cells of its
+own logic, all in the top region, on nets of 0.16 to 15.54 um (median 0.94).
+One ``TIELOx1`` and 7 ``TIEHIx1`` of them drive nothing. Fifteen drive
+``exp_tdata[126:112]``, which the export holds at zero.
 
 North pins
 ----------
 
 ``done_*`` (65 pins) and ``exp_*`` (130 pins) leave the top region's north
-edge between x = 1.74 and 64.19 um, ``done_*`` west of ``exp_*``.
+edge between x = 1.74 and 63.85 um, ``done_*`` west of ``exp_*``.
 
 ==========  =====  ============  ============================  ================================
 Bus         Pins   Layers        Pin net (um)                  Source
 ==========  =====  ============  ============================  ================================
-``done_*``  65     34 M5, 31 M7  1.13 to 17.33 (median 9.11)   65 registers, each behind a
+``done_*``  65     35 M5, 30 M7  1.12 to 37.01 (median 7.81)   65 registers, each behind a
                                                                buffer
-``exp_*``   130    35 M5, 95 M7  1.15 to 45.14 (median 16.24)  114 registers behind buffers,
+``exp_*``   130    35 M5, 95 M7  1.12 to 49.05 (median 20.76)  114 gates behind buffers,
                                                                15 tie cells, 1 input
                                                                (``exp_tready``)
 ==========  =====  ============  ============================  ================================
 
-``done_data`` and ``exp_tdata`` leave registers through buffers only, so both
-buses take one cycle to the pins. The output budgets are 510 ps and 420 ps,
+``done_data`` leaves registers through buffers only. ``exp_tdata`` and
+``exp_tvalid`` leave the export's two-beat output stage through its read
+multiplexer, which the report counts as other logic, so both buses take one
+cycle from a register to the pins. The output budgets are 510 ps and 420 ps,
 timed in the routed top with the rest of ``clk``.
 
 Not measured

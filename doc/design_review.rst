@@ -220,3 +220,207 @@ results are kept under runs/.
        side always samples it, and the core's ``ready`` falls after it. A
        command cut before it finished still ends with ``apb_pslverr`` = 1.
      - ``reset_window``, ``resets``
+
+Speed grade 1.125 GHz (release 2.0)
+-----------------------------------
+
+Release 2.0 runs the design at 888 ps instead of 941 ps at SS, with the
+function of release 1.4.1. The grade's plan was first read against release
+1.4's routed figures, taking 53 ps from every single-cycle path, and corrected
+before the RTL changes. S1 to S4 below are the findings of that reading, not
+those of the table above. The changed plan and interface were then read
+against the requirements, by hand and with a small cycle model of the credit
+loop, which gave G1 to G10. Neither reading ran the design or its flow.
+P1 covers the descriptor inputs, for which a port register was built,
+measured in a full sign-off build of commit ``ceed57b`` and taken back. That
+made G6 and the clear part of G7 moot. Slacks are setup slacks at SS, and the trial is
+``runs/2026-12-24-trial-888.rst``, built from release 1.4.1's RTL at 888 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 35 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The record edge from ``u_slice0`` through the record FIFO bypass and
+       the arbiter to the collective table's address kept +39.9 ps at
+       941 ps, so about -13 ps at 888 ps. A register there, with the port
+       register then planned at the west edge (P1), would make the done
+       latency 17 cycles.
+     - serious
+     - The grant is one-hot with order masks from the last slice served,
+       and the table's address is opened by an issue window from registered
+       terms. No cycle is added. Flat slack +39.9 ps in release 1.4 at
+       941 ps, +59.6 ps in the trial
+       (``boundary.u_slice0.out.setup_ps``), and +89.7 ps in the release
+       run, which the budget check's ``budget u_slice0 out setup`` line
+       also gives.
+     - flat timing (``make check-flat-timing``), the slice budgets in
+       ``make check-targets``, ``+test=latency`` (15 cycles)
+   * - S2
+     - ``exp_tready`` into the export FIFO kept +20.5 ps in release 1.3, so
+       about -32 ps at 888 ps, and registering the descriptors does nothing
+       for it.
+     - serious
+     - A six-beat ring and a two-beat output stage. ``exp_tready`` reaches
+       five flops, and room is counted from registers. The trial gave
+       +41.8 ps on this input (``u_export.free``) with the old RTL.
+     - sign-off's setup slack at SS, ``+test=backpressure``
+   * - S3
+     - Besides the subtraction, two more SRAM-launched ends of the merge's
+       stage 1 fail at 888 ps (``lengths[1][15]`` at -27.6 ps,
+       ``start_within[4]`` at -20.3 ps), and the second ends at a compare,
+       so restructuring the subtraction alone does not close the stage.
+     - serious
+     - Stage 1 restructured as a whole: prefix compares and subtractions,
+       lengths on both sides of the bypass selected afterwards, packet end
+       and span length registered at issue. Stages, stalls and the bypass
+       are unchanged, and ``make model`` passes again (``slot_messages``
+       13,945,310 states in 70 s, ``slot_pipeline`` 29,392,605 states in
+       128 s). Worst stage-1 end at slice sign-off +30.9 ps in the trial,
+       +73.0 ps after the change (slack run of commit 498e667), and
+       +112.5 ps in the release run's flat timing at SS
+       (``u_slice0/u_merge.lengths[0][13]`` from ``u_interval_ram0``'s
+       ``rd_out[0]``).
+     - the trial, sign-off's slack at ``fct_slice``, ``make model``,
+       ``+test=overflow``, ``+test=duplicates``
+   * - S4
+     - Four slices of 11,300 um2 and the top's region, channels and
+       corridor (23,316 um2) make 68,516 um2, over the top's 68,500 um2,
+       before the region grows. The region already holds 52.4% and its
+       global route overflowed at 57%.
+     - serious
+     - The outline is derived again at the RTL freeze (commit ``f465608``,
+       and again at ``ea53532``)
+       from 52.7% and the 3:1 strip (plan, Sizes). The slice die is
+       83.214 x 138.78 um (+6.0%), the top die 458.406 x 152.82 um
+       (70,054 um2, +4.7%), and the region holds 51.9% at 506 rows.
+     - floorplan check at placement (CI), targets check at routing
+   * - G1
+     - The period and rates were still 941 ps and 531.25 M/s in most places
+       (Levels table, mode table, SRAM read stage, the interface's port
+       table and Rates), so constraints or a bench built from them would
+       run at 941 ps and never check the 53 ps.
+     - serious
+     - 888 ps wherever the period is the design's own, and 941 ps only in
+       figures of earlier releases. At 888 ps a port
+       takes 562.5 M descriptors/s and the top 562.5 M records/s, 2,250 M/s
+       are offered, and messages must average four packets or more (five
+       with APB traffic).
+     - ``design.json`` and the constraints at 888 ps, every bench run at
+       ``+period_ns=0.888``
+   * - G2
+     - ``slice_rate_mps`` had two values (531.35 and 563.06 M/s) and named
+       no run. 563.06 M/s lies 0.1% above the ceiling of 562.5 M/s, so the
+       window must count the start-up burst or a fencepost.
+     - minor
+     - One figure, 563.06 M/s for the slowest slice at 888 ps (sign-off
+       bench, release run). The locked testbench defines it, and the goal
+       is at least 562 M/s. The window is not changed. It can include the
+       start-up burst, so a sustained shortfall of up to 0.1% would not
+       show, and the plan states this weakness with the figure.
+     - ``+test=workload`` (``slice_rate_mps``)
+   * - G3
+     - As the plan was written, stage 2 completed overflow mode on
+       (span - message length) + kept + count without regard to
+       duplicates. With ``INTERVALS`` = 4 and message length 40, after
+       [32,36) overflows and the four odd packets [4,8) to [28,32), a
+       repeated [0,4) gives (4 - 40) + 12 + 24 = 0 and would complete the
+       slot one packet early.
+     - serious (as written)
+     - The RTL gates the count and the completion with "not a duplicate",
+       so a duplicate inside a kept interval neither adds to the count nor
+       completes. The plan's text was wrong and is corrected.
+     - ``+test=overflow`` and ``+test=duplicates`` against the reference
+       model. Neither run sends a duplicate at the point where its span
+       would make the sum reach the message length, so that case rests on
+       the RTL as read (``complete_merge`` in ``fct_slice_merge.sv``).
+   * - G4
+     - The stage-1 budget was stated three ways (about 540 ps with a 48 ps
+       tap and no OCV, 641 ps at 941 ps, a 15 ps tap under SRAM clocks),
+       and the +31 ps quoted for ripple logic named no run.
+     - minor
+     - One budget table at 888 ps (plan, SRAM read stage) with the 15 ps
+       tap, about 240 ps SRAM clock-to-output with its 10% derate, and 5%
+       OCV: 576 ps for logic, wire and setup, about 545 ps for the logic.
+       The ripple figure is the trial's, +30.9 ps on the slice's worst end.
+     - the trial, sign-off's slack at ``fct_slice``
+   * - G5
+     - The top's worst setup path, ``u_slice0``'s output register through
+       the FIFO bypass to the table address, had no budget or run at
+       888 ps. A bypassed record's valid bit passes the grant's priority,
+       not only an AND-OR.
+     - serious
+     - As S1. The plan gives the path's budget (620 ps after the pin, the
+       SRAM's 55 ps setup included), the valid bit's route and the flat
+       timing figures.
+     - as S1
+   * - G6
+     - The credit loop read 12 cycles and 6 credits with 2 to spare. With
+       the port register and the kept-back credit it was 15 cycles, so one
+       descriptor every two cycles kept all 8 credits in flight, and 7
+       would have given 0.429 a cycle.
+     - minor
+     - Moot, because the port register was taken back (P1). The loop is
+       12 cycles again, with 6 credits in flight and 2 to spare, as in
+       release 1.4.1.
+     - ``+test=workload`` (the rate goal at 888 ps)
+   * - G7
+     - The clear rule written for the port register (``tready`` low for two
+       or three edges) left out the wait for a descriptor credit, so after a
+       burst of 8 ``tready`` stays low well beyond three edges. The export
+       rule was stated against the earlier FIFO.
+     - minor
+     - The clear part is moot, because the port register was taken back
+       (P1). Release 1.4.1's rule stands: the port holds ``tready`` low
+       while the clear waits, and the clear uses a descriptor credit. A
+       record that waits for export room can be taken at the first edge
+       after the transfer that frees the second place.
+     - ``+test=meetings`` (a re-arm with descriptors on two ports) for the
+       clear, ``+test=backpressure`` for the export rule
+   * - G8
+     - "Every slice port is registered on the slice side" was false for the
+       root clock-gate enables, which take the lane 0 valid and record
+       credit bits and the incoming station-lane bits at the pins.
+     - minor
+     - The enables are the exception, and the slice's input budget of
+       440 ps covers them. The constraints' derivation names a lane bit
+       into a root clock gate as the longest input path (about 330 ps). The
+       sentence is corrected in the plan and the interface.
+     - sign-off's clock-gating checks of ``fct_slice``, flat timing
+   * - G9
+     - Nothing showed that the changed slice meets 53%. Release 1.4's slice
+       routed at 52.90% with 10.6 um2 of cells to spare, and the change
+       adds registers, doubled length units and prefix trees.
+     - minor
+     - As S4. The slice is sized at 52.7% from 1,804.3 um2 synthesized and
+       25.8% growth to routing. Routed utilization 52.2% (release run).
+     - floorplan check at placement (CI), targets check at routing
+   * - G10
+     - Stale figures: the station hop used a slice pitch of 89.6 um, and the
+       IR section used the first outline.
+     - minor
+     - The pitch is 94.944 um in the new outline, and the IR section uses
+       the new outline.
+     - floorplan check
+   * - P1
+     - The descriptor inputs through the armed lookup into the ingress
+       credits had -39.3 ps in the estimate at 888 ps from release 1.4
+       (+13.7 ps at 941 ps), and the trial kept +24.3 ps on them, the
+       design's worst end.
+     - serious
+     - A plain register on every port ahead of the lookup was built. Its
+       sign-off build (commit ``ceed57b``) put the top's standard-cell
+       power in the workload at 9.81 mW against the grade's limit of
+       7.20 mW
+       (``runs/2026-12-24-release-2.0.rst``), so it was taken back
+       (commit ``8478aa6``). The ends are met with the lookup before the
+       ingress register, the descriptor input buffers at their pins and
+       the repair's 30 ps setup margin. The done latency is 15 cycles
+       again.
+     - sign-off's setup slack at ``fct_top``, flat timing
+       (``make check-flat-timing``)

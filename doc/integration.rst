@@ -3,50 +3,21 @@ Integration notes
 
 criccieth-fct is delivered as one hard block, ``fct_top``, which holds its own
 top region and four placed copies of the hardened slice ``fct_slice``. The die
-is 447.930 x 149.31 um (66,880 um2, aspect 3.000) with the core 1.08 um inside
+is 458.406 x 152.82 um (70,054 um2, aspect 3.000) with the core 1.08 um inside
 it. Every signal pin is on the west, north or south edge of the top region, at
 the block's west end, and the slices have no pins at the block boundary.
 
-The figures here come from the release builds of release 1.4.2 (run record
-``2026-12-24-release-1.4.2``), unless the text names another run. They were
-read from the fresh-clone build of commit ``fece027``, whose routed DEFs, views
-and hand-off files equal those of the release commit ``7a10366`` (GDS and SPEF
-apart from their time stamps). ``7a10366`` differs from ``fece027`` only in
-the bus report's bad-input rule, which had made ``make signoff`` exit 2 on
-``fece027`` after every check had passed.
-
-What is handed off
-------------------
-
-The block that ships is release 1.4.2: release 1.4's routed top with the
-metal-only change of release 1.4.1, and release 1.4's slice. make builds the
-base top from the frozen sources (``rtl/``, ``tb/``, the constraints and the
-layout scripts), and stops unless its routed DEF has release 1.4's sha256.
-It then applies the change's RTL and testbench patches in ``eco/`` to copies
-in ``build/eco``, synthesizes the patched RTL, and edits the routed base in
-metal alone into ``build/fct_top_eco`` (``doc/eco.rst``).
-
-===============================  ==========================  ===================
-Configuration                    Signs off                   Sources
-===============================  ==========================  ===================
-``signoff/fct_slice.toml``       the slice                   ``rtl/``, ``tb/``
-``signoff/fct_top.toml``         the base top                ``rtl/``, ``tb/``
-``signoff/fct_top_eco.toml``     the changed top, against    ``build/eco/rtl``,
-                                 the base in its frozen      ``build/eco/tb``
-                                 table
-===============================  ==========================  ===================
-
-The hand-off, the own checks and the bus reports read the changed top. Its
-cells, fill and scan chains are the base's, and its function is that of the
-patched RTL: the done event word carries the closing port in bits [12:11] and
-the ID reads 0x46435402.
+The layout figures here come from the release 2.0 build, the working build
+whose routed DEFs the release run reproduces, unless the text names another
+run. Figures of the hand-off targets and of ``make checks`` come from the
+release run of ``1c2effd``, whose routed DEFs equal release 2.0's.
 
 Hand-off views
 --------------
 
-``make handoff`` brings the layout of the slice and of the changed top and
-the slice's views up to date, then fills ``build/handoff`` with a folder for
-each level and a checksum list. With ``HANDOFF_FROM`` set to another finished build folder, the views
+``make handoff`` brings the layout of both levels and the slice's views up to
+date, then fills ``build/handoff`` with a folder for each level and a checksum
+list. With ``HANDOFF_FROM`` set to another finished build folder, the views
 are taken from that build as they are and no layout step runs. Nothing in
 ``build/handoff`` is committed.
 
@@ -104,7 +75,7 @@ input delay is the budget plus that arrival and a written output delay is the
 budget minus it. The first line of each file names the corner and the
 arrivals it was resolved at, for example::
 
-  # fct_slice func, budgets resolved at SS from clk 191.2/225.1 ps (early/late clock arrival)
+  # fct_slice func, budgets resolved at SS from clk 202.4/238.7 ps (early/late clock arrival)
 
 A file holds for its own corner only. The slice's clock arrives about 80 ps
 earlier at FF than at SS, so the SS file at FF would give inputs that much
@@ -115,15 +86,15 @@ leaves out a budget's reference arrival as it leaves out the clocks' latency.
 In the top this happens on one port, ``scan_out[8]``, whose chain ends on
 ``pclk`` flops behind the lockup latch. On its ``pclk`` to ``clk`` path the
 committed constraints count the budget from the ideal edge, and a resolved
-number would add the arrival back (1,008.8 against 580.7 ps of slack at SS,
-read on the bad input ``sdc_crossing_port_limits_dropped.awk`` below). Each
+number would add the arrival back (the bad input
+``sdc_crossing_port_limits_dropped.awk`` below shows it). Each
 port that such a crossing reaches therefore gets the crossing's maximum delay
 of its own, moved by the arrival, at the end of the file::
 
-  set_max_delay -ignore_clock_latency 512.934 -from [get_clocks {pclk}] -to [get_ports {scan_out[8]}]
+  set_max_delay -ignore_clock_latency 464.436 -from [get_clocks {pclk}] -to [get_ports {scan_out[8]}]
 
-which is the crossing's 941 ps less the 428.1 ps late arrival of ``clk`` at
-the reference register (``func`` at SS).
+which is the crossing's 888 ps less the 423.6 ps late arrival of ``clk`` at
+the reference register (``func`` at SS, release run of ``1c2effd``).
 
 Slice timing views
 ~~~~~~~~~~~~~~~~~~
@@ -135,15 +106,21 @@ finished in two steps.
 The model gives each output the capacitance of the slice's own wire as pin
 capacitance and indexes the output's tables by the total load. OpenSTA adds
 an output pin's capacitance to the net, but a timer that leaves it out reads
-too little delay at an output with a long wire (up to 4.5 fF of wire and 3%
-of delay on the routed slice of release 1.1). We fold the wire into the
+too little delay at an output with a long wire. On the release 2.0 build the
+slice's 567 outputs carry 0.09 to 9.57 fF of their own wire (median 1.52 fF,
+the most on ``rec_out[182]``), read from the load axes of the slow view and
+equal to the port nets' capacitance in the slice's SPEF. The share of delay
+that this wire costs such a timer was not measured again (3% at 4.5 fF on
+the routed slice of release 1.1). We fold the wire into the
 tables, so each output's load axis is moved down by its pin capacitance,
 which then reads 0.
 
 The model also times the outputs with the layout tool's own timer, which
-read up to 6 ps (2%) less than OpenSTA at the tables' largest load (92 fF) on
-the routed slice of release 1.1, where the output wire's resistance works
-against the load outside. Every output's clock-to-output and transition
+differs from OpenSTA where the output wire's resistance works against the load
+outside (up to 6 ps, 2%, less than OpenSTA at the tables' largest load of
+92 fF on the routed slice of release 1.1). On the release 2.0 build the tables
+step moved a figure by at most 12.340 ps at SS, 12.382 ps at TT and
+12.509 ps at FF (``views/tables_*.log``). Every output's clock-to-output and transition
 tables are therefore set to OpenSTA's figures on the routed slice at each of
 their load points, with all arcs of an output on one load axis. The latest
 arc takes the latest figure, rounded up to 0.001 ps, and the earliest arc the
@@ -216,8 +193,8 @@ fails.
      - the SS view's latest clock insertion 10% late
      - ``MISS ... max_clock_tree_path``
    * - ``liberty_output_capacitance.awk``
-     - ``rec_out[240]`` in the SS view given its wire's 4.28 fF back as pin
-       capacitance
+     - ``rec_out[240]`` in the SS view given 4.28 fF of pin capacitance
+       (release 1.4's wire, 4.62 fF in the release 2.0 view)
      - ``MISS ... output pin capacitance``
    * - ``liberty_output_early.awk``
      - every clock-to-output figure of ``desc_out[0]`` in the SS view 2%
@@ -227,46 +204,42 @@ fails.
 Results on the sign-off layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` and ``make handoff-checks`` ran on the slice and the changed
-top of the release build and passed every check, the comparison of the
-slice's 14 hand-off files with release 1.4's among them. ``make
-handoff-cases`` showed each check failing on each of its seven bad inputs as
-planned.
+On the release run of ``1c2effd`` ``make handoff`` passed, and ``make
+handoff-checks`` passed every check but one: the FF view of the slice has two
+of its 4,676 figures 0.54 ps (1.0%) over the routed slice, the setup
+constraints of ``desc_in[196]`` and ``desc_in[197]`` (52.290 and 53.760 ps
+against 51.751 and 53.220 ps), which is outside the check's 1% or 0.5 ps. The
+SS and TT views pass. The stand-alone constraints give the committed
+constraints' slacks at every level, mode and corner (figures below, in ps,
+every one equal within 0.01 ps).
 
-The stand-alone constraints give the same worst slacks as the committed ones
-at every level, mode and corner, the same worst setup and hold slack for every
-pair of clocks, and the same setup and hold slack at every port, within
-0.01 ps. The worst slacks equal sign-off's own figures (slice +18.1 ps setup
-at SS and +10.5 ps hold at FF, changed top +13.6 and +11.3 ps).
+The stand-alone constraints must give the same worst slacks as the committed
+ones at every level, mode and corner, the same worst setup and hold slack for
+every pair of clocks, and the same setup and hold slack at every port, within
+0.01 ps.
 
-=========  =====  ======  =================================  ==============  =============
-Level      Mode   Corner  Arrival, early/late (ps)           Worst setup     Worst hold
-=========  =====  ======  =================================  ==============  =============
-fct_slice  func   SS      ``clk`` 191.2 / 225.1              +18.1           +14.7
-fct_slice  func   TT      ``clk`` 141.5 / 165.7              +121.5          +12.1
-fct_slice  func   FF      ``clk`` 113.6 / 132.2              +157.0          +10.5
-fct_slice  shift  SS      ``clk`` 197.4 / 224.4              +9,132.4        +84.7
-fct_top    func   SS      ``clk`` 371.5 / 428.1,             +13.6           +28.8
-                          ``pclk`` 134.5 / 155.1
-fct_top    func   TT      ``clk`` 277.3 / 318.5,             +161.0          +18.7
-                          ``pclk`` 100.6 / 115.7
-fct_top    func   FF      ``clk`` 224.0 / 255.9,             +240.1          +11.3
-                          ``pclk`` 81.3 / 93.0
-fct_top    shift  SS      ``clk`` 372.4 / 424.8,             +3,825.4        +31.8
-                          ``pclk`` 134.5 / 155.1
-=========  =====  ======  =================================  ==============  =============
+=========  =====  ======  ========================  =====================  =====================
+Level      Mode   Corner  Arrival, early/late (ps)  Worst setup            Worst hold
+=========  =====  ======  ========================  =====================  =====================
+fct_slice  func   SS      202.4/238.7               +63.195                +14.290
+fct_slice  func   TT      149.9/175.4               +130.196               +11.036
+fct_slice  func   FF      120.9/139.0               +157.300               +9.608
+fct_slice  shift  SS      205.4/233.2               +9,186.541             +72.414
+fct_top    func   SS      367.6/423.6               +41.957                +22.667
+fct_top    func   TT      274.2/314.8               +164.340               +13.558
+fct_top    func   FF      220.9/252.8               +221.723               +6.960
+fct_top    shift  SS      372.0/423.5               +3,742.700             +35.133
+=========  =====  ======  ========================  =====================  =====================
 
 The top's arrivals are those of its register nearest the mean, behind its
 own tree only. Figures whose path crosses an SRAM rest on
 the SRAMs' typical-only views and are estimates.
 
-The slice timing views agree with the routed slice within the check's limits
-at every one of the 1,168 ports with arcs, at SS, TT and FF: 4,676 figures a
-corner, the insertion among them, within 1% or 0.5 ps. The 1,134
-clock-to-output figures a corner of the latest arcs, and as many of the
-earliest, are within 0.001 ps of the routed slice. The
-slice abstract matches the routed slice in every pin, its outline and its
-supply pins, and blocks M1 to M6 over the whole outline.
+The tables step set the clock-to-output and transition tables of all 567
+outputs of the slice in each view of the release 2.0 build. The view check's
+figures on the release run (ports with arcs, figures a corner and the spread)
+and the abstract check's result are in ``build/handoff-checks.log`` of the
+release run: SS and TT pass, FF misses as above.
 
 Pins
 ----
@@ -274,17 +247,17 @@ Pins
 =====  ======================================  =====  ==================  ======================
 Edge   Ports                                   Pins   Layers              Span (um)
 =====  ======================================  =====  ==================  ======================
-west   ``desc0`` to ``desc3``: ``tvalid``,     392    227 M4, 165 M6      y = 2.27 to 147.02,
+west   ``desc0`` to ``desc3``: ``tvalid``,     392    227 M4, 165 M6      y = 2.27 to 150.54,
        ``tdata``, ``tready``                                              ``desc0`` at the north
-north  ``done_*``, ``exp_*``                   195    69 M5, 126 M7       x = 1.74 to 64.19
-south  APB, ``clk``, ``pclk``, ``rst_n``,      106    38 M5, 68 M7        x = 1.88 to 64.08
+north  ``done_*``, ``exp_*``                   195    70 M5, 125 M7       x = 1.74 to 63.85
+south  APB, ``clk``, ``pclk``, ``rst_n``,      106    36 M5, 70 M7        x = 1.88 to 63.76
        ``presetn``, ``scan_en``, ``scan_*``
 east   none                                    0
 =====  ======================================  =====  ==================  ======================
 
 On the south edge APB takes the west part, ``pclk``, ``presetn``, ``clk`` and
-``rst_n`` stand at x = 49.9 to 51.6 um, and the scan ports run east from
-x = 52.2 um. M7 alone is used above the top region's SRAM column, where its
+``rst_n`` stand at x = 49.6 to 51.3 um, and the scan ports run east from
+x = 51.9 um. The pins were read from the routed top's DEF. M7 alone is used above the top region's SRAM column, where its
 own M5 straps would block M5 pins. The ports and their behaviour are specified
 in the interface specification.
 
@@ -299,7 +272,7 @@ Clocks and resets
      - Period
      - Notes
    * - ``clk``
-     - 941 ps in ``func``, 10 ns in ``shift``
+     - 888 ps in ``func``, 10 ns in ``shift``
      - Core clock on the south edge. The block's own tree drives the top, its
        SRAMs and the four slices.
    * - ``pclk``
@@ -378,7 +351,7 @@ in all four positions because every lane port is registered on the slice side.
 Ports                            Input max     Output max    Minimum
 ===============================  ============  ============  ===============
 ``desc_in``, ``rec_in``          440 ps                      19 ps
-``desc_out``, ``rec_out``                      660 ps        -36 ps
+``desc_out``, ``rec_out``                      620 ps        -36 ps
 ``rst_n``                        440 ps                      0
 ``scan_en``, ``scan_in``         440 ps func,                0
                                  5.3 ns shift
@@ -406,47 +379,47 @@ only: its timer takes the budget's reference from one register for both
 corners, which at FF reads 9 to 17 ps later than sign-off's mean, and at 36 ps
 it padded 376 outputs that sign-off passes (``runs/2026-12-23-hold``).
 
-A hop closes when I + O >= P - U + channel + skew = 941 - 28 + 20 + 40 =
-973 ps, and 440 + 660 = 1,100 ps leaves 127 ps. The budgets count from the
+A hop closes when I + O >= P - U + channel + skew = 888 - 28 + 20 + 40 =
+920 ps, and 440 + 620 = 1,060 ps leaves 140 ps. The budgets count from the
 mean arrival at the slice's registers and assume at most 40 ps between the
 mean arrivals of neighbouring slices, and of the top's port registers and
 ``u_slice0``.
 
-The flat timing of the routed block (``make checks`` on the changed top and the
+The flat timing of the routed block (``make checks`` on the top and the
 slice, both netlists with their own parasitics, ``func`` at SS for setup and FF
 for hold) gives each position this worst slack across its edges:
 
-==========  ==========  ==========  ===========  ===========
-Slice       In, setup   In, hold    Out, setup   Out, hold
-==========  ==========  ==========  ===========  ===========
-u_slice0    +324.1      +37.3       +39.9        +37.5
-u_slice1    +340.1      +39.6       +348.4       +33.3
-u_slice2    +302.5      +33.3       +288.8       +39.0
-u_slice3    +239.2      +39.0       +291.2       +47.7
-==========  ==========  ==========  ===========  ===========
+========  ==================  ==================  ==================  ==================
+Slice     In, setup           In, hold            Out, setup          Out, hold
+========  ==================  ==================  ==================  ==================
+u_slice0  +212.2              +29.3               +89.7               +38.3
+u_slice1  +354.6              +40.3               +334.5              +32.2
+u_slice2  +247.7              +32.2               +215.0              +40.3
+u_slice3  +203.5              +41.5               +241.3              +41.0
+========  ==================  ==================  ==================  ==================
 
-Slacks are in ps. ``u_slice0``'s outputs are the tightest in setup, because
-its record lanes end in the top's record FIFOs and arbiter. The clock that
-these figures were measured with:
+Slacks are in ps. In release 1.4 ``u_slice0``'s outputs were the tightest in
+setup, because its record lanes end in the top's record FIFOs and arbiter.
+The clock that these figures were measured with:
 
-==========  ===========================  ===========================
-Slice       SS: pin / mean register      FF: pin / mean register
-==========  ===========================  ===========================
-u_slice0    209.0 / 423.2 ps             124.5 / 249.3 ps
-u_slice1    209.1 / 423.2 ps             124.6 / 249.3 ps
-u_slice2    209.0 / 423.1 ps             125.5 / 250.3 ps
-u_slice3    209.3 / 423.5 ps             125.9 / 250.6 ps
-==========  ===========================  ===========================
+========  =======================  =======================
+Slice     SS: pin / mean register  FF: pin / mean register
+========  =======================  =======================
+u_slice0  192.9 / 419.9 ps         116.0 / 248.2 ps
+u_slice1  193.9 / 420.9 ps         117.0 / 249.2 ps
+u_slice2  200.8 / 427.8 ps         122.8 / 255.0 ps
+u_slice3  201.9 / 428.9 ps         124.0 / 256.2 ps
+========  =======================  =======================
 
-The top's registers have a mean arrival of 417.7 ps at SS and 246.3 ps at FF,
-and its 1,396 port registers lie within 14.7 ps (SS) and 8.9 ps (FF) of it.
-The slices' registers come 5.4 to 5.8 ps after the top's at SS and 3.0 to
-4.3 ps at FF (26 to 39 and 14 to 24 ps before them in release 1.1), and
-between neighbouring slices the means are 0.0 to 0.4 ps apart at SS and 0.0
-to 1.0 ps at FF, where ``u_slice2`` and ``u_slice3`` are the later pair. The
-slice's own insertion from its ``clk`` pin is 208.2 ps at SS, 153.6 ps at TT
-and 122.9 ps at FF (sign-off's mean over its registers), and its views
-carry it as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+On the release run the top's registers have a mean arrival of 412.7 ps at SS
+and 242.5 ps at FF, and its port registers (486 at SS, 483 at FF) lie within
+16.9 ps (SS) and 8.2 ps (FF) of it. The slices' means come 7.2 to 16.2 ps
+after the top's at SS and 5.7 to 13.7 ps at FF (26 to 39 and 14 to 24 ps
+before the top's at SS and FF in release 1.1). The slice's own insertion from
+its ``clk`` pin is
+212.0 ps at SS, 157.0 ps at TT and 126.0 ps at FF on the release 2.0 build
+(the mean over its registers that the view step writes to
+``views/fct_slice_*.latency.txt``), and its views carry it as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 Clock tree
 ~~~~~~~~~~
@@ -482,12 +455,12 @@ the slice pins.
 ==========  =============  =======  ============================  ===============
 Chains      Through        Flops    Order                         At ``scan_out``
 ==========  =============  =======  ============================  ===============
-0, 2, 4, 6  slice chain 0  1,419    by clock leaf, 44 changes     inverted
-1, 3, 5, 7  slice chain 1  1,420    by clock leaf, 48 changes     not inverted
-8           top            2,393    2,200 ``clk`` flops by clock  inverted
+0, 2, 4, 6  slice chain 0  1,437    by clock leaf                 inverted
+1, 3, 5, 7  slice chain 1  1,437    by clock leaf                 inverted
+8           top            2,395    2,202 ``clk`` flops by clock  inverted
                                     leaf, lockup latch, 193
                                     ``pclk`` flops
-9           top            2,393    by clock leaf                 inverted
+9           top            2,396    by clock leaf                 not inverted
 ==========  =============  =======  ============================  ===============
 
 Each level's spare flip-flops (17 in a slice, 17 at the top) are on these
@@ -496,15 +469,16 @@ chains like any other flop, so a chain's length and polarity count them.
 The chains are stitched by location after global placement and walked again
 leaf by leaf once the clock tree stands, so the order in the flow's
 ``scan_chains.txt`` (``build/<level>/work/results/asap7/<level>/base/``) is the
-one after the tree. The polarity is what the project's shift check measured
-by shifting a pattern through every chain of the routed netlists (``make
-checks``, all ten chains passed). The synchroniser flops are on no chain. A
-full load takes 2,393 shift cycles, 23.93 us at 10 ns.
+one after the tree. The flop counts are read from that file on the release 2.0
+build. The polarity is what the project's shift check measures by shifting a
+pattern through every chain of the routed netlists (``make checks`` of the
+release run). The synchroniser flops are on no chain.
+A full load takes 2,396 shift cycles, 23.96 us at 10 ns.
 
 Slices in the block
 -------------------
 
-The slices stand at x = 76.896 + 92.496k um and y = 12.864 um, with 11.982 um
+The slices stand at x = 76.608 + 95.184k um and y = 12.864 um, with 11.970 um
 channels between them, 11.988 um between the top region and ``u_slice0``, and
 11.952 um east of ``u_slice3``. Each origin lies on a common multiple of the
 M4, M5 and M6 pitches, so that the slices' lane pins fall on the top's tracks.
@@ -516,10 +490,10 @@ keeps the top's own logic out of the corridor east of ``u_slice0``'s channel.
 The 498 lane inputs without a source (west lane 3 of ``u_slice1`` to
 ``u_slice3`` and the east record lanes of ``u_slice3``) are tied to 0 by one
 ``TIELOx1`` each in the channels. Every channel link runs straight with no
-buffer, 12.02 to 12.33 um of wire, and the bus plan gives the wire of every
+buffer, 12.00 to 12.68 um of wire, and the bus plan gives the wire of every
 link. The slice's lane input buffers stand at their pins' height, so its 597
-lane inputs present the top 0.9 fF at the median and 5.7 fF at most in the
-three views (17.8 fF in release 1.2).
+lane inputs present the top 0.8 to 0.9 fF at the median and 4.8 fF at most in
+the three views of the release 2.0 build (17.8 fF in release 1.2).
 
 Moving a slice means keeping:
 
@@ -528,8 +502,9 @@ Moving a slice means keeping:
 - channels and corridor of at most 12 um, since the lane hops and the ingress
   path were timed with that wire;
 - its clock pin on the top's tree so that its mean register arrival stays
-  within 40 ps of its neighbours' and of the top's port registers (1.9 ps at
-  SS now between the top's port registers and ``u_slice0``);
+  within 40 ps of its neighbours' and of the top's port registers
+  (on the release run at SS, ``u_slice0``'s mean of 419.9 ps lies inside the
+  410.0 to 429.6 ps of the top's port registers);
 - the same number of reset stages to every slice;
 - the tie cells on every unsourced lane input;
 - the M7 straps over its M6 supply pins, at the pitch that the slice's drop
@@ -550,15 +525,15 @@ no chip signal can cross it.
 The static drop limit of 3% per rail is shared: 1% for the slice and 2% for the
 top. With the workload's activity:
 
-====================  ==========  ==========  =================================
-Figure                Slice       Top         Source
-====================  ==========  ==========  =================================
-power at TT           14.88 mW    68.64 mW    sign-off, power (the top counts
-                                              the slices as their own runs)
-drop, sign-off        0.13%       0.85%       sign-off, ir
-drop, own check       0.26%       0.74%       ``make checks``, both levels
-                                              1.00% on ``VDD``, 0.97% on ``VSS``
-====================  ==========  ==========  =================================
+===============  ===================  =================  =========================================
+Figure           Slice                Top                Source
+===============  ===================  =================  =========================================
+power at TT      15.37 mW             70.90 mW           sign-off, power (the top counts
+                                                         the slices as their own runs)
+drop, sign-off   0.15%                0.86%              sign-off, ir
+drop, own check  0.37%                0.76%              ``make checks``, both levels
+                                                         1.13% on ``VDD``, 1.09% on ``VSS``
+===============  ===================  =================  =========================================
 
 The drop of the top is fed over all its M9 straps, not over real bumps, and the
 SRAM powers are the specification's figures, so these are estimates.

@@ -4,8 +4,8 @@ Plan
 criccieth-fct is the receive analyzer of the AI-fabric test ASIC. It watches
 the packet descriptors of four 800GbE ports, works out when every message of a
 collective has arrived, and reports message and collective completion times.
-It is built in ASAP7 at 1.0625 GHz (941 ps) as one top level with four copies
-of one hardened slice, and it holds 15 SRAMs.
+It is built in ASAP7 at 1.125 GHz (888 ps at SS) as one top level with four
+copies of one hardened slice, and it holds 15 SRAMs.
 
 Each port has its own slice. A slice takes one descriptor every two cycles,
 folds the packet into the intervals of its message slot and, when the message
@@ -37,7 +37,7 @@ Levels and names
    * - Locked limits
      - ``signoff/fct_top.limits.toml``, ``signoff/fct_slice.limits.toml``
    * - Core clock and reset
-     - ``clk`` (941 ps), ``rst_n``
+     - ``clk`` (888 ps), ``rst_n``
    * - APB clock and reset
      - ``pclk`` (10 ns, asynchronous to ``clk``), ``presetn``
    * - Modes
@@ -113,12 +113,10 @@ by R + 2. The slot compare is registered, so the bypass select is ready early
 in the read stage.
 
 Stage 1 is the longest single-cycle path of the slice, because it starts
-behind the SRAM's clock-to-q. At SS the interval SRAM takes about 240 ps (its
-view carries a 10% derate), and its clock tap launches about 48 ps after the
-clock of the registers that capture stage 1. With the 28 ps setup uncertainty
-and about 30 ps of register setup, about 540 ps of the 888 ps cycle remain for
-the bypass select, the compares and the lengths. Ripple carries took about
-580 ps for a 16-bit length alone, so stage 1 is built as follows:
+behind the SRAM's clock-to-output. About 545 ps of the 888 ps cycle remain for
+the bypass select, the compares and the lengths (see SRAM read stage). In
+release 1.4's routed slice a ripple carry took 579 ps (20 cells) for one
+16-bit length alone, so stage 1 is built as follows:
 
 * The packet end (offset plus length, clipped to 0xFFFF) and the span length
   are computed at issue and registered with the descriptor at R, so no adder
@@ -131,11 +129,20 @@ the bypass select, the compares and the lengths. Ripple carries took about
   select.
 * Stage 1 also registers the span length less the message length. Stage 2
   then decides completion in overflow mode from the sign of that difference
-  plus the kept lengths, with no compare after the sum.
+  plus the kept lengths and the count, with no compare after the sum.
+* Stage 2 gates both the count and the completion with "not a duplicate". A
+  duplicate inside a kept interval therefore adds nothing to the count and
+  never completes the slot, even where its span would make the sum reach
+  the message length.
 
-For example, the sign-off timing of the routed slice at 888 ps (SS, the
-``parasitics,slack`` run on commit 498e667) gives the worst stage 1 end
-+73 ps of slack, against +31 ps for the same flow with ripple logic.
+The sign-off timing of the routed slice at 888 ps (SS, the ``parasitics,slack``
+run on commit 498e667) gives the worst stage 1 end +73.0 ps of slack. With
+release 1.4.1's ripple logic the trial at 888 ps kept +30.9 ps on the slice's
+worst end (``runs/2026-12-24-trial-888.rst``), because synthesis at 888 ps
+chose faster cells than release 1.4's. The release run's flat timing (``func``
+at SS) gives +112.5 ps on the worst stage 1 end,
+``u_slice0/u_merge.lengths[0][13]`` fed from ``u_interval_ram0``'s
+``rd_out[0]``.
 
 Interval merge
 ~~~~~~~~~~~~~~
@@ -227,19 +234,24 @@ Each port has an ingress register that drives the port's eastbound lane into
 for its slice. ``descN_tready`` comes from a register and is ANDed with the
 synchronised reset, so it falls as soon as ``rst_n`` is asserted.
 
-The top keeps one armed bit per collective in 256 ``clk`` flops. Each port is
-registered as it enters the top, so ``tvalid`` and ``tdata`` reach nothing but
-that register, and the armed lookup and the credit check run on it in the next
-cycle. The lookup undoes the armed write of the transfer edge, so a descriptor
-is still checked against the bit as it stood when it was transferred, and its
-drop still counts at the edge after the transfer. While ``tready`` is high one
-credit is kept back for a descriptor that may sit in the port register. A
-clear takes the lane only in a cycle where ``tready`` is low and no
-descriptor is forwarded. A descriptor whose collective is not armed is accepted, counted
+The top keeps one armed bit per collective in 256 ``clk`` flops. The ingress
+looks up the collective on the port side of its register, so the check adds
+no latency. A descriptor whose collective is not armed is accepted, counted
 in the dropped-descriptor counter and not sent, and it uses no credit. This
 keeps late duplicates of a done collective out of the slots. The ingress also
 inserts the clear commands of an arm into the lane, each using a descriptor
 credit, and holds ``tready`` low in that cycle.
+
+The lookup stays before the ingress register at 888 ps, so the descriptor
+inputs through it into the ingress credits are the design's tightest ends,
+with +24.3 ps in the flat timing of the trial
+(``runs/2026-12-24-trial-888.rst``). We built a plain register on every port
+ahead of the lookup and took it back, because it raised the top's
+standard-cell power in the workload to 9.81 mW against the grade's limit of
+7.20 mW (``runs/2026-12-24-release-2.0.rst``). Its 388 flops ran on the free
+clock, and the top's clock gate had to open on every taken descriptor instead
+of on a drop, so the record FIFOs, the table and the export were clocked in
+nearly every cycle.
 
 Record FIFOs and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,9 +259,11 @@ Record FIFOs and arbiter
 The westbound lanes from ``u_slice0`` end in four record FIFOs of 8 entries,
 bypassed when empty. The arbiter reads them round robin with a one-hot grant
 whose order masks come from the last slice served, and the table address is
-selected by the issue window (slot free, export room, no command), which
-comes from registers. A record that bypasses an empty FIFO therefore passes
-only an AND-OR on its way to the table address. The arbiter and takes at most one
+opened by the issue window (slot free, export room, no command), which comes
+from registers. The data bits of a record that bypasses an empty FIFO
+therefore pass only an AND-OR on their way to the table address. Its valid
+bit passes the masked priority of the grant before that, because the record
+issues in the cycle after it leaves ``u_slice0``. The arbiter takes at most one
 record every two cycles, because each record is a read-modify-write of the
 collective table and of the message histogram. A record issued at edge t
 reads its entry at t, reads its message bin at t + 1 and writes it at t + 2,
@@ -287,10 +301,11 @@ Export
 
 The export FIFO holds 8 beats of 128 bits, six in a ring and two in an output
 stage that drives ``exp_*`` as an AXI4-Stream source. The stage is filled by
-its occupancy at the start of the cycle and a taken beat returns its room
-through a popped flag, so ``exp_tready`` reaches only the stage's read index,
-its valid flags and that flag. When it is full, record processing stops, so credits stop
-and the ports hold ``tready`` low. Nothing is dropped.
+its occupancy at the start of the cycle, and a taken beat returns its room
+through a popped flag one edge later. ``exp_tready`` therefore reaches only
+five flops: the stage's two full flags, its output valid and read index, and
+the popped flag. When the FIFO is full, record processing stops, so credits
+stop and the ports hold ``tready`` low. Nothing is dropped.
 
 APB and the request handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -304,9 +319,9 @@ argument and data into ``clk`` registers when it sees the synchronised
 request, and serves only the copy, so a ``pclk`` reset during the request
 cannot turn it into an access to entry 0 with data 0. This rests on the
 clock ratio. The core takes its copy within a few ``clk`` cycles of the
-synchronised request, long before the next ``pclk`` edge at the specified
-1.0625 GHz and 100 MHz. A core that copied only after the APB registers had
-been reset would serve code 0 as an arm of entry 0 with expected count 0.
+synchronised request, long before the next ``pclk`` edge at 1.125 GHz and
+100 MHz. A core that copied only after the APB registers had been reset would
+serve code 0 as an arm of entry 0 with expected count 0.
 
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from registers loaded
 in the setup phase or when a command ends. The APB budgets of 5 ns in and 5 ns
@@ -398,7 +413,7 @@ in the interface specification.
 =====  ===========  ===========  ============================================
 Mode   ``clk``      ``pclk``     Notes
 =====  ===========  ===========  ============================================
-func   941 ps       10 ns        ``scan_en`` = 0, clocks asynchronous
+func   888 ps       10 ns        ``scan_en`` = 0, clocks asynchronous
 shift  10 ns        10 ns        ``scan_en`` = 1, every gate forced open
 =====  ===========  ===========  ============================================
 
@@ -493,7 +508,8 @@ chains behind a lockup latch.
 As built in release 1.4, the slice's chains hold 1,419 and 1,420 flops, and
 the top's chains 8 and 9 hold 2,393 each, the spare flops included (the
 flow's chain lists). The 193 ``pclk`` flops and the lockup latch are on
-chain 8.
+chain 8. The top's chains 8 and 9 of release 2.0 hold 2,395 and 2,396 flops
+as built (scan shift check of the release run).
 Every scan flop stores the inverse of ``SI``, so a chain inverts a shifted bit
 once per flop and once per inverter on it. The integration notes give the
 polarity of each chain.
@@ -506,9 +522,11 @@ west to east it holds the top region, then ``u_slice0`` to ``u_slice3`` in a
 row, with plain channels of at most 12 um between them and one more channel
 east of ``u_slice3``. A top-owned corridor runs along the south edge under the
 slices and carries the clock, the slice resets, ``scan_en`` and the slice
-chains to the slices' south pins. The figures below are those of the routed
-databases of release 1.2 (record ``2026-12-23-hold``) unless a paragraph names
-an earlier record.
+chains to the slices' south pins. The figures below are those of release
+2.0's outline. It was derived at the RTL freeze (commit ``f465608``) and
+again after the changes that followed it (commit ``ea53532``): two top
+changes took 150.8 um2 out of the top region, and the slice's 620 ps output
+budget added one site to its width.
 
 Sizes
 ~~~~~
@@ -521,7 +539,7 @@ gave 10,247 cells and 1,609.0 um2 for the slice and 19,298 cells and
 estimate, so the slice is about half the planned size and stays so. The top is
 1.4 times its estimate, because every register bit with a hold costs a flop,
 an inverter and a multiplexer in this library, and the top holds 4,700 flops.
-The outline was therefore set from the measured areas, not from the estimates.
+The outline is therefore set from the measured areas, not from the estimates.
 
 The SRAM areas come from the kit's LEF sizes.
 
@@ -533,83 +551,67 @@ fakeram_256x64      16.72 x 42.0    702.2       1         702.2
 fakeram7_256x32     8.36 x 42.0     351.1       2         702.2
 ==================  ==============  ==========  ========  ============
 
-The first routed slice (run ``2026-12-22-slice-route``) was sized at 53% of
-its synthesized cells and SRAMs and came out at 57.9%, because scan flops, the
-clock tree, 1,094 hold buffers and timing repair grew its cells from 1,609.0 to
-2,039.1 um2 (26.7%), and taps took another 0.45% of the core. The slice is
-therefore sized from what it holds when routed. With a sizing aim of 52.5%,
-half a point under the target to leave room for run-to-run differences in
-repair, the core is
+The slice is sized from what it holds when routed. Scan flops, the clock tree,
+hold buffers and timing repair grow its cells after synthesis, and taps take
+another 0.45% of the core. We aim at 52.7%, 0.3 points under the 53% target,
+to leave room for run-to-run differences in repair. At 888 ps the slice of the
+RTL freeze synthesizes to 1,804.3 um2 of cells (1,612.5 um2 before the merge
+change), and its cells grow by 25.8% to routing (2,270.1 um2) and by 4.7% from
+placement (2,168.0 um2). With the slice's output budget at 620 ps (Port
+budgets) it synthesizes to 1,805.7 um2, and the core is
 
-  (1,609.0 x 1.267 + 3,511.2) / (0.525 - 0.0045) = 10,663 um2.
+  (1,805.7 x 1.258 + 3,511.2) / (0.527 - 0.0045) = 11,067 um2.
 
-That sizing held until release 1.1. Release 1.2 takes each class of hold
-buffers at its cause (``runs/2026-12-23-hold``), and its slice routes 1,936.9
-to 1,949.7 um2 of cells for the same 1,609.0 synthesized (20.4 to 21.2%
-growth). The core is sized again from the first of those runs, at an aim of
-52.7%, 0.3 points under the target:
+The height follows from the strip. The top's die is three times as wide as it
+is high, and it holds the top region, four slices and five channels of about
+12 um across, and a slice with the 11.88 um corridor up its height. A taller
+slice widens the region, but the top's die grows as the square of its height.
+We therefore take the least height on the 0.27 um row grid at which the top
+region holds its synthesized cells and SRAMs (4,956.9 um2) at 53% or less.
+That is 506 rows, 136.62 um, where the region is 63.450 x 150.66 um and holds
+51.9%. With 505 rows it would hold 53.2%.
 
-  (1,609.0 x 1.204 + 3,511.2) / (0.527 - 0.0045) = 10,427 um2,
+The slice core is then 81.054 x 136.62 um on the site grid (11,074 um2) and
+the slice die 83.214 x 138.78 um (11,548 um2). The top's core is 456.246 x
+150.66 um and its die 458.406 x 152.82 um (70,054 um2, aspect 3.000). Against
+release 1.4 the slice die grows by 657 um2 (6.0%) and the top die by
+3,174 um2 (4.7%). The growth has three causes:
 
-and keeps the slice's aspect: 133.11 um (493 rows) high and 78.354 um wide on
-the site grid, a slice die of 80.514 x 135.27 um (10,891 um2). The top
-follows as below: its core is 445.770 x 147.15 um and its die 447.930 x
-149.31 um (66,880 um2, aspect 3.000), and the region, 63.774 um wide, holds
-its synthesized cells and SRAMs at 52.4%. The slice routes at 52.8%
-(52.78%, run Y4 of record ``2026-12-23-release-1.3``, the flow of release
-1.3; 52.69% in release 1.2).
+- the merge's stage 1, which adds 191.8 um2 (11.9%) to the slice's
+  synthesized cells;
+- the higher growth from synthesis to routing at 888 ps (25.8%, against the
+  20.4% that sized release 1.4);
+- at the top, the export output stage.
 
-The paragraphs below give the derivation of release 1.1. The height then
-follows from the strip. The top's die is three times as wide
-as it is high, and it holds the region, four slices and five channels of
-11.988 um across, and a slice with the 11.88 um corridor up its height. A
-slice core of 134.46 um (498 rows) gives a slice die of 81.486 x 136.62 um,
-a top core of 148.5 um and a top die of 3 x 150.66 = 451.98 um, which leaves
-the region 63.88 um. The region then holds its synthesized cells and SRAMs
-(4,922 um2) at 51.9%, against 57% in the first outline, where global routing
-overflowed over the table SRAM in two of three runs. A taller slice would
-widen the region but the top's die grows as the square of its height, and at
-135.5 um it passes the 68,500 um2 goal. The core is 10,663 / 134.46 = 79.33 um
-wide on the site grid.
-
-The top's own flow sets the region's width from the aspect. The slices stand
-on the track grid as below, which leaves the region 63.972 um wide and the
-top's core 449.766 x 148.5 um (die 451.926 x 150.66 um, aspect 3.000).
-
-The figures of the routed databases below are those of release 1.3 (run Y4).
-
-=======================================  ==============  =================
-Item                                     Plan            Routed
-=======================================  ==============  =================
-cells a slice (synthesized)              21,000          10,247
-cells of the top (synthesized)           14,000          19,549
-slice core                               95 x 148 um     78.354 x 133.11 um
-slice utilization, routed                53%             52.8%
-top core                                 480 x 160 um    445.770 x 147.15 um
-top die and aspect                       3:1             447.930 x 149.31 um, 3.000
-top region width                         52 um           63.774 um
-channels between slices                  12 um           11.982 um
+=======================================  ==============  ======================
+Item                                     Plan            Release 2.0
+=======================================  ==============  ======================
+cells a slice (synthesized)              21,000          12,525
+cells of the top (synthesized)           14,000          19,542
+slice core                               95 x 148 um     81.054 x 136.62 um
+slice utilization, routed                53%             52.2%
+top core                                 480 x 160 um    456.246 x 150.66 um
+top die and aspect                       3:1             458.406 x 152.82 um,
+                                                         3.000
+top region width                         52 um           63.540 um
+channels between slices                  12 um           11.970 um
 channel between region and ``u_slice0``  12 um           11.988 um
 channel east of ``u_slice3``             none            11.952 um
 corridor under the slices                12 um           11.784 um
-=======================================  ==============  =================
+=======================================  ==============  ======================
 
 Every slice stands on a common multiple of its M4, M5 and M6 pitches, so that
-its lane pins fall on the top's tracks. The slice origins are x = 76.896 +
-92.496k um and y = 12.864 um. The step from slice to slice was rounded down,
-which makes the channels 11.982 um instead of 11.988 um, and the slices stand
-0.096 um lower than the 11.88 um corridor of the row grid.
+its lane pins fall on the top's tracks. The slice origins are x = 76.608 +
+95.184k um and y = 12.864 um. The step from slice to slice is rounded down to
+the 0.048 um grid, which makes the channels 11.970 um instead of 11.988 um,
+and the slices stand 0.096 um lower than the 11.88 um corridor of the row
+grid.
 
 The floorplan check holds the placed slice to the same content. From placement
-to routing the slice's cells grew by 2.1% in the run that sized the core
-(1,896.6 to 1,936.9 um2; 7.8% in release 1.1, with its hold buffers), so a
-placed slice fails when its cells, grown by 2.1%, with the SRAMs and taps
-would exceed 53% of the core. The first release 1.2 candidate (``46dcca2``)
-placed at 52.3% against a placed limit of 52.6%, and its cells then grew by
-2.8% to route at 52.8%. The release build of ``07824cb`` placed 1,893.0 um2 of
-cells, which grew by 2.4% to 1,937.8 um2 and route at 52.7%. Release 1.3's
-slice (run Y4) places 1,894.2 um2, which grows by 2.8% to 1,948.0 um2 and
-routes at 52.8%.
+to routing the slice's cells grew by 4.7% at 888 ps (2.1% to 2.8% at 941 ps in
+releases 1.2 to 1.4), so a placed slice fails when its cells, grown by 4.7%,
+with the SRAMs and taps would exceed 53% of the core. The routed slice of the
+release holds 52.2%.
 
 The corridor east of ``u_slice0``'s channel carries a soft placement blockage.
 Without it the placer spread about 3,100 of the top's cells along the whole
@@ -625,7 +627,7 @@ At 75.5 um, the width of the first outline, the planned layout (a west column
 of interval SRAM 0 over the stamp SRAM, interval SRAM 1 in an east column and
 station strips of 14 um at both edges) did not fit, because the two columns,
 their halos and the strips need 89 um. The slice is therefore laid out as
-follows, and keeps that layout at 79.3 um.
+follows, and keeps that layout at 81.1 um.
 
 - The two interval SRAMs stand flush with the north edge, ``u_interval_ram0``
   flush with the west edge and mirrored (``MY``), ``u_interval_ram1`` flush
@@ -734,10 +736,19 @@ the cycles measured in the testbench and in the routed top. In short:
      - none
      - 
 
-A station hop is a register, at most about 90 um of wire (the slice pitch is
-89.6 um) and a register. Every slice port is registered on the slice side, so one slice
-port budget holds in all four positions. In the routed top every channel link
-is 11.4 to 16.9 um long and holds no register.
+A station hop is a register, about 95 um of wire (the slice pitch is
+94.944 um) and a register. Every lane output of a slice comes from a register,
+and every lane input goes into one, so one slice port budget holds in all four
+positions. The exceptions are the enables of the slice's two root clock gates.
+The own gate opens on the lane 0 valid and record credit bits and the station
+gate on the valid, clear and credit bits of the incoming station lanes, taken
+at the pins, because the registers behind them are clocked by the gates
+themselves. The slice's input budget of 440 ps covers these pins too. Its
+derivation in the constraints takes a lane bit into a root clock gate as the
+longest input path of the slice (about 330 ps), and sign-off's clock-gating
+checks of ``fct_slice`` and the flat timing check them in all four positions.
+No channel link holds a register, and the bus plan gives their routed
+lengths.
 
 Budgets
 -------
@@ -756,55 +767,56 @@ in flight, the edges after its transfer are:
 ========================================  ========  ========
 Step                                      Best      Worst
 ========================================  ========  ========
-transfer into the port register           0         0
-armed check, ingress lane register        1         1
-stations in slices 0, 1 and 2             2 to 4    2 to 4
-lane 0 register in ``u_slice3``           5         5
-slot read R, queue bypassed               6         7
-merge stages 1 and 2                      7, 8      8, 9
-write-back, lane 0 output register        9         10
-stations in slices 2, 1 and 0             10 to 12  11 to 13
-collective table read (record issue)      13        14
-``done_valid`` register                   15        16
+transfer into the ingress register        0         0
+stations in slices 0, 1 and 2             1 to 3    1 to 3
+lane 0 register in ``u_slice3``           4         4
+slot read R, queue bypassed               5         6
+merge stages 1 and 2                      6, 7      7, 8
+write-back, lane 0 output register        8         9
+stations in slices 2, 1 and 0             9 to 11   10 to 12
+collective table read (record issue)      12        13
+``done_valid`` register                   14        15
 ========================================  ========  ========
 
-That is 15 or 16 cycles against the limit of 16, depending on the slice's read
+That is 14 or 15 cycles against the limit of 16, depending on the slice's read
 phase. The top has no fixed phase, so a record from an idle top issues in the
 cycle after it leaves ``u_slice0``, through the FIFO bypass with no register.
-The port register adds one cycle, and nothing else on this path may add one.
-The testbench's latency run (``signoff run signoff/fct_top.toml --only
-design,bench``, release 2.0 RTL) reports 16 (``done_latency_cycles``), and
-each port nearer the top is two cycles shorter. The bus plan gives the table with
-the RTL's register names. Any register added to this path needs a new table.
+The armed check adds nothing, because it sits before the ingress register.
+The testbench's latency run on release 2.0's RTL, with the ingress of commit
+``8478aa6``, reports 15 (``done_latency_cycles``), and each port nearer the
+top is two cycles shorter. The bus plan gives the table with the RTL's
+register names. Any register added to this path needs a new table.
 
 Record rate
 ~~~~~~~~~~~
 
-The top takes one record every two cycles, 531.25 M records/s. Four ports at
-one descriptor every two cycles offer 4 x 531.25 = 2,125 M descriptors/s, so
-the ports keep their full rate while messages average 2,125 / 531.25 = 4
-packets or more. With APB taking its turn once every 16 cycles, records get
-seven turns in eight, 464.8 M/s, and the average must be 2,125 / 464.8 = 4.6,
-so five packets. Shorter messages are throttled through the credits without
-loss. One-packet messages on all four ports run at 0.5 x 7/8 / 4 = 0.11
-descriptors a cycle per port. The workload therefore uses messages of eight
-packets or more, and the short-message run measures the throttled rate.
+The top takes one record every two cycles, 562.5 M records/s at 1.125 GHz.
+Four ports at one descriptor every two cycles offer 4 x 562.5 = 2,250 M
+descriptors/s, so the ports keep their full rate while messages average
+2,250 / 562.5 = 4 packets or more. With APB taking its turn once every 16
+cycles, records get seven turns in eight, 492.2 M/s, and the average must be
+2,250 / 492.2 = 4.6, so five packets. Shorter messages are throttled through
+the credits without loss. One-packet messages on all four ports run at
+0.5 x 7/8 / 4 = 0.109 descriptors a cycle per port, 123 M/s. The workload
+therefore uses messages of eight packets or more, and the short-message run
+measures the throttled rate.
 
-The testbench measures 531.35 M descriptors/s for the slowest slice in the
-workload run (``slice_rate_mps``). With one-packet messages the short run
-gives 132.20 to 133.05 M/s a port and 530.50 M/s in all, which is the table's
-one record every two cycles.
+The workload run of the sign-off bench at 888 ps measures 563.06 M
+descriptors/s for the slowest slice (``slice_rate_mps``, release 2.0), against
+the goal of at least 562 M/s. The locked testbench defines the figure. Note
+that it lies 0.1% above the ceiling of one descriptor every two cycles
+(562.5 M/s), because its window can include the start-up burst of 8 credits.
+A sustained shortfall of up to about 0.1% would therefore not show in it. With
+one-packet messages the short run at 888 ps gives 140.09 M/s a
+port and 562.16 M/s in all.
 
 Queue depth and the credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For ``u_slice3`` a descriptor transferred at edge 0 uses its credit at the
-ingress at edge 1, and the credit returns as follows: lane 0 register at 5,
-read at 6 or 7 (the queue entry is freed), credit register at 7 or 8,
-stations at 8 to 10 or 9 to 11, the top's counter at 11 or 12 and ``tready``
-at 12 or 13. The credit kept back for the port register takes one more. The
-testbench's workload run still measures 563.06 M/s for the slowest slice. A
-loop of 12 cycles at one descriptor every two
+For ``u_slice3`` a credit used at the ingress at edge 0 returns as follows:
+lane 0 register at 4, read at 5 or 6 (the queue entry is freed), credit
+register at 6 or 7, stations at 7 to 9 or 8 to 10, the top's counter at 10 or
+11 and ``tready`` at 11 or 12. A loop of 12 cycles at one descriptor every two
 cycles needs 6 credits in flight. The queue holds 8, which leaves 2 for the
 clear steps and the slice's read phase. The record loop from ``u_slice3`` is
 one cycle shorter, about 11 cycles, so at one record every two cycles the 8
@@ -818,9 +830,9 @@ The drops of the two levels add, because a slice cell sees the top's drop at
 the slice's M6 supply pins plus the slice's own drop from its pins. The limit
 of 3% per rail is split 1% to the slice and 2% to the top, 7 mV and 14 mV at
 the nominal 0.7 V. The top has the larger share because its M8 and M9 grid
-carries the current of all four slices along the 431 um strip, while a slice
-drops only across its own 75.5 x 128 um. The four slices hold 32 mW of the 37 mW
-of SRAM power and most of the cells. The top's IR run therefore loads each
+carries the current of all four slices along the 459 um strip, while a slice
+drops only across its own 80.8 x 136.9 um core. The four slices hold 32 mW of
+the 37 mW of SRAM power and most of the cells. The top's IR run therefore loads each
 slice at its M6 supply pins with the power of that slice's own run, instead
 of treating the slices as empty.
 
@@ -829,31 +841,47 @@ SRAM read stage
 
 The read stage runs from the SRAM clock to the stage-1 flops of the merge. The
 Liberty view gives a clock-to-output of 218 ps at the typical corner only, so
-we derate it by 10% to 240 ps, and the figures below are estimates.
+we derate it by 10% to 240 ps, and the figures below are estimates. The
+interval SRAMs hang one level above their leaf (see SRAM clocks), where they
+are clocked 15 ps after the capturing registers' mean at SS.
 
 ===========================================  ==========
 Item                                         ps
 ===========================================  ==========
-period                                       941
+period                                       888
 setup uncertainty                            -28
 SRAM clock to output, 218 + 10%              -240
-left for the bypass mux, compares, wire and  673
-the flop's setup, before 5% OCV
-the same after 5% OCV                        641
+SRAM clock after the registers' mean, SS     -15
+left for the bypass select, compares,        605
+lengths, wire and the flop's setup, before
+5% OCV
+the same after 5% OCV                        576
 ===========================================  ==========
 
-The stage-1 logic is a bypass mux with an early select and two 16-bit
-compares per interval in parallel, well within that. The write and address
-side needs the Liberty setup of 50 ps, 55 ps derated, behind registered
-addresses and data. At the top, the record path from the ``u_slice0`` output
-register through the FIFO bypass and the arbiter mux to the collective table
-address crosses about 60 um and has the same 55 ps setup at its end.
+About 30 ps of that is the flop's setup, so about 545 ps remain for the logic
+and its wire. Stage 1 is built to fit that (see Slot pipeline). The write and
+address side needs the Liberty setup of 50 ps, 55 ps derated, behind
+registered addresses and data.
 
-The routed slice of release 1.1 read otherwise at sign-off: the read side's
-worst path, ``rd_out`` through a carry chain into the merge lengths, kept
-22.6 to 34.5 ps at SS, while the write side kept 67.4 to 93.8 ps, and 113 ps
-or more without the hold buffers that its inputs carried
-(``runs/2026-12-23-hold``).
+At the top, the record path runs from the ``u_slice0`` output register through
+the FIFO bypass, the grant and the AND-OR select to the collective table
+address. It crosses about 60 um and ends at the same 55 ps setup, behind the
+table SRAM's hold buffers. The slice's output budget leaves the top 620 ps
+after ``u_slice0``'s pin for it, the SRAM's setup included
+(``constraints/fct_slice.sdc``). A record issues in the cycle after it leaves
+``u_slice0``, so the grant takes its valid bit from the lane in that cycle.
+A register there would take the done latency's only spare cycle. The flat
+timing (``boundary.u_slice0.out.setup_ps``) gave this edge +39.9 ps at 941 ps
+in release 1.4 and +59.6 ps at 888 ps in the trial with release 1.4.1's RTL
+(``runs/2026-12-24-trial-888.rst``). The release run gives +89.7 ps (``func``
+at SS), and its budget check reads the same worst slack on ``u_slice0``'s
+outputs.
+
+At 941 ps the routed slice of release 1.1 kept 22.6 to 34.5 ps at sign-off on
+the read side, ``rd_out`` through a carry chain into the merge lengths, and
+67.4 to 93.8 ps on the write side, or 113 ps and more without the hold buffers
+that its inputs carried (``runs/2026-12-23-hold``). The SRAM clocks below were
+chosen from those paths.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -888,8 +916,8 @@ The figures are from the analyses of release 1.1 and the runs of
 ``u_collective_ram`` (top): on its leaf.
   Its write side is the record path from the slices through the FIFO bypass
   and the arbiter to the table address, the top's worst setup path. Tapped
-  one level up it fell to +12.2 ps at SS in the layout timer, so the SRAM
-  stays on its leaf and keeps its 80 to 110 hold buffers.
+  one level up it fell to +12.2 ps at SS and 941 ps in the layout timer, so
+  the SRAM stays on its leaf and keeps its 80 to 110 hold buffers.
 ``u_message_histogram_ram``, ``u_collective_histogram_ram`` (top): one level up.
   Their writes come from the request registers with 98 to 101 ps to spare at
   SS and their reads keep 167 ps or more; on the leaf 1 and 3 of their inputs
@@ -1077,7 +1105,8 @@ apart before). The RVT tie cells are not the platform's tie cell (LVT), so
 the floorplan's tie repair leaves them alone. A change of the revision moves
 a bit's net from one cell of its pair to the other, in metal alone. The spare
 report checks that each of the eight bits has its pair within 2 um.
-Release 1.4.1 took the revision to 0x02 in this way (``doc/eco.rst``).
+Release 1.4.1 took the revision to 0x02 in this way (record
+``2026-12-24-release-1.4.1``).
 
 Verification
 ------------
@@ -1149,70 +1178,13 @@ review.
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The sign-off mutants check (``signoff run signoff/LEVEL.toml --only
-lock,design,bench,mutants``) left these survivors on the testbench as it was
-at commit ``b85061f``. Numbers are the check's mutant numbers at its default
-seed. Three now fail the ``apb`` run, and four fail every run of the gate
-watch:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 30 34 28
-
-   * - Mutant
-     - Place and change
-     - Effect
-     - Caught by
-   * - slice 25
-     - ``fct_slice_slot_control.sv:123``, ``clear_slot[2]`` inverted at the
-       flop output
-     - The hold path toggles the bit, so a clear that starts between two
-       read turns, as it does right behind a descriptor, walks from slot 4
-       and never empties slots 0 to 3.
-     - ``apb``: the re-arm under traffic on port 0 also has open messages on
-       slots 0 to 3.
-   * - top 99
-     - ``fct_top_record_fifo.sv:69``, FIFO 3, bit 2 of the count-down of
-       ``marker_ahead`` stuck at 1
-     - A clear done that arrives behind waiting records never counts, and
-       the arm hangs.
-     - ``apb``: the stray records are held a second time, for 1,500 cycles,
-       so slice 3's clear done arrives behind them.
-   * - top 108
-     - ``fct_slice_slot_control.sv:195``, ``u_slice3``, ``write_valid``
-       stuck at 1 in ``clear_push``
-     - Slice 3 repeats clear done until its next issue, so the next arm
-       counts it before slice 3 has cleared.
-     - ``apb``: a re-arm with slice 3 idle since the previous arm and port 3
-       streaming, then packets on slots 250 to 253 at once.
-   * - slice 4, slice 102
-     - ``fct_slice_record_fifo.sv:88``, ``!empty`` stuck at 1 in ``active``;
-       ``fct_slice_queue.sv:81``, ``active`` stuck at 1
-     - The slice's own gate never stops. Apart from idle power, only the
-       read phase that a descriptor from idle meets changes, so records,
-       done events and ``tready`` can move by a cycle, which the interface
-       allows.
-     - gate watch, every run: the own gates still run 300 cycles after
-       reset.
-   * - top 17
-     - ``fct_top.sv:139``, ``fifo_busy != '0`` stuck at 1 in
-       ``gate_enable``
-     - The top's gate never stops. Outputs matched the unmutated design in
-       every cycle of all ten runs.
-     - gate watch, every run: the top's gate still runs 300 cycles after
-       reset.
-   * - top 20
-     - ``fct_clock_gate.sv:9``, ``u_slice3`` own gate ``ENA`` stuck at 1
-     - As slice 4, in ``u_slice3`` alone.
-     - gate watch, every run, as top 17.
-
-The gate watch is an extra bench, which counts for the mutants check but not
-at a release. The design's own bench alone catches 27 of 30 and 20 of 20
-mutants at the top, and 28 of 30 and 17 of 20 in the slice.
-
-The others cannot be caught by a test derived from the specification. One
-changes no output, and the rest move outputs only where the specification
-leaves the timing free:
+The sign-off mutants check of the release 2.0 build
+(``build/signoff/LEVEL/mutants/mutants.csv``) left four survivors in the slice
+and three at the top. Numbers are the check's mutant numbers at its default
+seed. None of them can be caught by a run of the locked testbench. One changes
+no output, three change a compare only for operands that the stimulus never
+makes, and the rest move outputs only where the specification leaves the
+timing free:
 
 .. list-table::
    :header-rows: 1
@@ -1220,43 +1192,64 @@ leaves the timing free:
 
    * - Mutant
      - Place and change
-     - Reason
+     - Cause
    * - slice 10
      - ``fct_sram_256x64.sv:10``, stamp SRAM ``wdata[54]`` stuck at 1
-     - Bit 54 is time bit 14 of the stored word, and no output reads it. A
-       record is pushed only with ``complete``, which needs ``action_new``
-       (time 0) or ``action_merge`` (time taken from ``op_stamp`` and the
-       first stamp, with only bits 39:0 of the old word). The stored time
-       reaches ``write_word`` only when neither action is set, and then it
-       is only written back or forwarded. It shows on ``rec_out`` only in a
-       clear done beat, with valid 0, and ``fct_top_record_fifo`` does not
-       read it then.
-   * - slice 101
-     - ``fct_slice_slot_control.sv:123``, ``clear_wait[2]`` inverted at the
-       flop output
-     - Steps and issues fall only on read turns, so the toggling hold gives
-       the unmutated count at every read turn. The only exception is the
-       first forced step after a clear that starts on an odd edge with
-       descriptors waiting, which comes after 3 descriptor issues instead
-       of 7. That is still at least one step in eight turns. Outputs matched
-       in every cycle of all ten runs.
+     - Bit 54 is time bit 14 of the stored word (bits 55:40). Every merge
+       takes the time afresh from ``op_stamp`` and the first stamp (bits
+       39:8) and reads only the counts (bits 63:56) of the old word, so the
+       stored time is never read back and no output changes.
+   * - slice 29
+     - ``fct_slice_merge.sv:59``, bit 1 of ``~b`` stuck at 0 in the
+       generate term ``a & ~b`` of ``end_covers``
+     - ``end_covers`` compares an interval's end with the message length. The
+       lost generate matters only when the end passes the length by one to
+       three granules with the upper bits equal. The stimulus never sends a
+       packet that reaches past the message end.
    * - slice 100
-     - ``fct_slice_slot_control.sv:132``, bit 0 of ``clear_wait + 1``
+     - ``fct_slice_slot_control.sv:148``, bit 0 of ``clear_wait + 1'b1``
        stuck at 1
-     - The count runs 0, 1, 3, 5, 7, so a clear takes one turn in five
-       instead of one in eight while descriptors wait. The arm is faster
-       and the port slower during a clear. The interface asks for at least
-       one step in every eight turns and gives no descriptor share.
+     - The count runs 0, 1, 3, 5, 7, so a clear takes a forced step after
+       five descriptor issues instead of eight. The testbench does not check
+       on which turn a clear steps, and the interface asks only for one step
+       in every eight turns.
+   * - slice 101
+     - ``fct_slice_slot_control.sv:139``, ``clear_wait[2]`` inverted at the
+       flop output
+     - The forced step of a clear with descriptors waiting moves by a few
+       turns and stays within eight. The testbench does not check on which
+       turn a clear steps.
    * - top 3
-     - ``fct_top_apb.sv:123``, ``state[1]`` inverted in ``state == WAIT``
-       for ``error_q``
-     - The branch becomes ``state == DRAIN``. A COMMAND cut by a ``clk``
-       reset ends two ``pclk`` cycles later, still with ``apb_pslverr`` = 1.
-       After ``presetn`` rises while ``clk`` is in reset or walking,
-       ``apb_pready`` and ``apb_pslverr`` stand at 1 with ``apb_psel`` low
-       until the next setup phase. The interface gives no time limit for a
-       COMMAND cut by a reset, and reads ``apb_pslverr`` only in an access
-       phase.
+     - ``fct_slice_merge.sv:60``, ``u_slice2``, bit 12 of ``~b`` stuck at 1
+       in the propagate term ``a | ~b`` of ``end_covers``
+     - The compare reads an end as covering the message when the end and
+       the length agree in bits 15:13, the end has bit 12 clear, the length
+       has it set and the end's bits 11:0 are at least the length's. No
+       message that the stimulus sends to slice 2 has its last interval end
+       in that window. This was found by reading the RTL and the stimulus
+       package, not by a run that lists the operands.
+   * - top 4
+     - ``fct_top_apb.sv:132``, ``state[1]`` inverted in ``state == WAIT``
+       in the logic of ``error_q``
+     - The branch ends a COMMAND with an error when the core is seen in
+       reset. The mutant moves that branch to another state. It shows only
+       when ``rst_n`` is asserted while an APB command waits for the core,
+       and no run of the testbench does that (``fct_tb.sv`` asserts
+       ``rst_n`` at its lines 367, 380 and 2054, and we did not find a
+       command waiting at any of them).
+   * - top 23
+     - ``fct_slice_merge.sv:63``, ``u_slice0``, bit 10 of
+       ``propagates[k] & generates[k-distance]`` stuck at 0 in
+       ``start_within``
+     - One carry of the offset compare is lost. It decides the compare only
+       for a packet offset and an interval start whose difference is carried
+       through bit 10 alone, and no packet to slice 0 has such an offset.
+       As for top 3, this comes from reading the RTL, not from a listing of
+       the operands.
+
+The earlier survivors that the ``apb`` run and the gate watch caught (slice 25,
+top 99 and top 108 at commit ``b85061f``, and the gate mutants) are not in the
+release 2.0 lists.
 
 Pinning these would mean testing the RTL's own cycle counts. That needs a
 decision in the specification first: the descriptor share during a clear and

@@ -77,3 +77,64 @@ height at 53%. Without the port registers it holds 4,956.9 um2, and 505 rows
 gave 52.9%. The 620 ps budget made the slice 1.4 um2 larger at synthesis and
 one site wider, and 505 rows then gave 53.2%, so the outline is 506 rows
 (136.62 um, 51.9%): slice die 83.214 x 138.78 um, top die 458.406 x 152.82 um.
+
+Release runs
+------------
+
+Commit ``1c2effd`` was cloned beside the locked files with an empty build
+folder and ran ``make signoff``::
+
+  SIGNOFF PASS fct_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF FAIL fct_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+        fail power_mw: 70.903, recorded as 9.4086 (within 0.188)
+
+Every other check of the top passed. The recorded top figures came from
+sign-off runs of the working build with ``--record``, slice and top started
+together to save time; the top's levels check read the slice's report before
+the slice's run had ended, so its power left out the slices. The figure was
+recorded again from that clone (``--only levels,power --record``) in commit
+``db630ec``, and a fresh clone of ``db630ec`` ran ``make signoff`` again. The
+routed DEFs of the working build and of both clones are equal (sha256
+``f37e5f00...`` for the slice, ``fba1d65c...`` for the top).
+
+Figures of the clone of ``1c2effd`` (the same layout):
+
+=========================================  ====================================
+Figure                                     Value
+=========================================  ====================================
+sign-off setup / hold, slice               +63.2 / +9.6 ps
+sign-off setup / hold, top                 +42.0 / +7.0 ps
+flat func SS setup / hold                  +39.8 / +25.5 ps
+flat func FF setup / hold                  +225.4 / +8.9 ps
+flat shift SS / FF hold                    +35.2 / +12.6 ps
+slice budgets, worst setup / hold          +89.7 (``u_slice0`` out) / +29.3 ps
+slice utilization, routed                  52.19%
+SLVT share, slice / top                    6.2% / 8.2%
+IR, slice / top / both levels (VDD)        0.37% / 0.76% / 1.13%
+idle ratio                                 6.88%
+top standard-cell power, workload          7.188 mW (limit 7.20)
+top standard-cell area                     3,612.1 um2 (limit 3,900)
+hold buffers, slice / top                  325 / 554
+mutants, slice / top                       93.3% and 90% / 90% and 100%
+coverage, slice / top                      100% and 100% / 100% and 99.1%
+=========================================  ====================================
+
+Against the trial, the worst sign-off setup slack went from +30.9 to +63.2 ps
+at the slice and from +29.5 to +42.0 ps at the top, and the flat timing from
++24.3 to +39.8 ps; the worst end is still a descriptor input into the
+ingress credits.
+
+Hand-off
+--------
+
+In the clone of ``1c2effd`` ``make handoff`` passed. ``make handoff-checks``
+failed one check::
+
+  MISS fct_slice FF desc_in[197] setup_rising rise_constraint: view 52.290 ps, routed 51.751 ps, +0.539 ps (+1.04%)
+  MISS fct_slice FF desc_in[196] setup_rising rise_constraint: view 53.760 ps, routed 53.220 ps, +0.540 ps (+1.01%)
+  FAIL views fct_slice FF: 2 of 4676 figures miss (insertion and 1168 ports)
+
+The SS and TT views passed, as did the stand-alone constraints at every level,
+mode and corner and the abstract. The two figures are setup constraints of
+the fast view, 0.04 ps beyond the check's tolerance, and the miss stands in
+``signoff/pending``. Its cause was not looked into in this release.

@@ -12,6 +12,10 @@ asterisk marks gcell edges over the router's reserve that still had free tracks.
 ========================  ===============  ======  ========  =====  ========  ===  ========  ======
 Run                       Stage            WNS     TNS       Hold   Overflow  DRC  Area um2  Cells
 ========================  ===============  ======  ========  =====  ========  ===  ========  ======
+2026-12-24-release-2.0    slice, db630ec   +63.2   0         +9.6   --        0    2,218.4   15,207
+2026-12-24-release-2.0    top, db630ec     +42.0   0         +7.0   --        0    3,612.1   24,518
+2026-12-24-release-2.0    flat, db630ec    +39.8   0         +8.9   --        --   --        --
+2026-12-24-release-2.0    top, ceed57b     +83.7   0         +10.6  --        0    3,788.2   25,370
 2026-12-24-trial-888      slice, 7973737   +30.9   0         +7.8   --        0    1,997.6   12,910
 2026-12-24-trial-888      top, 7973737     +29.5   0         +9.0   --        0    3,574.8   23,990
 2026-12-24-trial-888      flat, 7973737    +24.3   0         +8.8   --        --   --        --
