@@ -127,8 +127,9 @@ ingress credits.
 Hand-off
 --------
 
-In the clone of ``1c2effd`` ``make handoff`` passed. ``make handoff-checks``
-failed one check::
+In the clone of ``1c2effd`` ``make handoff`` and ``make handoff-cases``
+passed, and ``signoff run --release`` passed at ``fct_slice``. ``make
+handoff-checks`` failed one check::
 
   MISS fct_slice FF desc_in[197] setup_rising rise_constraint: view 52.290 ps, routed 51.751 ps, +0.539 ps (+1.04%)
   MISS fct_slice FF desc_in[196] setup_rising rise_constraint: view 53.760 ps, routed 53.220 ps, +0.540 ps (+1.01%)
