@@ -139,3 +139,7 @@ The SS and TT views passed, as did the stand-alone constraints at every level,
 mode and corner and the abstract. The two figures are setup constraints of
 the fast view, 0.04 ps beyond the check's tolerance, and the miss stands in
 ``signoff/pending``. Its cause was not looked into in this release.
+
+Not finished when recorded: ``signoff run --release`` at ``fct_top`` in the
+clone of ``1c2effd``, and ``make checks`` in the clone of ``db630ec`` (its
+sign-off runs had passed).
