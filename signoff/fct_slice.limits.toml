@@ -24,3 +24,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                 # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"          # release 2.0 outline at 53% utilization of the routed slice, frozen RTL
+max = 11549

@@ -77,3 +77,7 @@ min = 562                        # one descriptor every two cycles at 1.125 GHz
 [[goal]]
 figure = "bench_done_latency_cycles"   # farthest slice, no contention
 max = 16
+
+[[goal]]
+figure = "die_area_um2"          # release 2.0 outline: 3:1 strip with each slice at 53% utilization, frozen RTL
+max = 70054
