@@ -57,7 +57,6 @@ module fct_slice
   logic                 old_empty;
   logic                 old_complete;
   logic                 same_collective;
-  logic                 span_empty;
   logic                 action_new;
   logic                 action_merge;
   logic                 action_empty;
@@ -181,7 +180,6 @@ module fct_slice
     .old_empty         (old_empty),
     .old_complete      (old_complete),
     .same_collective   (same_collective),
-    .span_empty        (span_empty),
     .action_new        (action_new),
     .action_merge      (action_merge),
     .action_empty      (action_empty),
@@ -202,7 +200,6 @@ module fct_slice
     .op_message_length (op_message_length),
     .old_empty         (old_empty),
     .old_complete      (old_complete),
-    .span_empty        (span_empty),
     .action_new        (action_new),
     .action_merge      (action_merge),
     .action_empty      (action_empty),

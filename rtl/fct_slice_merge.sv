@@ -20,7 +20,6 @@ module fct_slice_merge
   input  logic [GRANULE_W-1:0] op_message_length,
   output logic                 old_empty,
   output logic                 old_complete,
-  output logic                 span_empty,
 
   // merge stage
   input  logic                 action_new,
@@ -42,11 +41,14 @@ module fct_slice_merge
   localparam int BALANCE_W = GRANULE_W + $clog2(INTERVALS + 2) + 1;
 
   // An entry holds start in its low half and end in its high half, and
-  // reads as empty while its end is 0. Overflow mode puts 0xFFFF in the last
-  // start, which no interval can have. A complete slot holds only all ones in
-  // entry 1, because nothing reads its intervals again.
+  // reads as empty while its end is 0. The empty interval [0xFFFF, 0xFFFF) is
+  // kept like any other, so neither mark can be all ones alone. Overflow mode
+  // puts 0xFFFF in the last start and the count, at most 0xFFFE, in its end.
+  // A complete slot holds all ones in entry 1 behind an empty entry 0, which
+  // no open slot has, because nothing reads its intervals again.
   localparam logic [GRANULE_W-1:0] OVERFLOW_MARK = '1;
   localparam logic [ENTRY_W-1:0] COMPLETE_MARK = '1;
+  localparam logic [GRANULE_W-1:0] COUNT_MAX = GRANULE_W'(16'hFFFE);
 
   typedef logic [GRANULE_W-1:0] granule_t;
 
@@ -105,6 +107,7 @@ module fct_slice_merge
   logic [GRANULE_W:0]   excess;
   logic                 offset_zero;
   logic                 span_covers;
+  logic                 span_empty;
 
   // merge stage
   logic [INTERVALS-1:0] below;
@@ -151,8 +154,8 @@ module fct_slice_merge
     assign forward_length[k] = complete ? '0 : difference(state_entries[k*ENTRY_W+GRANULE_W +: GRANULE_W], state_entries[k*ENTRY_W +: GRANULE_W]);
   end
 
-  assign old_overflow = (old_start[LAST] == OVERFLOW_MARK);
-  assign old_is_complete = (old_state[ENTRY_W +: ENTRY_W] == COMPLETE_MARK);
+  assign old_overflow = (old_start[LAST] == OVERFLOW_MARK) && (old_end[LAST] != '1);
+  assign old_is_complete = (old_state[ENTRY_W +: ENTRY_W] == COMPLETE_MARK) && (old_end[0] == '0);
 
   always_ff @(posedge clk) begin
     entries <= old_state[USED_W-1:0];
@@ -251,11 +254,11 @@ module fct_slice_merge
   assign inside_kept = |(valid[LAST-1:0] & start_within[LAST-1:0] & end_within[LAST-1:0]);
   assign duplicate = span_empty | (overflow ? inside_kept : inside_any);
 
-  // overflow mode, the count saturates at the top of the granule range
+  // overflow mode, the count saturates one below the top of the granule range
   assign overflow_enter = !overflow & !duplicate & (touch == '0) & valid[LAST];
   assign overflow_added = !duplicate & (overflow | overflow_enter);
   assign count_sum = {1'b0, lengths[LAST]} + {1'b0, span_length};
-  assign count_next = count_sum[GRANULE_W] ? '1 : count_sum[GRANULE_W-1:0];
+  assign count_next = (count_sum > {1'b0, COUNT_MAX}) ? COUNT_MAX : count_sum[GRANULE_W-1:0];
 
   always_comb begin
     counted = entries;

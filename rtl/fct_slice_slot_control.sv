@@ -38,7 +38,6 @@ module fct_slice_slot_control
   input  logic                            old_empty,
   input  logic                            old_complete,
   input  logic                            same_collective,
-  input  logic                            span_empty,
 
   // merge stage action
   output logic                            action_new,
@@ -189,9 +188,9 @@ module fct_slice_slot_control
     merge_slot <= read_slot;
   end
 
-  // A late duplicate, a clear of another collective and a new message with
-  // an empty span all write the slot back unchanged.
-  assign action_new = !merge_clear & (old_empty | !same_collective) & !span_empty;
+  // A late duplicate and a clear of another collective write the slot back
+  // unchanged.
+  assign action_new = !merge_clear & (old_empty | !same_collective);
   assign action_merge = !merge_clear & !old_empty & !old_complete & same_collective;
   assign action_empty = merge_clear & !old_empty & same_collective;
 
