@@ -184,6 +184,8 @@ them:
   no other slot, record or entry is affected.
 - A slot is reused by another collective only after the previous collective
   on that slot is done. A slot is never reused within one collective.
+- A collective is re-armed only after its previous traffic, late duplicates
+  included, has stopped.
 
 Descriptor stream
 -----------------
@@ -239,7 +241,9 @@ duplicate reaches its slot only while its collective is still armed, after
 its own message is complete.
 
 A new message takes the descriptor's collective and stamp as first stamp, with
-time 0, both counts 0 and the one interval [offset, end).
+time 0, both counts 0 and the one interval [offset, end). An empty interval
+[65535, 65535) is kept like any other, so it takes one of the ``INTERVALS``
+entries until a packet touches it.
 
 A merge coalesces the packet with every interval that it overlaps or touches.
 For example, intervals [0,4) and [8,12) with packet [4,8) become one interval
@@ -301,11 +305,11 @@ Collective table
 
 The top holds 256 entries, one per collective ID.
 
-===========  ==================  ==============================================
+===========  ==================  ====================================================
 Bits         Field               Meaning
-===========  ==================  ==============================================
+===========  ==================  ====================================================
 [15:0]       expected            messages expected, set by the arm
-[31:16]      completed           records counted since the arm
+[31:16]      completed           records counted since the arm, wrapping at 16 bits
 [63:32]      first stamp         earliest first stamp of the counted records
 [95:64]      last stamp          latest first stamp + time of the records
 [96]         armed               collective armed
@@ -313,7 +317,7 @@ Bits         Field               Meaning
 [98]         overflow seen       a counted record had a nonzero overflow count
 [99]         duplicate seen      a counted record had a nonzero duplicate count
 [127:100]    zero                written as 0, read as 0
-===========  ==================  ==============================================
+===========  ==================  ====================================================
 
 The top processes one record at a time. A record of a collective that is not
 armed is a stray record. It adds 1 to the stray-record counter and has no other
@@ -332,8 +336,8 @@ entry:
   exported.
 
 A saturated record still moves the last stamp with time 0xFFFF, but the
-collective time is then reported as saturated. When completed reaches
-expected, the collective is done. In the same step the top raises
+collective time is then reported as saturated. When the incremented completed
+count equals expected, the collective is done. In the same step the top raises
 ``done_valid``, bins the collective time in the collective histogram, exports
 a collective beat after the message beat, and clears the armed bit. Later
 descriptors of the collective are then dropped and counted, and later records
@@ -451,9 +455,11 @@ APB registers
 
 The APB slave (APB3, with ``pready`` and ``pslverr``) is in the ``pclk``
 domain. Every access completes with zero wait states except a write to
-COMMAND. Addresses are byte addresses of 32-bit registers. An address that is
-not in the table (including 0x00C and any address with bits [1:0] nonzero)
-completes with ``apb_pslverr`` = 1 and reads as 0. ``apb_prdata`` and
+COMMAND and an access whose setup phase falls in the first two cycles of
+``pclk`` after ``presetn`` rises (up to two wait states). Addresses are byte
+addresses of 32-bit registers. An address that is not in the table (including
+0x00C and any address with bits [1:0] nonzero) completes with ``apb_pslverr``
+= 1 and reads as 0. ``apb_prdata`` and
 ``apb_pslverr`` are valid only in the cycle where ``apb_psel``,
 ``apb_penable`` and ``apb_pready`` are all 1.
 
@@ -502,14 +508,14 @@ cycle in which it also counts holds that cycle's count afterwards.
 Commands
 ~~~~~~~~
 
-==========  ================================================================
+==========  ====================================================================
 Code        Command
-==========  ================================================================
+==========  ====================================================================
 1 (read)    read entry INDEX of the table into DATA0 to DATA3
 2 (write)   write DATA0 to DATA3 into entry INDEX of the table
 3 (arm)     arm collective INDEX[7:0] with expected count ARG[15:0]
-0           invalid, completes at once with ``apb_pslverr`` = 1
-==========  ================================================================
+0           invalid, completes with ``apb_pslverr`` = 1 after one wait state
+==========  ====================================================================
 
 A write to COMMAND with a valid code holds ``apb_pready`` low while the request
 crosses into ``clk`` and is served, and completes with ``apb_pslverr`` = 1 when
@@ -528,7 +534,9 @@ A command fails, and changes nothing, when:
 The table field is ignored by an arm. Reads and writes wait at most 16 cycles
 of ``clk`` for their turn, because the top serves APB at least once every 16
 cycles and never in the middle of a record. A read or write completes within
-16 cycles of ``pclk`` from the access phase.
+16 cycles of ``pclk`` from the access phase, except the first COMMAND after a
+``presetn`` that cut one, which first waits for the cut command to finish (see
+Resets).
 
 Meeting of a command and records on one entry or bin: the top serialises them
 and each takes effect whole, in the order served. A read returns the entry as
@@ -609,7 +617,8 @@ A reset of ``pclk`` alone (``presetn`` low, ``rst_n`` high):
   waits until the ``clk`` side is idle and then works normally.
 
 After either reset the first access to a register in the first cycle after
-the reset ends completes normally.
+the reset ends completes normally, and after ``presetn`` it can take up to two
+wait states.
 
 Memory walks
 ~~~~~~~~~~~~
