@@ -154,6 +154,15 @@ interval, and stage 2 coalesces every interval that the packet overlaps or
 touches, shifts the rest and checks completion. A packet that lies inside one
 interval is a duplicate.
 
+An entry holds start and end, and reads as empty while its end is 0. The empty
+interval [65535, 65535) that a packet at offset 65535 starts is stored as all
+ones and kept like any other, so neither mark below can be all ones alone. A
+complete slot is written as all ones in entry 1 behind an empty entry 0, which
+no open slot has. Overflow mode puts 0xFFFF in the last start and the granule
+count in the last end, and the count saturates at 0xFFFE. That saturation never
+changes a completion, because overflow mode keeps ``INTERVALS`` - 1 non-empty
+intervals beside the count.
+
 A packet that would need one interval too many puts the slot into overflow
 mode. Entries 0 to ``INTERVALS`` - 2 are kept, and the last entry becomes a
 count of granules outside them. Later packets inside a kept interval are
