@@ -126,6 +126,8 @@ module fct_tb;
   longint     accepted [PORTS];
   longint     accept_cycles [PORTS][$];
   bit         log_accepts = 0;
+  bit         log_records = 0;
+  bit [127:0] record_log [$];
   sink_mode_e sink_mode = SINK_READY;
   int         sink_allowance = 0;
   longint     sink_open = 0;
@@ -205,6 +207,8 @@ module fct_tb;
       beat_taken = exp_tvalid && exp_tready;
       if (beat_taken) begin
         beats++;
+        if (log_records && !exp_tdata[127])
+          record_log.push_back(exp_tdata);
         model.export_beat(exp_tdata);
         if (sink_allowance > 0)
           sink_allowance--;
@@ -651,6 +655,7 @@ module fct_tb;
       "init": run_init();
       "meetings": run_meetings();
       "reset_window": run_reset_window();
+      "empty_span": run_empty_span();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_quiet(20000, "the run's last traffic");
@@ -1598,6 +1603,126 @@ module fct_tb;
       fail("an island message went into overflow mode, so the bridges were not tested");
     for (int k = A; k <= ISLANDS + 1; k++)
       check_entry(TABLE_COLLECTIVE, k);
+  endtask
+
+  function automatic void offer_stamp(int p, descriptor_t d, bit [31:0] stamp);
+    d.stamp = stamp;
+    stimulus.offer_stamped(p, d);
+  endfunction
+
+  // Waits until the record log holds count message beats of collective c,
+  // then a little longer for a beat too many. The field checks then come
+  // ahead of the scoreboard's time-out when a record is wrong or missing.
+  task automatic wait_records(bit [7:0] c, int count, int limit = 2000);
+    longint start = cycle;
+    int seen;
+    do begin
+      @(posedge clk);
+      seen = 0;
+      foreach (record_log[i])
+        if (record_log[i][7:0] == c)
+          seen++;
+    end while (seen < count && cycle - start < limit);
+    wait_cycles(20);
+  endtask
+
+  // The record log must hold exactly one message beat of collective c from
+  // port p. Each field is compared on its own, so a wrong record names the
+  // field as well as failing in the scoreboard.
+  function automatic void expect_record(int p, bit [7:0] c, bit [31:0] first_stamp, bit [15:0] message_time,
+                                        bit [3:0] duplicates, bit [3:0] overflows, string what);
+    string where = $sformatf("%s, port %0d", what, p);
+    bit [63:0] record;
+    int found = 0;
+    foreach (record_log[i])
+      if (record_log[i][7:0] == c && record_log[i][65:64] == p[1:0]) begin
+        record = record_log[i][63:0];
+        found++;
+      end
+    if (found != 1) begin
+      fail($sformatf("%s: %0d records of collective %0d, expected 1", where, found, c));
+      return;
+    end
+    if (record[39:8] != first_stamp)
+      fail($sformatf("%s: first stamp %0d, expected %0d in %s", where, record[39:8], first_stamp,
+                     describe_record(record)));
+    if (record[55:40] != message_time)
+      fail($sformatf("%s: time %0d, expected %0d in %s", where, record[55:40], message_time,
+                     describe_record(record)));
+    if (record[59:56] != duplicates)
+      fail($sformatf("%s: duplicate count %0d, expected %0d in %s", where, record[59:56], duplicates,
+                     describe_record(record)));
+    if (record[63:60] != overflows)
+      fail($sformatf("%s: overflow count %0d, expected %0d in %s", where, record[63:60], overflows,
+                     describe_record(record)));
+  endfunction
+
+  // A packet at offset 65535 has an empty span. Where it starts a message,
+  // the message keeps the empty interval in one of its entries.
+  task automatic run_empty_span();
+    localparam bit [7:0] STARTED_EMPTY = 9;
+    localparam bit [7:0] EARLIER = 10;
+    localparam bit [7:0] SPREAD = 11;
+    localparam int SLOT = 5;
+    localparam int SPREAD_SLOT = 6;
+    localparam int GRANULES = 16;
+
+    // The empty interval sorts last, so the even granule that would need
+    // entry INTERVALS overflows the slot with INTERVALS - 1 granules kept.
+    // That packet and every later one count one granule and one overflow.
+    int overflows = GRANULES - INTERVALS + 1;
+    bit [31:0] stamp;
+
+    power_up();
+    log_records = 1;
+
+    // empty slot; the gap lets the first packet's state reach the memory
+    // before the second packet reads it
+    arm(STARTED_EMPTY, 2);
+    offer_stamp(0, stimulus.packet(SLOT, STARTED_EMPTY, 65535, 1, 1), 100);
+    wait_cycles(120);
+    offer_stamp(0, stimulus.packet(SLOT, STARTED_EMPTY, 0, 1, 1), 150);
+    wait_records(STARTED_EMPTY, 1);
+    expect_record(0, STARTED_EMPTY, 100, 50, 0, 0, "empty first packet on an empty slot");
+    wait_quiet(2000, "empty first packet on an empty slot");
+
+    // Slot 5 of port 1 left complete by a done collective. The two packets
+    // go back to back, so the second is read before the first is written back.
+    record_log.delete();
+    arm(EARLIER, 1);
+    offer_stamp(1, stimulus.packet(SLOT, EARLIER, 0, 8, 8), 180);
+    wait_records(EARLIER, 1);
+    expect_record(1, EARLIER, 180, 0, 0, 0, "message of the earlier collective");
+    wait_quiet(2000, "message of the earlier collective");
+    offer_stamp(1, stimulus.packet(SLOT, STARTED_EMPTY, 65535, 1, 1), 200);
+    offer_stamp(1, stimulus.packet(SLOT, STARTED_EMPTY, 0, 1, 1), 250);
+    wait_records(STARTED_EMPTY, 1);
+    expect_record(1, STARTED_EMPTY, 200, 50, 0, 0, "empty first packet on a slot of a done collective");
+    wait_quiet(2000, "empty first packet on a slot of a done collective");
+
+    // empty interval through every entry, then into overflow mode
+    record_log.delete();
+    arm(SPREAD, PORTS);
+    for (int p = 0; p < PORTS; p++) begin
+      stamp = 300;
+      offer_stamp(p, stimulus.packet(SPREAD_SLOT, SPREAD, 65535, 1, GRANULES), stamp);
+      for (int g = 0; g < GRANULES; g += 2) begin
+        stamp++;
+        offer_stamp(p, stimulus.packet(SPREAD_SLOT, SPREAD, g, 1, GRANULES), stamp);
+      end
+      for (int g = 1; g < GRANULES; g += 2) begin
+        stamp++;
+        offer_stamp(p, stimulus.packet(SPREAD_SLOT, SPREAD, g, 1, GRANULES), stamp);
+      end
+    end
+    wait_records(SPREAD, PORTS);
+    for (int p = 0; p < PORTS; p++)
+      expect_record(p, SPREAD, 300, GRANULES, 0, overflows[3:0], "empty interval into overflow mode");
+    wait_quiet(2000, "empty interval into overflow mode");
+
+    check_entry(TABLE_COLLECTIVE, STARTED_EMPTY);
+    check_entry(TABLE_COLLECTIVE, EARLIER);
+    check_entry(TABLE_COLLECTIVE, SPREAD);
   endtask
 
   // Fills everything behind port p with one-packet records while the export
