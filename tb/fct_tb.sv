@@ -1605,9 +1605,9 @@ module fct_tb;
       check_entry(TABLE_COLLECTIVE, k);
   endtask
 
-  function automatic void offer_stamp(int p, descriptor_t d, bit [31:0] stamp);
+  function automatic void offer_stamp(int p, descriptor_t d, bit [31:0] stamp, longint not_before = 0);
     d.stamp = stamp;
-    stimulus.offer_stamped(p, d);
+    stimulus.offer_stamped(p, d, not_before);
   endfunction
 
   // Waits until the record log holds count message beats of collective c,
@@ -1663,9 +1663,15 @@ module fct_tb;
     localparam bit [7:0] STARTED_EMPTY = 9;
     localparam bit [7:0] EARLIER = 10;
     localparam bit [7:0] SPREAD = 11;
+    localparam bit [7:0] TOUCHED = 12;
+    localparam bit [7:0] CROWDED = 13;
     localparam int SLOT = 5;
     localparam int SPREAD_SLOT = 6;
+    localparam int TOUCH_SLOT = 7;
+    localparam int CROWD_SLOT = 8;
     localparam int GRANULES = 16;
+    localparam int FULL_LENGTH = 65535;
+    localparam int GAP = 120;
 
     // The empty interval sorts last, so the even granule that would need
     // entry INTERVALS overflows the slot with INTERVALS - 1 granules kept.
@@ -1720,9 +1726,67 @@ module fct_tb;
       expect_record(p, SPREAD, 300, GRANULES, 0, overflows[3:0], "empty interval into overflow mode");
     wait_quiet(2000, "empty interval into overflow mode");
 
+    // [65000, 65535) touches the empty interval and takes over its entry,
+    // the second empty packet is a duplicate and [0, 65000) completes the
+    // message. Port 2 sends back to back, port 3 lets every packet's state
+    // reach the memory before the next one.
+    record_log.delete();
+    arm(TOUCHED, 2);
+    for (int p = 2; p < PORTS; p++) begin
+      longint spacing = (p == 3) ? GAP : 0;
+      longint start = cycle;
+      offer_stamp(p, stimulus.packet(TOUCH_SLOT, TOUCHED, 65535, 1, FULL_LENGTH), 400, start);
+      offer_stamp(p, stimulus.packet(TOUCH_SLOT, TOUCHED, 65000, 535, FULL_LENGTH), 410, start + spacing);
+      offer_stamp(p, stimulus.packet(TOUCH_SLOT, TOUCHED, 65535, 1, FULL_LENGTH), 420, start + 2 * spacing);
+      offer_stamp(p, stimulus.packet(TOUCH_SLOT, TOUCHED, 0, 65000, FULL_LENGTH), 430, start + 3 * spacing);
+    end
+    wait_records(TOUCHED, 2, 2000 + 3 * GAP);
+    for (int p = 2; p < PORTS; p++)
+      expect_record(p, TOUCHED, 400, 30, 1, 0, "packet touching the empty interval");
+    wait_quiet(2000, "packet touching the empty interval");
+
+    // The empty interval and INTERVALS - 1 single granules fill every entry.
+    // [65534, 65535) must join the empty interval, because a new entry would
+    // overflow the slot. The gaps are filled last and the message completes
+    // on [2 * INTERVALS - 3, 65534) with 2 * INTERVALS packets sent. Port 0
+    // sends back to back and port 1 spaced out, as above.
+    record_log.delete();
+    arm(CROWDED, 2);
+    for (int p = 0; p < 2; p++) begin
+      longint spacing = (p == 1) ? GAP : 0;
+      longint start = cycle;
+      int sent = 0;
+      stamp = 500;
+      offer_stamp(p, stimulus.packet(CROWD_SLOT, CROWDED, 65535, 1, FULL_LENGTH), stamp, start);
+      for (int i = 0; i < INTERVALS - 1; i++) begin
+        stamp++;
+        sent++;
+        offer_stamp(p, stimulus.packet(CROWD_SLOT, CROWDED, 2 * i, 1, FULL_LENGTH), stamp, start + sent * spacing);
+      end
+      stamp++;
+      sent++;
+      offer_stamp(p, stimulus.packet(CROWD_SLOT, CROWDED, 65534, 1, FULL_LENGTH), stamp, start + sent * spacing);
+      for (int i = 0; i < INTERVALS - 2; i++) begin
+        stamp++;
+        sent++;
+        offer_stamp(p, stimulus.packet(CROWD_SLOT, CROWDED, 2 * i + 1, 1, FULL_LENGTH), stamp,
+                    start + sent * spacing);
+      end
+      stamp++;
+      sent++;
+      offer_stamp(p, stimulus.packet(CROWD_SLOT, CROWDED, 2 * INTERVALS - 3, 65534 - (2 * INTERVALS - 3),
+                                     FULL_LENGTH), stamp, start + sent * spacing);
+    end
+    wait_records(CROWDED, 2, 2000 + 2 * INTERVALS * GAP);
+    for (int p = 0; p < 2; p++)
+      expect_record(p, CROWDED, 500, 16'(2 * INTERVALS - 1), 0, 0, "empty interval absorbed in a full slot");
+    wait_quiet(2000, "empty interval absorbed in a full slot");
+
     check_entry(TABLE_COLLECTIVE, STARTED_EMPTY);
     check_entry(TABLE_COLLECTIVE, EARLIER);
     check_entry(TABLE_COLLECTIVE, SPREAD);
+    check_entry(TABLE_COLLECTIVE, TOUCHED);
+    check_entry(TABLE_COLLECTIVE, CROWDED);
   endtask
 
   // Fills everything behind port p with one-packet records while the export
