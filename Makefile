@@ -16,7 +16,6 @@ include flow/flow.mk
 # the 1.125 GHz grade; the testbench's own default is the 941 ps bin
 BENCH_PERIOD_NS := 0.888
 include tb/bench.mk
-BENCH_RUNS += empty_span
 include tools/sim.mk
 include model/model.mk
 -include scripts/checks.mk

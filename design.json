@@ -77,8 +77,7 @@
       "+test=idle +period_ns=0.888",
       "+test=init +period_ns=0.888",
       "+test=meetings +period_ns=0.888",
-      "+test=reset_window +period_ns=0.888",
-      "+test=empty_span +period_ns=0.888"
+      "+test=reset_window +period_ns=0.888"
     ]
   },
   "spec": "doc/interface.rst",

@@ -124,6 +124,5 @@ plusargs = [
   "+test=overflow +period_ns=0.888",
   "+test=duplicates +period_ns=0.888",
   "+test=idle +gate_station_only=7 +period_ns=0.888",
-  "+test=init +period_ns=0.888",
-  "+test=empty_span +period_ns=0.888"
+  "+test=init +period_ns=0.888"
 ]

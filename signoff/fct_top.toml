@@ -188,6 +188,5 @@ plusargs = [
   "+test=overflow +gate_station3_optional +period_ns=0.888",
   "+test=duplicates +gate_station3_optional +period_ns=0.888",
   "+test=idle +gate_station_only=7 +gate_station3_optional +period_ns=0.888",
-  "+test=init +gate_station3_optional +period_ns=0.888",
-  "+test=empty_span +gate_station3_optional +period_ns=0.888"
+  "+test=init +gate_station3_optional +period_ns=0.888"
 ]

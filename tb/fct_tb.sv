@@ -649,7 +649,11 @@ module fct_tb;
       "backpressure": run_backpressure();
       "resets": run_resets();
       "apb": run_apb();
-      "overflow": run_overflow();
+      "overflow": begin
+        run_empty_span();
+        wait_quiet(20000, "the empty-span messages");
+        run_overflow();
+      end
       "duplicates": run_duplicates();
       "idle": run_idle();
       "init": run_init();
