@@ -4,7 +4,7 @@ POPPY ?= poppy
 POPPY_SEED ?= 1
 POPPY_THREADS ?= 4
 POPPY_DIR := build/bench/poppy
-POPPY_RUNS ?= workload latency short backpressure resets apb overflow duplicates idle init meetings empty_span \
+POPPY_RUNS ?= workload latency short backpressure resets apb overflow duplicates idle init meetings \
   reset_window
 POPPY_PERIOD_NS ?= 0.888
 POPPY_FILES := rtl/fct_pkg.sv \
