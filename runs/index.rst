@@ -12,6 +12,9 @@ asterisk marks gcell edges over the router's reserve that still had free tracks.
 ========================  ===============  ======  ========  =====  ========  ===  ========  ======
 Run                       Stage            WNS     TNS       Hold   Overflow  DRC  Area um2  Cells
 ========================  ===============  ======  ========  =====  ========  ===  ========  ======
+2026-12-25-empty-span     slice, c517a8c   +51.6   0         +4.9   --        0    2,172.5   14,438
+2026-12-25-empty-span     top, c517a8c     +51.4   0         +12.3  --        0    3,610.4   24,436
+2026-12-25-empty-span     flat, c517a8c    +49.0   0         +11.2  --        --   --        --
 2026-12-24-release-2.0    slice, db630ec   +63.2   0         +9.6   --        0    2,218.4   15,207
 2026-12-24-release-2.0    top, db630ec     +42.0   0         +7.0   --        0    3,612.1   24,518
 2026-12-24-release-2.0    flat, db630ec    +39.8   0         +8.9   --        --   --        --
