@@ -12,10 +12,10 @@ the top region's north edge.
 
 The figures come from three sources:
 
-- Cycles from the testbench: the latency run of ``make bench`` on release
-  2.0's RTL at 888 ps, which reports 15 cycles from ``desc3``.
-- The layout of the routed top of the release 2.0 build, the working build
-  whose routed DEFs the release run reproduces. It was measured by
+- Cycles from the testbench: the latency run of sign-off's bench on release
+  2.1's RTL at 888 ps, which reports 15 cycles from ``desc3``.
+- The layout of the routed top of the release 2.1 build (record
+  ``2026-12-25-empty-span``). It was measured by
   ``make top-bus-report``. Its script reads the routed database of
   the top, with the slice abstract as the top sees it, and writes
   ``build/fct_top/buses.txt``. It stops with an error where a figure cannot be
@@ -53,7 +53,7 @@ Summary
      - k
      - k + 1 from the ingress register to the lane 0 register of
        ``u_slicek``
-     - channel links 12.00 to 12.68 um (median 12.04 to 12.05), no
+     - channel links 12.00 to 12.68 um (median 12.02 to 12.05), no
        buffer and no register in any channel
    * - record lane from ``u_slicek``
      - 67
@@ -67,14 +67,14 @@ Summary
      - table register to north pins of the top region, M5 and M7
      - none
      - 1, register to pin, inside the measured done latency
-     - pin nets 1.12 to 37.01 um
+     - pin nets 1.12 to 48.11 um
    * - ``exp_*``
      - 130
      - export output stage to north pins, M5 and M7
      - none
      - 1, stage register through its read multiplexer to pin, from the RTL
        (not counted by the testbench)
-     - pin nets 1.12 to 49.05 um
+     - pin nets 1.12 to 47.89 um
    * - clock, reset, ``scan_en``, scan
      - 7 a slice
      - south corridor to the slices' south pins (M5)
@@ -190,7 +190,7 @@ column gives the fewest and most vias on one bit.
      - 12.00 to 12.68 (median 12.04)
      - 0 to 6
      - none
-     - M6 56%, M4 32%, M2 12%
+     - M6 55%, M4 32%, M2 13%
    * - ``u_slice2`` to ``u_slice1``, records
      - 201
      - 12.00 to 12.14 (median 12.04)
@@ -208,7 +208,7 @@ column gives the fewest and most vias on one bit.
      - 12.00 to 12.40 (median 12.02)
      - 0 to 4
      - none
-     - M6 49%, M4 44%, M2 7%
+     - M6 49%, M4 45%, M2 6%
 
 Every link is 12.00 to 12.68 um long, about the 11.970 um channel plus the
 pins, and none holds a buffer, a register or any other gate (the report fails
@@ -224,7 +224,7 @@ check-bus-cases`` runs it on two bad inputs written from the routed top:
 (``FAIL link.length``, 52.47 um), and
 ``tests/cases/top_link_buffer_far.tcl`` puts a buffer on one record link in the
 corridor under ``u_slice0`` (``FAIL link.place``, with ``link.length`` at
-137.05 um). Both fail as planned on the release run.
+137.05 um). Both fail as planned on the release 2.1 build.
 The buffer count alone has no bad input. Both targets are part of ``make
 checks``.
 
@@ -306,7 +306,7 @@ and the cure kept 8 reset nets and buffered 3 of them (``make
 top-cure-report``: one buffer in front of each of ``u_slice1`` to
 ``u_slice3``'s ``rst_n``, on nets of 55.4 um median and 61.4 um at most,
 mostly M2). That top had 24,375 cells in place of 30,946. The cure report was
-not run again on the release 2.0 build.
+not run again on the release 2.0 or 2.1 build.
 
 Ingress and record FIFO ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,10 +318,10 @@ driven by a buffer, and the last net before the pin is as follows.
 =====  ====================================  ==================
 Lane   Last net (um)                         Driving buffers
 =====  ====================================  ==================
-0      11.90 to 83.61 (median 64.37)         x = 7.0 to 66.7 um
-1      15.04 to 85.72 (median 59.17)         x = 3.0 to 65.6 um
-2      13.81 to 72.43 (median 53.42)         x = 4.9 to 66.6 um
-3      1.17 to 68.38 (median 38.95)          x = 9.4 to 75.4 um
+0      15.11 to 86.18 (median 66.42)         x = 2.3 to 61.5 um
+1      14.01 to 85.85 (median 65.22)         x = 8.1 to 63.3 um
+2      1.18 to 73.63 (median 54.77)          x = 8.5 to 75.4 um
+3      10.84 to 74.63 (median 57.38)         x = 3.7 to 66.7 um
 =====  ====================================  ==================
 
 Without the cure the last nets into ``u_slice0`` are longer than in release
@@ -335,14 +335,14 @@ FIFOs' other cells. Record lane j of ``u_slice0`` carries the records of
 =====  ====================================  ==============================
 Lane   Net out of the pin (um)               Loads
 =====  ====================================  ==============================
-0      1.44 to 61.72 (median 37.75)          61 buffers, 142 other cells,
-                                             x = 42.9 to 92.5 um
-1      11.26 to 51.70 (median 38.05)         48 buffers, 246 other cells,
-                                             x = 51.4 to 66.5 um
-2      11.15 to 70.08 (median 36.88)         13 buffers, 542 other cells,
-                                             x = 13.6 to 66.3 um
-3      1.49 to 56.54 (median 23.73)          64 buffers, 35 other cells,
-                                             x = 52.9 to 75.0 um
+0      1.57 to 67.32 (median 37.52)          67 buffers, 94 other cells,
+                                             x = 13.4 to 75.3 um
+1      12.23 to 60.67 (median 36.71)         67 buffers, 21 other cells,
+                                             x = 46.7 to 66.3 um
+2      12.96 to 71.80 (median 43.63)         52 buffers, 199 other cells,
+                                             x = 20.7 to 77.3 um
+3      1.17 to 51.54 (median 34.05)          67 buffers, no other cells,
+                                             x = 51.6 to 75.3 um
 =====  ====================================  ==============================
 
 Only these last nets were measured, not the whole path from the ingress
@@ -402,14 +402,15 @@ Each slice's ``clk`` pin hangs on a ``BUFx12`` of its own
 once the tree stands (``flow/cts_post.tcl``, ``MACRO_CLOCK_BUFFERS``), so
 that the slices' registers are not clocked before the top's (integration
 notes, Clock tree). Every one stands in the corridor under its own slice, so
-the nets to the pins are short (2.1 to 3.3 um).
+the nets to the pins are short (1.9 to 2.2 um).
 
 ==============  ===================  ===============================  ==========  =======================
 Slice           Buffer at the pin    Stands at (um), in the corridor  Pin net     Layers
 ==============  ===================  ===============================  ==========  =======================
-``u_slice0``    ``macro_clkbuf_0``   101.4, 11.5, under ``u_slice0``  2.7 um      M4 46%, M3 40%, M5 9%,
+``u_slice0``    ``macro_clkbuf_0``   100.4, 11.2, under ``u_slice0``  1.9 um      M3 69%, M4 17%, M5 12%,
+                                                                                  M2 2%
+``u_slice1``    ``macro_clkbuf_1``   196.1, 11.5, under ``u_slice1``  2.2 um      M3 51%, M4 34%, M5 11%,
                                                                                   M2 4%
-``u_slice1``    ``macro_clkbuf_1``   197.0, 11.2, under ``u_slice1``  3.3 um      M4 52%, M3 25%, M5 23%
 ``u_slice2``    ``macro_clkbuf_2``   291.3, 11.5, under ``u_slice2``  2.1 um      M3 50%, M4 36%, M5 11%,
                                                                                   M2 3%
 ``u_slice3``    ``macro_clkbuf_3``   386.5, 11.5, under ``u_slice3``  2.2 um      M3 50%, M4 35%, M5 11%,
@@ -428,30 +429,29 @@ and finds the register's D fed from ``u_core_reset_sync.stage2``.
 ================  ==================  ==============================  ==========  ======================
 Slice             Register at (um)    Corridor part                   Wire        Buffers, inverters
 ================  ==================  ==============================  ==========  ======================
-``u_slice0``      98.3, 9.3           under ``u_slice0``              67.3 um     0, 1
-``u_slice1``      147.8, 1.8          under ``u_slice0``              113.0 um    1, 1
-``u_slice2``      222.3, 11.2         under ``u_slice1``              98.1 um     2, 1
-``u_slice3``      223.9, 10.7         under ``u_slice1``              164.0 um    3, 1
+``u_slice0``      115.2, 2.3          under ``u_slice0``              60.3 um     1, 1
+``u_slice1``      148.6, 1.2          under ``u_slice0``              60.4 um     1, 1
+``u_slice2``      148.3, 2.0          under ``u_slice0``              150.8 um    2, 1
+``u_slice3``      149.7, 2.0          under ``u_slice0``              246.5 um    4, 1
 ================  ==================  ==============================  ==========  ======================
 
 The reset has the same number of stages to every slice but not the same wire.
-The registers of ``u_slice0`` and ``u_slice1`` stand under ``u_slice0`` and
-those of ``u_slice2`` and ``u_slice3`` under ``u_slice1``, so the reset of
-``u_slice3`` runs 164.0 um through three buffers and an inverter. In release
+All four registers stand under ``u_slice0``, so the reset of ``u_slice3``
+runs 246.5 um through four buffers and an inverter. In release
 1.3 one buffer in front of each of ``u_slice1`` to ``u_slice3``'s ``rst_n``
 was the kept cure (Repair against switching neighbours). Which of these
-buffers are the cure's was not read on the release 2.0 build. The reset is
+buffers are the cure's was not read on the release 2.1 build. The reset is
 timed as a normal ``clk`` path.
 
 Scan
 ~~~~
 
-``scan_en`` drives a tree of 305 buffers and 21 inverters (615 buffers in
-release 1.2) to 4,796 loads across the top. 300 of these cells stand in the
-top region, 19 in the corridor (3 under the channel west of ``u_slice0``, 10
-under ``u_slice0`` and 6 beyond it) and 7 in the channels. The nets at the
-slice pins are 99.5, 99.5, 1.5 and 63.0 um (``u_slice0`` to ``u_slice3``).
-``u_slice0`` and ``u_slice1`` hang on one net.
+``scan_en`` drives a tree of 324 buffers and 2 inverters (615 buffers in
+release 1.2) to 4,796 loads across the top. 293 of these cells stand in the
+top region, 19 in the corridor (4 under the channel west of ``u_slice0``, 11
+under ``u_slice0`` and 4 beyond it) and 14 in the channels. The nets at the
+slice pins are 57.9, 61.5, 4.4 and 80.1 um (``u_slice0`` to ``u_slice3``),
+each from a driver of its own.
 
 The top's ten scan ports are on the south edge of the top region between
 x = 52.5 and 63.8 um. ``scan_in`` uses M5 for nine pins and M7 for one, and
@@ -463,36 +463,36 @@ hold buffers only.
 =====  ============  =====================  =====================
 Chain  Slice         ``scan_in`` to pin     pin to ``scan_out``
 =====  ============  =====================  =====================
-0      ``u_slice0``  55.2 um, 1 buffer      56.8 um, 1 buffer
-1      ``u_slice0``  92.4 um, 2 buffers     89.9 um, 1 buffer
-2      ``u_slice1``  150.3 um, 2 buffers    149.1 um, 2 buffers
-3      ``u_slice1``  183.0 um, 2 buffers    183.2 um, 3 buffers
-4      ``u_slice2``  241.7 um, 3 buffers    243.3 um, 3 buffers
-5      ``u_slice2``  275.2 um, 4 buffers    276.0 um, 4 buffers
-6      ``u_slice3``  333.6 um, 5 buffers    334.4 um, 5 buffers
-7      ``u_slice3``  367.1 um, 6 buffers    368.4 um, 5 buffers
+0      ``u_slice0``  55.0 um, 1 buffer      56.5 um, 1 buffer
+1      ``u_slice0``  88.5 um, 2 buffers     89.7 um, 1 buffer
+2      ``u_slice1``  149.4 um, 2 buffers    149.6 um, 2 buffers
+3      ``u_slice1``  182.0 um, 3 buffers    184.2 um, 3 buffers
+4      ``u_slice2``  241.5 um, 3 buffers    243.5 um, 4 buffers
+5      ``u_slice2``  275.7 um, 4 buffers    275.8 um, 4 buffers
+6      ``u_slice3``  334.3 um, 4 buffers    334.8 um, 4 buffers
+7      ``u_slice3``  368.3 um, 4 buffers    368.5 um, 5 buffers
 =====  ============  =====================  =====================
 
 Top logic in the corridor
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The corridor holds 737 cells of the top (1,042 in release 1.2), counted
+The corridor holds 730 cells of the top (1,042 in release 1.2), counted
 without taps, fill and decaps.
 
 ===============================  =====  =====  ===========  ==================  ===========
 Part of the corridor             Cells  Flops  Clock tree   Buffers, inverters  Other logic
 ===============================  =====  =====  ===========  ==================  ===========
-under the channel west of        173    39     0            67                  67
+under the channel west of        194    40     1            62                  91
 ``u_slice0``
-under ``u_slice0``               514    120    13           193                 188
-beyond ``u_slice0``              50     2      12           36                  0
+under ``u_slice0``               503    120    9            191                 183
+beyond ``u_slice0``              33     0      5            28                  0
 ===============================  =====  =====  ===========  ==================  ===========
 
-Beyond ``u_slice0`` the corridor holds the reset registers of ``u_slice2``
-and ``u_slice3``, clock tree cells and buffers (36 against 191 in release
-1.2, whose long descriptor links ran there). The flops west of and under
-``u_slice0`` are 157 record FIFO flops (142 of ``g_record[0]`` and 15 of
-``g_record[1]``) and the reset registers of ``u_slice0`` and ``u_slice1``.
+Beyond ``u_slice0`` the corridor holds only clock tree cells and buffers (28
+against 191 in release 1.2, whose long descriptor links ran there). The flops
+west of and under ``u_slice0`` are 153 record FIFO flops (108 of
+``g_record[2]`` and 45 of ``g_record[3]``), 3 flops of ``u_table`` and the
+reset registers of all four slices.
 
 Some top logic stays in the corridor under ``u_slice0`` because the plan fills
 the top region with its synthesized cells and SRAMs to 51.9% (see the plan,
@@ -513,28 +513,31 @@ only to the run's log.
 ====  =====  ===========  ============  ===============  ==========  ======================================
 FIFO  Flops  In corridor  Mean (um)     Farthest (um)    Setup (ps)  Endpoint of the worst path
 ====  =====  ===========  ============  ===============  ==========  ======================================
-0     527    142          75.3          174.8            +120.5      ``u_collective_ram`` ``addr_in[0]``
-1     527    15           62.6          84.6             +117.6      ``u_collective_ram`` ``addr_in[4]``
-2     527    0            67.8          101.8            +118.0      ``u_collective_ram`` ``addr_in[7]``
-3     527    0            83.1          117.5            +111.4      ``u_collective_ram`` ``addr_in[5]``
+0     527    0            38.4          60.4             +123.6      ``u_collective_ram`` ``addr_in[2]``
+1     527    0            49.4          78.5             +107.9      ``u_collective_ram`` ``addr_in[3]``
+2     527    108          79.4          185.5            +123.0      ``u_collective_ram`` ``addr_in[7]``
+3     527    46           67.1          116.3            +115.1      ``u_collective_ram`` ``addr_in[3]``
 ====  =====  ===========  ============  ===============  ==========  ======================================
 
-FIFO 3 has the least setup slack (+111.4 ps). FIFO 0 has the most flops in
-the corridor and the farthest flop of all, and still keeps +120.5 ps. Every
-FIFO keeps over 110 ps at 888 ps (61.6 to 102.8 ps in release 1.2 at a
+FIFO 1 has the least setup slack (+107.9 ps). FIFO 2 has the most flops in
+the corridor and the farthest flop of all, and still keeps +123.0 ps. Every
+FIFO keeps over 105 ps at 888 ps (61.6 to 102.8 ps in release 1.2 at a
 longer period). Every worst path ends at the address of the collective table
-SRAM (``u_table.u_collective_ram.u_macro/addr_in``), whose inputs hold 130 of
-the top's 554 hold buffers (``build/fct_top/hold.txt``).
+SRAM (``u_table.u_collective_ram.u_macro/addr_in``), whose inputs hold 113 of
+the top's 556 hold buffers (``build/fct_top/hold.txt``).
 
-The corridor flops of the FIFOs match the corridor table above (24 + 118 =
-142 for FIFO 0 and 15 for FIFO 1, all west of or under ``u_slice0``), and
-neither table finds a flop of FIFO 2 or 3 there.
+The corridor flops of FIFO 2 match the corridor table above (6 + 102 = 108,
+all west of or under ``u_slice0``). For FIFO 3 this report counts one flop
+more than the corridor table (46 against 31 + 14 = 45), because
+``entries[2][47]`` has its centre at x = 64.611 um, east of this report's
+corridor edge and west of the top region's end at 64.620 um, where the bus
+report starts the corridor. Neither table finds a flop of FIFO 0 or 1 there.
 
 Tie-offs
 --------
 
 The top ties to 0 every lane input that has no source, one ``TIELOx1`` cell
-per pin, on a net of 1.18 to 1.87 um (median 1.29).
+per pin, on a net of 1.18 to 1.70 um (median 1.29).
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +563,7 @@ The 498 tie cells all stand in channels, although the plan also allowed the
 corridor. The east descriptor outputs of ``u_slice3`` (``desc_out``, 297 pins)
 and west record lane 3 of ``u_slice1`` to ``u_slice3`` (67 pins each) are
 left open. The top also holds 68 ``TIELOx1`` and 12 ``TIEHIx1`` cells of its
-own logic, all in the top region, on nets of 0.16 to 15.54 um (median 0.94).
+own logic, all in the top region, on nets of 0.09 to 14.73 um (median 0.72).
 One ``TIELOx1`` and 7 ``TIEHIx1`` of them drive nothing. Fifteen drive
 ``exp_tdata[126:112]``, which the export holds at zero.
 
@@ -573,9 +576,9 @@ edge between x = 1.74 and 63.85 um, ``done_*`` west of ``exp_*``.
 ==========  =====  ============  ============================  ================================
 Bus         Pins   Layers        Pin net (um)                  Source
 ==========  =====  ============  ============================  ================================
-``done_*``  65     35 M5, 30 M7  1.12 to 37.01 (median 7.81)   65 registers, each behind a
+``done_*``  65     35 M5, 30 M7  1.12 to 48.11 (median 2.83)   65 registers, each behind a
                                                                buffer
-``exp_*``   130    35 M5, 95 M7  1.12 to 49.05 (median 20.76)  114 gates behind buffers,
+``exp_*``   130    35 M5, 95 M7  1.12 to 47.89 (median 17.29)  114 gates behind buffers,
                                                                15 tie cells, 1 input
                                                                (``exp_tready``)
 ==========  =====  ============  ============================  ================================

@@ -7,10 +7,9 @@ is 458.406 x 152.82 um (70,054 um2, aspect 3.000) with the core 1.08 um inside
 it. Every signal pin is on the west, north or south edge of the top region, at
 the block's west end, and the slices have no pins at the block boundary.
 
-The layout figures here come from the release 2.0 build, the working build
-whose routed DEFs the release run reproduces, unless the text names another
-run. Figures of the hand-off targets and of ``make checks`` come from the
-release run of ``1c2effd``, whose routed DEFs equal release 2.0's.
+The layout figures here come from the release 2.1 build (record
+``2026-12-25-empty-span``) unless the text names another run. Figures of the
+hand-off targets and of ``make checks`` come from the same build.
 
 Hand-off views
 --------------
@@ -75,7 +74,7 @@ input delay is the budget plus that arrival and a written output delay is the
 budget minus it. The first line of each file names the corner and the
 arrivals it was resolved at, for example::
 
-  # fct_slice func, budgets resolved at SS from clk 202.4/238.7 ps (early/late clock arrival)
+  # fct_slice func, budgets resolved at SS from clk 194.1/228.7 ps (early/late clock arrival)
 
 A file holds for its own corner only. The slice's clock arrives about 80 ps
 earlier at FF than at SS, so the SS file at FF would give inputs that much
@@ -91,10 +90,10 @@ number would add the arrival back (the bad input
 port that such a crossing reaches therefore gets the crossing's maximum delay
 of its own, moved by the arrival, at the end of the file::
 
-  set_max_delay -ignore_clock_latency 464.436 -from [get_clocks {pclk}] -to [get_ports {scan_out[8]}]
+  set_max_delay -ignore_clock_latency 468.305 -from [get_clocks {pclk}] -to [get_ports {scan_out[8]}]
 
-which is the crossing's 888 ps less the 423.6 ps late arrival of ``clk`` at
-the reference register (``func`` at SS, release run of ``1c2effd``).
+which is the crossing's 888 ps less the 419.7 ps late arrival of ``clk`` at
+the reference register (``func`` at SS, release 2.1 build).
 
 Slice timing views
 ~~~~~~~~~~~~~~~~~~
@@ -106,9 +105,9 @@ finished in two steps.
 The model gives each output the capacitance of the slice's own wire as pin
 capacitance and indexes the output's tables by the total load. OpenSTA adds
 an output pin's capacitance to the net, but a timer that leaves it out reads
-too little delay at an output with a long wire. On the release 2.0 build the
-slice's 567 outputs carry 0.09 to 9.57 fF of their own wire (median 1.52 fF,
-the most on ``rec_out[182]``), read from the load axes of the slow view and
+too little delay at an output with a long wire. On the release 2.1 build the
+slice's 567 outputs carry 0.11 to 8.05 fF of their own wire (median 1.38 fF,
+the most on ``rec_out[66]``), read from the load axes of the slow view and
 equal to the port nets' capacitance in the slice's SPEF. The share of delay
 that this wire costs such a timer was not measured again (3% at 4.5 fF on
 the routed slice of release 1.1). We fold the wire into the
@@ -118,9 +117,9 @@ which then reads 0.
 The model also times the outputs with the layout tool's own timer, which
 differs from OpenSTA where the output wire's resistance works against the load
 outside (up to 6 ps, 2%, less than OpenSTA at the tables' largest load of
-92 fF on the routed slice of release 1.1). On the release 2.0 build the tables
-step moved a figure by at most 12.340 ps at SS, 12.382 ps at TT and
-12.509 ps at FF (``views/tables_*.log``). Every output's clock-to-output and transition
+92 fF on the routed slice of release 1.1). On the release 2.1 build the tables
+step moved a figure by at most 11.443 ps at SS, 11.478 ps at TT and
+11.617 ps at FF (``views/tables_*.log``). Every output's clock-to-output and transition
 tables are therefore set to OpenSTA's figures on the routed slice at each of
 their load points, with all arcs of an output on one load axis. The latest
 arc takes the latest figure, rounded up to 0.001 ps, and the earliest arc the
@@ -194,7 +193,7 @@ fails.
      - ``MISS ... max_clock_tree_path``
    * - ``liberty_output_capacitance.awk``
      - ``rec_out[240]`` in the SS view given 4.28 fF of pin capacitance
-       (release 1.4's wire, 4.62 fF in the release 2.0 view)
+       (release 1.4's wire, 2.86 fF in the release 2.1 view)
      - ``MISS ... output pin capacitance``
    * - ``liberty_output_early.awk``
      - every clock-to-output figure of ``desc_out[0]`` in the SS view 2%
@@ -204,12 +203,13 @@ fails.
 Results on the sign-off layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the release run of ``1c2effd`` ``make handoff`` passed, and ``make
-handoff-checks`` passed every check but one: the FF view of the slice has two
-of its 4,676 figures 0.54 ps (1.0%) over the routed slice, the setup
-constraints of ``desc_in[196]`` and ``desc_in[197]`` (52.290 and 53.760 ps
-against 51.751 and 53.220 ps), which is outside the check's 1% or 0.5 ps. The
-SS and TT views pass. The stand-alone constraints give the committed
+On the release 2.1 build ``make handoff`` passed, and ``make
+handoff-checks`` passed every check but one: the FF view of the slice has one
+of its 4,676 figures 0.604 ps (1.18%) over the routed slice, the setup
+constraint of ``desc_in[295]`` (51.740 ps against 51.136 ps), which is outside
+the check's 1% or 0.5 ps. That port's worst end is the clock-gating check at
+the station gate's enable (``u_station_gate.u_icg/ENA``). The SS and TT views
+pass. The stand-alone constraints give the committed
 constraints' slacks at every level, mode and corner (figures below, in ps,
 every one equal within 0.01 ps).
 
@@ -221,14 +221,14 @@ every pair of clocks, and the same setup and hold slack at every port, within
 =========  =====  ======  ========================  =====================  =====================
 Level      Mode   Corner  Arrival, early/late (ps)  Worst setup            Worst hold
 =========  =====  ======  ========================  =====================  =====================
-fct_slice  func   SS      202.4/238.7               +63.195                +14.290
-fct_slice  func   TT      149.9/175.4               +130.196               +11.036
-fct_slice  func   FF      120.9/139.0               +157.300               +9.608
-fct_slice  shift  SS      205.4/233.2               +9,186.541             +72.414
-fct_top    func   SS      367.6/423.6               +41.957                +22.667
-fct_top    func   TT      274.2/314.8               +164.340               +13.558
-fct_top    func   FF      220.9/252.8               +221.723               +6.960
-fct_top    shift  SS      372.0/423.5               +3,742.700             +35.133
+fct_slice  func   SS      194.1/228.7               +51.599                +20.622
+fct_slice  func   TT      143.5/168.2               +124.310               +13.706
+fct_slice  func   FF      115.2/134.2               +155.033               +4.866
+fct_slice  shift  SS      196.6/223.5               +9,168.815             +51.677
+fct_top    func   SS      364.7/419.7               +51.434                +29.838
+fct_top    func   TT      273.4/313.9               +168.368               +17.758
+fct_top    func   FF      221.7/253.7               +218.163               +12.293
+fct_top    shift  SS      367.1/417.0               +3,578.159             +29.838
 =========  =====  ======  ========================  =====================  =====================
 
 The top's arrivals are those of its register nearest the mean, behind its
@@ -236,10 +236,10 @@ own tree only. Figures whose path crosses an SRAM rest on
 the SRAMs' typical-only views and are estimates.
 
 The tables step set the clock-to-output and transition tables of all 567
-outputs of the slice in each view of the release 2.0 build. The view check's
-figures on the release run (ports with arcs, figures a corner and the spread)
-and the abstract check's result are in ``build/handoff-checks.log`` of the
-release run: SS and TT pass, FF misses as above.
+outputs of the slice in each view of the release 2.1 build. The view check's
+figures on that build (ports with arcs, figures a corner and the spread) and
+the abstract check's result are in ``build/handoff_work/views.*.log`` and
+``build/handoff_work/abstract.log``: SS and TT pass, FF misses as above.
 
 Pins
 ----
@@ -392,10 +392,10 @@ for hold) gives each position this worst slack across its edges:
 ========  ==================  ==================  ==================  ==================
 Slice     In, setup           In, hold            Out, setup          Out, hold
 ========  ==================  ==================  ==================  ==================
-u_slice0  +212.2              +29.3               +89.7               +38.3
-u_slice1  +354.6              +40.3               +334.5              +32.2
-u_slice2  +247.7              +32.2               +215.0              +40.3
-u_slice3  +203.5              +41.5               +241.3              +41.0
+u_slice0  +245.8              +39.3               +105.6              +27.9
+u_slice1  +315.6              +35.0               +347.0              +24.5
+u_slice2  +216.8              +24.5               +316.2              +33.6
+u_slice3  +218.6              +33.6               +304.9              +40.6
 ========  ==================  ==================  ==================  ==================
 
 Slacks are in ps. In release 1.4 ``u_slice0``'s outputs were the tightest in
@@ -405,19 +405,20 @@ The clock that these figures were measured with:
 ========  =======================  =======================
 Slice     SS: pin / mean register  FF: pin / mean register
 ========  =======================  =======================
-u_slice0  192.9 / 419.9 ps         116.0 / 248.2 ps
-u_slice1  193.9 / 420.9 ps         117.0 / 249.2 ps
-u_slice2  200.8 / 427.8 ps         122.8 / 255.0 ps
-u_slice3  201.9 / 428.9 ps         124.0 / 256.2 ps
+u_slice0  197.7 / 415.2 ps         117.2 / 243.7 ps
+u_slice1  197.6 / 415.1 ps         117.0 / 243.6 ps
+u_slice2  202.6 / 420.1 ps         123.1 / 249.7 ps
+u_slice3  203.8 / 421.3 ps         124.4 / 251.0 ps
 ========  =======================  =======================
 
-On the release run the top's registers have a mean arrival of 412.7 ps at SS
-and 242.5 ps at FF, and its port registers (486 at SS, 483 at FF) lie within
-16.9 ps (SS) and 8.2 ps (FF) of it. The slices' means come 7.2 to 16.2 ps
-after the top's at SS and 5.7 to 13.7 ps at FF (26 to 39 and 14 to 24 ps
-before the top's at SS and FF in release 1.1). The slice's own insertion from
-its ``clk`` pin is
-212.0 ps at SS, 157.0 ps at TT and 126.0 ps at FF on the release 2.0 build
+On the release 2.1 build the top's registers have a mean arrival of 410.2 ps
+at SS and 244.3 ps at FF, and its port registers (484 at SS, 483 at FF) lie
+within 10.8 ps (SS) and 5.4 ps (FF) of it. The slices' means come 4.9 to
+11.1 ps after the top's at SS. At FF those of ``u_slice0`` and ``u_slice1``
+come 0.6 and 0.7 ps before it and those of ``u_slice2`` and ``u_slice3`` 5.4
+and 6.7 ps after it. In release 1.1 they came 26 to 39 and 14 to 24 ps before
+the top's at SS and FF. The slice's own insertion from its ``clk`` pin is
+203.0 ps at SS, 150.4 ps at TT and 120.8 ps at FF on the release 2.1 build
 (the mean over its registers that the view step writes to
 ``views/fct_slice_*.latency.txt``), and its views carry it as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
@@ -463,16 +464,16 @@ Chains      Through        Flops    Order                         At ``scan_out`
 9           top            2,396    by clock leaf                 not inverted
 ==========  =============  =======  ============================  ===============
 
-Each level's spare flip-flops (17 in a slice, 17 at the top) are on these
+Each level's spare flip-flops (19 in a slice, 17 at the top) are on these
 chains like any other flop, so a chain's length and polarity count them.
 
 The chains are stitched by location after global placement and walked again
 leaf by leaf once the clock tree stands, so the order in the flow's
 ``scan_chains.txt`` (``build/<level>/work/results/asap7/<level>/base/``) is the
-one after the tree. The flop counts are read from that file on the release 2.0
+one after the tree. The flop counts are read from that file on the release 2.1
 build. The polarity is what the project's shift check measures by shifting a
 pattern through every chain of the routed netlists (``make checks`` of the
-release run). The synchroniser flops are on no chain.
+same build). The synchroniser flops are on no chain.
 A full load takes 2,396 shift cycles, 23.96 us at 10 ns.
 
 Slices in the block
@@ -492,8 +493,8 @@ The 498 lane inputs without a source (west lane 3 of ``u_slice1`` to
 ``TIELOx1`` each in the channels. Every channel link runs straight with no
 buffer, 12.00 to 12.68 um of wire, and the bus plan gives the wire of every
 link. The slice's lane input buffers stand at their pins' height, so its 597
-lane inputs present the top 0.8 to 0.9 fF at the median and 4.8 fF at most in
-the three views of the release 2.0 build (17.8 fF in release 1.2).
+lane inputs present the top 0.8 to 0.9 fF at the median and 6.2 fF at most in
+the three views of the release 2.1 build (17.8 fF in release 1.2).
 
 Moving a slice means keeping:
 
@@ -503,8 +504,8 @@ Moving a slice means keeping:
   path were timed with that wire;
 - its clock pin on the top's tree so that its mean register arrival stays
   within 40 ps of its neighbours' and of the top's port registers
-  (on the release run at SS, ``u_slice0``'s mean of 419.9 ps lies inside the
-  410.0 to 429.6 ps of the top's port registers);
+  (on the release 2.1 build at SS, ``u_slice0``'s mean of 415.2 ps lies inside
+  the 400.8 to 421.0 ps of the top's port registers);
 - the same number of reset stages to every slice;
 - the tie cells on every unsourced lane input;
 - the M7 straps over its M6 supply pins, at the pitch that the slice's drop
@@ -528,11 +529,11 @@ top. With the workload's activity:
 ===============  ===================  =================  =========================================
 Figure           Slice                Top                Source
 ===============  ===================  =================  =========================================
-power at TT      15.37 mW             70.90 mW           sign-off, power (the top counts
+power at TT      15.38 mW             70.81 mW           sign-off, power (the top counts
                                                          the slices as their own runs)
-drop, sign-off   0.15%                0.86%              sign-off, ir
-drop, own check  0.37%                0.76%              ``make checks``, both levels
-                                                         1.13% on ``VDD``, 1.09% on ``VSS``
+drop, sign-off   0.13%                0.86%              sign-off, ir
+drop, own check  0.32%                0.76%              ``make checks``, both levels
+                                                         1.08% on ``VDD``, 1.04% on ``VSS``
 ===============  ===================  =================  =========================================
 
 The drop of the top is fed over all its M9 straps, not over real bumps, and the

@@ -139,10 +139,12 @@ The sign-off timing of the routed slice at 888 ps (SS, the ``parasitics,slack``
 run on commit 498e667) gives the worst stage 1 end +73.0 ps of slack. With
 release 1.4.1's ripple logic the trial at 888 ps kept +30.9 ps on the slice's
 worst end (``runs/2026-12-24-trial-888.rst``), because synthesis at 888 ps
-chose faster cells than release 1.4's. The release run's flat timing (``func``
-at SS) gives +112.5 ps on the worst stage 1 end,
-``u_slice0/u_merge.lengths[0][13]`` fed from ``u_interval_ram0``'s
-``rd_out[0]``.
+chose faster cells than release 1.4's. The release 2.1 build's flat timing
+(``func`` at SS) gives +98.6 ps on the worst stage 1 end,
+``u_slice0/u_merge.lengths[2][13]``, which is fed from the forwarded state
+(``u_merge.state_entries[64]``). The worst stage 1 end behind an SRAM is
+``u_slice0/u_merge.start_within[2]``, fed from ``u_interval_ram0``'s
+``rd_out[78]``, with +107.3 ps.
 
 Interval merge
 ~~~~~~~~~~~~~~
@@ -517,8 +519,8 @@ chains behind a lockup latch.
 As built in release 1.4, the slice's chains hold 1,419 and 1,420 flops, and
 the top's chains 8 and 9 hold 2,393 each, the spare flops included (the
 flow's chain lists). The 193 ``pclk`` flops and the lockup latch are on
-chain 8. The top's chains 8 and 9 of release 2.0 hold 2,395 and 2,396 flops
-as built (scan shift check of the release run).
+chain 8. The top's chains 8 and 9 of release 2.1 hold 2,395 and 2,396 flops
+as built (scan shift check of the release 2.1 build).
 Every scan flop stores the inverse of ``SI``, so a chain inverts a shifted bit
 once per flop and once per inverter on it. The integration notes give the
 polarity of each chain.
@@ -577,7 +579,7 @@ is high, and it holds the top region, four slices and five channels of about
 slice widens the region, but the top's die grows as the square of its height.
 We therefore take the least height on the 0.27 um row grid at which the top
 region holds its synthesized cells and SRAMs (4,956.9 um2) at 53% or less.
-That is 506 rows, 136.62 um, where the region is 63.450 x 150.66 um and holds
+That is 506 rows, 136.62 um, where the region is 63.540 x 150.66 um and holds
 51.9%. With 505 rows it would hold 53.2%.
 
 The slice core is then 81.054 x 136.62 um on the site grid (11,074 um2) and
@@ -593,12 +595,12 @@ release 1.4 the slice die grows by 657 um2 (6.0%) and the top die by
 - at the top, the export output stage.
 
 =======================================  ==============  ======================
-Item                                     Plan            Release 2.0
+Item                                     Plan            Release 2.1
 =======================================  ==============  ======================
-cells a slice (synthesized)              21,000          12,525
+cells a slice (synthesized)              21,000          11,997
 cells of the top (synthesized)           14,000          19,542
 slice core                               95 x 148 um     81.054 x 136.62 um
-slice utilization, routed                53%             52.2%
+slice utilization, routed                53%             51.8%
 top core                                 480 x 160 um    456.246 x 150.66 um
 top die and aspect                       3:1             458.406 x 152.82 um,
                                                          3.000
@@ -619,8 +621,8 @@ grid.
 The floorplan check holds the placed slice to the same content. From placement
 to routing the slice's cells grew by 4.7% at 888 ps (2.1% to 2.8% at 941 ps in
 releases 1.2 to 1.4), so a placed slice fails when its cells, grown by 4.7%,
-with the SRAMs and taps would exceed 53% of the core. The routed slice of the
-release holds 52.2%.
+with the SRAMs and taps would exceed 53% of the core. The routed slice of
+release 2.1 holds 51.8%.
 
 The corridor east of ``u_slice0``'s channel carries a soft placement blockage.
 Without it the placer spread about 3,100 of the top's cells along the whole
@@ -791,7 +793,7 @@ That is 14 or 15 cycles against the limit of 16, depending on the slice's read
 phase. The top has no fixed phase, so a record from an idle top issues in the
 cycle after it leaves ``u_slice0``, through the FIFO bypass with no register.
 The armed check adds nothing, because it sits before the ingress register.
-The testbench's latency run on release 2.0's RTL, with the ingress of commit
+The testbench's latency run on release 2.1's RTL, with the ingress of commit
 ``8478aa6``, reports 15 (``done_latency_cycles``), and each port nearer the
 top is two cycles shorter. The bus plan gives the table with the RTL's
 register names. Any register added to this path needs a new table.
@@ -811,7 +813,7 @@ therefore uses messages of eight packets or more, and the short-message run
 measures the throttled rate.
 
 The workload run of the sign-off bench at 888 ps measures 563.06 M
-descriptors/s for the slowest slice (``slice_rate_mps``, release 2.0), against
+descriptors/s for the slowest slice (``slice_rate_mps``, release 2.1), against
 the goal of at least 562 M/s. The locked testbench defines the figure. Note
 that it lies 0.1% above the ceiling of one descriptor every two cycles
 (562.5 M/s), because its window can include the start-up burst of 8 credits.
@@ -882,9 +884,9 @@ after ``u_slice0``'s pin for it, the SRAM's setup included
 A register there would take the done latency's only spare cycle. The flat
 timing (``boundary.u_slice0.out.setup_ps``) gave this edge +39.9 ps at 941 ps
 in release 1.4 and +59.6 ps at 888 ps in the trial with release 1.4.1's RTL
-(``runs/2026-12-24-trial-888.rst``). The release run gives +89.7 ps (``func``
-at SS), and its budget check reads the same worst slack on ``u_slice0``'s
-outputs.
+(``runs/2026-12-24-trial-888.rst``). The release 2.1 build gives +105.6 ps
+(``func`` at SS), and its budget check reads the same worst slack on
+``u_slice0``'s outputs.
 
 At 941 ps the routed slice of release 1.1 kept 22.6 to 34.5 ps at sign-off on
 the read side, ``rd_out`` through a carry chain into the merge lengths, and
@@ -1187,7 +1189,7 @@ review.
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The sign-off mutants check of the release 2.0 build
+The sign-off mutants check of the release 2.1 build
 (``build/signoff/LEVEL/mutants/mutants.csv``) left four survivors in the slice
 and three at the top. Numbers are the check's mutant numbers at its default
 seed. None of them can be caught by a run of the locked testbench. One changes
@@ -1209,27 +1211,29 @@ timing free:
        39:8) and reads only the counts (bits 63:56) of the old word, so the
        stored time is never read back and no output changes.
    * - slice 29
-     - ``fct_slice_merge.sv:59``, bit 1 of ``~b`` stuck at 0 in the
+     - ``fct_slice_merge.sv:61``, bit 1 of ``~b`` stuck at 0 in the
        generate term ``a & ~b`` of ``end_covers``
      - ``end_covers`` compares an interval's end with the message length. The
        lost generate matters only when the end passes the length by one to
-       three granules with the upper bits equal. The stimulus never sends a
-       packet that reaches past the message end.
+       three granules with the upper bits equal. The only packets of the
+       stimulus that reach past the message end are the empty-span run's
+       packets at offset 65535 in messages of 1 and 16 granules, whose end
+       differs from the length in the upper bits.
    * - slice 100
-     - ``fct_slice_slot_control.sv:148``, bit 0 of ``clear_wait + 1'b1``
+     - ``fct_slice_slot_control.sv:147``, bit 0 of ``clear_wait + 1'b1``
        stuck at 1
      - The count runs 0, 1, 3, 5, 7, so a clear takes a forced step after
        five descriptor issues instead of eight. The testbench does not check
        on which turn a clear steps, and the interface asks only for one step
        in every eight turns.
    * - slice 101
-     - ``fct_slice_slot_control.sv:139``, ``clear_wait[2]`` inverted at the
+     - ``fct_slice_slot_control.sv:138``, ``clear_wait[2]`` inverted at the
        flop output
      - The forced step of a clear with descriptors waiting moves by a few
        turns and stays within eight. The testbench does not check on which
        turn a clear steps.
    * - top 3
-     - ``fct_slice_merge.sv:60``, ``u_slice2``, bit 12 of ``~b`` stuck at 1
+     - ``fct_slice_merge.sv:62``, ``u_slice2``, bit 12 of ``~b`` stuck at 1
        in the propagate term ``a | ~b`` of ``end_covers``
      - The compare reads an end as covering the message when the end and
        the length agree in bits 15:13, the end has bit 12 clear, the length
@@ -1244,10 +1248,10 @@ timing free:
        reset. The mutant moves that branch to another state. It shows only
        when ``rst_n`` is asserted while an APB command waits for the core,
        and no run of the testbench does that (``fct_tb.sv`` asserts
-       ``rst_n`` at its lines 367, 380 and 2054, and we did not find a
+       ``rst_n`` at its lines 371, 384 and 2247, and we did not find a
        command waiting at any of them).
    * - top 23
-     - ``fct_slice_merge.sv:63``, ``u_slice0``, bit 10 of
+     - ``fct_slice_merge.sv:65``, ``u_slice0``, bit 10 of
        ``propagates[k] & generates[k-distance]`` stuck at 0 in
        ``start_within``
      - One carry of the offset compare is lost. It decides the compare only
@@ -1258,7 +1262,7 @@ timing free:
 
 The earlier survivors that the ``apb`` run and the gate watch caught (slice 25,
 top 99 and top 108 at commit ``b85061f``, and the gate mutants) are not in the
-release 2.0 lists.
+release 2.1 lists.
 
 Pinning these would mean testing the RTL's own cycle counts. That needs a
 decision in the specification first: the descriptor share during a clear and
