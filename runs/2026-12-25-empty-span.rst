@@ -80,11 +80,52 @@ on one figure::
 That port's worst end is the clock-gating check at the station gate's enable
 (``u_station_gate.u_icg/ENA``), as it was for ``desc_in[196]`` and
 ``desc_in[197]`` in release 2.0. The view is 0.6 ps pessimistic there, every
-register end agrees, and the SS and TT views pass. The row stays in
-``signoff/pending``.
+register end agrees, and the SS and TT views pass. In a session of that
+corner the layout tool's timer and OpenROAD's both read 51.13 ps for the
+gating check, so the difference comes from the timing model writer's own
+figure for it. The row stays in ``signoff/pending``.
+
+Release run
+-----------
+
+A fresh clone of ``da306ea`` beside the locked files, with an empty build
+folder, ran the release steps. Its routed DEFs equal the working build's
+(sha256 ``60504164...`` for the slice, ``c0280c18...`` for the top).
+
+=================================  ========  ======================================
+Step                               Time      Result
+=================================  ========  ======================================
+``make signoff``                   102 min   pass: SIGNOFF PASS ``fct_slice`` (29),
+                                             ``fct_top`` (30), every own check
+``make handoff``                   15 min    pass
+``make handoff-checks``            9 min     FF view of the slice misses (above)
+``make handoff-cases``             5 min     every bad input fails as planned
+``signoff run --release``, slice   18 min    SIGNOFF PASS
+``signoff run --release``, top     49 min    SIGNOFF FAIL on mutants alone
+``.ci/run``, empty HOME            17 min    5 of 5 steps pass
+=================================  ========  ======================================
+
+The times overlap: the CI rehearsal ran beside the layout, and the release
+sign-off runs beside the own checks and the hand-off.
+
+At a release only the design's own testbench counts for mutants, and at
+``fct_top`` it catches 25 of 30 (83.3%, 85% needed)::
+
+  FAIL  mutants      1 of 2 items passed, 2805 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+          note: survivor 17 (all): rtl/fct_top.sv:139: 'fifo_busy != '0' stuck at 1 in 'reset | (fifo_busy != '0)', in the logic of gate_enable
+          note: survivor 20 (all): rtl/fct_clock_gate.sv:9: u_slice3.u_own_gate.enable stuck at 1 at pin ENA of u_slice3.u_own_gate.u_icg
+
+Both keep a root clock gate open, which only the gate watch of the
+``[[extra_bench]]`` runs sees (27 of 30 with it, as in ``make signoff``).
+Release 2.0's top has the same RTL and its release run at ``fct_top`` had not
+finished, so this is the first reading of that bar.
 
 Not done
 --------
+
+- No check of the root clock gates inside the testbench itself, which would
+  catch top survivors 17 and 20 at a release.
 
 - The Murphi models were not run again. They have no empty span.
 - The four mutant survivors of the slice (10, 29, 100 and 101) got no new
